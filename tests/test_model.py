@@ -1,0 +1,356 @@
+"""Tests of the functional model, the slot model and the committed case files."""
+
+import os
+import random
+import re
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, CASES)
+
+import gen_cases  # noqa: E402
+import slots  # noqa: E402
+from case_format import read_header, read_packets, read_results  # noqa: E402
+from hiz_model import (ALWAYS, BIN_START, CLEAR_DEPTH, CODE_MAX, DEPTH_FUNC, EQUAL, FOOTPRINT,  # noqa: E402
+                       GEQUAL, GREATER, LEQUAL, LESS, NEVER, NOTEQUAL, ONE, HizModel, Record,
+                       layer_culled, merge_tile, quantize_ceil, quantize_floor, run_packets,
+                       survivor_range, tile_bound)
+
+FULL = (1 << 256) - 1
+TILE = (1 << 64) - 1
+LEFT = gen_cases.columns(0, 3)
+RIGHT = gen_cases.columns(4, 7)
+
+
+def cols(first, last):
+    return gen_cases.columns(first, last)
+
+
+# Bound and quantization
+
+def test_quantize_at_exact_values():
+    assert (quantize_floor(0), quantize_ceil(0)) == (0, 0)
+    assert (quantize_floor(ONE), quantize_ceil(ONE)) == (0xFFFF, 0xFFFF)
+    assert (quantize_floor(ONE // 2), quantize_ceil(ONE // 2)) == (0x7FFF, 0x8000)
+    for code in (1, 0x1234, 0x8000, 0xFFFE):
+        exact = gen_cases.flat(code)
+        assert (quantize_floor(exact), quantize_ceil(exact)) == (code, code + 1)
+        assert quantize_floor(exact - 1) == code - 1
+        assert quantize_ceil(exact - 1) == code
+
+
+def test_quantize_clamps():
+    assert (quantize_floor(-1), quantize_ceil(-1)) == (0, 0)
+    assert (quantize_floor(-(1 << 42)), quantize_ceil(-(1 << 42))) == (0, 0)
+    assert (quantize_floor(ONE + 1), quantize_ceil(ONE + 1)) == (0xFFFF, 0xFFFF)
+    assert (quantize_floor(ONE - 1), quantize_ceil(ONE - 1)) == (0xFFFE, 0xFFFF)
+    assert (quantize_floor(1), quantize_ceil(1)) == (0, 1)
+
+
+def test_bound_corners_follow_slope_signs():
+    # Footprint (1, 2), lane 3: tile origin (24, 40). dzdx < 0 puts the near corner at x = 31.
+    near = (1 << 23) - 256 * 31 + 512 * 40
+    far = (1 << 23) - 256 * 24 + 512 * 47
+    assert (near, far) == (8401152, 8406528)
+    assert tile_bound(1, 2, 3, 1 << 23, -256, 512) == (32816, 32838)
+    assert tile_bound(1, 2, 3, 1 << 23, 0xFFFFFF00, 512) == (32816, 32838)
+
+    # Mirrored slopes: near corner (24, 47), far corner (31, 40)
+    assert (1 << 23) + 256 * 24 - 512 * 47 == 8370688
+    assert tile_bound(1, 2, 3, 1 << 23, 256, -512) == (32697, 32719)
+
+
+def test_bound_extremes_need_more_than_32_bits():
+    assert tile_bound(31, 23, 3, -(1 << 31), (1 << 31) - 1, (1 << 31) - 1) == (0xFFFF, 0xFFFF)
+    assert tile_bound(0, 0, 0, (1 << 31) - 1, -(1 << 31), -(1 << 31)) == (0, 0xFFFF)
+    assert tile_bound(0, 0, 0, 0x80000000, 0, 0) == (0, 0)
+
+
+def test_bound_flat_plane_at_one_and_just_below():
+    assert tile_bound(5, 5, 2, ONE, 0, 0) == (0xFFFF, 0xFFFF)
+    assert tile_bound(5, 5, 2, ONE - 1, 0, 0) == (0xFFFE, 0xFFFF)
+
+
+# Cull and range rules
+
+@pytest.mark.parametrize("function, tmin, tmax, culled", [
+    (NEVER, 0, 0, True),
+    (LESS, 199, 300, False), (LESS, 200, 300, True),
+    (LEQUAL, 200, 300, False), (LEQUAL, 201, 300, True),
+    (GREATER, 0, 100, True), (GREATER, 0, 101, False),
+    (GEQUAL, 0, 99, True), (GEQUAL, 0, 100, False),
+    (EQUAL, 0, 99, True), (EQUAL, 201, 300, True), (EQUAL, 0, 100, False), (EQUAL, 200, 300, False),
+    (NOTEQUAL, 150, 150, False), (NOTEQUAL, 500, 600, False),
+    (ALWAYS, 500, 600, False),
+])
+def test_cull_rule(function, tmin, tmax, culled):
+    assert layer_culled(function, tmin, tmax, 100, 200) == culled
+
+
+@pytest.mark.parametrize("function, expected", [
+    (LESS, (50, 200)), (LEQUAL, (50, 200)),
+    (GREATER, (100, 250)), (GEQUAL, (100, 250)),
+    (EQUAL, (100, 200)), (NOTEQUAL, (50, 250)), (ALWAYS, (50, 250)),
+])
+def test_survivor_range(function, expected):
+    assert survivor_range(function, 50, 250, 100, 200) == expected
+
+
+# Merge and fold
+
+def test_no_survivor_keeps_record():
+    record = Record(10, 20, 30, 40, LEFT)
+    assert merge_tile(record, 50, 60, TILE, LESS) == (0, record, "unchanged")
+
+
+def test_whole_layer_0_replaced():
+    survivors, record, branch = merge_tile(Record.clear(CODE_MAX), 100, 200, TILE, LESS)
+    assert (survivors, record, branch) == (TILE, Record(100, 200, CODE_MAX, CODE_MAX, 0), "new_in_layer0")
+
+
+def test_partial_cover_goes_to_layer_1():
+    survivors, record, branch = merge_tile(Record.clear(CODE_MAX), 100, 200, LEFT, LESS)
+    assert (survivors, record, branch) == (LEFT, Record(CODE_MAX, CODE_MAX, 100, 200, LEFT), "new_in_layer1")
+
+
+def test_survivors_from_both_layers_join_ranges():
+    record = Record(300, 400, 500, 600, LEFT)
+    survivors, record, branch = merge_tile(record, 100, 200, cols(2, 5), LESS)
+    assert survivors == cols(2, 5)
+    assert record == Record(300, 600, 100, 200, cols(2, 5)) and branch == "fold01"
+
+    # Layer 0 survivors give [100, 400], layer 1 survivors [100, 450]
+    survivors, record, branch = merge_tile(Record(300, 400, 500, 600, LEFT), 100, 450, cols(2, 5), LESS)
+    assert record == Record(300, 600, 100, 450, cols(2, 5))
+
+
+def test_fold_tie_w01_w0n_goes_to_w01():
+    record = Record(0x7FFF, 0x7FFF, 0, 0, LEFT)
+    survivors, record, branch = merge_tile(record, 0xFFFD, 0xFFFE, cols(2, 5), ALWAYS)
+    assert branch == "fold01"
+    assert record == Record(0, 0x7FFF, 0xFFFD, 0xFFFE, cols(2, 5))
+
+
+def test_fold_tie_w0n_w1n_goes_to_w0n():
+    record = Record(0, 0, 0xFFFF, 0xFFFF, LEFT)
+    survivors, record, branch = merge_tile(record, 0x7FFF, 0x8000, cols(2, 5), ALWAYS)
+    assert branch == "fold0n"
+    assert record == Record(0, 0x8000, 0xFFFF, 0xFFFF, cols(0, 1))
+
+
+def test_fold_w1n_selects_all_but_rest_of_layer_0():
+    record = Record(0, 0, 0x9000, 0x9000, LEFT)
+    survivors, record, branch = merge_tile(record, 0xA000, 0xA000, cols(2, 5), ALWAYS)
+    assert branch == "fold1n"
+    assert record == Record(0, 0, 0x9000, 0xA000, cols(0, 5))
+
+
+def test_fold_three_way_tie_goes_to_w01():
+    record = Record(0, 10, 0, 10, LEFT)
+    assert merge_tile(record, 0, 10, cols(2, 5), ALWAYS)[2] == "fold01"
+
+
+def test_record_packing():
+    record = Record(0x1111, 0x2222, 0x3333, 0x4444, 0x0123456789ABCDEF)
+    assert record.pack() == 0x1111_2222_3333_4444_0123456789ABCDEF
+    assert Record.unpack(record.pack()) == record
+
+
+# Packet order, configuration and valid bits
+
+def footprint(index, z0, cover=FULL, tag=0, dzdx=0, dzdy=0):
+    return (FOOTPRINT, tag, index % 32, index // 32, cover, z0, dzdx, dzdy)
+
+
+def covers(packets):
+    return [result.cover for result in run_packets(packets)]
+
+
+def test_reset_state_is_less_and_clear_one():
+    # The second footprint at 1.0 - 2^-24 still survives, because its bound is [0xFFFE, 0xFFFF]
+    packets = [footprint(0, ONE), footprint(1, ONE - 1), footprint(1, ONE - 1), footprint(1, ONE)]
+    assert covers(packets) == [0, FULL, FULL, 0]
+
+
+def test_zero_cover_gives_empty_result_and_touches_nothing():
+    model = HizModel()
+    result = model.packet(*footprint(37, 0, cover=0, tag=0xABC))
+    assert result == (0xABC, 5, 1, 0)
+    model.packet(CLEAR_DEPTH, z0=0x4000)
+    model.packet(BIN_START)
+    assert model.packet(*footprint(37, ONE // 2)).cover == 0
+
+
+def test_clear_record_after_bin_start_and_clear_depth():
+    packets = [footprint(5, gen_cases.depth(0.2)), (CLEAR_DEPTH, 0, 0, 0, 0, 0xFFFF4000, 0, 0),
+               (BIN_START, 0, 0, 0, 0, 0, 0, 0),
+               footprint(5, gen_cases.flat(0x4000)), footprint(6, gen_cases.flat(0x3FFE)),
+               footprint(6, gen_cases.flat(0x3000))]
+    assert covers(packets) == [FULL, 0, FULL, FULL]
+
+
+def test_clear_depth_waits_for_the_next_bin_start():
+    packets = [footprint(8, gen_cases.depth(0.8)), (CLEAR_DEPTH, 0, 0, 0, 0, gen_cases.code(0.1), 0, 0),
+               footprint(8, gen_cases.depth(0.5)), footprint(9, gen_cases.depth(0.5)),
+               (BIN_START, 0, 0, 0, 0, 0, 0, 0), footprint(9, gen_cases.depth(0.5))]
+    assert covers(packets) == [FULL, FULL, FULL, 0]
+
+
+def test_culled_footprint_still_writes_clear_record():
+    packets = [(CLEAR_DEPTH, 0, 0, 0, 0, gen_cases.code(0.5), 0, 0), (BIN_START, 0, 0, 0, 0, 0, 0, 0),
+               footprint(3, gen_cases.depth(0.8)), (CLEAR_DEPTH, 0, 0, 0, 0, gen_cases.code(0.2), 0, 0),
+               footprint(3, gen_cases.depth(0.3)), footprint(4, gen_cases.depth(0.3))]
+    assert covers(packets) == [0, FULL, FULL]
+
+
+def test_depth_function_ignores_upper_bits():
+    packets = [(DEPTH_FUNC, 0, 0, 0, 0, 0xFFFFFFF8 | GREATER, 0, 0), footprint(0, ONE)]
+    assert covers(packets) == [0]
+    packets = [(DEPTH_FUNC, 0, 0, 0, 0, 0xFFFFFFF8 | LEQUAL, 0, 0), footprint(0, ONE)]
+    assert covers(packets) == [FULL]
+
+
+def test_lanes_keep_their_own_tiles():
+    lane_2 = TILE << 128
+    packets = [footprint(0, gen_cases.depth(0.3), cover=lane_2), footprint(0, gen_cases.depth(0.5))]
+    assert covers(packets) == [lane_2, FULL & ~lane_2]
+
+
+# Review cases
+
+def scenario_covers(function):
+    case = gen_cases.Case()
+    function(case)
+    return case.packets, covers(case.packets)
+
+
+def test_two_bin_starts_leave_tile_clear():
+    case = gen_cases.Case()
+    case.footprint(40, FULL, gen_cases.depth(0.2))
+    case.bin_start()
+    case.bin_start()
+    case.footprint(40, FULL, gen_cases.depth(0.5))
+    case.footprint(40, FULL, gen_cases.depth(0.6))
+    assert covers(case.packets) == [FULL, FULL, 0]
+
+
+def test_culled_footprint_does_not_lose_update():
+    packets, results = scenario_covers(gen_cases.review_lost_update)
+    indices = [packet[2] + 32 * packet[3] for packet in packets if packet[0] == FOOTPRINT]
+    assert results[:2] == [FULL, 0]
+    probes = [cover for index, cover, packet in zip(indices, results, [p for p in packets if p[0] == FOOTPRINT])
+              if index == 0 and packet[5] == gen_cases.depth(0.3)]
+    assert probes and all(cover == 0 for cover in probes)
+    assert results[-1] == FULL
+
+
+def test_culled_footprint_on_clear_tile_writes_record():
+    packets, results = scenario_covers(gen_cases.review_culled_on_clear_tile)
+    assert results[0] == FULL
+    assert results[-3:] == [0, FULL, 0]
+
+
+def test_clear_depth_one_keeps_triangles_just_in_front():
+    model = HizModel()
+    assert model.packet(*footprint(0, ONE - 1)).cover == FULL
+    assert model.packet(*footprint(1, gen_cases.flat(0xFFFE))).cover == FULL
+    assert model.packet(*footprint(2, ONE)).cover == 0
+
+
+@pytest.mark.parametrize("function", gen_cases.SCENARIOS, ids=lambda function: function.__name__)
+def test_cycle_model_agrees_on_directed_scenarios(function):
+    case = gen_cases.Case()
+    function(case)
+    expected = run_packets(case.packets)
+    generator = random.Random(7)
+    assert slots.SlotSimulation(10, 7).run(case.packets) == expected
+    assert slots.SlotSimulation(10, 7).run(case.packets, slots.random_pattern(generator, 0.7, 4),
+                                           slots.random_pattern(generator, 0.5, 15)) == expected
+
+
+# Case files
+
+def committed_cases():
+    names = sorted(name[:-len("_packets.hex")] for name in os.listdir(CASES) if name.endswith("_packets.hex"))
+    assert {"directed", "random", "raster"} <= set(names)
+    return names
+
+
+@pytest.mark.parametrize("name", committed_cases())
+def test_case_files_regenerate_identically(name, tmp_path):
+    header = read_header(os.path.join(CASES, f"{name}_packets.hex"))
+    prefix = "// Generated by tests/cases/gen_cases.py "
+    assert header.startswith(prefix)
+    assert read_header(os.path.join(CASES, f"{name}_results.hex")) == header
+    gen_cases.main(["--out", str(tmp_path)] + header[len(prefix):].split())
+    for suffix in ("_packets.hex", "_results.hex"):
+        with open(os.path.join(CASES, name + suffix), "rb") as committed:
+            with open(os.path.join(tmp_path, name + suffix), "rb") as fresh:
+                assert committed.read() == fresh.read(), f"{name}{suffix} is out of step with the model"
+
+
+@pytest.mark.parametrize("name", committed_cases())
+def test_case_files_stay_small_and_match_model(name):
+    packets_path = os.path.join(CASES, f"{name}_packets.hex")
+    results_path = os.path.join(CASES, f"{name}_results.hex")
+    assert os.path.getsize(packets_path) + os.path.getsize(results_path) < 1_100_000
+    assert run_packets(read_packets(packets_path)) == read_results(results_path)
+
+
+def test_case_reader_rejects_missing_end_marker(tmp_path):
+    path = tmp_path / "broken_packets.hex"
+    path.write_text("// broken\n" + "0" * 96 + "\n")
+    with pytest.raises(ValueError):
+        read_packets(str(path))
+
+
+# Slot model
+
+def package_sizes():
+    path = os.path.join(ROOT, "rtl", "hiz_pkg.sv")
+    assert os.path.exists(path), "rtl/hiz_pkg.sv is missing"
+    with open(path) as stream:
+        text = stream.read()
+    sizes = {}
+    for name in ("WBUF_ENTRIES", "OUTPUT_SLOTS"):
+        match = re.search(rf"localparam\s+(?:int\s+(?:unsigned\s+)?)?{name}\s*=\s*(\d+)\s*;", text)
+        assert match, f"{name} not found in rtl/hiz_pkg.sv"
+        sizes[name] = int(match.group(1))
+    return sizes["WBUF_ENTRIES"], sizes["OUTPUT_SLOTS"]
+
+
+def test_package_sizes_match_slot_simulation():
+    assert slots.sizes() == package_sizes()
+
+
+def test_narrow_rectangle_needs_one_more_entry():
+    rectangle = slots.rectangle(4, 8, 0, 0)
+    short = slots.SlotSimulation(9, 7, track_data=False)
+    short.run(rectangle)
+    assert short.stall_cycles > 0 and short.worst_bank_wait == 1
+    enough = slots.SlotSimulation(10, 7, track_data=False)
+    enough.run(rectangle)
+    assert enough.stall_cycles == 0
+    assert enough.accept_cycles == list(range(len(rectangle)))
+
+
+def test_full_bin_keeps_full_rate():
+    simulation = slots.SlotSimulation(10, 7, track_data=False)
+    simulation.run(slots.raster_traffic().__next__()[1])
+    assert simulation.stall_cycles == 0 and simulation.worst_bank_wait == 0
+    assert simulation.result_cycles[0] - simulation.accept_cycles[0] == 6
+
+
+def test_stride_three_fills_buffer_then_drains():
+    behaviour = slots.stride3_behaviour(11, 7)
+    assert behaviour["accepted_before_low"] == 11
+    assert behaviour["peak_entries"] <= 11
+
+
+@pytest.mark.parametrize("wbuf_entries, output_slots, seed", [(11, 7, 0), (11, 7, 1), (3, 2, 2), (5, 9, 3)])
+def test_random_traffic_never_finds_buffer_full(wbuf_entries, output_slots, seed):
+    slots.random_check(wbuf_entries, output_slots, seed, packets=1500)
