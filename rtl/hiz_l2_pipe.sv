@@ -51,16 +51,24 @@ module hiz_l2_pipe #(
       .gated_clk   (stage2_clk)
     );
 
+    logic [GROUP_WIDTH-1:0] stage1_group;
+    logic [GROUP_WIDTH-1:0] stage2_group;
+
     always_ff @(posedge stage1_clk) begin
-      stage1_data[g*GROUP_WIDTH +: GROUP_WIDTH] <= in_data[g*GROUP_WIDTH +: GROUP_WIDTH];
+      stage1_group <= in_data[g*GROUP_WIDTH +: GROUP_WIDTH];
     end
 
     always_ff @(posedge stage2_clk) begin
-      stage2_data[g*GROUP_WIDTH +: GROUP_WIDTH] <= stage1_data[g*GROUP_WIDTH +: GROUP_WIDTH];
+      stage2_group <= stage1_group;
     end
+
+    assign stage1_data[g*GROUP_WIDTH +: GROUP_WIDTH] = stage1_group;
+    assign stage2_data[g*GROUP_WIDTH +: GROUP_WIDTH] = stage2_group;
   end
 
-  assign out_valid = stage2_valid;
+  // The flag lags the reset by one edge, so the port is also gated by the
+  // reset itself: no beat leaves while the stages are cleared.
+  assign out_valid = stage2_valid && !fab_reset;
   assign out_data  = stage2_data;
 
 endmodule
