@@ -1,0 +1,161 @@
+=========================
+Apatite-HiZ design review
+=========================
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Rows 1 to 14 are the findings of the first review
+and rows 15 to 18 the cases of the second. Every fix is in the specification
+(Apatite-HiZ), and where the design later departed from a first fix the row
+gives the rule that answers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 35 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Full-coverage raster order holds a write buffer slot from the accept to
+       the end of its visibility, nine cycles and ten with the registered
+       credit. Eight entries give 8 accepts in 9 cycles, 227.6 samples per
+       cycle against 256.
+     - serious
+     - Every credit-counted store is sized from its slot life. Fixed at 10
+       entries (WBUF_ENTRIES), derived by the slot simulation. The second
+       visible cycle of a written entry was later dropped, since no lookup
+       needs it.
+     - slot simulation in model/, workload run
+   * - 2
+     - A's entry is written to its bank in cycle 6. Same-tile B reaches D in
+       cycle 7, hits the written entry and skips its read, and at S in cycle 9
+       finds neither the expired entry nor bank data.
+     - serious
+     - First fixed by counting a written entry as absent at D. Now no read is
+       skipped, and every footprint with coverage writes its record (no clean
+       entries). A written entry stays visible at S for one cycle.
+     - same_tile run, footprints 6, 7 and 8 apart
+   * - 3
+     - A footprint whose covered samples are all culled writes nothing. A
+       same-tile footprint three cycles behind skips its read and finds no
+       record at S.
+     - serious
+     - First fixed with clean entries. Now every footprint with coverage
+       writes its record (no clean entries) and sets its valid bit.
+     - same_tile run, culled footprint with same-tile ones 1 to 5 behind
+   * - 4
+     - With the bank clock 50 ps late, an SDFHx1 launch at FF (data 64 ps after
+       its clock) needs 108 ps of hold, a slack of −44 ps on all 1,656 bank
+       inputs.
+     - serious
+     - The bank clocks are fed about 50 ps early. The paths into the banks
+       have the setup slack to pay for it.
+     - clock tree run, hold slack at the bank pins at FF
+   * - 5
+     - The last footprint of a bin writes tile T. After a bin start, the
+       next footprint on T hits the old buffer entry before the valid bit is
+       consulted.
+     - moderate
+     - First fixed with a one-bit bin epoch. Now stale bits are set when a bin
+       start passes S, and lookups happen at S (no epoch).
+     - bin_start run
+   * - 6
+     - With the code as the top 16 fraction bits, 1.0 saturates at 0xFFFF, and
+       a triangle at 0.99999 on a tile cleared to 1.0 is culled under LESS
+       although it passes.
+     - moderate
+     - Code q stands for q/65535, so 0xFFFF is exactly 1.0.
+     - depth_func run, cases run
+   * - 7
+     - ``fab_rst_n`` rises between two edges, and the synchronized reset
+       clears the stage flags at the next two edges, so beats sent there
+       vanish and ``l2_out_valid`` stays high into the reset.
+     - moderate
+     - The interface states the window in which the sender holds
+       ``l2_in_valid`` low.
+     - fabric_reset run, both_resets run
+   * - 8
+     - At LANES = 3, tile position 3 has no lane and nine banks hold 2,304 of
+       3,072 records.
+     - moderate
+     - Elaboration stops unless LANES is 4. Fewer lanes is a derivative.
+     - elaboration check, seen to fail at LANES = 3
+   * - 9
+     - About 15,300 scan flops at 0.36 um2 take 5,590 of the 6,000 um2
+       planned for all cells.
+     - moderate
+     - Plan on 8,000 um2 and a core of about 273 x 182 um, and take the real
+       figure from the first synthesis.
+     - first synthesis run record
+   * - 10
+     - Corner selection by comparison, clamp, ceiling and a 16-bit compare make
+       about 34 levels in S, about 1,345 ps at SS in LVT against 1,143.
+     - moderate
+     - The slope signs pick each tile's corner offsets in D, and R adds,
+       clamps and quantizes, so the tile ranges are registers when S starts
+       and S only compares.
+     - placement run, worst S-stage path at SS
+   * - 11
+     - With most registers behind gates of 48 to 89 ps, ungated port
+       registers sit outside 5% of the period (57 ps raster, 48 ps fabric)
+       from the mean arrival.
+     - moderate
+     - Port registers sit behind gates like the rest, and the tree delays the
+       few ungated ones.
+     - clock tree run, skew script at every corner, sign-off clocks check
+   * - 12
+     - A configuration register gated on its packet sees no clock during
+       reset, so a power-up clear depth of 0x0000 culls everything under
+       LESS.
+     - minor
+     - A gate in front of registers that the reset clears has the reset in
+       its enable.
+     - raster_reset run, from a random start with a footprint before any
+       configuration packet
+   * - 13
+     - The merge loop budget of 1,000 ps and the L2 middle segment of 920 ps
+       leave out flop overheads and OCV (about 920 and 740 ps).
+     - minor
+     - Rows corrected. The L2 segment is buffered in the pin channels, since
+       one flop cannot drive 250 um of M6 within the slew limit.
+     - placement run, timing at SS
+   * - 14
+     - A bin of 768 footprints with one stalled bin start gives 255.7 samples
+       per cycle, and a six-cycle drain 253.7.
+     - minor
+     - A bin start costs one transfer and no stall, and the figure counts
+       footprint transfers within one bin. This now rests on the stale rule
+       of row 5.
+     - workload run over several bins
+   * - 15
+     - With a one-bit epoch, two bin starts close together give bin n+2 the
+       epoch of bin n, whose entries still wait in the buffer and match again.
+     - serious
+     - Fixed by the stale rule. Stale bits are set when a bin start passes S,
+       so there is no epoch to wrap.
+     - bin_start run, bin starts back to back and close together
+   * - 16
+     - A clean entry replaces a dirty entry of the same tile that has not yet
+       reached its bank, and the dirty update is lost.
+     - serious
+     - There are no clean entries. Every record is written to its bank.
+     - same_tile run
+   * - 17
+     - A fully culled footprint on a clear tile sets the valid bit without a
+       bank write, and a later footprint reads an old record from the bank.
+     - serious
+     - Every footprint with coverage writes its record, so the valid bit and
+       the bank agree.
+     - same_tile run
+   * - 18
+     - On narrow raster-order rectangles, a row change puts two entries on one
+       bank, a write waits a cycle, and ten entries then stall
+       ``ras_ready``.
+     - moderate
+     - The case was right for the plan as written, where a written entry
+       stayed visible for two cycles and 11 entries were needed. Fixed by
+       dropping the second visible cycle, which served no lookup, so 10
+       entries cover the one-cycle bank wait.
+     - slot simulation in model/, rectangles run

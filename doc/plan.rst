@@ -1,0 +1,986 @@
+===========
+Apatite-HiZ
+===========
+
+Apatite-HiZ is the hierarchical-Z cull unit of one GPU raster slice. It keeps a
+conservative depth record for every 8x8-sample tile of the slice's screen bin,
+and it drops covered samples that are certainly hidden before they reach the
+depth test. The rasterizer sends one footprint of 2x2 tiles per cycle, and the
+unit returns the same footprint with the hidden samples removed. Four merge
+lanes, one per tile position, each read their tile's record, cull against it
+and write the merged record back in a pipeline that never stalls once a
+footprint is accepted.
+
+The block is flat on ASAP7, about 50,000 standard cells and twelve 256x128
+SRAMs, and it closes at 875 MHz at SS, 0.63 V, 100 C. The texture unit's
+552-bit L2 return passes through our outline in two pipeline stages on its
+own 1.05 GHz fabric clock. The ports, handshakes and the outcome of every
+collision are specified in the interface document (Apatite-HiZ interface).
+
+Why two layers
+==============
+
+A single depth range per tile culls well inside a surface but fails at its
+edges. Where a near object covers half a tile and the background covers the
+rest, one range spans both depths, and a triangle between them is never
+culled. We therefore keep two layers per tile, each a min/max pair, and a
+64-bit select mask that assigns every sample to one layer. A triangle is
+culled sample by sample against the layer that the sample belongs to. When a
+third surface appears in a tile, two of the three groups are folded into one
+layer conservatively, so the record stays 128 bits and remains correct.
+
+Geometry
+========
+
+A bin is 256x192 pixels at 4x MSAA. We treat its samples as a grid of 512x384
+positions, which gives 64x48 tiles of 8x8 samples and 32x24 footprints of 2x2
+tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Definition
+   * - Footprint position
+     - (x, y) with x in 0 to 31 and y in 0 to 23. The sender never sends
+       y of 24 or more, and the behaviour for such a footprint is undefined.
+   * - Footprint index
+     - i = 32*y + x, from 0 to 767
+   * - Tile position in a footprint
+     - t = 2*ty + tx, from 0 to 3. Lane t serves tile position t.
+   * - Coverage bit of sample (sx, sy) in tile t
+     - bit 64*t + 8*sy + sx of ``ras_cover`` and ``res_cover``
+   * - Bin sample position
+     - SX = 16*x + 8*tx + sx, SY = 16*y + 8*ty + sy
+   * - Record of footprint i in lane l
+     - bank (i mod 3), entry (i div 3) of lane l
+
+Each lane holds 768 records in three banks of 256 entries. Because 32 mod 3
+is 2, horizontal and vertical neighbours fall in different banks, and a
+raster-order row visits the three banks in turn. This is what lets one
+single-port bank be read while the other two drain their write buffer
+entries.
+
+Four lanes at one tile per cycle give 256 samples per cycle. The slice's
+raster rate of 224 Gsamples/s over 256 samples gives the 875 MHz clock
+(period 1,142.8 ps). The top parameter ``LANES`` is 4. The specification's
+range is 2 to 4, but with fewer lanes each lane would need 12/LANES banks and
+a footprint would take 4/LANES cycles, so that is a derivative and not this
+block. The RTL stops at elaboration for any other value by instantiating a
+module that does not exist.
+
+Depth code
+==========
+
+Depth is a real number in [0, 1]. A 16-bit code q stands for q/65535, so 0x0000
+is exactly 0.0 and 0xFFFF is exactly 1.0.
+
+The far plane at 1.0 is the usual clear depth, and the code must represent it
+exactly. Suppose instead that q stood for q/65536, the top 16 fraction bits.
+Then 1.0 would need 65536, the clear code would saturate at 0xFFFF (0.99998),
+and a triangle at depth 0.99999 would have a floored minimum of 0xFFFF. Under
+LESS the rule "cull when tmin >= zmax" would then drop it, although the depth
+test passes it. With q/65535 the same triangle quantizes to 0xFFFE and
+survives. Every conservative rule below relies on the code of the clear depth
+being the depth itself.
+
+Bound unit
+==========
+
+The rasterizer sends the plane of each triangle as ``ras_z0``, ``ras_dzdx`` and
+``ras_dzdy``, two's complement 32-bit values with 24 fraction bits (1.0 is
+2^24), per sample step from the bin origin. The depth at a sample is
+
+  z(SX, SY) = z0 + dzdx*SX + dzdy*SY.
+
+This is computed exactly. SX is at most 511 and SY at most 383, so each
+product fits 42 bits signed and the sum 43 bits. We carry 44.
+
+The bound covers the whole tile (all 64 positions, whatever the coverage).
+Because the plane is linear, the minimum lies at the near corner and the
+maximum at the far corner. The near corner offset is cx = 7 if dzdx < 0,
+else 0, and cy = 7 if dzdy < 0, else 0. The far corner offset is (7 - cx,
+7 - cy). The work is spread over two stages, so that the tile ranges are
+registers when S starts.
+
+1. D stage. The depth at the footprint origin, z0 + dzdx*16x + dzdy*16y, and
+   each tile's near and far corner offsets. Along each axis an offset is 0,
+   7, 8 or 15 times the slope, chosen by the slope's sign, so no comparison
+   is needed.
+2. R stage. For each tile, the origin depth plus the near offsets gives the
+   minimum and plus the far offsets the maximum. Each value Z is clamped to
+   [0, 2^24] and quantized, the minimum floored and the maximum ceiled.
+
+   tmin = floor(Zmin * 65535 / 2^24), tmax = ceil(Zmax * 65535 / 2^24)
+
+   The quantizer needs no multiplier. The code is Z[23:8], adjusted by one
+   after an 8-bit compare of the low bits, which is an exact identity for
+   q/65535. Both codes are 16 bits and tmin <= tmax.
+
+For example, Z = 2^23 (0.5) gives 32767.5, so tmin = 0x7FFF and tmax = 0x8000.
+Z = 2^24 gives exactly 0xFFFF.
+
+Tile record
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - zmin0
+     - 127:112
+     - layer 0 minimum code
+   * - zmax0
+     - 111:96
+     - layer 0 maximum code
+   * - zmin1
+     - 95:80
+     - layer 1 minimum code
+   * - zmax1
+     - 79:64
+     - layer 1 maximum code
+   * - select
+     - 63:0
+     - bit 8*sy + sx set when sample (sx, sy) belongs to layer 1
+
+The clear record for clear code c is {c, c, c, c, 64'b0}. The invariant is
+that the real stored depth of every sample lies in [zmin/65535, zmax/65535] of
+its layer. A tile whose valid bit is clear reads as the clear record of its
+bin's clear depth.
+
+Cull, merge and fold
+====================
+
+Each lane applies one function to its tile for every footprint that has
+coverage in the lane. Below, the record is (a0, b0, a1, b1, sel), the tile
+range is [t, u] = [tmin, tmax], the coverage is c and the depth function is
+f.
+
+Cull
+----
+
+A layer with range [a, b] culls its covered samples under these conditions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Function
+     - Layer culls when
+   * - NEVER
+     - always
+   * - LESS
+     - t >= b
+   * - LEQUAL
+     - t > b
+   * - GREATER
+     - u <= a
+   * - GEQUAL
+     - u < a
+   * - EQUAL
+     - u < a or t > b
+   * - NOTEQUAL, ALWAYS
+     - never
+
+With cull0 and cull1 the results for layer 0 and layer 1, the survivors are
+s = c & ((~sel & ~cull0) | (sel & ~cull1)), with each cull bit spread over the
+64 samples. The lane's result mask (the ``res_cover`` bits of tile t) is s.
+We also need s0 = s & ~sel and s1 = s & sel.
+
+Each rule holds because every sample of the triangle lies in
+[t/65535, u/65535] and every stored sample of the layer in
+[a/65535, b/65535]. Under LESS, t >= b means that the new depth is never below
+the stored one, so the depth test fails.
+
+New ranges
+----------
+
+A survivor's new stored depth follows from the function, because the depth
+stage writes every passing sample. The new range of survivors that came from
+a layer [a, b] is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Function
+     - New range
+   * - LESS, LEQUAL
+     - [min(t, a), min(u, b)]
+   * - GREATER, GEQUAL
+     - [max(t, a), max(u, b)]
+   * - EQUAL
+     - [a, b]
+   * - NOTEQUAL
+     - [min(t, a), max(u, b)]
+   * - ALWAYS
+     - [t, u]
+   * - NEVER
+     - none (there are no survivors)
+
+N0 and N1 are the new ranges for layer 0 and layer 1. The new group N has mask
+s and range [nlo, nhi], which is N0 if s1 is zero, N1 if s0 is zero, and
+otherwise [min(N0.lo, N1.lo), max(N0.hi, N1.hi)].
+
+Merge and fold
+--------------
+
+After the footprint a tile holds up to three groups: the rest of layer 0,
+R0 = (r0 = ~sel & ~s, [a0, b0]), the rest of layer 1, R1 = (r1 = sel & ~s,
+[a1, b1]), and N. Note that r0 also contains the uncovered and the culled
+samples of layer 0. The new record is chosen in this order.
+
+1. If s is zero, the record is unchanged.
+2. Else if r0 is zero, layer 0 = [nlo, nhi], layer 1 = [a1, b1] and select = r1.
+3. Else if r1 is zero, layer 0 = [a0, b0], layer 1 = [nlo, nhi] and select = s.
+4. Else the two groups with the narrowest joint range are folded into one
+   layer. The joint range of two ranges is [lower of the lows, higher of the
+   highs], and its width is high - low as a 17-bit unsigned value.
+
+   - w01 = max(b0, b1) - min(a0, a1)
+   - w0n = max(b0, nhi) - min(a0, nlo)
+   - w1n = max(b1, nhi) - min(a1, nlo)
+
+   Ties go to the first in the order w01, w0n, w1n.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 15 30 30 25
+
+      * - Winner
+        - Layer 0
+        - Layer 1
+        - Select
+      * - w01
+        - [min(a0, a1), max(b0, b1)]
+        - [nlo, nhi]
+        - s
+      * - w0n
+        - [min(a0, nlo), max(b0, nhi)]
+        - [a1, b1]
+        - r1
+      * - w1n
+        - [a0, b0]
+        - [min(a1, nlo), max(b1, nhi)]
+        - ~r0
+
+An empty group never takes a layer, which cases 2 and 3 ensure. The record
+written back is the new record, also when it is unchanged. A footprint with
+no coverage in a lane leaves that lane alone, with no read, no write, no
+valid-bit change and a zero result.
+
+Worked example
+--------------
+
+One tile under LESS, with clear depth 0xFFFF (1.0). Samples with sx < 4 form
+the left half (mask 0x0F0F0F0F0F0F0F0F) and rows 0 to 3 the upper half (mask
+0x00000000FFFFFFFF). Code 0x8000 is about 0.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Footprint
+     - Range [t, u]
+     - Cull and survivors
+     - Record after it
+   * - (clear tile)
+     -
+     -
+     - [FFFF, FFFF], [FFFF, FFFF], select 0
+   * - background, whole tile
+     - [8000, 8100]
+     - no cull, s = all. r0 is empty (case 2).
+     - [8000, 8100], [FFFF, FFFF], select 0
+   * - near object, left half
+     - [2000, 2400]
+     - layer 0 does not cull (2000 < 8100), s = left half. r1 is empty
+       (case 3).
+     - [8000, 8100], [2000, 2400], select 0x0F0F0F0F0F0F0F0F
+   * - middle triangle, left half
+     - [6000, 7000]
+     - layer 1 culls (6000 >= 2400), s = 0 (case 1)
+     - unchanged
+   * - third surface, upper half
+     - [5000, 5200]
+     - layer 0 does not cull, layer 1 does, so s = 0x00000000F0F0F0F0 and
+       N = [5000, 5200]. Three groups, w01 = 6100, w0n = 3100, w1n = 3200,
+       so w0n wins.
+     - [5000, 8100], [2000, 2400], select 0x0F0F0F0F0F0F0F0F
+
+The middle triangle is the case that two layers exist for. A single range
+[2000, 8100] would not have culled it. In the last row the new upper-right
+samples join the lower-right background in layer 0, because that pair has
+the narrowest joint range, and the near object keeps its own layer.
+
+Assumptions on the depth stage
+==============================
+
+The conservative rules hold only if the depth stage behind us behaves as
+follows, and the block's users must guarantee it.
+
+- Depth is clamped to [0, 1].
+- The depth test compares the plane's exact value at each sample.
+- Every covered sample that passes its depth test writes its depth. Depth
+  writes are on, and no later stage discards a sample after the test.
+
+A pass without depth writes, or a shader that discards, would leave the
+stored depth older than our record claims, and the unit would cull samples
+that must be drawn.
+
+Configuration and bin start
+===========================
+
+Configuration arrives as typed packets on the rasterizer port (``ras_kind``).
+A DEPTH_FUNC packet sets the function at the end of its D cycle, so each
+footprint uses the function of the last DEPTH_FUNC before it.
+
+The clear depth is latched per bin. A CLEAR_DEPTH packet only sets the
+pending clear depth, and each BIN_START copies the pending value into the bin
+clear depth at the end of its D cycle. A footprint takes the bin clear depth
+along from D, and its tiles whose valid bit is clear read the clear record of
+that value. A CLEAR_DEPTH inside a bin therefore changes nothing until the
+next BIN_START. This matches the depth stage, which cleared the bin's depth
+buffer to the value in force at the bin start. A raster reset sets the
+function to LESS and both clear depths to 0xFFFF, and it acts as a bin start,
+so every tile is clear.
+
+A BIN_START costs one transfer and no stall. Each lane has 768 valid bits,
+3,072 in all. When a BIN_START passes D, every valid bit is cleared at the end
+of that cycle, and the footprints then in R, S, M and W are marked old. An old
+footprint never sets a valid bit, and where a set and the clear meet in one
+cycle the clear wins.
+
+The write buffer needs a second rule, because entries of the old bin may still
+be waiting for their bank. When the BIN_START passes S, every buffer entry and
+the footprints then in M and W are marked stale, and entries that stale
+footprints allocate later are stale too. A stale footprint or entry never
+matches a lookup at S or W. All lookups happen at S, and the marking happens
+when the BIN_START itself passes S, so a footprint ahead of it still finds
+every copy of its own bin and one behind it finds none. Stale entries still
+drain to their banks, oldest first within a bank, so a stale write always
+lands before a new-bin write of the same tile. No epoch is needed, so any
+number of BIN_STARTs in any spacing, back to back included, cannot wrap.
+Old and stale footprints still produce their results, culled against their
+own bin. A BIN_START leaves the function as it is.
+
+Pipeline
+========
+
+Cycle 0 is the cycle of the ``ras_*`` transfer. The pipeline never stalls, and
+bubbles flow through as empty stages. Every stage flag is cleared by the
+raster reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Cycle
+     - Work
+   * - I
+     - 0
+     - transfer, packet into the input register at the end of the cycle
+   * - D
+     - 1
+     - decode. Configuration registers updated. BIN_START clears the valid
+       bits and latches the pending clear depth. Per lane, index to bank and
+       entry, valid-bit read and bank read issued when the footprint has
+       coverage in the lane (no read is ever skipped). Origin depth and
+       corner offsets.
+   * - R
+     - 2
+     - bank access, read data registered beside each bank. Corner sums,
+       clamp and quantize into the tile range registers.
+   * - S
+     - 3
+     - record select, hazard compares, and the M compares registered
+   * - M
+     - 4
+     - cull, merge and fold in one cycle, with a bypass from M's own output
+       register
+   * - W
+     - 5
+     - merged record into the write buffer and valid bit set. The four
+       survivor masks are joined and written to the output stage at the end
+       of the cycle.
+   * - Q
+     - 6
+     - ``res_valid`` high with the result
+
+A footprint accepted in cycle 0 has its result valid in cycle 6, so the
+latency is 6 cycles with an always-ready sink. Four of the ten cycles of the
+specification's limit are spare.
+
+Record select
+-------------
+
+At S each lane picks the newest copy of its tile in this priority.
+
+1. The footprint now at M is the same tile. M then takes its own output
+   through the bypass instead of the selected record.
+2. The footprint now at W is the same tile. S takes its merged record.
+3. A non-stale buffer entry with the same index, dirty or written.
+4. Bank data, if the valid bit read at D was set.
+5. The clear record of the bin clear depth that the footprint took at D.
+
+"Same tile" means that both are footprints, the older one has coverage in
+this lane, the indices are equal and the older one is not stale. Because the
+pipeline never stalls, a same-tile footprint k cycles ahead is exactly k
+stages ahead. For footprint A accepted in cycle 0 and a same-tile footprint B
+accepted k cycles later, B finds A's record as shown below, where A's entry
+is assumed to be written to its bank in cycle 6 unless B's own read holds the
+bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - k
+     - Where B finds A's record at S
+   * - 1
+     - bypass from M
+   * - 2
+     - W stage
+   * - 3 to 5
+     - buffer entry, dirty or in its visible cycle after the bank write
+   * - 6 and more
+     - bank, which B reads at D after the write, or the entry if the write
+       waited
+
+The merge loop is the critical path of the unit. The layer compares, the
+survivor masks, the group emptiness, the fold choice and the 128-bit record
+mux close in one cycle because same-tile footprints back to back must not
+stall, so every compare is moved into S. There the tile range is compared
+against every value that the record can hold at M. These are the four
+endpoints of the selected record and, for a footprint right behind a
+same-tile one, the endpoints that the one ahead can produce. Every merged low
+comes from that footprint's a0, a1 or tile minimum, and every merged high
+from its b0, b1 or tile maximum. The compare bits are registered with the
+depth function folded in. The merged record carries a provenance tag that
+says which candidate each endpoint took, so at M a few gates choose the
+compares of a bypassed record. The nine possible fold widths are subtracted
+from register values in parallel, and the fold is computed for each of the
+three ways in which the survivors can fall and chosen late by the group bits.
+In synthesis the loop met the 1,142.8 ps period with 300 ps of extra
+uncertainty. That is an estimate only, and the placed figures are in the run
+records.
+
+Write buffer
+------------
+
+Each lane has WBUF_ENTRIES = 10 entries. An entry holds a state
+(free, dirty or written), the bank and entry address (together the index),
+the 128-bit record and a stale bit, and an age matrix orders the entries.
+
+- At W, a footprint with coverage in the lane writes its new record. A
+  non-stale entry with the same index, dirty or written, is overwritten and
+  becomes dirty and the youngest. Otherwise the lowest-numbered free entry is
+  allocated, dirty and youngest. There are no clean entries, so the valid bit
+  and the bank always agree once the buffer drains.
+- In every cycle, each bank that is not read at D in that cycle writes its
+  oldest dirty entry, stale or not. Reads have priority.
+- An entry written to its bank in cycle w stays visible for one cycle. It
+  matches at S in cycle w+1 and is free from cycle w+2. A read issued in
+  cycle w-1 reaches S in cycle w+1 and finds the entry, and a read in cycle
+  w+1 or later finds the bank already written. A second visible cycle would
+  serve no lookup, because a footprint at S in cycle w+2 read its bank at D
+  in cycle w, and a bank is never written in a cycle in which it is read. An
+  entry overwritten while written becomes dirty again.
+- At S the footprint compares its index with every non-stale entry that is
+  dirty or written. At most one matches.
+
+Raster order over the whole bin never waits for a bank, because two of the
+three banks are free in every cycle. Narrower raster-order rectangles can
+make a write wait one cycle (see Credits and slot sizing). Traffic that reads
+one bank every cycle (index stride 3) fills the buffer, and ``ras_ready``
+then falls until it drains.
+
+Credits and slot sizing
+=======================
+
+``ras_ready`` is a register and the only flow control. Every FOOTPRINT
+transfer takes one credit from each lane and one output credit.
+Configuration packets and BIN_START take none.
+
+- A lane credit comes back when the footprint leaves W without allocating an
+  entry (no coverage in the lane, or it overwrote an entry), or when the entry
+  that it allocated becomes free.
+- An output credit comes back when a result is transferred on ``res_*``.
+- ``ras_ready`` for the next cycle is high when the unit is not in reset and
+  every lane's credit count and the output credit count, after this cycle's
+  take and returns, are at least 1.
+
+The output slots are the output register that drives ``res_*`` and a queue
+behind it, OUTPUT_SLOTS = 7 in all. Results leave in footprint order.
+
+Each credit-counted store is sized from the life of one slot, from the cycle
+in which the credit is taken to the cycle in which it can be taken again. The
+slot simulation in model/ (``python3 model/slots.py``) replays the credit and
+write buffer timing for raster-order traffic into an always-ready sink, over a
+full bin and over rectangles of every width from 1 to 32 footprints, and it
+gives the smallest sizes for which ``ras_ready`` never falls. The RTL takes
+them from its package.
+
+- A lane credit is taken at the accept (cycle 0). The entry is allocated at
+  the end of W (cycle 5), written to its bank in cycle 6 at the earliest,
+  visible at S in cycle 7 and free in cycle 8, when the credit returns.
+  Through the registered ``ras_ready`` the credit is usable again in cycle 9,
+  so a slot lives 9 cycles when its write does not wait.
+- In raster-order rectangles of width 3, 4, 7, 10 and so on up to 31, a write
+  waits one cycle for its bank, because footprint j+5 reads the same bank at
+  D in the cycle in which footprint j would write. Across one row end the
+  index step from j to j+5 is 37 - w, a multiple of 3 for widths 4 to 31 in
+  steps of 3, and across two row ends (width 3) it is 69 - 2w = 63. The
+  longest life is therefore 10 cycles, and WBUF_ENTRIES is 10. With 9 entries
+  these widths stall, in 594 of the simulated raster sequences.
+- An output credit is taken at the accept (cycle 0). The result enters the
+  output register at the end of W (cycle 5) and transfers in cycle 6, and the
+  credit is usable again in cycle 7, so OUTPUT_SLOTS is 7.
+
+The simulation also replays other traffic. Stride-3 footprints are accepted
+10 in a row, and then ``ras_ready`` alternates between 4 cycles low and 4
+high, about 130 samples per cycle, with correct results in order. Random
+traffic with random back-pressure, over 20 seeds, never finds the buffer full
+at an allocation, and its results equal those of the functional model.
+
+Resets
+======
+
+``rst_n`` and ``fab_rst_n`` are asynchronous, active low inputs. Each enters a
+two-flop synchronizer in its own domain and then acts synchronously, since no
+kit scan flop has an asynchronous reset. Registers that no reset needs to
+clear have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - raster (``rst_n``)
+     - stage flags, credits (back to full), output register and queue, write
+       buffer (pending writes are dropped), configuration (LESS, pending and
+       bin clear depth 0xFFFF), all 3,072 valid bits
+     - bank contents, which the valid bits make unread. The fabric side
+       keeps running.
+   * - fabric (``fab_rst_n``)
+     - the two L2 stage valid flags
+     - everything else. The raster side keeps running.
+
+Each reset must be low across at least 4 rising edges of its own clock. Two
+edges carry the low level through the synchronizer, the third applies the
+synchronous clear, and the fourth covers an edge that the first flop misses
+when the input changes close to it. Every register that the reset clears
+does so in one edge, and a clock gate in front of such registers has the
+reset in its enable, so one applied edge is enough.
+
+No port may take or give a transfer while the logic behind it is in reset.
+``ras_ready``, ``res_valid`` and ``l2_out_valid`` are therefore each the AND
+of their register and the inverted synchronized reset of their domain. The
+synchronized reset asserts at the second rising edge after the reset input
+falls, or at the third when the input falls close to an edge. A transfer can
+still complete at that edge, and none at a later one. After ``rst_n`` rises,
+the synchronized reset is released at the second or third edge and the ready
+register rises one edge later, so ``ras_ready`` rises at the third or fourth
+edge. The cycle rules for both resets, the fabric reset window on the L2 port
+and what is lost are given in the interface document (Apatite-HiZ interface,
+section Resets).
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - func
+     - ``clk`` 1.1428 ns (875 MHz) and ``fab_clk`` 0.9523 ns (1.05 GHz),
+       asynchronous to each other
+     - ``scan_en`` = 0
+   * - shift
+     - one 10 ns scan clock (100 MHz) on both ``clk`` and ``fab_clk``
+     - ``scan_en`` = 1
+
+No signal passes between the raster and fabric domains. The only
+asynchronous inputs are the two resets, each into its synchronizer, and their
+paths carry a bounded maximum delay. Setup uncertainty is 3% of each period
+(34.3 ps raster, 28.6 ps fabric) and hold uncertainty 8 ps.
+
+Clock gating
+------------
+
+Clock gates are kit ICG cells behind a wrapper, with their test enable on
+``scan_en``. We gate the input register on the accept, each lane's stage
+registers on the incoming stage valid, the write buffer and output queue
+entries on their write enable, the configuration registers on their packet,
+and the L2 data stages on the incoming valid, in eight groups per stage. A
+gate in front of registers that the reset must clear has the synchronized
+reset in its enable. Small control registers (valid flags, counters and
+state bits) stay ungated.
+
+Clock tree
+----------
+
+The registers at each clock's ports must arrive within 5% of the period of
+the mean arrival of all its registers (57 ps raster, 48 ps fabric). Port
+registers therefore sit behind gates like the bulk, and the tree adds delay to
+the few ungated ones. The fabric tree is balanced between its west group
+(stage 1) and its east group (stage 2).
+
+The bank clock pins are fed about 50 ps before the register mean. The banks
+need 50 ps of hold at every corner (typical-only model, estimate), and the
+earlier capture clock gives their 1,656 input pins that margin (12 banks of
+128 write data, 8 address, enable and write). The paths into the banks (the
+D-stage address and the write data from the buffer) lose the same 50 ps of
+setup and have the slack for it. The read path, launched early, gains it.
+
+Scan
+----
+
+Full scan uses the kit's SDFH flops in 16 chains whose lengths differ by at
+most one flop. With about 15,000 flops (estimate until the first synthesis), a
+chain holds about 940 and a load takes about 9.4 us at 100 MHz. The one chain
+that passes from the fabric to the raster domain has a lockup latch at the
+boundary. No chain ends on a synchronizer's first stage. ``scan_en`` has its
+own buffer tree and is also the test enable of every clock gate. In the RTL
+``scan_out`` is tied to zero and ``scan_in`` is unread, and the flow stitches
+the chains.
+
+Memories
+========
+
+The twelve banks are the ASAP7 platform's ``fakeram_256x128`` (16.72 x 84.0
+um) behind the ``hiz_bank`` wrapper. Lane l bank b is
+``g_lane[l].u_lane.g_bank[b].u_bank``. The macro's pins are on M4 along one long
+edge, with read data in the lower part, write data in the middle and address
+and controls at the top, and M1 to M4 are blocked over it. Its model has
+typical timing only (218 ps clock to output, 50 ps setup and hold), so its
+instances carry a 10% derate and every figure that rests on it is an
+estimate. Its behavioural model ORs writes into the stored word, so the
+project keeps its own model of the bank for simulation.
+
+Floorplan
+=========
+
+Die and core
+------------
+
+The die is a 3:2 rectangle with its long side east-west. The core is sized for
+50% utilization, counting the synthesized cell area and the twelve macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Area
+   * - about 15,000 scan flops at 0.36 um2
+     - 5,400 um2
+   * - about 35,000 other cells at about 0.07 um2
+     - 2,500 um2
+   * - cells, rounded up
+     - 8,000 um2 (estimate)
+   * - twelve banks at 16.72 x 84.0 um
+     - 16,854 um2
+   * - core at 50%
+     - about 49,700 um2
+
+A 3:2 core of 49,700 um2 has a height of sqrt(49,700 / 1.5), about 182 um, and a
+width of about 273 um. The first synthesis gives the real cell area, and the
+core is recomputed from it.
+
+Bank row
+--------
+
+The banks form one row across the middle of the core, standing with their
+84 um side north-south, in orientations R0 and MY only. They are placed as six
+facing pairs, MY on the west and R0 on the east, with an 8 um pin channel
+between each pair's pins. Lanes run west to east. Lane 0 takes pair 0 and the
+west bank of pair 1, lane 1 the east bank of pair 1 and pair 2, and lanes 2
+and 3 likewise take pairs 3 to 5. The row uses 12 x 16.72 + 6 x 8, about 249
+um of the 273 um core width. The rest is split between the five gaps where the
+backs of pairs meet and the two row ends, where the L2 stages sit.
+
+Each channel carries two banks' pins. The 276 address, control and write-data
+wires leave it northward and the 256 read-data wires southward, on M3, M5 and
+M7. The read data sits in the lower part of each bank, so the read registers
+sit in the south band right at the channel's end.
+
+Bands
+-----
+
+The row leaves a band of about 49 um above and below it.
+
+- North band: the input register under the ``ras_*`` pins, decode,
+  configuration and the bound unit at the centre, and for each lane its
+  D-stage logic, valid bits and write buffer above its banks, next to the
+  address and write-data pins.
+- South band: for each lane its read registers, select, merge loop and W stage
+  below its banks, next to the read-data pins, then the output queue and
+  result register at the centre under the ``res_*`` pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Edge
+     - Pins
+     - Layer
+   * - north
+     - ``ras_*``, with the ``ras_cover`` bits of lane l above lane l. ``clk``,
+       ``rst_n``, ``fab_clk``, ``fab_rst_n``, ``scan_en`` and ``scan_in``
+       near the centre.
+     - M5
+   * - south
+     - ``res_*``, with the ``res_cover`` bits of lane l below lane l.
+       ``scan_out``.
+     - M5
+   * - west
+     - ``l2_in_valid`` and ``l2_in_data``
+     - M6
+   * - east
+     - ``l2_out_valid`` and ``l2_out_data``, at the same heights as their
+       west twins bit for bit
+     - M6
+
+The north edge holds 378 pins, about 0.72 um apart on average. The 553 L2 pins
+of each side sit on every other M6 track (0.128 um), which takes about 71 um
+of the bank row's 84 um height. The pin order of the crossing bus is a
+hand-off file written by the floorplan script, so that the neighbours abut
+straight.
+
+L2 corridor
+-----------
+
+The L2 return runs over the bank row on M6, with M5 and M7 left to the lanes.
+Stage 1 sits at the west end of the row and stage 2 at the east end. The
+segment between them is about 260 um long, too long for one flop to drive on
+M6 within the slew limit, so it is split into about seven buffered segments
+with the buffers in the pin channels.
+
+Power grid and layers
+---------------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M8 and M9 straps, and
+M5 straps over the banks that join the banks' M4 supply pins. The via stacks
+from the M5 straps to M8 pass the M6 corridor at the strap pitch and take a few
+of its tracks. The static drop limit is 2.5% of the supply on each rail,
+taken with 3 mW for each SRAM, and it is the block's whole share.
+
+Timing budgets
+==============
+
+Budgets are at SS with 5% OCV on cells and nets and 10% on the banks. Port
+budgets count from the mean clock arrival at the registers of their clock. We
+take 33 ps setup and 94 ps clock to output for the kit's scan flop at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Path
+     - Derivation
+     - Budget
+   * - merge loop, M to M
+     - (1,142.8 - 34.3 uncertainty - 33 setup - 8 clock OCV) / 1.05 - 94
+     - about 920 ps of logic
+   * - ``ras_*`` inputs to the input register, and ``ras_ready`` out
+     - 1,142.8 - 515 - 34.3
+     - 594 ps
+   * - output register to ``res_*``, and ``res_ready`` in
+     - 1,142.8 - 460 - 34.3
+     - 649 ps
+   * - ``l2_in`` to stage 1, stage 2 to ``l2_out``
+     - 952.4 - 475 - 28.6
+     - about 450 ps
+   * - stage 1 to stage 2 across the die
+     - (952.4 - 28.6 - 33 - 15 clock OCV) / 1.05 - 94
+     - about 740 ps
+   * - bank clock to output to the read register
+     - 218 x 1.10 (estimate)
+     - about 240 ps of 1,143
+
+The 649 ps to ``res_*`` is generous, so results leave from a flop through one
+buffer. The 740 ps of the L2 middle segment covers about 260 um in seven
+segments, about 100 ps each. The neighbour budgets hold in both directions of
+each interface, 515 ps for ``ras_ready`` and 460 ps for ``res_ready``.
+
+Late kit update
+===============
+
+After the RTL freeze the foundry's late release arrives. A project script
+builds it from the installed kit into the build folder, and the frozen design
+keeps using the installed kit unchanged.
+
+- It bans the smallest XOR, XNOR, NAND3 and NOR3 cells in every Vt
+  (``XOR2xp5``, ``XNOR2xp5``, ``NAND3xp33`` and ``NOR3xp33``), and the smallest
+  SLVT inverter and buffer (``INVxp33`` and ``BUFx2`` in SLVT).
+- It raises M1 to M4 capacitance by 10% in both the layer RC and the
+  extraction rules.
+
+The update is taken as a planned ECO on the routed frozen database. The ECO
+script loads that database with the updated kit and marks the banned cells as
+not to be used. It swaps each banned instance in place for the nearest
+allowed cell of the same function (the next drive in the same Vt), and
+legalizes the few cells that grow. Timing is then repaired under the new RC
+by sizing and buffering with allowed cells only, and the touched nets are
+routed again. The ECO leaves no banned cell and meets the same limits. The
+frozen RTL and scripts stay as they are, so make still rebuilds the frozen
+database. Any RTL or test change goes as a patch in eco/ that make applies to
+a copy. We leave setup slack and placement room near the dense logic (the
+merge loops and the write buffers) so that sizing absorbs the update.
+
+Verification
+============
+
+Model
+-----
+
+The Python reference model in model/ implements this specification bit for
+bit. It generates the case files that the testbench reads, and it gives the
+expected result of every footprint. The slot simulation in model/ replays the
+credit and write-buffer timing and sets WBUF_ENTRIES and OUTPUT_SLOTS.
+
+Case files
+----------
+
+Case files stand in tests/cases/ and are written by the model's generator.
+Lines that start with ``//`` are comments, and the generator writes one header
+line saying that it generated the file and how.
+
+``tests/cases/<name>_packets.hex`` holds one packet per line as 96 hex digits,
+a 384-bit word readable by ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - 383
+     - end marker, 1 only on the last line, which carries no packet
+   * - 375:374
+     - kind
+   * - 373:362
+     - tag
+   * - 361:357
+     - x
+   * - 356:352
+     - y
+   * - 351:96
+     - cover
+   * - 95:64
+     - z0
+   * - 63:32
+     - dzdx
+   * - 31:0
+     - dzdy
+
+``tests/cases/<name>_results.hex`` holds one expected result per FOOTPRINT
+packet, in order, as 72 hex digits, a 288-bit word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - 287
+     - end marker, last line only
+   * - 277:266
+     - tag
+   * - 265:261
+     - x
+   * - 260:256
+     - y
+   * - 255:0
+     - cover
+
+All other bits are zero.
+
+Testbench
+---------
+
+The self-checking top-level testbench is written from this specification and
+the interface document, and it compares every result with the model's rules.
+It has these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - workload
+     - raster-order footprints over several bins with the source always valid
+       and the sink always ready. Prints ``FIGURE samples_per_cycle`` (64 x
+       tiles accepted over the cycles from the first footprint after a bin
+       start to the last of that bin, with no configuration packet between)
+       and ``FIGURE latency_cycles``, and gives the activity for power.
+   * - same_tile
+     - same-tile footprints 1 to 8 apart, a fully culled footprint followed by
+       same-tile footprints 1 to 5 behind, and reads just before and after a
+       buffered write reaches its bank (6, 7 and 8 apart)
+   * - bin_start
+     - bin starts between same-tile footprints, with buffered writes in
+       flight, and two or more bin starts close together, back to back
+       included
+   * - depth_func
+     - every depth function and clear depth change, with clear depth 1.0 and
+       triangles just in front of it
+   * - stride3
+     - footprints on one bank every cycle, ``ras_ready`` falling and rising,
+       results in order
+   * - rectangles
+     - raster-order rectangles of every width from 1 to 32 into an always-ready
+       sink, ``ras_ready`` never low
+   * - random
+     - random packets, random ``ras_valid`` and ``res_ready``
+   * - raster_reset
+     - ``rst_n`` at its minimum length in mid-traffic and from a random start,
+       a transfer in the first possible cycle after it, and a footprint before
+       any configuration packet
+   * - fabric_reset
+     - ``fab_rst_n`` at its minimum length in mid-traffic, with beats at both
+       edges of the reset window
+   * - both_resets
+     - both resets at minimum length, together and offset, in each cycle of a
+       ``ras_*`` transfer and of an L2 beat's passage
+   * - cases
+     - the packet and result files in tests/cases/
+
+``FIGURE latency_cycles`` is the largest accept-to-result delay and is
+printed only by runs whose sink is always ready. The specification's goals
+are at least 256 samples per cycle and at most 10 cycles of latency.
+
+Sign-off
+--------
+
+Sign-off is the installed ``signoff`` command. ``signoff/apatite_hiz.toml``
+configures the frozen database and ``signoff/apatite_hiz_eco.toml`` the kit
+update ECO, with its ``[frozen]`` table. Both include the specification's
+limits in ``signoff/apatite_hiz.limits.toml``, and the outline joins those
+limits at the RTL freeze. The project's own scripts cover what the command
+does not measure: utilization and the floorplan targets, the SLVT share (at
+most 35% of cells), skew and insertion delay, a scan shift simulation through
+every chain, and a four-state simulation in which no control output is
+unknown after reset. The RTL is not frozen yet.
+
+First synthesis
+---------------
+
+The cell count and area of the first synthesis are recorded in the run
+records. The core size and the scan chain length above are updated from
+them.
