@@ -1,0 +1,149 @@
+# Stage rules of the block flow
+#
+# A stage reruns when the content of its inputs changes. Each stage has a
+# stamp that holds the hashes of its inputs and settings; the stamp is
+# rewritten only when these differ, so its date moves only then.
+
+DESIGN ?= apatite_hiz
+BUILD ?= build/$(DESIGN)
+PYTHON ?= python3
+
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC = constraints/apatite_hiz_func.sdc
+SDC_SHIFT = constraints/apatite_hiz_shift.sdc
+
+STAMPS = $(BUILD)/stamps
+LOGS = $(BUILD)/logs
+
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,SETTINGS)
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "stamp $(notdir $@) changed"; fi
+endef
+
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC)
+
+# $(call run_stage,NAME)
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "stage $(1)"
+	@$(STAGE_ENV) $(PLACE) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+STAGE_SCRIPTS = flow/setup.tcl $(SDC_FUNC)
+
+# synthesis
+$(STAMPS)/synth.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) FORCE
+	$(call stamp,$(TOP) $(RTL) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS)
+	@echo "stage synth"
+	@rm -rf $(BUILD)/stages
+	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL)" SYNTH_SDC=$(SDC_FUNC) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+
+# floorplan and grid
+$(STAMPS)/floorplan.sum: $(BUILD)/synth.v flow/floorplan.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE) $(PLATFORM_DIR))
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_stage,floorplan)
+
+$(STAMPS)/pdn.sum: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.sum
+	$(call run_stage,pdn)
+
+# scan swap after the floorplan
+$(STAMPS)/scan_swap.sum: $(BUILD)/2_2_pdn.odb flow/scan_swap.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(BUILD)/2_3_scan_swap.odb: $(STAMPS)/scan_swap.sum
+	$(call run_stage,scan_swap)
+
+# placement, with the scan stitch after the first global placement
+$(STAMPS)/global_place.sum: $(BUILD)/2_3_scan_swap.odb flow/global_place.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place.sum
+	$(call run_stage,global_place)
+
+$(STAMPS)/scan_stitch.sum: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
+	$(call run_stage,scan_stitch)
+
+$(STAMPS)/detail_place.sum: $(BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(BUILD)/3_3_place.odb: $(STAMPS)/detail_place.sum
+	$(call run_stage,detail_place)
+
+# placed timing
+$(STAMPS)/report_timing.sum: $(BUILD)/3_3_place.odb flow/report_timing.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(BUILD)/timing.tsv: $(STAMPS)/report_timing.sum
+	$(call run_stage,report_timing)
+
+# flow checks: unconstrained ends, constraints that match nothing, macros
+# and supplies, in each mode
+$(STAMPS)/check_flow.sum: $(BUILD)/3_3_place.odb flow/check_flow.tcl $(SDC_SHIFT) $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(BUILD)/check_flow.tsv: $(STAMPS)/check_flow.sum
+	@mkdir -p $(LOGS)
+	@echo "stage check_flow"
+	@rm -f $@
+	@for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
+	  $(STAGE_ENV) CHECK_MODE=$${mode%%:*} SDC_FILE=$${mode#*:} $(PLACE) flow/check_flow.tcl \
+	    > $(LOGS)/check_flow_$${mode%%:*}.log 2>&1 || { grep FAIL $(LOGS)/check_flow_$${mode%%:*}.log | head -30; tail -3 $(LOGS)/check_flow_$${mode%%:*}.log; exit 1; }; \
+	done
+	@cat $(BUILD)/check_flow_func.tsv $(BUILD)/check_flow_shift.tsv > $@
+
+# pictures
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# equivalence of the stitched, placed netlist against the RTL
+EQ_DIR = $(BUILD)/equivalence
+$(STAMPS)/equivalence.sum: $(BUILD)/3_3_place.odb $(BUILD)/synth.v $(RTL) flow/write_netlist.tcl $(EQUIVALENCE_SCRIPT) FORCE
+	$(call stamp,$(EQUIVALENCE) $(EQUIVALENCE_BUDGET_S))
+$(EQ_DIR)/pass: $(STAMPS)/equivalence.sum
+	@rm -f $@
+	@$(STAGE_ENV) NETLIST_STAGE=3_3_place NETLIST_OUT=$(BUILD)/3_3_place.v $(PLACE) flow/write_netlist.tcl > $(LOGS)/write_netlist.log 2>&1 \
+	  || { tail -20 $(LOGS)/write_netlist.log; exit 1; }
+	@EQ_DIR=$(EQ_DIR) TOP=$(TOP) RTL="$(RTL)" NETLIST=$(BUILD)/3_3_place.v STAGES=$(BUILD)/stages \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REFERENCE="$(REFERENCE)" EQUIVALENCE="$(EQUIVALENCE)" \
+	  BUDGET_S=$(EQUIVALENCE_BUDGET_S) bash $(EQUIVALENCE_SCRIPT)
+	@touch $@
+
+# floorplan and scan targets, and the known faults of the bad case
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --setup flow/setup.tcl --lef-dir $(PLATFORM_DIR)/lef
+BAD_CASE = tests/cases/floorplan_bad
+$(BUILD)/check_floorplan.txt: $(BUILD)/3_3_place.odb $(BUILD)/2_1_floorplan.odb scripts/check_floorplan.py FORCE
+	@$(CHECK_FLOORPLAN) --def $(BAD_CASE)/placed.def --floorplan-def $(BAD_CASE)/placed.def \
+	  --pin-order $(BAD_CASE)/l2_pin_order.tsv > $(BUILD)/check_floorplan_bad.txt; \
+	  status=$$?; grep -e '^FAIL' -e '^floorplan' $(BUILD)/check_floorplan_bad.txt; \
+	  if [ $$status -ne 1 ]; then echo "the bad case was not refused (exit $$status)"; exit 1; fi; \
+	  for fault in "u_ram (S)" "ras_valid not on the north edge" "same heights" "chain lengths 2 to 4"; do \
+	    grep -qF "$$fault" $(BUILD)/check_floorplan_bad.txt || { echo "the bad case passed: $$fault"; exit 1; }; \
+	  done; echo "bad case refused as it should be"
+	$(CHECK_FLOORPLAN) --def $(BUILD)/3_3_place.def --floorplan-def $(BUILD)/2_1_floorplan.def \
+	  --pin-order $(BUILD)/l2_pin_order.tsv > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: flow-synth flow-floorplan flow-place flow-ci flow-equivalence flow-early flow-check-floorplan flow-clean
+flow-synth: $(BUILD)/synth.v
+flow-floorplan: $(BUILD)/2_2_pdn.odb
+flow-place: $(BUILD)/3_3_place.odb $(BUILD)/timing.tsv
+flow-ci: $(BUILD)/3_3_place.odb $(BUILD)/timing.tsv $(BUILD)/check_flow.tsv
+	@cat $(BUILD)/timing.tsv
+flow-equivalence: $(EQ_DIR)/pass
+flow-early: $(BUILD)/3_3_place.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_3_place.def
+flow-check-floorplan: $(BUILD)/check_floorplan.txt
+flow-clean:
+	rm -rf $(BUILD)
