@@ -154,7 +154,18 @@ module hiz_output
   logic                   output_clk;
   logic [RESULT_BITS-1:0] output_next;
 
-  assign output_next = queue_empty ? w_result : queue_data[read_pointer];
+  logic [RESULT_BITS-1:0] queue_head;
+
+  // The pointer never passes the last entry, and the AND-OR form keeps the
+  // unused pointer codes from reading outside the queue.
+  always_comb begin
+    queue_head = '0;
+    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+      queue_head = queue_head | ({RESULT_BITS{read_pointer == POINTER_BITS'(e)}} & queue_data[e]);
+    end
+  end
+
+  assign output_next = queue_empty ? w_result : queue_head;
 
   hiz_clock_gate u_output_gate (
     .clk         (clk),
