@@ -24,3 +24,6 @@ EQUIVALENCE_BUDGET_S ?= 1200
 
 # sign-off
 SIGNOFF = signoff
+
+# gate-level simulation of netlists (poppy), for the scan shift and reset checks
+SIMULATE_NETLIST = poppy sim -nospecify --threads 4
