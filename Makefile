@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: synth floorplan place ci-flow equivalence early check-floorplan clean
 synth: flow-synth

@@ -1,0 +1,67 @@
+# Own sign-off checks: scan shift, reset from X, SLVT share and clock tree
+
+BUILD ?= build/apatite_hiz
+PYTHON ?= python3
+CHECKS ?= $(BUILD)/checks
+
+SCAN_NETLIST ?= $(BUILD)/3_3_place.v
+RESET_NETLIST ?= $(SCAN_NETLIST)
+SLVT_LAYOUT ?= $(BUILD)/3_3_place.def
+CLOCK_DB ?= $(BUILD)/3_3_place.odb
+CLOCK_SPEF ?=
+CLOCK_CORNERS ?= SS TT FF
+BANK_MODEL = tb/fakeram_256x128.sv
+BAD_NETLIST = $(PYTHON) tests/cases/netlist_bad/make_case.py
+export SIMULATE_NETLIST
+
+.PHONY: check-scan check-reset-x check-slvt check-clocks
+
+# The checks take the layout as it stands and never start the flow's stages.
+# Only a missing placed netlist is written, from the placed layout.
+$(BUILD)/3_3_place.v:
+	@mkdir -p $(BUILD)/logs
+	$(STAGE_ENV) NETLIST_STAGE=3_3_place NETLIST_OUT=$@ $(PLACE) flow/write_netlist.tcl > $(BUILD)/logs/write_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/write_netlist.log; exit 1; }
+
+# $(call refused,LOG,COMMAND): the command must fail on its bad case
+define refused
+	@mkdir -p $(CHECKS)
+	@if $(2) > $(CHECKS)/$(1) 2>&1; then cat $(CHECKS)/$(1); echo "the bad case $(1) was not refused"; exit 1; fi
+	@grep FAIL $(CHECKS)/$(1) | tail -1; echo "bad case $(1) refused as it should be"
+endef
+
+# $(call judged,LOG,COMMAND)
+define judged
+	@mkdir -p $(CHECKS)
+	@$(2) > $(CHECKS)/$(1) 2>&1; status=$$?; cat $(CHECKS)/$(1); exit $$status
+endef
+
+check-scan: | $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS)
+	@$(BAD_NETLIST) --netlist $(SCAN_NETLIST) --fault scan-swap --out $(CHECKS)/scan_swap.v
+	$(call refused,scan_swap.txt,$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/scan_swap.v --work $(CHECKS)/scan_swap)
+	@$(BAD_NETLIST) --netlist $(SCAN_NETLIST) --fault scan-gate --out $(CHECKS)/scan_gate.v
+	$(call refused,scan_gate.txt,$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/scan_gate.v --work $(CHECKS)/scan_gate)
+	$(call judged,scan_shift.txt,$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(CHECKS)/scan --bank-model $(BANK_MODEL))
+
+check-reset-x: | $(RESET_NETLIST)
+	@mkdir -p $(CHECKS)
+	@$(BAD_NETLIST) --netlist $(RESET_NETLIST) --fault reset-hold --out $(CHECKS)/reset_hold.v
+	$(call refused,reset_hold.txt,$(PYTHON) scripts/reset_xcheck.py --netlist $(CHECKS)/reset_hold.v --work $(CHECKS)/reset_hold)
+	$(call judged,reset_xcheck.txt,$(PYTHON) scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --work $(CHECKS)/reset --bank-model $(BANK_MODEL))
+
+check-slvt:
+	$(call refused,slvt_bad.txt,$(PYTHON) scripts/slvt_share.py tests/cases/slvt_bad/placed.def)
+	$(call judged,slvt_share.txt,$(PYTHON) scripts/slvt_share.py $(SLVT_LAYOUT))
+
+# Each corner and mode has a session of its own, as sign-off times them.
+check-clocks:
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in $(CLOCK_CORNERS); do for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	    CLOCK_MODE=$${mode%%:*} CLOCK_SDC=$${mode#*:} $(PLACE) scripts/clock_report.tcl \
+	    > $(CHECKS)/clocks_$${mode%%:*}_$$corner.log 2>&1 || status=1; \
+	  grep -e '^clock report' -e '^FAIL' -e '^  ' -e '^[a-z_]* [(t]' -e '^clock slew' -e '^bank inputs' \
+	    $(CHECKS)/clocks_$${mode%%:*}_$$corner.log || { tail -5 $(CHECKS)/clocks_$${mode%%:*}_$$corner.log; status=1; }; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "clocks FAIL"; exit 1; fi; echo "clocks PASS"
