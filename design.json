@@ -49,9 +49,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=same_tile",
+      "+test=bin_start",
+      "+test=depth_func",
+      "+test=stride3",
+      "+test=rectangles",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=raster_reset",
+      "+test=fabric_reset",
+      "+test=both_resets",
+      "+test=cases +case=tests/cases/directed,tests/cases/raster,tests/cases/random"
     ]
   },
   "spec": "doc/plan.rst",
