@@ -185,7 +185,15 @@ module hiz_write_buffer
     end
   end
 
-  assign entry_freed = written & ~take;
+  // The credit comes back in the first cycle the entry is free, as the buffer
+  // is sized from that slot life.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_freed <= '0;
+    end else begin
+      entry_freed <= written & ~take;
+    end
+  end
 
   // entry contents
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
