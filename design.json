@@ -62,7 +62,7 @@
       "+test=raster_reset",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=cases +case=tests/cases/directed,tests/cases/raster,tests/cases/random"
+      "+test=cases +case=tests/cases/directed,tests/cases/raster,tests/cases/random,tests/cases/banks,tests/cases/banks_stalls"
     ]
   },
   "spec": "doc/plan.rst",

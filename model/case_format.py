@@ -4,6 +4,8 @@ PACKET_DIGITS = 96
 RESULT_DIGITS = 72
 PACKET_END = 1 << 383
 RESULT_END = 1 << 287
+ACCEPT_DIGITS = 16
+ACCEPT_END = 1 << 63
 
 
 def encode_packet(kind, tag=0, x=0, y=0, cover=0, z0=0, dzdx=0, dzdy=0):
@@ -47,6 +49,21 @@ def format_results(header, results):
     return format_lines(header, (encode_result(*result) for result in results), RESULT_DIGITS, RESULT_END)
 
 
+def encode_sink(ready_cycles, stall_cycles):
+    return ACCEPT_END | ((ready_cycles & 0xFFFF) << 16) | (stall_cycles & 0xFFFF)
+
+
+def decode_sink(word):
+    return (word >> 16) & 0xFFFF, word & 0xFFFF
+
+
+def format_accepts(header, cycles, ready_cycles=1, stall_cycles=0):
+    lines = [f"// {header}"]
+    lines += [f"{cycle:0{ACCEPT_DIGITS}x}" for cycle in cycles]
+    lines.append(f"{encode_sink(ready_cycles, stall_cycles):0{ACCEPT_DIGITS}x}")
+    return "\n".join(lines) + "\n"
+
+
 def read_words(path, digits, end_marker):
     words = []
     with open(path) as stream:
@@ -70,6 +87,23 @@ def read_packets(path):
 def read_results(path):
     from hiz_model import Result
     return [Result(*decode_result(word)) for word in read_words(path, RESULT_DIGITS, RESULT_END)]
+
+
+def read_accepts(path):
+    """Acceptance cycles and the sink pattern (ready cycles, stall cycles) of an accepts file."""
+    words = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            if len(line) != ACCEPT_DIGITS:
+                raise ValueError(f"{path}:{number}: expected {ACCEPT_DIGITS} hex digits, found {len(line)}")
+            word = int(line, 16)
+            if word & ACCEPT_END:
+                return words, decode_sink(word)
+            words.append(word)
+    raise ValueError(f"{path}: no end marker")
 
 
 def read_header(path):

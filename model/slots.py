@@ -10,6 +10,10 @@ from hiz_model import (BIN_START, CLEAR_DEPTH, CODE_MAX, DEPTH_FUNC, FOOTPRINT, 
 
 BANKS = 3
 VISIBLE_CYCLES = 1
+
+# The sizes that sizes() finds and the RTL package holds
+WBUF_ENTRIES = 10
+OUTPUT_SLOTS = 7
 FULL_COVER = (1 << 256) - 1
 
 # Stage positions, cycle 0 = transfer
@@ -30,6 +34,7 @@ class Entry:
         self.dirty_since = 0
         self.written_cycle = None
         self.owner = None
+        self.credit_returned = False
 
 
 class Lane:
@@ -82,6 +87,7 @@ class SlotSimulation:
         # Statistics
         self.results = []
         self.accept_cycles = []
+        self.packet_cycles = []
         self.result_cycles = []
         self.ready_trace = []
         self.stall_cycles = 0
@@ -104,6 +110,7 @@ class SlotSimulation:
             if offered and self.ras_ready:
                 accepted = pending[position]
                 position += 1
+                self.packet_cycles.append(self.cycle)
             elif offered:
                 self.stall_cycles += 1
             self.ready_trace.append(self.ras_ready)
@@ -130,10 +137,14 @@ class SlotSimulation:
         # Written entries stay visible for one cycle after their bank write
         for lane_number, lane in enumerate(self.lanes):
             for entry in lane.entries:
-                if entry.state == "written" and entry.written_cycle <= cycle - 1 - VISIBLE_CYCLES:
-                    entry.state = "free"
+                if entry.state != "written":
+                    continue
+                if not entry.credit_returned and entry.written_cycle <= cycle - 1 - VISIBLE_CYCLES:
+                    entry.credit_returned = True
                     lane_returns[lane_number] += 1
                     self.note_lane_return(entry.owner)
+                if entry.written_cycle <= cycle - 1 - VISIBLE_CYCLES:
+                    entry.state = "free"
 
         # Result transfer (a result is visible the cycle after it enters)
         if self.output_queue and res_ready:
@@ -279,6 +290,11 @@ class SlotSimulation:
                     entry.state = "dirty"
                     entry.age = self.age_counter
                     entry.dirty_since = self.cycle + 1
+                    if entry.credit_returned:
+                        # The entry's credit is already back, so the overwriting footprint keeps its own
+                        entry.credit_returned = False
+                        entry.owner = write
+                        return False
                     return True
         free = [entry for entry in lane.entries if entry.state == "free"]
         if not free:
@@ -292,6 +308,7 @@ class SlotSimulation:
         entry.age = self.age_counter
         entry.dirty_since = self.cycle + 1
         entry.written_cycle = None
+        entry.credit_returned = False
         return False
 
 

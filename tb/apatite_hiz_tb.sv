@@ -29,10 +29,12 @@ module apatite_hiz_tb;
   localparam int OP_FABRIC_RESET = 3;
   localparam int OP_DRAIN = 4;
   localparam int OP_SINK = 5;
+  localparam int OP_TIMED = 6;
 
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_BURSTS = 2;
+  localparam int SINK_PERIODIC = 3;
 
   localparam longint ONE = 64'sd16777216;
 
@@ -53,6 +55,7 @@ module apatite_hiz_tb;
     packet_t packet;
     bit has_expect;
     logic [287:0] expect_word;
+    longint accept_offset;
   } item_t;
 
   typedef struct {
@@ -435,6 +438,7 @@ module apatite_hiz_tb;
     item.packet = '0;
     item.has_expect = 0;
     item.expect_word = '0;
+    item.accept_offset = -1;
     stimulus.push_back(item);
   endfunction
 
@@ -445,6 +449,7 @@ module apatite_hiz_tb;
     item.packet = packet;
     item.has_expect = 0;
     item.expect_word = '0;
+    item.accept_offset = -1;
     stimulus.push_back(item);
   endfunction
 
@@ -1035,22 +1040,28 @@ module apatite_hiz_tb;
   // Case files: packets and expected results from the model's generator
   logic [383:0] case_packets [0:CASE_LINES-1];
   logic [287:0] case_results [0:CASE_LINES-1];
+  logic [63:0] case_accepts [0:CASE_LINES-1];
 
   task automatic load_case(string name);
     string packet_file;
     string result_file;
+    string accept_file;
+    int accept_count;
     int packet_count;
     int footprint_count;
     int result_count;
     item_t item;
     packet_file = {name, "_packets.hex"};
     result_file = {name, "_results.hex"};
+    accept_file = {name, "_accepts.hex"};
     for (int k = 0; k < CASE_LINES; k++) begin
       case_packets[k] = '0;
       case_results[k] = '0;
+      case_accepts[k] = '0;
     end
     $readmemh(packet_file, case_packets);
     $readmemh(result_file, case_results);
+    $readmemh(accept_file, case_accepts);
 
     packet_count = -1;
     for (int k = 0; k < CASE_LINES; k++)
@@ -1064,16 +1075,30 @@ module apatite_hiz_tb;
       fail($sformatf("case %s: %s missing or without its end marker", name, packet_file));
     if (result_count < 0)
       fail($sformatf("case %s: %s missing or without its end marker", name, result_file));
+    accept_count = -1;
+    for (int k = 0; k < CASE_LINES; k++)
+      if (accept_count < 0 && case_accepts[k][63] === 1'b1)
+        accept_count = k;
+    if (accept_count < 0)
+      fail($sformatf("case %s: %s missing or without its end marker", name, accept_file));
+    if (accept_count != packet_count)
+      fail($sformatf("case %s: %0d packets but %0d acceptance cycles", name, packet_count, accept_count));
+    if (case_accepts[accept_count][31:16] == 16'd0)
+      fail($sformatf("case %s: sink pattern without a ready cycle", name));
+
+    // The source offers every packet at once and the sink follows the file's pattern
+    add_item(OP_TIMED, int'(case_accepts[accept_count][31:0]));
 
     footprint_count = 0;
     for (int k = 0; k < packet_count; k++) begin
-      if ($isunknown(case_packets[k]))
-        fail($sformatf("case %s: unreadable packet line %0d", name, k));
+      if ($isunknown(case_packets[k]) || $isunknown(case_accepts[k]))
+        fail($sformatf("case %s: unreadable packet or acceptance line %0d", name, k));
       item.op = OP_PACKET;
       item.count = 0;
       item.packet = case_packets[k][375:0];
       item.has_expect = 0;
       item.expect_word = '0;
+      item.accept_offset = longint'(case_accepts[k][31:0]);
       if (item.packet.kind == KIND_FOOTPRINT) begin
         if (footprint_count >= result_count)
           fail($sformatf("case %s: fewer expected results than footprints", name));
@@ -1161,6 +1186,22 @@ module apatite_hiz_tb;
   int burst_left;
   bit burst_ready;
 
+  // acceptance cycles of case files
+  int timed_ready;
+  int timed_stall;
+  longint timed_origin;
+
+  function void check_accept_cycle();
+    if (current.accept_offset < 0)
+      return;
+    if (timed_origin < 0)
+      timed_origin = cycle - current.accept_offset;
+    if (cycle - timed_origin != current.accept_offset)
+      fail($sformatf("cycle %0d: packet %0d (kind %0d, tag %0h) transferred in case cycle %0d, expected %0d", cycle,
+                     packets_accepted - 1, current.packet.kind, current.packet.tag, cycle - timed_origin,
+                     current.accept_offset));
+  endfunction
+
   task automatic raster_step();
     result_t result;
     logic [255:0] coverage;
@@ -1224,6 +1265,7 @@ module apatite_hiz_tb;
     case (sink_mode)
       SINK_ALWAYS: res_ready = 1;
       SINK_RANDOM: res_ready = flow_below(100) < 60;
+      SINK_PERIODIC: res_ready = timed_origin < 0 || (cycle - timed_origin) % (timed_ready + timed_stall) < timed_ready;
       default: begin
         if (burst_left == 0) begin
           burst_ready = !burst_ready;
@@ -1281,6 +1323,7 @@ module apatite_hiz_tb;
       packets_accepted++;
       last_progress = cycle;
       presenting = 0;
+      check_accept_cycle();
       case (current.packet.kind)
         KIND_FOOTPRINT: begin
           coverage = model_footprint(current.packet);
@@ -1377,6 +1420,15 @@ module apatite_hiz_tb;
           if (expected.size() > 0 || raster_resetting || raster_reset_span() || fabric_request || fabric_phase != 0)
             return;
           void'(stimulus.pop_front());
+        end
+        OP_TIMED: begin
+          void'(stimulus.pop_front());
+          timed_ready = item.count >>> 16;
+          timed_stall = item.count & 16'hffff;
+          timed_origin = -1;
+          sink_mode = SINK_PERIODIC;
+          if (timed_stall != 0)
+            sink_always_ready = 0;
         end
         default: begin
           void'(stimulus.pop_front());
@@ -1558,6 +1610,9 @@ module apatite_hiz_tb;
     prev_cover = '0;
     burst_left = 0;
     burst_ready = 1;
+    timed_ready = 1;
+    timed_stall = 0;
+    timed_origin = -1;
     raster_fall = 0;
     raster_length = 8;
     raster_rise = -100;

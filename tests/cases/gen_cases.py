@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
-"""Writes the packet and expected-result case files of the testbench from the functional model."""
+"""Writes the packet, expected-result and acceptance case files of the testbench from the models.
+
+<name>_accepts.hex holds one line per packet, FOOTPRINT or not, as 16 hex digits: the cycle in
+which the packet transfers, counted from the transfer of the first packet, when the source offers
+every packet as soon as the previous one has transferred. The last line has bit 63 set and carries
+no packet. Its bits 31:16 and 15:0 give the sink pattern for which the cycles hold: res_ready is
+high in cycle c (counted like the packets) when c mod (ready + stall) < ready, so a stall count of
+zero means an always-ready sink. The cycles come from the slot simulation in model/slots.py.
+"""
 
 import argparse
 import os
@@ -9,10 +17,11 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
-from case_format import format_packets, format_results  # noqa: E402
+from case_format import format_accepts, format_packets, format_results  # noqa: E402
 from hiz_model import (ALWAYS, BIN_START, CLEAR_DEPTH, CODE_MAX, DEPTH_FUNC, EQUAL, FOOTPRINT,  # noqa: E402
-                       FOOTPRINTS, FOOTPRINTS_X, GEQUAL, GREATER, LEQUAL, LESS, NEVER, NOTEQUAL, ONE,
-                       HizModel, run_packets)
+                       FOOTPRINTS, FOOTPRINTS_X, GEQUAL, GREATER, LANES, LEQUAL, LESS, NEVER, NOTEQUAL, ONE,
+                       TILE_MASK, HizModel, Record, merge_tile, run_packets, tile_bound)
+from slots import OUTPUT_SLOTS, WBUF_ENTRIES, SlotSimulation  # noqa: E402
 
 FULL = (1 << 256) - 1
 TILE = (1 << 64) - 1
@@ -63,6 +72,7 @@ class Case:
     def __init__(self):
         self.packets = []
         self.tag = 0
+        self.current_function = LESS
 
     def footprint(self, index, cover=FULL, z0=0, dzdx=0, dzdy=0):
         self.packets.append((FOOTPRINT, self.tag, index % FOOTPRINTS_X, index // FOOTPRINTS_X, cover,
@@ -71,6 +81,12 @@ class Case:
 
     def function(self, function, junk=0):
         self.packets.append((DEPTH_FUNC, 0, 0, 0, 0, (junk & ~0x7 | function) & 0xFFFFFFFF, 0, 0))
+        self.current_function = function
+
+    def bubbles(self, count):
+        """Packets that read no bank and take no credit, since the source never idles."""
+        for _ in range(count):
+            self.function(self.current_function)
 
     def clear(self, clear_code, junk=0):
         self.packets.append((CLEAR_DEPTH, 0, 0, 0, 0, (junk & ~0xFFFF | clear_code) & 0xFFFFFFFF, 0, 0))
@@ -318,6 +334,78 @@ def stride_three(case):
             case.footprint(index, every_tile(columns(0, 5)), depth(value), 700, -300)
 
 
+# Partial covers of one tile
+CHECKER = 0x55AA55AA55AA55AA
+TILE_PATTERNS = (
+    columns(0, 3), columns(4, 7), columns(0, 1), columns(2, 7), (1 << 32) - 1, TILE_MASK ^ ((1 << 32) - 1),
+    sum(1 << (8 * row + column) for row in range(8) for column in range(8) if column + row < 8),
+    sum(1 << (8 * row + column) for row in range(8) for column in range(8) if column > row),
+    CHECKER, CHECKER ^ TILE_MASK, 1, 1 << 63, 1 << 27, TILE_MASK, 0,
+)
+
+
+def plane_at(index, level, dzdx, dzdy):
+    """Plane whose value at the footprint origin is `level`."""
+    x, y = index % FOOTPRINTS_X, index // FOOTPRINTS_X
+    return level - dzdx * 16 * x - dzdy * 16 * y, dzdx, dzdy
+
+
+@scenario
+def bypass_chains(case):
+    generator = random.Random(11)
+    levels = [flat(value) for value in (0x0800, 0x2000, 0x3800, 0x5000, 0x6800, 0x8000, 0x9800, 0xB000,
+                                        0xC800, 0xE000, 0xF800)] + [ONE, -ONE // 8, ONE + ONE // 8]
+    slopes = (0, 0, 1 << 12, -(1 << 12), 1 << 15, -(1 << 15), 1 << 17, -(1 << 17))
+    functions = [LESS, LEQUAL, GREATER, GEQUAL, EQUAL, NOTEQUAL, ALWAYS, LESS, GREATER, NEVER]
+    for chain in range(150):
+        tile = generator.randrange(FOOTPRINTS)
+        if chain % 5 == 0:
+            case.clear(generator.choice((CODE_MAX, 0, 0x8000, generator.randrange(0x10000))))
+            case.bin_start()
+        case.function(functions[chain % len(functions)] if chain % 3 else generator.choice(functions))
+        for _ in range(generator.randint(3, 8)):
+            cover = 0
+            for lane in range(LANES):
+                cover |= generator.choice(TILE_PATTERNS) << (64 * lane)
+            z0, dzdx, dzdy = plane_at(tile, generator.choice(levels), generator.choice(slopes),
+                                      generator.choice(slopes))
+            case.footprint(tile, cover, z0, dzdx, dzdy)
+
+
+def stale_drain(case, bank, position, gap, tail, tile):
+    """Tile `tile` written in one bin and again in the next while its first entry waits for a busy bank."""
+    busy = (index for index in range(bank, FOOTPRINTS, 3) if index != tile)
+    case.start(LESS, CODE_MAX)
+    case.bubbles(16)
+    for _ in range(position):
+        case.footprint(next(busy), FULL, depth(0.9))
+    case.footprint(tile, FULL, depth(0.2))
+    for _ in range(gap):
+        case.footprint(next(busy), FULL, depth(0.9))
+    case.bin_start()
+    case.footprint(tile, FULL, depth(0.8))
+    for _ in range(tail):
+        case.footprint(next(busy), FULL, depth(0.9))
+    case.bubbles(20)
+
+    # Only the new bin's record lets the first of these through
+    case.footprint(tile, FULL, depth(0.5))
+    case.footprint(tile, FULL, depth(0.85))
+
+
+@scenario
+def stale_drain_order(case):
+    for bank in range(3):
+        for position in range(1, WBUF_ENTRIES):
+            stale_drain(case, bank, position, position % 3, 2 + 4 * (position % 2), 300 + 3 * position + bank)
+
+
+
+@scenario
+def bank_conflicts(case):
+    bank_traffic(case, random.Random(1))
+
+
 def directed(only=None):
     case = Case()
     chosen = [function for function in SCENARIOS if only is None or function.__name__ in only]
@@ -422,14 +510,125 @@ def raster_case(seed):
     return case.packets
 
 
+# Bank traffic for exact acceptance cycles
+
+def bank_case(seed):
+    case = Case()
+    bank_traffic(case, random.Random(seed))
+    return case.packets
+
+
+def bank_traffic(case, generator):
+
+    # Stride-3 bursts on each bank, of several lengths
+    case.start(LESS, CODE_MAX)
+    for bank in range(3):
+        for length in (12, 30, 5):
+            start = bank + 3 * generator.randrange(40)
+            for number in range(length):
+                case.footprint((start + 3 * number) % FOOTPRINTS, generator.choice((FULL, FULL, every_tile(CHECKER))),
+                               depth(generator.uniform(0.1, 0.9)), generator.randint(-300, 300))
+            case.bubbles(generator.choice((0, 3, 14)))
+
+    # Old and new bin copies of one tile waiting for a busy bank
+    for bank in range(3):
+        for position in (1, 2, 5, 8):
+            stale_drain(case, bank, position, generator.randrange(3), generator.randrange(2, 9),
+                        bank + 3 * generator.randrange(256))
+
+    # Narrow raster-order rectangles
+    case.start(LESS, CODE_MAX)
+    for width in (3, 4, 7, 10, 13, 1, 2):
+        left = generator.randrange(FOOTPRINTS_X - width + 1)
+        top = generator.randrange(24 - 5)
+        for row in range(top, top + 5):
+            for column in range(left, left + width):
+                case.footprint(FOOTPRINTS_X * row + column, FULL, depth(0.3 + 0.05 * (width % 5)), 50, -40)
+        case.bubbles(generator.choice((0, 2, 12)))
+
+    # Random indices, mostly on one bank, with partial covers and configuration
+    for phase in range(6):
+        bank = phase % 3
+        hot = [bank + 3 * generator.randrange(256) for _ in range(5)]
+        for _ in range(220):
+            choice = generator.random()
+            if choice < 0.02:
+                case.bin_start()
+            elif choice < 0.05:
+                case.function(generator.choice((LESS, LEQUAL, GREATER, ALWAYS, NOTEQUAL)))
+            elif choice < 0.07:
+                case.bubbles(generator.randint(1, 6))
+            else:
+                if choice < 0.5:
+                    index = generator.choice(hot)
+                elif choice < 0.85:
+                    index = bank + 3 * generator.randrange(256)
+                else:
+                    index = generator.randrange(FOOTPRINTS)
+                cover = 0
+                for lane in range(LANES):
+                    cover |= generator.choice(TILE_PATTERNS) << (64 * lane)
+                case.footprint(index, cover, depth(generator.uniform(-0.05, 1.05)), generator.randint(-2000, 2000),
+                               generator.randint(-2000, 2000))
+
+
+def merge_tally(packets):
+    """Merge branches, and layer-1 lows taken from the tile minimum, of footprints right behind a footprint
+    with coverage on the same tile and lane."""
+    model = HizModel()
+    tally = {}
+    previous = None
+    for packet in packets:
+        kind, _, x, y, cover, z0, dzdx, dzdy = packet
+        if kind == FOOTPRINT:
+            index = FOOTPRINTS_X * y + x
+            for lane in range(LANES):
+                lane_cover = (cover >> (64 * lane)) & TILE_MASK
+                if not lane_cover:
+                    continue
+                behind = (previous is not None and previous[0] == index and (previous[1] >> (64 * lane)) & TILE_MASK)
+                if behind:
+                    record = model.read_record(lane, index)
+                    tmin, tmax = tile_bound(x, y, lane, z0, dzdx, dzdy)
+                    _, merged, branch = merge_tile(record, tmin, tmax, lane_cover, model.function)
+                    tally[branch] = tally.get(branch, 0) + 1
+                    if merged.zmin1 == tmin != record.zmin1 and merged.select:
+                        tally["low1_from_tmin"] = tally.get("low1_from_tmin", 0) + 1
+                    if branch != "unchanged" and merged.select == 0:
+                        tally["all_layer0"] = tally.get("all_layer0", 0) + 1
+            previous = (index, cover)
+        else:
+            previous = None
+        model.packet(*packet)
+    return tally
+
+
 # Files
 
-def write_case(directory, name, header, packets):
+def sink_pattern(ready, stall):
+    if stall == 0:
+        return None
+    return lambda cycle: cycle % (ready + stall) < ready
+
+
+def accept_cycles(packets, ready=1, stall=0):
+    simulation = SlotSimulation(WBUF_ENTRIES, OUTPUT_SLOTS)
+    results = simulation.run(packets, sink_ready=sink_pattern(ready, stall))
+    first = simulation.packet_cycles[0]
+    return [cycle - first for cycle in simulation.packet_cycles], results
+
+
+def write_case(directory, name, header, packets, sink=(1, 0)):
     results = run_packets(packets, HizModel())
+    accepts, slot_results = accept_cycles(packets, *sink)
+    if slot_results != results:
+        raise SystemExit(f"{name}: the slot simulation and the functional model disagree")
     with open(os.path.join(directory, f"{name}_packets.hex"), "w") as stream:
         stream.write(format_packets(header, packets))
     with open(os.path.join(directory, f"{name}_results.hex"), "w") as stream:
         stream.write(format_results(header, results))
+    with open(os.path.join(directory, f"{name}_accepts.hex"), "w") as stream:
+        stream.write(format_accepts(header, accepts, *sink))
     return results
 
 
@@ -448,6 +647,11 @@ def main(argv=None):
     raster_parser = kinds.add_parser("raster", help="two bins in raster order")
     raster_parser.add_argument("--seed", type=int, default=1)
     raster_parser.add_argument("--name", default="raster")
+    bank_parser = kinds.add_parser("banks", help="bank conflicts, stale writes and narrow rectangles")
+    bank_parser.add_argument("--seed", type=int, default=1)
+    bank_parser.add_argument("--sink", default="1,0", metavar="READY,STALL",
+                             help="sink ready for READY cycles, then stalled for STALL")
+    bank_parser.add_argument("--name", default="banks")
     kinds.add_parser("list", help="names of the directed scenarios")
     arguments = parser.parse_args(argv)
 
@@ -462,16 +666,21 @@ def main(argv=None):
         del recorded[position:position + 2]
     header = "Generated by tests/cases/gen_cases.py " + " ".join(recorded)
 
+    sink = (1, 0)
     if arguments.kind == "directed":
         packets = directed(arguments.only)
         name = arguments.name or (arguments.only[0] if arguments.only else "directed")
     elif arguments.kind == "random":
         packets = random_case(arguments.seed, arguments.packets)
         name = arguments.name
+    elif arguments.kind == "banks":
+        packets = bank_case(arguments.seed)
+        name = arguments.name
+        sink = tuple(int(value) for value in arguments.sink.split(","))
     else:
         packets = raster_case(arguments.seed)
         name = arguments.name
-    results = write_case(arguments.out, name, header, packets)
+    results = write_case(arguments.out, name, header, packets, sink)
     print(f"{name}: {len(packets)} packets, {len(results)} results")
     return 0
 
