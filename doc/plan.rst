@@ -910,6 +910,16 @@ packet, in order, as 72 hex digits, a 288-bit word.
 
 All other bits are zero.
 
+``tests/cases/<name>_accepts.hex`` holds one line per packet, FOOTPRINT or
+not, as 16 hex digits: the cycle in which the packet transfers, counted from
+the transfer of the first packet, when the source offers every packet as soon
+as the previous one has transferred. The last line has bit 63 set and carries
+no packet. Its bits 31:16 and 15:0 give the sink pattern for which the cycles
+hold: ``res_ready`` is high in cycle c when c mod (ready + stall) is below
+ready, so a stall count of zero means an always-ready sink. The cycles come
+from the slot simulation, so they pin down the credit and write-buffer rules
+of this specification cycle by cycle.
+
 Testbench
 ---------
 
@@ -958,6 +968,11 @@ It has these runs.
    * - both_resets
      - both resets at minimum length, together and offset, in each cycle of a
        ``ras_*`` transfer and of an L2 beat's passage
+   * - cases
+     - the case files (directed, raster, random, and two with heavy bank
+       conflicts, one of them with a stalling sink), each result checked
+       against the file and the bench's own model, and each packet's
+       acceptance cycle checked exactly against the file
    * - cases
      - the packet and result files in tests/cases/
 
