@@ -996,6 +996,42 @@ unknown after reset. The RTL is not frozen yet.
 First synthesis
 ---------------
 
-The cell count and area of the first synthesis are recorded in the run
-records. The core size and the scan chain length above are updated from
-them.
+The first synthesis of the full RTL (run p3 at commit 82a446e) gave 71,370
+cells, 17,618 of them registers, and 26,003 um2 with the banks' 16,854 um2, so
+9,149 um2 of standard cells. That is 1.4 times the planned 50,000 cells. Most of
+it sits in the lanes, about 15,000 cells each: the ten 128-bit buffer records
+with the three bank write-data muxes that up to three writes a cycle need, the
+768 valid bits and their read, and the merge loop's precomputed compares. We
+corrected the planned size to about 72,000 cells and left the design as it is.
+The specification's ceiling is 100,000 cells. At 50% utilization this gives a
+core of 282.2 x 186.6 um and a die of 286.5 x 190.9 um, and the 16 chains hold
+1,101 or 1,102 flops each.
+
+.. list-table:: Synthesis by unit (commit aa0c9ff, slow corner)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - each lane, with its three banks
+     - 15,062
+     - 6,057.2
+   * - u_bound
+     - 4,363
+     - 519.8
+   * - u_output
+     - 3,604
+     - 727.6
+   * - u_l2_pipe
+     - 1,678
+     - 351.1
+   * - u_input
+     - 511
+     - 130.2
+   * - top level and reset synchronizers
+     - 1,295
+     - 58.2
+   * - total
+     - 71,699
+     - 26,015.7
