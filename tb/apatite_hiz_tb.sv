@@ -1301,8 +1301,10 @@ module apatite_hiz_tb;
     end
 
     // transfers at the next rising edge
+    // Until the power-up reset has passed the synchronizer (two edges), the
+    // outputs come from the start state and are not judged.
     ras_fire = ras_valid === 1'b1 && ras_ready === 1'b1;
-    res_fire = res_valid === 1'b1 && res_ready === 1'b1;
+    res_fire = res_valid === 1'b1 && res_ready === 1'b1 && cycle >= 3;
 
     if (res_fire) begin
       if (expected.size() == 0)
