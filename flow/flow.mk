@@ -147,3 +147,50 @@ flow-early: $(BUILD)/3_3_place.odb
 flow-check-floorplan: $(BUILD)/check_floorplan.txt
 flow-clean:
 	rm -rf $(BUILD)
+
+# clock tree, routing and the final views
+# These stages time both corners and both modes.
+STAGE_ENV += SHIFT_SDC_FILE=$(SDC_SHIFT)
+SCENE_SCRIPTS = $(STAGE_SCRIPTS) flow/corners.tcl $(SDC_SHIFT)
+
+$(STAMPS)/cts.sum: $(BUILD)/3_3_place.odb flow/cts.tcl $(SCENE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
+	$(call run_stage,cts)
+
+$(STAMPS)/global_route.sum: $(BUILD)/4_cts.odb flow/global_route.tcl $(SCENE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.sum
+	$(call run_stage,global_route)
+
+$(STAMPS)/detail_route.sum: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SCENE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route.sum
+	$(call run_stage,detail_route)
+
+FINAL = $(BUILD)/final
+$(STAMPS)/finish.sum: $(BUILD)/5_2_detail_route.odb flow/finish.tcl $(SCENE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE))
+$(FINAL)/$(DESIGN).def: $(STAMPS)/finish.sum
+	@mkdir -p $(FINAL)
+	$(call run_stage,finish)
+
+# The GDS merge reads the platform's layer map and cell layouts.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(STAMPS)/gds.sum: $(FINAL)/$(DESIGN).def flow/gds.py FORCE
+	$(call stamp,$(PLATFORM_DIR) $(KLAYOUT_PYTHON))
+$(FINAL)/$(DESIGN).gds: $(STAMPS)/gds.sum
+	@echo "stage gds"
+	@$(KLAYOUT_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --def $(FINAL)/$(DESIGN).def --out $@ \
+	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+$(STAMPS)/routed_pictures.sum: $(FINAL)/$(DESIGN).def flow/picture.tcl FORCE
+	$(call stamp,$(PICTURE))
+$(FINAL)/$(DESIGN).png: $(STAMPS)/routed_pictures.sum
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=$(abspath $@) \
+	  $(PICTURE) flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1 || { tail -20 $(LOGS)/routed_picture.log; exit 1; }
+
+.PHONY: flow-cts flow-route flow-final
+flow-cts: $(BUILD)/4_cts.odb
+flow-route: $(BUILD)/5_2_detail_route.odb
+flow-final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png

@@ -322,7 +322,7 @@ while {[llength $loads] > 12} {
     set count [llength $members]
     set name scan_en_tree_${level}_$group
     set buffer [new_cell $size $name [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    set net [new_net $name]
+    set net [new_net ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach member $members {
       set iterm [lindex $member 2 0]

@@ -3,3 +3,9 @@ p1,61613d6,3_3_place,-101.4,94.7,-367.9,18.2,0.0991,-,6904.6,stand-in netlist; L
 p2,61613d6,3_3_place,-31.0,80.3,-1345.6,10.8,-,-,-,RTL before commit; unconstrained scan and reset ends; clock groups replaced by bounds
 p3,82a446e,3_3_place,39.3,72.1,0.0,3.0,0.0995,-,11454.0,scan pins at 100 ps outside in functional mode
 p4,82a446e,3_3_place,74.5,163.6,0.0,15.9,0.0987,-,11558.2,scan_en tree kept from placement; hold buffers barred; setup repair (before it -57.8 and 98.9)
+r1,aa0c9ff,4_cts,35.3,75.7,0.0,7.2,-,-,-,tree with banks hung ~50 ps early at SS; 4432 hold buffers at both corners; placement wires
+r1,aa0c9ff,5_1_global_route,47.6,78.3,0.0,8.9,0,-,-,M4-M7 adjustment 0.15; 8 edges one track over the adjusted capacity; repaired (before 18.0 and 63.2)
+r1,aa0c9ff,6_final,47.7,86.0,0.0,5.4,-,0,12260.1,routed and filled; signoff layout groups pass; hold at FF
+r2,463e801,4_cts,3.2,56.0,0.0,7.6,-,-,-,nets renamed apart from cells; tree rebuilt (1438 clk buffers); bank feeds -26 to -64 ps at SS
+r2,463e801,5_1_global_route,32.3,66.7,0.0,6.7,0,-,-,2 edges one track over the adjusted capacity; repaired (before 3.8 and 53.7)
+r2,463e801,6_final,35.0,70.6,0.0,3.5,-,0,12342.1,flow figures on extracted wires; whole sign-off run

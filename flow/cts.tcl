@@ -1,0 +1,138 @@
+# Clock trees of both clocks, the banks hung on the raster tree ahead of its registers
+
+source flow/setup.tcl
+source flow/corners.tcl
+load_scenes 3_3_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# banks off the tree
+# The tree builder puts the banks on a macro tree of their own and clocks
+# them far from the registers. We take their clock pins off before the tree
+# is built and hang them on the register tree afterwards.
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set pin [$inst findITerm clk]
+  lappend bank_pins $pin
+  $pin disconnect
+}
+
+# trees
+set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx24_ASAP7_75t_L -max_skew 25
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Midpoint of early and late rising arrival at a pin, in one scene.
+proc arrival {pin_name scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin_name]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk arrival at $pin_name in scene $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Buffer nets of the raster tree ahead of the clock gates, with the arrival
+# at their loads in the slow scene.
+proc tree_nets {} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![dict exists $found $net]} {
+        dict set found $net [arrival [pin_name $iterm] slow]
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    }
+  }
+  return $found
+}
+
+# The tree net whose loads arrive nearest the aim, among those with a load
+# within reach of the pin; a far net costs 1 ps for each 4 um.
+proc nearest_tree_net {nets pin aim} {
+  lassign [$pin getAvgXY] ok x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 1e9
+  dict for {net time} $nets {
+    set distance 1e9
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok load_x load_y
+      set distance [expr {min($distance, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
+    }
+    set cost [expr {abs($time - $aim) + $distance / 4.0}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# banks back on the raster tree
+# Each bank gets a buffer of its own, fed from the tree net whose arrival
+# puts its clock pin about 50 ps ahead of the register mean, so that the
+# bank inputs hold without a chain of hold buffers. The buffer's delay is
+# first estimated, then measured and the feed chosen again.
+set register_mean [mean_clock_arrival clk slow]
+set bank_lead 50.0
+set bank_buffer_delay 25.0
+set nets [tree_nets]
+set bank_buffers {}
+foreach pin $bank_pins {
+  set net [nearest_tree_net $nets $pin [expr {$register_mean - $bank_lead - $bank_buffer_delay}]]
+  $pin connect $net
+  lassign [$pin getAvgXY] ok x y
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins [pin_name $pin]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name bank_clock_buffer -net_name bank_clock]
+  lappend bank_buffers [$block findInst [get_full_name $buffer]]
+}
+estimate_parasitics -placement
+
+foreach pin $bank_pins buffer $bank_buffers {
+  set input [$buffer findITerm A]
+  set delay [expr {[arrival [pin_name $pin] slow] - [arrival [pin_name $input] slow]}]
+  set net [nearest_tree_net $nets $pin [expr {$register_mean - $bank_lead - $delay}]]
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+  }
+}
+estimate_parasitics -placement
+
+foreach pin $bank_pins {
+  puts [format "bank clock %s: %+.1f ps from the register mean (slow)" [pin_name $pin] \
+    [expr {[arrival [pin_name $pin] slow] - $register_mean}]]
+}
+
+# timing repair at both corners and in both modes
+report_scenes tree
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+connect_supplies
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_scenes repaired
+
+save_stage 4_cts
