@@ -993,6 +993,13 @@ most 35% of cells), skew and insertion delay, a scan shift simulation through
 every chain, and a four-state simulation in which no control output is
 unknown after reset. The RTL is not frozen yet.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f2b367e, after the first whole sign-off run. A
+later RTL change needs a reason from a report, a review or a failing test,
+and its commit message gives it.
+
 First synthesis
 ---------------
 

@@ -7,8 +7,8 @@ before the tree is built. The scan_en tree is the only case (807 nets,
 sign-off run reads the final netlist, and gatesim, equiv, rtl, structure,
 crossings, power, ir and parasitics run on it.
 
-The RTL had moved on (outputs held until the power-up reset has passed the
-synchronizer), so this run synthesized and placed it anew (71,757 cells
+The RTL had moved on (a lane credit now returns in the first cycle its entry
+is free), so this run synthesized and placed it anew (71,757 cells
 from synthesis). The tree came out otherwise: 1,438 buffers on ``clk`` in
 place of 946, with its bank feeds spread from -20 to -64 ps. A bank's feed now costs 1 ps of
 mismatch for each 4 um of distance (2 um before), which moved the spread to
