@@ -4,13 +4,14 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place cts route final ci-flow equivalence early check-floorplan clean
+.PHONY: synth floorplan place cts route final handoff ci-flow equivalence early check-floorplan clean
 synth: flow-synth
 floorplan: flow-floorplan
 place: flow-place
 cts: flow-cts
 route: flow-route
 final: flow-final
+handoff: flow-handoff
 ci-flow: flow-ci
 equivalence: flow-equivalence
 early: flow-early

@@ -194,3 +194,37 @@ $(FINAL)/$(DESIGN).png: $(STAMPS)/routed_pictures.sum
 flow-cts: $(BUILD)/4_cts.odb
 flow-route: $(BUILD)/5_2_detail_route.odb
 flow-final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
+
+# views for the top
+# Each corner's timing model is written in a session of its own. The copies
+# and every written view are read back before the stage counts as done.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_THREADS ?= 2
+HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_THREADS=$(HANDOFF_THREADS)
+
+$(BUILD)/l2_pin_order.tsv: $(BUILD)/2_1_floorplan.odb ;
+
+$(STAMPS)/handoff.sum: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(BUILD)/l2_pin_order.tsv \
+    flow/handoff.tcl flow/check_handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,$(PLACE) $(PLATFORM_DIR) $(HANDOFF_CORNERS))
+$(BUILD)/handoff.tsv: $(STAMPS)/handoff.sum
+	@mkdir -p $(LOGS)
+	@echo "stage handoff"
+	@rm -rf $@ $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/l2_pin_order.tsv $(HANDOFF)/
+	@for view in abstract $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) HANDOFF_VIEW=$$view $(PLACE) flow/handoff.tcl > $(LOGS)/handoff_$$view.log 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_$$view.log; exit 1; }; \
+	done
+	@for part in abstract netlist; do \
+	  $(HANDOFF_ENV) HANDOFF_CHECK=$$part $(PLACE) flow/check_handoff.tcl > $(LOGS)/check_handoff_$$part.log 2>&1 \
+	    || { grep FAIL $(LOGS)/check_handoff_$$part.log; tail -3 $(LOGS)/check_handoff_$$part.log; exit 1; }; \
+	done
+	@{ printf 'view\tbytes\n'; cd $(HANDOFF) && stat --printf '%n\t%s\n' *; } > $@.new
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: flow-handoff
+flow-handoff: $(BUILD)/handoff.tsv
