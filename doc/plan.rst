@@ -548,6 +548,13 @@ high, about 130 samples per cycle, with correct results in order. Random
 traffic with random back-pressure, over 20 seeds, never finds the buffer full
 at an allocation, and its results equal those of the functional model.
 
+The sizing above counts credits, and a credit also covers a footprint that is
+still between its accept and W, which holds no entry yet. In the slot model,
+the bench and a search over the slot model no lane ever has more than eight
+entries busy (the highest entry allocated is 7). So the buffer could hold
+eight entries with ten credits kept as the credit count. The RTL keeps ten
+entries until that bound is proved, and entries 8 and 9 stay unused.
+
 Resets
 ======
 

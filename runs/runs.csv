@@ -9,3 +9,4 @@ r1,aa0c9ff,6_final,47.7,86.0,0.0,5.4,-,0,12260.1,routed and filled; signoff layo
 r2,463e801,4_cts,3.2,56.0,0.0,7.6,-,-,-,nets renamed apart from cells; tree rebuilt (1438 clk buffers); bank feeds -26 to -64 ps at SS
 r2,463e801,5_1_global_route,32.3,66.7,0.0,6.7,0,-,-,2 edges one track over the adjusted capacity; repaired (before 3.8 and 53.7)
 r2,463e801,6_final,35.0,70.6,0.0,3.5,-,0,12342.1,flow figures on extracted wires; whole sign-off run
+r3,96ce22d,signoff,36.5,70.6,0.0,3.8,-,0,12342.1,whole sign-off run: SIGNOFF PASS; figures recorded

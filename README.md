@@ -12,9 +12,9 @@ its own 1.05 GHz clock. It is one flat ASAP7 block.
 
 ## Targets and results
 
-Figures come from the whole sign-off run r3 on the layout of commit 96ce22d
-(the same layout as run r2, recorded in `runs/signoff.csv`), unless the row
-names another source. Timing is at SS 0.63 V 100 C with extracted parasitics,
+Figures come from the whole sign-off run r3 on the layout of commit 96ce22d,
+which ended in SIGNOFF PASS and is recorded in `runs/signoff.csv`
+(`runs/r3_signoff.rst` holds its lines), unless the row names another source. Timing is at SS 0.63 V 100 C with extracted parasitics,
 5% OCV, 10% on the typical-only SRAM views (so every path that touches a bank
 is an estimate), and hold also at TT and FF.
 
@@ -29,12 +29,12 @@ is an estimate), and hold also at TT and FF.
 | port registers | within 5% of the period of the mean arrival | port skew 49.9 ps (clk limit 57 ps) | sign-off `clocks` |
 | throughput | 256 samples per cycle on raster order | 256 | bench workload run |
 | latency | at most 10 cycles | 6 | bench, every run with an always-ready sink |
-| SLVT share | at most 35% of cells | 5.6% | `make check-slvt` on the placed layout |
+| SLVT share | at most 35% of cells | 4.85% | `make check-slvt` on the final layout, run r3 |
 | outline | 3:2, long side east-west, 50% at the floorplan | 286.8 x 191.2 um die (1.50), 50.0% at the floorplan, 55.8% routed | flow, sign-off `placement` |
 | routing layers | signals M1 to M7, supply M8 and M9 | met | sign-off `routing` |
 | static IR drop | 2.5% per rail, 3 mW per SRAM | 0.94% (6.6 mV), fed at the block's top straps | sign-off `ir` |
 | power | (no target) | 92.5 mW on the workload, 66.0 mW of it in the banks | sign-off `power` |
-| scan | 16 balanced chains, one lockup latch | 16 chains of 1,101 or 1,102 flops, all 17,618 flops | `make check-scan` |
+| scan | 16 balanced chains, one lockup latch | 16 chains of 1,103 or 1,104 flops, all 17,658 flops, one lockup latch | `make check-scan` on the final netlist, run r3 |
 | size | about 50,000 cells planned, ceiling 100,000 | 71,757 cells synthesized, 88,404 placed | sign-off `size`, `placement` |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
 | coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% and 100%, 26 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
@@ -45,11 +45,11 @@ is an estimate), and hold also at TT and FF.
 The RTL is frozen at commit f2b367e, its last change. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Closed: the specification and interface documents, the design review, the
-reference model and slot simulation, the full RTL, the testbench with its twelve
-runs, both modes' constraints, synthesis, floorplan, grid, scan, placement,
-clock trees, routing, fill, GDS, and a whole sign-off run in which every check
-but the figure record passed (run r2); run r3 repeats it with `--record`.
+Closed: the frozen database is signed off. The whole sign-off run r3 (commit 96ce22d)
+gave SIGNOFF PASS, and the project's own checks (floorplan, scan shift through
+every chain, four-state reset, SLVT share, clock tree figures) pass on the
+final layout. `make handoff` writes the hand-off views (GDS, abstract LEF,
+Liberty and SPEF at SS, TT and FF, netlist, both SDCs, the L2 pin order).
 
 Open:
 
@@ -58,9 +58,17 @@ Open:
   at SS, not the 50 ps aimed at, and the hold slack at FF is only +3.8 ps,
   thin ahead of the kit update. Repair added 6,765 hold buffers, most in front
   of scan inputs.
-- Four mutants survive in the check's draw (three in the write buffer's age
-  order and oldest-entry choice, one a power-saving enable of the bound unit).
-  The check passes, but no test catches them yet.
+- Four mutants survive in the check's draw, which passes at 26 of 30 with no
+  margin. Three sit in write-buffer entries 8 and 9, which no traffic reaches:
+  in the slot model, the bench and a search over the slot model the highest
+  entry ever allocated is 7, because the ten lane credits also cover the
+  footprints in flight. The buffer could shrink to eight entries with ten
+  credits once that bound is proved. The fourth (a stale match of one entry
+  in lane 3) and the control survivor (a power-saving enable of the bound
+  unit) have no test that catches them yet.
+- The Liberty views are written without the ports' driving cells, and then
+  show hold misses of about 13 ps at the block's inputs, which the top must
+  meet with its real drivers.
 - The IR drop is fed at the block's own top straps, as a block is fed from
   the level above. The drop of that level adds to it.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
