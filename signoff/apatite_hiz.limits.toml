@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this ceiling is twice that
+# planned size: about 50,000 cells at first, about 72,000 after the first
+# synthesis; the ceiling stays at 100,000
 cells = 100000
 
 [limits]
@@ -88,3 +89,8 @@ min = 256
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# outline at 50% starting utilization, fixed at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 54900
