@@ -30,6 +30,27 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# fabric tree delayed to the raster tree's insertion
+# In scan shift both ports carry one clock, and the L2 outputs launched by a
+# fabric tree that is 30 ps shorter fail the tester's hold against the mean of
+# all registers. Buffers at the fabric root close the gap at the fast corner.
+set fabric_delays 0
+while {[mean_clock_arrival clk fast] - [mean_clock_arrival fab_clk fast] > 5.0 && $fabric_delays < 6} {
+  set root_net [get_nets -of_objects [get_ports fab_clk]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $root_net \
+    -buffer_name fabric_clock_delay_$fabric_delays -net_name fabric_clock_delayed_$fabric_delays
+  incr fabric_delays
+  estimate_parasitics -placement
+}
+if {$fabric_delays} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+puts [format "fabric clock: %d delay buffers, means %.1f and %.1f ps at the fast corner" $fabric_delays \
+  [mean_clock_arrival fab_clk fast] [mean_clock_arrival clk fast]]
+
+
 # Midpoint of early and late rising arrival at a pin, in one scene.
 proc arrival {pin_name scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin_name]
@@ -124,11 +145,15 @@ foreach pin $bank_pins {
     [expr {[arrival [pin_name $pin] slow] - $register_mean}]]
 }
 
+# scan chains in falling order of clock arrival
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 # timing repair at both corners and in both modes
 report_scenes tree
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 connect_supplies
 detailed_placement
 check_placement -verbose

@@ -19,7 +19,7 @@ report_scenes global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 connect_supplies
 detailed_placement
 check_placement -verbose
