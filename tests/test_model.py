@@ -346,6 +346,39 @@ def test_stale_drain_order_needs_the_new_bin_record():
     assert run_packets(stale_last)[-2].cover == 0
 
 
+class StaleMatchLane(slots.SlotSimulation):
+    """Slot model in which one lane's write at W also takes a stale entry of its tile, for one entry."""
+
+    def __init__(self, lane, entry):
+        super().__init__(slots.WBUF_ENTRIES, slots.OUTPUT_SLOTS)
+        self.lane = lane
+        self.entry = entry
+        self.stale_matches = 0
+
+    def buffer_write(self, write, lane_number, lane):
+        entry = lane.entries[self.entry]
+        if (lane_number == self.lane and not write.stale and entry.stale and entry.state != "free"
+                and entry.index == write.index):
+            entry.stale = False
+            self.stale_matches += 1
+        return super().buffer_write(write, lane_number, lane)
+
+
+@pytest.mark.parametrize("lane", range(4))
+def test_stale_entry_match_moves_acceptance_cycles(lane):
+    case = gen_cases.Case()
+    gen_cases.stale_entry_per_lane(case)
+    reference = slots.SlotSimulation(slots.WBUF_ENTRIES, slots.OUTPUT_SLOTS)
+    expected = reference.run(case.packets)
+    for entry in range(8):
+        matching = StaleMatchLane(lane, entry)
+
+        # The merged record is the same either way, so only the credit and ras_ready show it
+        assert matching.run(case.packets) == expected
+        assert matching.stale_matches > 0, f"entry {entry}"
+        assert matching.packet_cycles != reference.packet_cycles, f"entry {entry}"
+
+
 def test_case_reader_rejects_missing_end_marker(tmp_path):
     path = tmp_path / "broken_packets.hex"
     path.write_text("// broken\n" + "0" * 96 + "\n")

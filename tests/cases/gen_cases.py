@@ -73,11 +73,14 @@ class Case:
         self.packets = []
         self.tag = 0
         self.current_function = LESS
+        self.footprints = 0
+        self.stale_watch = []
 
     def footprint(self, index, cover=FULL, z0=0, dzdx=0, dzdy=0):
         self.packets.append((FOOTPRINT, self.tag, index % FOOTPRINTS_X, index // FOOTPRINTS_X, cover,
                              z0 & 0xFFFFFFFF, dzdx & 0xFFFFFFFF, dzdy & 0xFFFFFFFF))
         self.tag = (self.tag + 1) & 0xFFF
+        self.footprints += 1
 
     def function(self, function, junk=0):
         self.packets.append((DEPTH_FUNC, 0, 0, 0, 0, (junk & ~0x7 | function) & 0xFFFFFFFF, 0, 0))
@@ -406,6 +409,76 @@ def bank_conflicts(case):
     bank_traffic(case, random.Random(1))
 
 
+@scenario
+def stale_entry_per_lane(case):
+    """In each lane, a tile left stale in buffer entry 0 to 7 and written again by the next bin.
+
+    All traffic of one step covers a single lane and reads one bank, so that the bank never drains
+    and that lane alone runs out of credits. A new-bin footprint that took the stale entry instead of
+    a free one would return its credit at W, and ras_ready would fall one footprint later.
+    """
+    case.start(LESS, CODE_MAX)
+    case.bubbles(16)
+    for entry in range(8):
+        for lane in range(LANES):
+            bank = (lane + entry) % 3
+            tile = bank + 3 * (60 + 8 * entry + 2 * lane)
+            others = (index for index in range(bank, FOOTPRINTS, 3) if index != tile)
+            cover = TILE_MASK << (64 * lane)
+            case.bubbles(4)
+            for _ in range(entry):
+                case.footprint(next(others), cover, depth(0.9))
+            case.footprint(tile, cover, depth(0.2))
+
+            # Two more writers, so that the bank write in the bin start's free cycle comes after the
+            # tile's allocation
+            for _ in range(2):
+                case.footprint(next(others), cover, depth(0.9))
+            case.bin_start()
+            case.stale_watch.append((case.footprints, lane, entry, tile))
+            case.footprint(tile, cover, depth(0.8))
+            for _ in range(4):
+                case.footprint(next(others), cover, depth(0.9))
+
+            # Only the new bin's record lets the first of these through
+            case.footprint(tile, cover, depth(0.5))
+            case.footprint(tile, cover, depth(0.85))
+
+
+class EntryTrace(SlotSimulation):
+    """Slot simulation that notes, for every footprint at W, the stale entries of its tile and the
+    entries that it takes, by accept cycle and lane."""
+
+    def __init__(self, *arguments, **options):
+        super().__init__(*arguments, **options)
+        self.notes = {}
+
+    def buffer_write(self, write, lane_number, lane):
+        stale = [(number, entry.state) for number, entry in enumerate(lane.entries)
+                 if entry.state != "free" and entry.stale and entry.index == write.index]
+        kept = super().buffer_write(write, lane_number, lane)
+        taken = [number for number, entry in enumerate(lane.entries)
+                 if entry.state == "dirty" and entry.index == write.index and entry.age == self.age_counter]
+        self.notes[(write.accept_cycle, lane_number)] = (self.cycle, stale, taken)
+        return kept
+
+
+def check_stale_entries(packets, watch):
+    """Print where each watched footprint finds the stale copy of its tile and which entry it takes,
+    and stop when the stale copy is not in the intended entry alone."""
+    if not watch:
+        return
+    simulation = EntryTrace(WBUF_ENTRIES, OUTPUT_SLOTS)
+    simulation.run(packets)
+    for number, lane, entry, tile in watch:
+        cycle, stale, taken = simulation.notes[(simulation.accept_cycles[number], lane)]
+        found = ", ".join(f"entry {position} ({state})" for position, state in stale) or "no entry"
+        print(f"lane {lane} tile {tile}: stale copy in {found} when footprint {number} is at W in cycle {cycle}, "
+              f"and it takes entry {', '.join(map(str, taken))}")
+        if [position for position, _ in stale] != [entry] or entry in taken:
+            raise SystemExit(f"lane {lane} tile {tile}: the stale copy is not in entry {entry} alone")
+
+
 def directed(only=None):
     case = Case()
     chosen = [function for function in SCENARIOS if only is None or function.__name__ in only]
@@ -413,7 +486,7 @@ def directed(only=None):
         raise SystemExit(f"unknown scenario among {only}")
     for function in chosen:
         function(case)
-    return case.packets
+    return case
 
 
 # Random traffic
@@ -668,8 +741,10 @@ def main(argv=None):
 
     sink = (1, 0)
     if arguments.kind == "directed":
-        packets = directed(arguments.only)
+        case = directed(arguments.only)
+        packets = case.packets
         name = arguments.name or (arguments.only[0] if arguments.only else "directed")
+        check_stale_entries(packets, case.stale_watch)
     elif arguments.kind == "random":
         packets = random_case(arguments.seed, arguments.packets)
         name = arguments.name
