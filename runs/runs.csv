@@ -10,3 +10,5 @@ r2,463e801,4_cts,3.2,56.0,0.0,7.6,-,-,-,nets renamed apart from cells; tree rebu
 r2,463e801,5_1_global_route,32.3,66.7,0.0,6.7,0,-,-,2 edges one track over the adjusted capacity; repaired (before 3.8 and 53.7)
 r2,463e801,6_final,35.0,70.6,0.0,3.5,-,0,12342.1,flow figures on extracted wires; whole sign-off run
 r3,96ce22d,signoff,36.5,70.6,0.0,3.8,-,0,12342.1,whole sign-off run: SIGNOFF PASS; figures recorded
+h1,17eac7b,6_final,37.6,73.9,0.0,11.1,-,0,12175.5,placement of 96ce22d; chains ordered by clock arrival after the tree; fabric tree aligned; hold margin 10 ps; 3774 hold buffers
+h1b,17eac7b,6_final,35.2,49.2,0.0,5.8,-,0,12187.0,as h1 without the fabric root delay; 4082 hold buffers (1095 at L2 outputs); not kept
