@@ -643,24 +643,53 @@ registers therefore sit behind gates like the bulk, and the tree adds delay to
 the few ungated ones. The fabric tree is balanced between its west group
 (stage 1) and its east group (stage 2).
 
-The bank clock pins are fed about 50 ps before the register mean. The banks
-need 50 ps of hold at every corner (typical-only model, estimate), and the
-earlier capture clock gives their 1,656 input pins that margin (12 banks of
-128 write data, 8 address, enable and write). The paths into the banks (the
-D-stage address and the write data from the buffer) lose the same 50 ps of
-setup and have the slack for it. The read path, launched early, gains it.
+The bank clock pins are fed ahead of the register mean, each from the tree
+net nearest in time and place, through a buffer of its own. We aimed at 50 ps,
+and the layout gives 25 to 64 ps at SS (11 to 37 ps at FF), because near six
+of the banks no tree level arrives early enough. The paths through the banks
+decide what the lead must do (``scripts/bank_paths.tcl`` on the layout of run
+h1, extracted wires, estimates since the banks have typical timing only):
+
+- Register to bank address and write data at SS: +110 to +219 ps of setup.
+  This slack pays for the lead.
+- Bank read data to the registers at SS: +806 to +873 ps. The read path does
+  not need the lead.
+- Bank inputs at FF: the banks need 50 ps of hold at every corner, and the
+  lead gives part of it. Hold repair adds the rest, about 350 buffers in front
+  of 170 bank pins, and leaves +28 to +57 ps of hold slack there.
+
+So the lead serves only the hold of the bank inputs, and the lead as built,
+25 ps or more at SS, is what the plan now asks for. A longer lead for the six
+late banks would save about two buffers for each of their input pins, and it
+would need a tree level of its own near them.
+
+In scan shift one clock drives both trees, and the tester's strobe sits at
+the mean arrival of all registers. The fabric tree is about 30 ps shorter
+than the raster tree at FF, so three buffers at its root bring its mean
+insertion to that of the raster tree. With the tester's input and output
+times both at the mean, one side of the L2 bus then needs hold delay in
+shift: the inputs take about 650 buffers, where the outputs took about 1,100
+without the root delay.
 
 Scan
 ----
 
 Full scan uses the kit's SDFH flops in 16 chains whose lengths differ by at
-most one flop. With about 15,000 flops (estimate until the first synthesis), a
-chain holds about 940 and a load takes about 9.4 us at 100 MHz. The one chain
-that passes from the fabric to the raster domain has a lockup latch at the
-boundary. No chain ends on a synchronizer's first stage. ``scan_en`` has its
-own buffer tree and is also the test enable of every clock gate. In the RTL
-``scan_out`` is tied to zero and ``scan_in`` is unread, and the flow stitches
-the chains.
+most one flop (1,103 and 1,104 of 17,658). A load takes about 11 us at
+100 MHz. The one chain that passes from the fabric to the raster domain has a
+lockup latch at the boundary. No chain ends on a synchronizer's first stage.
+``scan_en`` has its own buffer tree and is also the test enable of every clock
+gate. In the RTL ``scan_out`` is tied to zero and ``scan_in`` is unread, and
+the flow stitches the chains.
+
+The chains are stitched by location after the first global placement, which
+fixes each chain's flops in a compact band. Once the clock tree is built, the
+flops of each chain are put in falling order of their clock arrival at FF,
+one tree leaf after the other. Each shift edge then reaches a flop no later
+than the flop before it, so a scan input needs no hold delay for skew between
+clock-gate branches. Stitched by location alone, neighbours sat behind
+different gates and leaves, and 4,500 hold buffers stood in front of scan
+inputs.
 
 Memories
 ========
@@ -823,6 +852,21 @@ The 649 ps to ``res_*`` is generous, so results leave from a flop through one
 buffer. The 740 ps of the L2 middle segment covers about 260 um in seven
 segments, about 100 ps each. The neighbour budgets hold in both directions of
 each interface, 515 ps for ``ras_ready`` and 460 ps for ``res_ready``.
+
+Hold margin
+-----------
+
+The flow repairs hold to 10 ps above zero at every corner, where sign-off
+asks for zero. Two effects can take hold slack away after the block is
+signed off. Flat timing at the chip level reads hold inside a block 4 to 6 ps
+worse than the block alone (seen on this kit at 160,000 cells), because the
+top's clock arrives through its own tree. The late kit update raises M1 to
+M4 capacitance by 10%, which slows short data paths and the tree's leaf
+wires alike. On the layout of run h1, timed at FF with the installed and
+with the updated extraction rules (``scripts/hold_update_delta.tcl``), no
+endpoint within 60 ps of a hold miss lost more than 0.5 ps. Together that is
+about 7 ps. The 10 ps margin covers it and leaves a little for the cells that
+the update's ECO swaps.
 
 Late kit update
 ===============
