@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
+include formal/bound_enable.mk
 include scripts/checks.mk
 
 .PHONY: synth floorplan place cts route final handoff ci-flow equivalence early check-floorplan clean
@@ -32,16 +34,34 @@ bench:
 
 ci: test-model bench ci-flow equivalence early check-floorplan
 
-# everything from a clean checkout to GDS, the whole sign-off and the
-# project's own checks on the final layout; every check runs, any failure fails
-.PHONY: signoff
+# everything from a clean checkout to GDS, the frozen database and its ECO
+# under the late kit update, each with the whole sign-off and the project's
+# own checks on its final layout; every check runs, any failure fails
+.PHONY: signoff release
+SIGNOFF_ECO_CONFIG = signoff/apatite_hiz_eco.toml
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS = check-floorplan check-scan check-reset-x check-slvt check-clocks
-FINAL_CHECK_VARS = SCAN_NETLIST=$(FINAL)/$(DESIGN).v SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb
+FINAL_CHECK_VARS = FLOORPLAN_DEF=$(FINAL)/$(DESIGN).def SCAN_NETLIST=$(FINAL)/$(DESIGN).v \
+  SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb
+ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO_BUILD)/checks/check_floorplan.txt \
+  SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SLVT_LAYOUT=$(ECO_FINAL)/$(DESIGN).def CLOCK_DB=$(ECO_BUILD)/6_final.odb \
+  CLOCK_LIB_DIR=$(KIT_UPDATE)/lib CHECKS=$(ECO_BUILD)/checks
 
-signoff: flow-final
+signoff: flow-final eco
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS) || { echo "$$check failed"; status=1; }; \
 	done; \
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS) check-banned; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check failed on the ECO layout"; status=1; }; \
+	done; \
+	exit $$status
+
+# the release bars on both databases, after make signoff
+release:
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
 	exit $$status

@@ -121,16 +121,20 @@ $(EQ_DIR)/pass: $(STAMPS)/equivalence.sum
 
 # floorplan and scan targets, and the known faults of the bad case
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --setup flow/setup.tcl --lef-dir $(PLATFORM_DIR)/lef
+# The placed layout by default; the sign-off run also checks a final one.
 BAD_CASE = tests/cases/floorplan_bad
-$(BUILD)/check_floorplan.txt: $(BUILD)/3_3_place.odb $(BUILD)/2_1_floorplan.odb scripts/check_floorplan.py FORCE
+FLOORPLAN_DEF ?= $(BUILD)/3_3_place.def
+FLOORPLAN_REPORT ?= $(BUILD)/check_floorplan.txt
+$(FLOORPLAN_REPORT): $(BUILD)/3_3_place.odb $(BUILD)/2_1_floorplan.odb scripts/check_floorplan.py FORCE
+	@mkdir -p $(dir $@)
 	@$(CHECK_FLOORPLAN) --def $(BAD_CASE)/placed.def --floorplan-def $(BAD_CASE)/placed.def \
-	  --pin-order $(BAD_CASE)/l2_pin_order.tsv > $(BUILD)/check_floorplan_bad.txt; \
-	  status=$$?; grep -e '^FAIL' -e '^floorplan' $(BUILD)/check_floorplan_bad.txt; \
+	  --pin-order $(BAD_CASE)/l2_pin_order.tsv > $(dir $@)check_floorplan_bad.txt; \
+	  status=$$?; grep -e '^FAIL' -e '^floorplan' $(dir $@)check_floorplan_bad.txt; \
 	  if [ $$status -ne 1 ]; then echo "the bad case was not refused (exit $$status)"; exit 1; fi; \
 	  for fault in "u_ram (S)" "ras_valid not on the north edge" "same heights" "chain lengths 2 to 4"; do \
-	    grep -qF "$$fault" $(BUILD)/check_floorplan_bad.txt || { echo "the bad case passed: $$fault"; exit 1; }; \
+	    grep -qF "$$fault" $(dir $@)check_floorplan_bad.txt || { echo "the bad case passed: $$fault"; exit 1; }; \
 	  done; echo "bad case refused as it should be"
-	$(CHECK_FLOORPLAN) --def $(BUILD)/3_3_place.def --floorplan-def $(BUILD)/2_1_floorplan.def \
+	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --floorplan-def $(BUILD)/2_1_floorplan.def \
 	  --pin-order $(BUILD)/l2_pin_order.tsv > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -144,7 +148,7 @@ flow-ci: $(BUILD)/3_3_place.odb $(BUILD)/timing.tsv $(BUILD)/check_flow.tsv
 flow-equivalence: $(EQ_DIR)/pass
 flow-early: $(BUILD)/3_3_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_3_place.def
-flow-check-floorplan: $(BUILD)/check_floorplan.txt
+flow-check-floorplan: $(FLOORPLAN_REPORT)
 flow-clean:
 	rm -rf $(BUILD)
 

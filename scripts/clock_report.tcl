@@ -27,11 +27,14 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
+# A kit update brings its own copies of the cell libraries.
+set lib_dir $platform/lib/NLDM
+if {[info exists ::env(CLOCK_LIB_DIR)] && $::env(CLOCK_LIB_DIR) ne ""} { set lib_dir $::env(CLOCK_LIB_DIR) }
 foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   foreach group {SIMPLE AO OA} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
   }
 }
 # The banks have a typical view only, which serves every corner.

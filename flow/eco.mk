@@ -1,0 +1,73 @@
+# Late kit release: the updated views, the ECO on the signed-off database, and the banned-cell check
+#
+# Included after tools/tools.mk and flow/flow.mk. The ECO starts from the
+# frozen routed database in ECO_START_DIR and writes to ECO_BUILD; the frozen
+# flow's targets are left as they are.
+
+KIT_UPDATE ?= build/kit_update
+ECO_BUILD ?= build/$(DESIGN)_eco
+ECO_START_DIR ?= $(BUILD)
+ECO_STAMPS = $(ECO_BUILD)/stamps
+ECO_FINAL = $(ECO_BUILD)/final
+
+# updated views
+KIT_SOURCES = $(wildcard $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*.lib*))) \
+  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(ECO_STAMPS)/kit_update.sum: scripts/kit_update.py scripts/kit_update_cells.py $(KIT_SOURCES) FORCE
+	$(call stamp,$(PLATFORM_DIR) $(KIT_UPDATE))
+
+$(KIT_UPDATE)/summary.txt: $(ECO_STAMPS)/kit_update.sum
+	@echo "stage kit_update"
+	@rm -rf $(KIT_UPDATE)
+	@$(PYTHON) scripts/kit_update.py $(KIT_UPDATE) --platform $(PLATFORM_DIR) > $(ECO_STAMPS)/kit_update.log 2>&1 \
+	  || { cat $(ECO_STAMPS)/kit_update.log; exit 1; }
+
+# The start is the frozen flow's final database, written by its finish stage.
+$(BUILD)/6_final.odb: $(FINAL)/$(DESIGN).def ;
+
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_UPDATE_DIR=$(KIT_UPDATE) ECO_START_DIR=$(ECO_START_DIR) \
+  RESULTS_DIR=$(ECO_BUILD) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT)
+
+$(ECO_STAMPS)/eco.sum: $(ECO_START_DIR)/6_final.odb $(ECO_STAMPS)/kit_update.sum $(KIT_UPDATE)/summary.txt \
+    flow/eco.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,$(PLACE) $(ECO_START_DIR))
+
+$(ECO_FINAL)/$(DESIGN).def: $(ECO_STAMPS)/eco.sum
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_FINAL)
+	@echo "stage eco"
+	@$(ECO_ENV) $(PLACE) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco.log; exit 1; }
+	@grep -e '^swap ' -e '^eco cells' -e '^before ' -e '^after ' $(ECO_BUILD)/logs/eco.log
+
+$(ECO_STAMPS)/eco_gds.sum: $(ECO_FINAL)/$(DESIGN).def flow/gds.py FORCE
+	$(call stamp,$(PLATFORM_DIR) $(KLAYOUT_PYTHON))
+
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_STAMPS)/eco_gds.sum
+	@echo "stage eco gds"
+	@$(KLAYOUT_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --def $(ECO_FINAL)/$(DESIGN).def --out $@ \
+	  > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+# banned cells
+# The bad case must be refused for its banned cells and for those alone:
+# BUFx2 is banned in SLVT and allowed in RVT.
+BANNED_CASE = tests/cases/banned_bad
+CHECK_BANNED = $(PYTHON) scripts/check_banned.py
+
+.PHONY: kit-update eco check-banned
+kit-update: $(KIT_UPDATE)/summary.txt
+	@cat $(KIT_UPDATE)/summary.txt
+
+eco: $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).gds
+	@cat $(ECO_BUILD)/eco_summary.tsv
+
+check-banned:
+	@mkdir -p $(ECO_BUILD)/checks
+	@if $(CHECK_BANNED) $(BANNED_CASE)/netlist.v $(BANNED_CASE)/placed.def > $(ECO_BUILD)/checks/banned_bad.txt 2>&1; then \
+	  cat $(ECO_BUILD)/checks/banned_bad.txt; echo "the bad case banned_bad was not refused"; exit 1; fi
+	@for fault in "u_buf_slvt is a BUFx2_ASAP7_75t_SL" "u_xor is a XOR2xp5_ASAP7_75t_R" "u_nand3 is a NAND3xp33_ASAP7_75t_SL"; do \
+	  grep -qF "$$fault" $(ECO_BUILD)/checks/banned_bad.txt || { echo "the bad case passed: $$fault"; exit 1; }; done
+	@if grep -e u_buf_rvt -e u_xor_wide -e u_inv_rvt $(ECO_BUILD)/checks/banned_bad.txt; then \
+	  echo "an allowed cell of the bad case was refused"; exit 1; fi
+	@echo "bad case banned_bad refused as it should be"
+	@$(CHECK_BANNED) $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).def > $(ECO_BUILD)/checks/banned.txt 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/checks/banned.txt; exit $$status
