@@ -13,7 +13,7 @@ place: flow-place
 cts: flow-cts
 route: flow-route
 final: flow-final
-handoff: flow-handoff
+handoff: flow-handoff eco-handoff handoff-compare
 ci-flow: flow-ci
 equivalence: flow-equivalence
 early: flow-early

@@ -71,3 +71,44 @@ check-banned:
 	@echo "bad case banned_bad refused as it should be"
 	@$(CHECK_BANNED) $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).def > $(ECO_BUILD)/checks/banned.txt 2>&1; \
 	  status=$$?; cat $(ECO_BUILD)/checks/banned.txt; exit $$status
+
+# views of the ECO database for the top, timed with the update's Liberty and
+# extraction rules, and checked against the frozen database's views
+ECO_HANDOFF = $(ECO_BUILD)/handoff
+ECO_HANDOFF_ENV = $(HANDOFF_ENV) RESULTS_DIR=$(ECO_BUILD) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_KIT=$(KIT_UPDATE)
+
+$(ECO_STAMPS)/handoff.sum: $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).gds $(BUILD)/l2_pin_order.tsv \
+    $(KIT_UPDATE)/summary.txt flow/handoff.tcl flow/check_handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,$(PLACE) $(PLATFORM_DIR) $(HANDOFF_CORNERS))
+$(ECO_BUILD)/handoff.tsv: $(ECO_STAMPS)/handoff.sum
+	@echo "stage eco handoff"
+	@rm -rf $@ $(ECO_HANDOFF)
+	@mkdir -p $(ECO_HANDOFF)
+	@cp $(BUILD)/l2_pin_order.tsv $(ECO_BUILD)/
+	@cp $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/l2_pin_order.tsv $(ECO_HANDOFF)/
+	@for view in abstract $(HANDOFF_CORNERS); do \
+	  $(ECO_HANDOFF_ENV) HANDOFF_VIEW=$$view $(PLACE) flow/handoff.tcl > $(ECO_BUILD)/logs/handoff_$$view.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/handoff_$$view.log; exit 1; }; \
+	done
+	@for part in abstract netlist; do \
+	  $(ECO_HANDOFF_ENV) HANDOFF_CHECK=$$part $(PLACE) flow/check_handoff.tcl > $(ECO_BUILD)/logs/check_handoff_$$part.log 2>&1 \
+	    || { grep FAIL $(ECO_BUILD)/logs/check_handoff_$$part.log; tail -3 $(ECO_BUILD)/logs/check_handoff_$$part.log; exit 1; }; \
+	done
+	@{ printf 'view\tbytes\n'; cd $(ECO_HANDOFF) && stat --printf '%n\t%s\n' *; } > $@.new
+	@mv $@.new $@
+	@cat $@
+
+# The two sets must agree on outline, pins and L2 pin order. A copy of the
+# frozen views with one pin moved must be refused first.
+HANDOFF_BAD = $(ECO_BUILD)/handoff_bad
+.PHONY: eco-handoff handoff-compare
+eco-handoff: $(ECO_BUILD)/handoff.tsv
+handoff-compare: $(BUILD)/handoff.tsv $(ECO_BUILD)/handoff.tsv
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@cp $(HANDOFF)/l2_pin_order.tsv $(HANDOFF_BAD)/
+	@sed '0,/RECT  0 51.968 0.07 52 ;/s//RECT  0 52.224 0.07 52.256 ;/' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_BAD)/$(DESIGN).lef
+	@if $(PYTHON) scripts/compare_handoff.py $(HANDOFF) $(HANDOFF_BAD) > $(HANDOFF_BAD)/compare.txt; then \
+	  cat $(HANDOFF_BAD)/compare.txt; echo "the moved pin was not refused"; exit 1; fi
+	@grep -q "pin l2_in_data\[0\] differs" $(HANDOFF_BAD)/compare.txt || { cat $(HANDOFF_BAD)/compare.txt; echo "the moved pin was not named"; exit 1; }
+	@echo "bad case handoff_bad refused as it should be"
+	$(PYTHON) scripts/compare_handoff.py $(HANDOFF) $(ECO_HANDOFF)

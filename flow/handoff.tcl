@@ -19,11 +19,18 @@ if {$view eq "abstract"} {
 # One corner's libraries only. With several corners loaded, every view takes
 # the slow corner's clock-to-output, which hides hold misses at the top. The
 # banks have one view for all corners.
+# A kit update brings its own cell libraries and extraction rules.
+set lib_dir $platform/lib/NLDM
+set rules $platform/rcx_patterns.rules
+if {[info exists ::env(HANDOFF_KIT)] && $::env(HANDOFF_KIT) ne ""} {
+  set lib_dir $::env(HANDOFF_KIT)/lib
+  set rules $::env(HANDOFF_KIT)/rcx_patterns.rules
+}
 foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
   foreach group [list INVBUF_${vt}_${view}_nldm_220122 SIMPLE_${vt}_${view}_nldm_211120 \
                    AO_${vt}_${view}_nldm_211120 OA_${vt}_${view}_nldm_211120] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_$group.lib.gz
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
@@ -31,7 +38,7 @@ read_db $results/6_final.odb
 
 # parasitics
 set spef $handoff/${top}_$view.spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
 report_parasitic_annotation
