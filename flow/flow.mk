@@ -232,3 +232,13 @@ $(BUILD)/handoff.tsv: $(STAMPS)/handoff.sum
 
 .PHONY: flow-handoff
 flow-handoff: $(BUILD)/handoff.tsv
+
+# floorplan picture: banks, pins and cells coloured by unit
+$(STAMPS)/floorplan_picture.sum: $(FINAL)/$(DESIGN).def flow/floorplan_picture.py FORCE
+	$(call stamp,$(PLATFORM_DIR) $(KLAYOUT_PYTHON))
+$(FINAL)/floorplan.png: $(STAMPS)/floorplan_picture.sum
+	@$(KLAYOUT_PYTHON) flow/floorplan_picture.py --def $(FINAL)/$(DESIGN).def --lef-dir $(PLATFORM_DIR)/lef --out $@ \
+	  > $(LOGS)/floorplan_picture.log 2>&1 || { tail -20 $(LOGS)/floorplan_picture.log; exit 1; }
+
+.PHONY: floorplan-picture
+floorplan-picture: $(FINAL)/floorplan.png
