@@ -58,6 +58,55 @@ proc disconnect_scan {iterm} {
 }
 set reorder_removed 0
 
+# The input pin where a chain's tail towards its scan_out port begins: walking
+# back from the port through buffers and inverters that drive nothing else,
+# the pin of the first cell whose input net also feeds other logic. Only
+# that pin may move to the new last flop, since a cell before it serves the
+# function too.
+proc tail_input {port} {
+  set net [[$::reorder_block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { error "$port has no driver on net [$net getName]" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      error "$port is driven by [$inst getName] itself, with no buffer to move"
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 1 || [llength [$net getBTerms]]} { return $input }
+    set source NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq "NULL" || ![regexp {^(BUF|INV)} [[$source getMaster] getName]]} { return $input }
+  }
+  error "the tail of $port is longer than 16 cells"
+}
+
+# Every pin but the scan inputs, the lockup latch's and the chain tails must
+# keep its net, or the reorder has changed the function.
+proc pin_nets {} {
+  set nets [dict create]
+  foreach inst [$::reorder_block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      dict set nets "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName]
+    }
+  }
+  return $nets
+}
+set reorder_before [pin_nets]
+set reorder_moved {}
+
 proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -164,7 +213,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lassign [next_scan $net $port] kind load
     if {$kind eq "output"} break
   }
-  set chain_output $load
+  set chain_output [tail_input $port]
 
   # order each segment and stitch again
   set order {}
@@ -199,9 +248,42 @@ for {set chain 0} {$chain < 16} {incr chain} {
   [$chain_output getInst] setLocation $x $y
   disconnect_scan $chain_output
   $chain_output connect $link
+  lappend reorder_moved "[[$chain_output getInst] getName]/A"
 
   set members [concat {*}$order]
   puts $reorder_report "$chain\t[llength $members]\t[[lindex $members 0] getName]\t[$last getName]\t[expr {$lockup eq "NULL" ? "-" : [$lockup getName]}]"
 }
 close $reorder_report
+
+set changed 0
+dict for {pin net} [pin_nets] {
+  if {![dict exists $reorder_before $pin] || [dict get $reorder_before $pin] eq $net} continue
+  if {[string match */SI $pin] || [string match scan_lockup_* $pin] || $pin in $reorder_moved} continue
+  puts "scan reorder: $pin moved from [dict get $reorder_before $pin] to $net"
+  incr changed
+}
+# A moved tail must lead to its port and nowhere else.
+foreach pin $reorder_moved {
+  set inst [$reorder_block findInst [file dirname $pin]]
+  set net [[$inst findITerm Y] getNet]
+  while 1 {
+    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength [$net getBTerms]] == 1 && ![llength $sinks]} break
+    if {[llength $sinks] != 1 || [llength [$net getBTerms]]} {
+      puts "scan reorder: the tail at $pin also drives other logic on net [$net getName]"
+      incr changed
+      break
+    }
+    set net [[[lindex $sinks 0] getInst] findITerm Y]
+    if {$net eq "NULL" || [$net getNet] eq "NULL"} {
+      puts "scan reorder: the tail at $pin ends in a cell without output"
+      incr changed
+      break
+    }
+    set net [$net getNet]
+  }
+}
+if {$changed} {
+  error "the scan reorder moved $changed functional pins"
+}
 puts "scan reorder: $reorder_removed buffers on old scan links removed"
