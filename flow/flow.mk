@@ -157,7 +157,7 @@ flow-clean:
 STAGE_ENV += SHIFT_SDC_FILE=$(SDC_SHIFT)
 SCENE_SCRIPTS = $(STAGE_SCRIPTS) flow/corners.tcl $(SDC_SHIFT)
 
-$(STAMPS)/cts.sum: $(BUILD)/3_3_place.odb flow/cts.tcl $(SCENE_SCRIPTS) FORCE
+$(STAMPS)/cts.sum: $(BUILD)/3_3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(SCENE_SCRIPTS) FORCE
 	$(call stamp,$(PLACE))
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts)
