@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include formal/formal.mk
 include formal/bound_enable.mk
 include scripts/checks.mk
 
@@ -19,6 +20,11 @@ equivalence: flow-equivalence
 early: flow-early
 check-floorplan: flow-check-floorplan
 clean: flow-clean
+
+# formal proofs: the write-buffer bound and the bound unit's gate enables,
+# each with its bad case
+.PHONY: formal
+formal: prove prove-bad prove-bound prove-bound-bad
 
 # model tests, bench with coverage and mutants, flow through placement,
 # equivalence, early sign-off and the floorplan check

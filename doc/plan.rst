@@ -549,11 +549,26 @@ traffic with random back-pressure, over 20 seeds, never finds the buffer full
 at an allocation, and its results equal those of the functional model.
 
 The sizing above counts credits, and a credit also covers a footprint that is
-still between its accept and W, which holds no entry yet. In the slot model,
-the bench and a search over the slot model no lane ever has more than eight
-entries busy (the highest entry allocated is 7). So the buffer could hold
-eight entries with ten credits kept as the credit count. The RTL keeps ten
-entries until that bound is proved, and entries 8 and 9 stay unused.
+still between its accept and W, which holds no entry yet. A formal proof on the
+RTL (``make prove``) shows that no lane ever has more than eight entries busy
+(dirty or still visible after its write), and that an allocating write always
+finds a free entry. The harness holds the input stage and one lane with its
+write buffer and credit counter as the block wires them. Every port input,
+the other lanes' and the output's credit checks (so any ``res_ready``
+back-pressure), bin starts and the raster reset after the first cycle are
+free, and ``scan_en`` is 0. The lane's coverage is a free input, which only
+adds behaviour, and the bank read data and the merge datapath are outside
+the properties' cone. The helper invariants (credit conservation, the age
+order, one live entry per tile and the like) are proved first on their own,
+then assumed while the bound is proved by induction. A bound of seven fails,
+and a cover reaches eight busy entries.
+
+So the buffer could hold eight entries with ten credits kept as the credit
+count. The RTL keeps ten entries in this release. The eight-entry version
+still needs its own proof that an allocation never finds all eight busy (a
+bounded check of 18 cycles found no failure, and induction has not closed),
+and the change needs a design review and a new freeze. Until then entries 8
+and 9 are unused, and the three mutants that sit in them survive.
 
 Resets
 ======

@@ -1,0 +1,25 @@
+# Formal bound on the lane write buffer
+
+FORMAL_BUILD ?= build/formal
+FORMAL_JOB    = formal/wbuf_bound.sby
+FORMAL_TASKS  = helpers prove cover
+SBY          ?= sby
+
+# Each task must end in PASS, so an undecided proof or a time-out fails.
+.PHONY: prove prove-bad
+prove:
+	@status=0; \
+	for task in $(FORMAL_TASKS); do \
+	  TMPDIR=/tmp $(SBY) -f -d $(FORMAL_BUILD)/$$task $(FORMAL_JOB) $$task > /dev/null; \
+	  result=$$(cat $(FORMAL_BUILD)/$$task/status 2>/dev/null | cut -d' ' -f1); \
+	  echo "formal $$task: $${result:-ERROR}"; \
+	  [ "$$result" = PASS ] || status=1; \
+	done; \
+	exit $$status
+
+# The same harness with a busy limit of 7 must find a counterexample.
+prove-bad:
+	@TMPDIR=/tmp $(SBY) -f -d $(FORMAL_BUILD)/bad $(FORMAL_JOB) bad > /dev/null; \
+	result=$$(cat $(FORMAL_BUILD)/bad/status 2>/dev/null | cut -d' ' -f1); \
+	echo "formal bad: $${result:-ERROR} (FAIL expected)"; \
+	[ "$$result" = FAIL ]
