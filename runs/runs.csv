@@ -12,3 +12,4 @@ r2,463e801,6_final,35.0,70.6,0.0,3.5,-,0,12342.1,flow figures on extracted wires
 r3,96ce22d,signoff,36.5,70.6,0.0,3.8,-,0,12342.1,whole sign-off run: SIGNOFF PASS; figures recorded
 h1,17eac7b,6_final,37.6,73.9,0.0,11.1,-,0,12175.5,placement of 96ce22d; chains ordered by clock arrival after the tree; fabric tree aligned; hold margin 10 ps; 3774 hold buffers
 h1b,17eac7b,6_final,35.2,49.2,0.0,5.8,-,0,12187.0,as h1 without the fabric root delay; 4082 hold buffers (1095 at L2 outputs); not kept
+f1,3570a48,formal,-,-,-,-,-,-,-,write-buffer bound proved: at most 8 of 10 entries busy; 8-entry allocation property bounded only (18 cycles)
