@@ -26,7 +26,7 @@ clean: flow-clean
 .PHONY: formal
 formal: prove prove-bad prove-bound prove-bound-bad
 
-# model tests, bench with coverage and mutants, flow through placement,
+# model tests, formal proofs, bench with coverage and mutants, flow through placement,
 # equivalence, early sign-off and the floorplan check
 .PHONY: ci test-model bench
 SIGNOFF_CONFIG = signoff/apatite_hiz.toml
@@ -38,7 +38,7 @@ test-model:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: test-model bench ci-flow equivalence early check-floorplan
+ci: test-model formal bench ci-flow equivalence early check-floorplan
 
 # everything from a clean checkout to GDS, the frozen database and its ECO
 # under the late kit update, each with the whole sign-off and the project's
