@@ -791,24 +791,26 @@ Pins
      - Layer
    * - north
      - ``ras_*``, with the ``ras_cover`` bits of lane l above lane l. ``clk``,
-       ``rst_n``, ``fab_clk``, ``fab_rst_n``, ``scan_en`` and ``scan_in``
-       near the centre.
-     - M5
+       ``rst_n``, ``fab_clk``, ``fab_rst_n`` and ``scan_en`` near the centre.
+     - M7
    * - south
      - ``res_*``, with the ``res_cover`` bits of lane l below lane l.
-       ``scan_out``.
-     - M5
+     - M7
    * - west
-     - ``l2_in_valid`` and ``l2_in_data``
-     - M6
+     - ``l2_in_valid`` and ``l2_in_data``, and ``scan_in`` below the bank row
+     - M6, ``scan_in`` on M4
    * - east
      - ``l2_out_valid`` and ``l2_out_data``, at the same heights as their
-       west twins bit for bit
-     - M6
+       west twins bit for bit, and ``scan_out`` at the heights of
+       ``scan_in``
+     - M6, ``scan_out`` on M4
 
-The north edge holds 378 pins, about 0.72 um apart on average. The 553 L2 pins
-of each side sit on every other M6 track (0.128 um), which takes about 71 um
-of the bank row's 84 um height. The pin order of the crossing bus is a
+North and south pins use M7, whose tracks no strap takes, with three tracks
+to a pin slot. The north edge holds 383 pins, about 0.7 um apart on average.
+The scan pins sit low on the west and east edges, since their chains run
+through the whole core and they carry no data in functional mode. The 553 L2
+pins of each side sit on every other M6 track (0.128 um), which takes about
+71 um of the bank row's 84 um height. The pin order of the crossing bus is a
 hand-off file written by the floorplan script, so that the neighbours abut
 straight.
 
@@ -896,17 +898,30 @@ keeps using the installed kit unchanged.
 - It raises M1 to M4 capacitance by 10% in both the layer RC and the
   extraction rules.
 
-The update is taken as a planned ECO on the routed frozen database. The ECO
-script loads that database with the updated kit and marks the banned cells as
-not to be used. It swaps each banned instance in place for the nearest
-allowed cell of the same function (the next drive in the same Vt), and
-legalizes the few cells that grow. Timing is then repaired under the new RC
-by sizing and buffering with allowed cells only, and the touched nets are
-routed again. The ECO leaves no banned cell and meets the same limits. The
-frozen RTL and scripts stay as they are, so make still rebuilds the frozen
-database. Any RTL or test change goes as a patch in eco/ that make applies to
-a copy. We leave setup slack and placement room near the dense logic (the
-merge loops and the write buffers) so that sizing absorbs the update.
+The update is taken as a planned ECO on the routed frozen database
+(``make eco``). The update's Liberty marks the banned cells ``dont_use``
+rather than leaving them out: with them removed, the timer treats the
+instances in the frozen database as cells without arcs and drops the paths
+through them without a warning. The ECO script loads the frozen database with
+the update's Liberty and RC and bars the banned cells from repair. It swaps
+each banned instance in place for the weakest allowed cell of the same
+function and Vt with more drive (``XOR2xp5`` to ``XOR2x1``, ``NAND3xp33`` to
+``NAND3x1``, ``INVxp33`` to ``INVxp67`` and ``BUFx2`` to ``BUFx3`` in SLVT,
+and so on), and legalizes only the cells that changed, with every other cell
+locked. The larger gates load their drivers more, so timing is then repaired
+on freshly extracted wires, by sizing and buffering with allowed cells only,
+with the flow's margins. Each round destroys the wires of the nets whose pins
+changed or moved and routes them again incrementally. Fill goes back last.
+Repair on global-route estimates instead resized about 15,000 cells, where
+the extracted wires asked for fewer than a hundred.
+
+The ECO leaves no banned cell and meets the same limits, and its sign-off
+configuration holds the outline, pins, pin order, logic and clock trees to
+the frozen database. Sign-off does not read ``dont_use``, so a project check
+looks for banned cells in the ECO's netlist and DEF. The frozen RTL and
+scripts stay as they are, so make still rebuilds the frozen database. Any RTL
+or test change would go as a patch in eco/ that make applies to a copy, and
+none was needed.
 
 Verification
 ============
