@@ -1,0 +1,462 @@
+=======================
+Apatite-HiZ integration
+=======================
+
+Apatite-HiZ goes into the top level as one flat hard block of 286.794 x
+191.160 um. The top places its abstract, joins its M9 supply straps, abuts the
+L2 neighbours on the west and east edges and times the block with one Liberty
+model per corner. The block runs on two asynchronous clocks, the raster clock
+``clk`` and the fabric clock ``fab_clk``, and the top balances each of them
+against the block's insertion delay. The ports and their behaviour are
+specified in the interface document (Apatite-HiZ interface), and the reasons
+for the floorplan and the budgets are given in the plan (Apatite-HiZ).
+
+Each figure below names the database it comes from. The frozen database is
+the layout of commit 0afe170 on the installed kit, signed off in run r4. The
+ECO database is the same layout taken through the late kit update, signed
+off in run e1. Both were built by ``make signoff`` from a clean checkout, and
+``make handoff`` writes the views of both.
+
+Outline and pins
+================
+
+The die is 286.794 x 191.160 um (54,823.5 um2), the DIEAREA of the final DEF
+of both databases, and the core sits 2.16 um inside it on all sides. The abstract
+blocks all layers from M1 to M9 over the whole area, so the top routes
+around the block and not across it.
+
+The 1,801 signal pins sit on the die edge. The ECO keeps every pin, and
+``make handoff`` compares the two abstracts and pin order files.
+
+.. list-table:: Pins by edge (final DEF, both databases)
+   :header-rows: 1
+   :widths: 10 40 8 42
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+   * - north
+     - ``ras_*`` (377 inputs and ``ras_ready``), ``clk``, ``rst_n``,
+       ``fab_clk``, ``fab_rst_n`` and ``scan_en``, 383 pins
+     - M7
+     - ``ras_cover`` bits of lane l above lane l, x 19.5 to 267.2. The other
+       ``ras_*`` pins at x 131.7 to 162.4, clocks, resets and ``scan_en`` at
+       x 143.0 to 144.0.
+   * - south
+     - ``res_*`` (279 outputs and ``res_ready``), 280 pins
+     - M7
+     - ``res_cover`` bits of lane l below lane l, x 19.5 to 267.2. The other
+       ``res_*`` pins at x 141.3 to 146.8.
+   * - west
+     - ``l2_in_valid``, ``l2_in_data[551:0]``
+     - M6
+     - y 51.856 to 139.152, in the order of the L2 pin order file
+   * - west
+     - ``scan_in[15:0]``
+     - M4
+     - ``scan_in[k]`` at y = 6.156 + 2.4 k
+   * - east
+     - ``l2_out_valid``, ``l2_out_data[551:0]``
+     - M6
+     - at the heights of their west twins
+   * - east
+     - ``scan_out[15:0]``
+     - M4
+     - ``scan_out[k]`` at the height of ``scan_in[k]``
+
+L2 pin order
+------------
+
+The L2 return enters on the west edge and leaves on the east edge, and the
+neighbours on both sides must see the same bit order. The floorplan stage
+writes that order as ``l2_pin_order.tsv`` in the build folder
+(``build/apatite_hiz/l2_pin_order.tsv``), and ``make handoff`` copies it
+unchanged into the hand-off folder. After a comment line and a header line
+(``bit``, ``west_port``, ``east_port``, ``layer``, ``y_um``), it holds one row
+per bit, the valid first and then data bits 0 to 551. For example::
+
+    valid	l2_in_valid	l2_out_valid	M6	51.856
+    0	l2_in_data[0]	l2_out_data[0]	M6	51.984
+
+Each row gives one height for both ports, because the floorplan places the
+east pin at the height of its west twin, bit for bit. The heights rise
+from 51.856 um to 139.152 um in steps of 0.128 um, with gaps where the M8
+straps cross the corridor. On both databases the floorplan check found all
+553 pairs at equal heights and the file in agreement with the layout, and the
+hand-off check found all ports that the file names in the abstract.
+
+Clocks
+======
+
+In functional mode ``clk`` runs at 875 MHz (1.1428 ns) and ``fab_clk`` at
+1.05 GHz (0.9523 ns), asynchronous to each other, and no signal passes
+between the two domains. In shift mode one 100 MHz scan clock drives both
+clock ports.
+
+The top should treat each clock pin as a sink whose registers sit at the
+block's mean insertion delay, so that the block's registers are clocked
+together with the top's registers. The port budgets below assume this. The
+table gives the mean delay from the clock pin to the register clock pins,
+midway between early and late arrival, with a ``BUFx2_ASAP7_75t_R`` driving
+the pin.
+
+.. list-table:: Mean insertion delay and register skew (ps), extracted with the hand-off SPEF
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Clock
+     - Corner
+     - Frozen, mean
+     - Frozen, skew
+     - ECO, mean
+     - ECO, skew
+   * - ``clk``
+     - SS
+     - 312.4
+     - 44.2
+     - 313.3
+     - 45.3
+   * - ``clk``
+     - TT
+     - 236.1
+     - 38.2
+     - 236.7
+     - 38.8
+   * - ``clk``
+     - FF
+     - 192.9
+     - 35.3
+     - 193.3
+     - 35.8
+   * - ``fab_clk``
+     - SS
+     - 319.6
+     - 17.9
+     - 320.2
+     - 18.6
+   * - ``fab_clk``
+     - TT
+     - 238.9
+     - 16.1
+     - 239.4
+     - 16.6
+   * - ``fab_clk``
+     - FF
+     - 193.2
+     - 16.9
+     - 193.5
+     - 17.4
+
+The figures come from ``make check-clocks`` with each database's hand-off
+SPEF, one corner per session, in the same timing session set-up as the views.
+The top's tree should take its figures from the database whose views it
+uses. Three buffers at the fabric root bring ``fab_clk`` to the raster tree's
+insertion, so that in scan shift, where one clock drives both ports, the two
+trees arrive together. The registers behind the ports lie within 5% of the
+period of the mean arrival (57 ps raster, 48 ps fabric), and the worst of
+them is 17.5 ps from the mean at SS.
+
+Port budgets
+============
+
+The budgets come from the specification's limits. Each one is the delay
+outside the block, counted from the mean clock arrival at the block's
+registers of the port's clock, with a ``BUFx2_ASAP7_75t_R`` driving each
+input and 4 fF on each output. The block's SDC refers each port delay to the
+register whose clock arrives nearest that mean. For example, a ``ras_*``
+input must reach its pin at most 515 ps after the mean ``clk`` arrival at the
+block's registers, and the block keeps the remaining 594 ps after the pin.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 12 16 12 12 18
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside, max (ps)
+     - Outside, min (ps)
+     - Block's part (ps)
+   * - ``ras_*`` inputs, ``ras_ready``
+     - north
+     - ``clk``
+     - 515
+     - 0
+     - 594
+   * - ``res_ready``, ``res_*`` outputs
+     - south
+     - ``clk``
+     - 460
+     - 0
+     - 649
+   * - ``l2_in_*``, ``l2_out_*``
+     - west, east
+     - ``fab_clk``
+     - 475
+     - 0
+     - about 450
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - west, east
+     - both
+     - 100
+     - 0
+     - no data
+   * - all ports in shift mode
+     - all
+     - scan clock
+     - 3,000
+     - 0
+     -
+
+The block's part is the period less the outside budget and the setup
+uncertainty of 3% (plan, section Timing budgets). The resets have no budget.
+The block bounds the wire from ``rst_n`` to its synchronizer at 380 ps and
+from ``fab_rst_n`` at 317 ps, a third of each period, and leaves their hold
+unchecked.
+
+Input hold in the Liberty views
+-------------------------------
+
+The Liberty views are written from the functional SDC with its
+``set_driving_cell`` lines dropped, because the timing model would otherwise
+count the ``BUFx2`` into each arc, that of the clock pin included, and the
+top would then count its driver a second time. Each corner is written in a
+separate session with that corner's libraries only, so that the FF view
+keeps the fast corner's short paths.
+
+Without the driver's delay, data that leaves a pin at the budget's minimum of
+0 ps reaches the registers behind ``ras_*`` and ``l2_in_*`` sooner than with
+it. The flow now repairs hold to 10 ps with the drivers in place, and the
+sessions that write the views, without drivers, read these worst hold slacks
+over all paths:
+
+.. list-table:: Worst hold slack in the view sessions, without drivers (ps)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Frozen database
+     - ECO database
+   * - SS
+     - +10.8
+     - +16.4
+   * - TT
+     - +7.0
+     - +12.4
+   * - FF
+     - +3.7
+     - +7.8
+
+So the views carry no hold requirement at the pins beyond the usual one, and
+the first frozen database's miss of about 13 ps at ``ras_*`` and ``l2_in_*``
+is gone. The FF margin of the frozen views is thin. A top that launches into
+these pins from a register on the same tree, through a driver no faster than
+``BUFx2_ASAP7_75t_R``, has its driver's delay as further margin, and a top
+that clocks its launching registers early must place hold buffers in front of
+the pins.
+
+Resets
+======
+
+``rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each enters a
+two-flop synchronizer in its own domain, so the top may drive them from any
+source. Each reset must be low across at least 4 rising edges of its
+clock, and that clock must run during the reset. Either reset may be asserted
+at any time, alone or with the other, and neither domain waits for the
+other.
+
+We count the rising edges of a clock after its reset falls as F1, F2 and so
+on, and those after it rises as R1, R2 and so on. Where the reset changes
+close to an edge, the events below come one edge later.
+
+.. list-table:: Reset sequence
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Event
+     - Raster (``rst_n``, ``clk``)
+     - Fabric (``fab_rst_n``, ``fab_clk``)
+   * - last possible transfer
+     - at F2, and a result that transfers there is delivered
+     - beats in flight at the fall may be delivered or dropped
+   * - port quiet
+     - ``ras_ready`` and ``res_valid`` low after F2
+     - ``l2_out_valid`` low after F2 until the first delivered beat. The
+       sender holds ``l2_in_valid`` low at each edge from the fall through
+       R3.
+   * - ready again
+     - ``ras_ready`` high after R3, first transfer at R4
+     - a beat sampled at R4 or later is delivered two cycles later
+
+At power-up the top holds both resets low with both clocks running for at
+least 4 edges each and then releases them in any order. The four-state reset
+simulation of both final netlists sees ``ras_ready`` rise at the third
+``clk`` edge after ``rst_n`` rises. A raster reset drops the packets whose results have not
+transferred and leaves the L2 return alone, and a fabric reset leaves the
+raster side alone (Apatite-HiZ interface, section Resets).
+
+Scan
+====
+
+Full scan covers all 17,658 flops in 16 chains. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table:: Scan ports
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Port
+     - Edge
+     - Use
+   * - ``scan_en``
+     - north
+     - 0 in functional mode, 1 to shift. It is also the test enable of every
+       clock gate, so the top holds it at 0 in functional mode.
+   * - ``scan_in[15:0]``
+     - west
+     - chain inputs
+   * - ``scan_out[15:0]``
+     - east
+     - chain outputs
+
+In shift mode the tester drives one 100 MHz scan clock into ``clk`` and
+``fab_clk`` and has 3.0 ns on each port from the mean scan clock arrival.
+Chains 0 to 9 hold 1,104 flops and chains 10 to 15 hold 1,103, so a load
+takes 1,104 shifts, about 11.0 us. Chains 10 to 15 invert, so a bit comes out
+of them as the complement of the bit shifted in. Chain 0 and the head of
+chain 1 hold the 1,108 fabric flops, and the one lockup latch
+(``scan_lockup_1``) sits in chain 1 where it passes from the fabric flops to
+the raster flops. These figures come from the scan shift simulation of both
+final netlists (runs r4 and e1).
+
+The RTL has no chains. The flow stitches them after the first global
+placement, and orders each chain again after the tree, leaf
+by leaf in falling order of clock arrival, keeping its flops, the lockup latch
+and the synchronizer pairs. The order of the flops in a chain therefore
+belongs to one database, and test patterns must be made from the netlist of
+the views in use.
+
+Power
+=====
+
+The grid inside the block has M1 and M2 rails, M5 straps, M8 straps running
+east-west and M9 straps running north-south. The supply pins of the block are
+its M9 straps.
+
+.. list-table:: Upper grid (flow settings)
+   :header-rows: 1
+   :widths: 12 16 16 16 40
+
+   * - Layer
+     - Width (um)
+     - Spacing in a pair (um)
+     - Pitch (um)
+     - Placement
+   * - M8
+     - 0.544
+     - 4.856
+     - 10.8
+     - east-west, first strap centred 2.7 um above the core's south edge,
+       inside the block only
+   * - M9
+     - 1.6
+     - 3.8
+     - 10.8
+     - north-south, first strap centred 2.0 um east of the core's west
+       edge, supply pins
+
+The abstract has 26 VDD and 26 VSS straps on M9 (both databases), each 1.6 um wide
+and running from y 2.151 to 189.009 um. The VSS straps are centred at x =
+4.16 + 10.8 k and the VDD straps at x = 9.56 + 10.8 k um. The top joins all
+straps, and a top grid with M9 straps at the same pitch and offsets runs
+straight into them.
+
+The static drop inside the block, with ideal supplies on its M9 straps, is
+at most 0.86% (6.0 mV) in both databases (sign-off, runs r4 and e1). The
+limit of 2.5% of the supply covers the whole path from the top's supply to
+the cells and is shared between the levels, so the top's grid may lose at
+most about 1.6% (about 11 mV) up to the block's straps. The drop takes each
+of the twelve banks at 3 mW, the figure that the specification states for an
+SRAM. The block draws 93.0 mW (frozen) and 93.4 mW (ECO) at TT on the bench
+workload. Sign-off puts 66.0 mW of that in the banks, more than the 36 mW of
+twelve banks at 3 mW. The split between the banks' own Liberty power and the
+stated figure was not examined.
+
+Views
+=====
+
+The views come from two databases. The frozen database is the signed-off
+layout on the installed kit, and ``make handoff`` writes its views to
+``build/apatite_hiz/handoff/``. The ECO database takes the late kit update
+(plan, section Late kit update), and its views go to
+``build/apatite_hiz_eco/handoff/``, with the Liberty and SPEF timed and
+extracted with the update's Liberty and RC rules. The ECO keeps the outline,
+the pins, the L2 pin order and the clock trees of the frozen database, so its
+abstract and pin order agree with the frozen ones (``make handoff`` compares
+them), while its netlist, GDS, Liberty and SPEF differ. A top that uses the update's libraries takes the ECO views.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``apatite_hiz.gds``
+     - the final layout with the kit's cell layouts merged in
+   * - abstract
+     - ``apatite_hiz.lef``
+     - block macro ``apatite_hiz``, signal pins, VDD and VSS on M9, M1 to M9
+       blocked
+   * - Liberty
+     - ``apatite_hiz_SS.lib``, ``apatite_hiz_TT.lib``, ``apatite_hiz_FF.lib``
+     - library ``apatite_hiz_<corner>`` with cell ``apatite_hiz``, functional
+       mode, written without driving cells
+   * - netlist
+     - ``apatite_hiz.v``
+     - the final netlist with the scan chains and the twelve banks
+   * - SPEF
+     - ``apatite_hiz_SS.spef``, ``apatite_hiz_TT.spef``,
+       ``apatite_hiz_FF.spef``
+     - extracted parasitics, one file per corner
+   * - SDC
+     - ``apatite_hiz_func.sdc``, ``apatite_hiz_shift.sdc``
+     - the block's constraints, one per mode, as they are in the repository
+   * - pin order
+     - ``l2_pin_order.tsv``
+     - the L2 pin order described above
+
+The Liberty views cover functional mode only, and the top times shift mode
+with the netlist, the SPEF and the shift SDC. The kit has one set of
+extraction rules for all corners, so the three SPEF files hold the same
+extraction. Both SDCs take their port delays from ``at_mean_arrival``, a
+procedure of the sign-off command that they source, so they can be read only
+where that command is installed. ``make handoff`` reads each view back in a
+fresh session and fails when one is missing, empty or unread, when a copy
+differs from its source, or when a Liberty view and the abstract disagree on
+the pins.
+
+Estimates from the bank views
+=============================
+
+The twelve banks are the ASAP7 platform's ``fakeram_256x128``, whose model
+has typical timing only (218 ps clock to output, 50 ps setup and hold) and
+serves all corners. What rests on it is an estimate in all views and at
+all corners.
+
+- The timing of each path into or out of a bank. The SDCs give the bank
+  cells a derate of 10% instead of the 5% of the other cells, and the read
+  path from a bank to its read register takes about 240 ps of the 1,143 ps
+  cycle.
+- The bank clock feed, which is placed ahead of the register mean (29 to 64
+  ps at SS in run r4) to give the banks' inputs part of their 50 ps of hold.
+- The power and the static drop, which take 3 mW per bank.
+- Simulation. The kit's behavioural model ORs each write into the stored
+  word, so a top-level simulation of the hand-off netlist should use the
+  project's bank model (``tb/fakeram_256x128.sv``).
+
+No port path passes through a bank, since registers sit between the pins and
+the banks, so the port timing in the views does not rest on the bank model.
+The banks have an abstract only, and they stay empty cells in the GDS.
