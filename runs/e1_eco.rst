@@ -125,3 +125,26 @@ Each check first refused its bad case. All passed.
 
 Not checked: sign-off does not read ``dont_use``, so it would time a banned
 cell like any other. The ban rests on the project's banned-cell check above.
+
+Hand-off views
+--------------
+
+``make handoff`` in the working build folder, on databases equal byte for
+byte to those of this run, wrote the views of both databases, read each back
+in a fresh session, refused a copy of the frozen abstract with one pin moved,
+and compared the two sets:
+
+::
+
+    hand-off views PASS: outline 286.794 x 191.16 um, 1801 signal pins, 553 L2 pin order rows compared
+
+The sessions that write the Liberty views (no driving cells) read these worst
+slacks, setup and hold in ps:
+
+==========  ==================  ==================
+corner      frozen              ECO
+==========  ==================  ==================
+SS          +51.7 / +10.8       +19.8 / +16.4
+TT          +187.8 / +7.0       +181.4 / +12.4
+FF          +237.9 / +3.7       +231.5 / +7.8
+==========  ==================  ==================
