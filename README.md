@@ -15,7 +15,9 @@ r4. The routed layout of an earlier run is kept in `runs/r2_routed.png`.
 
 ## Release 1.0
 
-@@RELEASE@@
+Release 1.0 is being run: `make release` (`signoff run --release` on both
+configurations) in the clean clone of commit 0afe170 after runs r4 and e1.
+Its result is not recorded yet, so no release is claimed.
 
 ## Targets and results
 
