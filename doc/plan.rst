@@ -558,17 +558,17 @@ the other lanes' and the output's credit checks (so any ``res_ready``
 back-pressure), bin starts and the raster reset after the first cycle are
 free, and ``scan_en`` is 0. The lane's coverage is a free input, which only
 adds behaviour, and the bank read data and the merge datapath are outside
-the properties' cone. The helper invariants (credit conservation, the age
-order, one live entry per tile and the like) are proved first on their own,
-then assumed while the bound is proved by induction. A bound of seven fails,
-and a cover reaches eight busy entries.
+the properties' cone. The bound is proved by induction over three cycles together with helper
+invariants (credit conservation, the age order, one live entry per tile and
+the like). A bound of seven fails, and a cover reaches eight busy entries.
 
-So the buffer could hold eight entries with ten credits kept as the credit
-count. The RTL keeps ten entries in this release. The eight-entry version
-still needs its own proof that an allocation never finds all eight busy (a
-bounded check of 18 cycles found no failure, and induction has not closed),
-and the change needs a design review and a new freeze. Until then entries 8
-and 9 are unused, and the three mutants that sit in them survive.
+The proof also shows that entries 8 and 9 are never busy, and the same proof
+on a copy with eight entries and ten credits shows that every allocation
+finds a free entry there, while eleven credits overflow. So the buffer can
+hold eight entries with ten credits kept as the credit count. The RTL keeps
+ten entries in this release, because the resize needs a design review and a
+new freeze. Until then entries 8 and 9 are unused, and the three mutants that
+sit in them survive.
 
 Resets
 ======

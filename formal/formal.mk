@@ -2,7 +2,7 @@
 
 FORMAL_BUILD ?= build/formal
 FORMAL_JOB    = formal/wbuf_bound.sby
-FORMAL_TASKS  = helpers prove cover
+FORMAL_TASKS  = prove cover
 SBY          ?= sby
 
 # Each task must end in PASS, so an undecided proof or a time-out fails.

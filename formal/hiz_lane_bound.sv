@@ -2,9 +2,9 @@
 module hiz_lane_bound
   import hiz_pkg::*;
 #(
-  parameter int BUSY_LIMIT     = 8,
-  parameter int CREDITS        = 10,
-  parameter bit ASSUME_HELPERS = 1'b0
+  parameter int BUSY_LIMIT   = 8,
+  parameter int USED_ENTRIES = 8,
+  parameter int CREDITS      = 10
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -197,29 +197,29 @@ module hiz_lane_bound
     end
   end
 
-  // bound steps
-  // The count grows only when a W footprint allocates, so an allocation must
-  // see at most BUSY_LIMIT - 1 dirty entries. The second term is the same
-  // check one cycle earlier, on the footprint at M and the dirty set that this
-  // cycle leaves behind. With both, the bound is inductive in one step.
+  // bound and room
+  // An allocation must see at most USED_ENTRIES - 1 busy entries, and no
+  // entry from USED_ENTRIES up is ever busy. With lowest-free allocation, a
+  // buffer of USED_ENTRIES entries then takes the same entries as a larger
+  // one. ahead_ok is the room check one cycle early: the footprint at M
+  // allocates next cycle when its lookup found nothing, and next cycle's busy
+  // set is take | dirty.
   logic bound_ok;
   logic allocation_ok;
-  logic steps_ok;
+  logic room_ok;
+  logic ahead_ok;
   logic helpers_ok;
 
   always_comb begin
     bound_ok      = busy_count <= BUSY_LIMIT;
     allocation_ok = !write_allocates || (free_slot != '0 && (free_slot & busy) == '0);
-
-    steps_ok = (!write_allocates || $countones(dirty) <= BUSY_LIMIT - 1)
-            && (reset || !u_lane.m_active || u_lane.u_write_buffer.next_write_hit != '0
-                || $countones(u_lane.u_write_buffer.take | (dirty & ~u_lane.u_write_buffer.drain))
-                   <= BUSY_LIMIT - 1);
+    room_ok       = (!write_allocates || busy_count <= USED_ENTRIES - 1)
+                 && (busy >> USED_ENTRIES) == '0;
+    ahead_ok      = reset || !u_lane.m_active || u_lane.u_write_buffer.next_write_hit != '0
+                 || $countones(u_lane.u_write_buffer.take | dirty) <= USED_ENTRIES - 1;
   end
 
   // helper invariants
-  // They hold without the bound and are proved on their own (ASSUME_HELPERS
-  // low). The bound proof then assumes them, which removes no reachable state.
   always_comb begin
     helpers_ok = credits_held == CREDITS
               && (!u_input.ready_register || u_lane.credit_count != '0)
@@ -255,14 +255,15 @@ module hiz_lane_bound
   end
 
   // properties
+  // Everything is asserted together, because with fewer entries than credits
+  // the credit count stays right only while allocations find room. The
+  // induction needs three steps: a state with too many busy entries can look
+  // consistent on its own, and only the accept and the idle D cycle before it
+  // rule it out (an accept needs a credit already in the counter, and a cycle
+  // without a bank read lets every bank drain).
   always_comb begin
     if (reset_done) begin
-      if (ASSUME_HELPERS) begin
-        assume (helpers_ok);
-        assert (bound_ok && allocation_ok && steps_ok);
-      end else begin
-        assert (helpers_ok);
-      end
+      assert (helpers_ok && bound_ok && allocation_ok && room_ok && ahead_ok);
       cover (busy_count == BUSY_LIMIT);
     end
   end

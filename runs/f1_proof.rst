@@ -55,11 +55,36 @@ bound unit's gate enables (abc pdr)           PASS            1 s
 its bad case, R-to-S enable stuck at 1        FAIL as meant   1 s
 ============================================  ==============  ======
 
-With the eight-entry change applied to a copy, the same split does not
-close: the helpers are not inductive when every entry can be busy, and a
-counterexample with allocating footprints at W, M and S remains. A bounded
-check found no failed allocation in 18 cycles. The RTL therefore keeps ten
-entries in this release, and the resize waits for that proof, a design
-review and a new freeze. That entry 8 or 9 is never allocated is not proved
-on its own. The bound of eight busy entries does not give it directly,
-because the free entry is chosen from the state of the cycle before.
+With the eight-entry change applied to a copy (``WBUF_ENTRIES`` = 8, a new
+``LANE_CREDITS`` = 10 in the package, and the lane's credit counter counting
+from ``LANE_CREDITS``), the same split did not close: the helpers are not
+inductive when every entry can be busy.
+
+Second round
+------------
+
+Induction of depth 3 on one combined assertion (the helpers, the bound, and a
+room check: at most seven entries busy when a write allocates and none busy
+from entry 8 up, also one cycle ahead for the footprint at M) closes on both
+sizes. Depth 1 had been the obstacle: a credit that returns cannot be used
+by an accept in the same cycle, and every cycle without a bank read lets each
+bank drain an entry, which only a window of three cycles carries.
+
+==========================================  ==============  ======
+job                                         result          time
+==========================================  ==============  ======
+ten entries, ``make prove``                 PASS            46 s
+ten entries, cover of eight busy            reached, step   10 s
+                                            16
+ten entries, bound of seven                 FAIL as meant   10 s
+eight entries (copy with the change)        PASS            23 s
+eight entries with 11 credits (copy)        overflow found  -
+                                            at step 15
+==========================================  ==============  ======
+
+So on the RTL as it stands, entries 8 and 9 are never busy, and with eight
+entries and ten credits every allocation finds a free entry, while eleven
+credits overflow. Mutants 10, 20 and 28, which sit in entries 8 and 9, can
+therefore never change a result. The resize itself is left for the next RTL
+change, since it needs a design review, the slot model and plan updated and a
+new freeze with its sign-off runs.

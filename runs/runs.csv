@@ -12,7 +12,7 @@ r2,463e801,6_final,35.0,70.6,0.0,3.5,-,0,12342.1,flow figures on extracted wires
 r3,96ce22d,signoff,36.5,70.6,0.0,3.8,-,0,12342.1,whole sign-off run: SIGNOFF PASS; figures recorded
 h1,17eac7b,6_final,37.6,73.9,0.0,11.1,-,0,12175.5,placement of 96ce22d; chains ordered by clock arrival after the tree; fabric tree aligned; hold margin 10 ps; 3774 hold buffers
 h1b,17eac7b,6_final,35.2,49.2,0.0,5.8,-,0,12187.0,as h1 without the fabric root delay; 4082 hold buffers (1095 at L2 outputs); not kept
-f1,3570a48,formal,-,-,-,-,-,-,-,write-buffer bound proved: at most 8 of 10 entries busy; 8-entry allocation property bounded only (18 cycles)
+f1,3570a48,formal,-,-,-,-,-,-,-,write-buffer bound proved: at most 8 of 10 entries busy; second round: entries 8 and 9 never busy, 8-entry copy never runs out (depth-3 induction)
 r4,0afe170,6_final,51.7,74.7,0.0,10.3,-,0,12180.7,re-frozen database in a clean clone; flow figures on extracted wires; 3852 hold buffers
 r4,0afe170,signoff,56.1,-,0.0,7.5,-,0,12180.7,whole sign-off run of make signoff: SIGNOFF PASS; figures recorded
 e1,0afe170,eco,19.8,-,0.0,12.6,-,0,12353.4,kit update ECO: 1962 banned cells swapped; 598 added; 2149 resized; ECO stage's own extraction

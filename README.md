@@ -73,8 +73,9 @@ Closed:
   judged by `make check-banned` (netlist and DEF), which refuses a bad case
   first.
 - `make formal` proves that no lane ever has more than eight write-buffer
-  entries busy, and that the bound unit's clock-gate enables follow the
-  plan's gating rule (each with a bad case that must fail).
+  entries busy and never uses entries 8 and 9, and that the bound unit's
+  clock-gate enables follow the plan's gating rule (each with a bad case that
+  must fail).
 - A directed case leaves a stale tile in every write-buffer entry of every
   lane, which catches the former lane-3 survivor and the same fault in all
   32 lane and entry pairs.
@@ -87,11 +88,11 @@ Closed:
 
 Open:
 
-- The write buffer keeps ten entries, though at most eight are ever busy.
-  The eight-entry version still needs its own allocation proof (a bounded
-  check of 18 cycles found no failure, and induction has not closed), a
-  design review and a new freeze. Mutants 10, 20 and 28 sit in the two unused
-  entries and survive, so the mutant check passes at 27 of 30 (85% needed).
+- The write buffer keeps ten entries, though entries 8 and 9 are proved
+  never to be busy and an eight-entry copy with ten credits is proved never to
+  run out. The resize needs a design review and a new freeze. Mutants 10, 20
+  and 28 sit in the two unused entries and survive, so the mutant check passes
+  at 27 of 30 (85% needed).
 - Control mutant 103 (the bound unit's power enable stuck on) survives in the
   sign-off count, because no port shows it and the bench may not reach inside
   the design. The formal proof of the enables catches it (19 of 20 in the
