@@ -4,7 +4,9 @@ Apatite-HiZ design review
 
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Rows 1 to 14 are the findings of the first review
-and rows 15 to 18 the cases of the second. Every fix is in the specification
+and rows 15 to 18 the cases of the second. Row 19 is the review of a proposed
+resize of the write buffer, read against the plan, the requirements and the
+proof before any RTL change. Every fix is in the specification
 (Apatite-HiZ), and where the design later departed from a first fix the row
 gives the rule that answers it now.
 
@@ -159,3 +161,24 @@ gives the rule that answers it now.
        dropping the second visible cycle, which served no lookup, so 10
        entries cover the one-cycle bank wait.
      - slot simulation in model/, rectangles run
+   * - 19
+     - The write buffer shrinks to eight entries and keeps ten lane credits,
+       because a credit also covers a footprint between its accept and W.
+       Footprints on one bank of a lane back to back fill the buffer. If the
+       footprint at W allocates while seven entries are dirty and one is in
+       its visible cycle, it finds no free entry, its record is lost and its
+       credit never returns, with nothing visible at the ports.
+     - serious
+     - None needed, since ten credits cannot reach that state. The accept
+       before it needed a credit already in the counter, because
+       ``ras_ready`` is registered, and a cycle without a bank read lets every
+       bank drain its oldest entry. On a copy with eleven credits the state is
+       reached in 15 cycles, so eight entries are exactly enough.
+       ``ras_ready`` and every result stay as they are with ten entries. The
+       resize is accepted for the next freeze, together with the slot model's
+       own credit count, a proof run at eleven credits that must fail, an
+       allocation assertion in the testbench and the plan's sizing text. The
+       RTL keeps ten entries until then.
+     - ``make prove`` on the RTL (entries 8 and 9 never busy), the same proof
+       on a copy with eight entries, slot simulation of a copy with eight
+       entries and random traffic
