@@ -17,3 +17,4 @@ r4,0afe170,6_final,51.7,74.7,0.0,10.3,-,0,12180.7,re-frozen database in a clean 
 r4,0afe170,signoff,56.1,-,0.0,7.5,-,0,12180.7,whole sign-off run of make signoff: SIGNOFF PASS; figures recorded
 e1,0afe170,eco,19.8,-,0.0,12.6,-,0,12353.4,kit update ECO: 1962 banned cells swapped; 598 added; 2149 resized; ECO stage's own extraction
 e1,0afe170,signoff,34.5,-,0.0,12.1,-,0,12353.4,whole sign-off run of the ECO under the update's views: SIGNOFF PASS; figures recorded
+rel1,0afe170,release,56.1,-,0.0,7.5,-,0,12180.7,signoff --release on both configurations after make signoff: SIGNOFF PASS for the frozen and the ECO database

@@ -15,9 +15,21 @@ r4. The routed layout of an earlier run is kept in `runs/r2_routed.png`.
 
 ## Release 1.0
 
-Release 1.0 is being run: `make release` (`signoff run --release` on both
-configurations) in the clean clone of commit 0afe170 after runs r4 and e1.
-Its result is not recorded yet, so no release is claimed.
+Release 1.0 is commit 0afe170. From a clean checkout of it and an empty
+build folder, `make signoff` built the frozen database and its ECO under the
+late kit update and signed both off (runs r4 and e1, each SIGNOFF PASS, own
+checks passing). `make release` then ran `signoff run --release` on both
+configurations:
+
+    SIGNOFF PASS apatite_hiz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS apatite_hiz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+`runs/rel1_release.rst` holds their lines. Later commits add proofs,
+documents, records and one open item of the project's own in
+`signoff/pending` (the write buffer's two unused entries, below); none
+changes the RTL, the constraints, the flow or the sign-off configurations.
+The ban of the update's cells rests on the project's banned-cell check,
+since sign-off does not read `dont_use`.
 
 ## Targets and results
 
