@@ -1072,7 +1072,7 @@ limits at the RTL freeze. The project's own scripts cover what the command
 does not measure: utilization and the floorplan targets, the SLVT share (at
 most 35% of cells), skew and insertion delay, a scan shift simulation through
 every chain, and a four-state simulation in which no control output is
-unknown after reset. The RTL is not frozen yet.
+unknown after reset.
 
 RTL freeze
 ----------
@@ -1080,6 +1080,13 @@ RTL freeze
 The RTL is frozen at commit f2b367e, after the first whole sign-off run. A
 later RTL change needs a reason from a report, a review or a failing test,
 and its commit message gives it.
+
+The database was frozen again at commit 0afe170 with the same RTL. The hold
+work changed the flow after the tree (scan chains in order of clock arrival,
+the fabric tree aligned with the raster tree, a hold margin of 10 ps), so the
+frozen routed database that the kit update's ECO starts from is the one that
+commit builds. The next RTL change is the eight-entry write buffer of design
+review row 19, which needs a new freeze of both.
 
 First synthesis
 ---------------

@@ -102,7 +102,8 @@ Open:
 
 - The write buffer keeps ten entries, though entries 8 and 9 are proved
   never to be busy and an eight-entry copy with ten credits is proved never to
-  run out. The resize needs a design review and a new freeze. Mutants 10, 20
+  run out. The resize is accepted by the design review (row 19) and waits for
+  the next RTL change and a new freeze of both databases. Mutants 10, 20
   and 28 sit in the two unused entries and survive, so the mutant check passes
   at 27 of 30 (85% needed).
 - Control mutant 103 (the bound unit's power enable stuck on) survives in the
@@ -118,6 +119,13 @@ Open:
   arrival.
 - The IR drop is fed at the block's own top straps, as a block is fed from
   the level above. The drop of that level adds to it.
+- Sign-off gives the banks 66.0 mW of the power, where twelve banks at the
+  specification's 3 mW make 36 mW. The split between the banks' Liberty power
+  and the stated figure was not examined.
+- The Liberty views, written without driving cells, keep only +3.7 ps of hold
+  at FF (frozen database) and +7.8 ps (ECO). The hand-off SDCs source the
+  sign-off command's port-budget procedure, so a top reads them only where
+  that command is installed, and no timing view covers scan shift.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Using the repository
