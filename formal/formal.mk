@@ -17,9 +17,15 @@ prove:
 	done; \
 	exit $$status
 
-# The same harness with a busy limit of 7 must find a counterexample.
+# The same harness with a busy limit of 7, and with one lane credit more than
+# the package gives, must each find a counterexample.
+FORMAL_BAD_TASKS = bad credits
 prove-bad:
-	@TMPDIR=/tmp $(SBY) -f -d $(FORMAL_BUILD)/bad $(FORMAL_JOB) bad > /dev/null; \
-	result=$$(cat $(FORMAL_BUILD)/bad/status 2>/dev/null | cut -d' ' -f1); \
-	echo "formal bad: $${result:-ERROR} (FAIL expected)"; \
-	[ "$$result" = FAIL ]
+	@status=0; \
+	for task in $(FORMAL_BAD_TASKS); do \
+	  TMPDIR=/tmp $(SBY) -f -d $(FORMAL_BUILD)/$$task $(FORMAL_JOB) $$task > /dev/null; \
+	  result=$$(cat $(FORMAL_BUILD)/$$task/status 2>/dev/null | cut -d' ' -f1); \
+	  echo "formal $$task: $${result:-ERROR} (FAIL expected)"; \
+	  [ "$$result" = FAIL ] || status=1; \
+	done; \
+	exit $$status

@@ -2,9 +2,9 @@
 module hiz_lane_bound
   import hiz_pkg::*;
 #(
-  parameter int BUSY_LIMIT   = 8,
-  parameter int USED_ENTRIES = 8,
-  parameter int CREDITS      = 10
+  parameter int BUSY_LIMIT    = WBUF_ENTRIES,
+  parameter int USED_ENTRIES  = WBUF_ENTRIES,
+  parameter int EXTRA_CREDITS = 0
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -29,6 +29,7 @@ module hiz_lane_bound
 );
 
   localparam int ENTRIES = WBUF_ENTRIES;
+  localparam int CREDITS = LANE_CREDITS + EXTRA_CREDITS;
 
   // block under test
   // The lane takes its coverage from a free input instead of the input
@@ -90,7 +91,9 @@ module hiz_lane_bound
     .d_clear          (d_clear)
   );
 
-  hiz_lane u_lane (
+  hiz_lane #(
+    .CREDITS (CREDITS)
+  ) u_lane (
     .clk              (clk),
     .reset            (reset),
     .scan_en          (1'b0),

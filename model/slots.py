@@ -1,6 +1,7 @@
 """Cycle model of the bank ports, write buffers, credits and output slots."""
 
 import argparse
+import itertools
 import random
 import sys
 
@@ -12,8 +13,10 @@ BANKS = 3
 VISIBLE_CYCLES = 1
 
 # The sizes that sizes() finds and the RTL package holds
-WBUF_ENTRIES = 10
+WBUF_ENTRIES = 8
+LANE_CREDITS = 10
 OUTPUT_SLOTS = 7
+SEEDS = 20
 FULL_COVER = (1 << 256) - 1
 
 # Stage positions, cycle 0 = transfer
@@ -21,7 +24,10 @@ STAGE_I, STAGE_D, STAGE_R, STAGE_S, STAGE_M, STAGE_W = range(6)
 
 
 class BufferFull(AssertionError):
-    pass
+    def __init__(self, cycle, lane):
+        super().__init__(f"cycle {cycle}: lane {lane} write buffer full at allocation")
+        self.cycle = cycle
+        self.lane = lane
 
 
 class Entry:
@@ -38,12 +44,12 @@ class Entry:
 
 
 class Lane:
-    def __init__(self, entries):
+    def __init__(self, entries, credits):
         # Bank contents are not reset, so start them with a record that no rule produces.
         self.banks = [[Record(0xDEAD, 0xBEEF, 0xDEAD, 0xBEEF, TILE_MASK)] * 256 for _ in range(BANKS)]
         self.valid = [False] * FOOTPRINTS
         self.entries = [Entry() for _ in range(entries)]
-        self.credits = entries
+        self.credits = credits
 
 
 class Slot:
@@ -69,11 +75,12 @@ class Slot:
 
 
 class SlotSimulation:
-    def __init__(self, wbuf_entries, output_slots, track_data=True):
+    def __init__(self, wbuf_entries, lane_credits, output_slots, track_data=True):
         self.wbuf_entries = wbuf_entries
+        self.lane_credits = lane_credits
         self.output_slots = output_slots
         self.track_data = track_data
-        self.lanes = [Lane(wbuf_entries) for _ in range(LANES)]
+        self.lanes = [Lane(wbuf_entries, lane_credits) for _ in range(LANES)]
         self.output_credits = output_slots
         self.output_queue = []
         self.pipeline = [None] * 6
@@ -249,7 +256,7 @@ class SlotSimulation:
         # Credits and the registered ras_ready
         for lane_number, lane in enumerate(self.lanes):
             lane.credits += lane_returns[lane_number] - lane_takes
-            assert 0 <= lane.credits <= self.wbuf_entries
+            assert 0 <= lane.credits <= self.lane_credits
         self.output_credits += output_returns
         assert 0 <= self.output_credits <= self.output_slots
         self.ras_ready = self.output_credits >= 1 and all(lane.credits >= 1 for lane in self.lanes)
@@ -298,7 +305,7 @@ class SlotSimulation:
                     return True
         free = [entry for entry in lane.entries if entry.state == "free"]
         if not free:
-            raise BufferFull(f"cycle {self.cycle}: write buffer full at allocation")
+            raise BufferFull(self.cycle, lane_number)
         entry = free[0]
         entry.state = "dirty"
         entry.index = write.index
@@ -381,35 +388,89 @@ def random_pattern(generator, probability, burst):
     return lambda cycle: levels[cycle % len(levels)]
 
 
+def random_case(seed, count=3000):
+    """Random traffic with its source valid and sink ready patterns."""
+    generator = random.Random(seed)
+    packets = random_traffic(generator, count)
+    source_valid = random_pattern(generator, generator.choice((0.5, 0.9, 1.0)), 12)
+    sink_ready = random_pattern(generator, generator.choice((0.3, 0.7, 1.0)), 20)
+    return packets, source_valid, sink_ready
+
+
+def other_traffic(seeds):
+    """Stride 3 and the random runs, as name, packets, source valid and sink ready."""
+    yield "stride 3", stride3_traffic(), None, None
+    for seed in range(seeds):
+        yield (f"random seed {seed}",) + random_case(seed)
+
+
 # Questions
 
-def raster_runs(wbuf_entries, output_slots, first_only=False):
+def raster_runs(wbuf_entries, lane_credits, output_slots, first_only=False):
     """Simulations of the raster-order sequences, stopping at the first stall if asked."""
     for name, packets in raster_traffic():
-        simulation = SlotSimulation(wbuf_entries, output_slots, track_data=False)
+        simulation = SlotSimulation(wbuf_entries, lane_credits, output_slots, track_data=False)
         simulation.run(packets)
         yield name, simulation
         if first_only and simulation.stall_cycles:
             return
 
 
-def stalls_on_raster(wbuf_entries, output_slots, first_only=False):
+def stalls_on_raster(wbuf_entries, lane_credits, output_slots, first_only=False):
     """Names of raster-order sequences that see ras_ready low."""
-    return [name for name, simulation in raster_runs(wbuf_entries, output_slots, first_only)
+    return [name for name, simulation in raster_runs(wbuf_entries, lane_credits, output_slots, first_only)
             if simulation.stall_cycles]
 
 
-def smallest(parameter, limit=32):
+def smallest(parameter, lane_credits=32, limit=32):
+    """The smallest lane credit or output slot count with no ras_ready low on raster order, and the
+    peak busy entries of the runs at that count."""
     for size in range(1, limit + 1):
-        sizes = {"wbuf": (size, limit), "output": (limit, size)}[parameter]
-        if not stalls_on_raster(*sizes, first_only=True):
-            return size
+        # As many entries as credits, so that only the credits can hold ras_ready low
+        sizes = {"credits": (size, size, limit), "output": (lane_credits, lane_credits, size)}[parameter]
+        peak = 0
+        for _, simulation in raster_runs(*sizes, first_only=True):
+            if simulation.stall_cycles:
+                break
+            peak = max(peak, simulation.peak_entries)
+        else:
+            return size, peak
     raise RuntimeError(f"no {parameter} size up to {limit} keeps ras_ready high")
 
 
-def sizes():
-    """The smallest (WBUF_ENTRIES, OUTPUT_SLOTS) with no ras_ready low on raster order."""
-    return smallest("wbuf"), smallest("output")
+def other_peaks(wbuf_entries, lane_credits, output_slots, seeds):
+    """Peak busy entries of a lane on stride 3 and on the random runs."""
+    peaks = {"stride 3": 0, "random": 0}
+    for name, packets, source_valid, sink_ready in other_traffic(seeds):
+        simulation = SlotSimulation(wbuf_entries, lane_credits, output_slots, track_data=False)
+        simulation.run(packets, source_valid, sink_ready)
+        kind = name if name == "stride 3" else "random"
+        peaks[kind] = max(peaks[kind], simulation.peak_entries)
+    return peaks
+
+
+def sizes(seeds=SEEDS):
+    """The smallest (WBUF_ENTRIES, LANE_CREDITS, OUTPUT_SLOTS) that keep ras_ready high on raster order
+    and never find the buffer full at an allocation on raster order, stride 3 or the random runs."""
+    lane_credits, _ = smallest("credits")
+    output_slots, raster_peak = smallest("output", lane_credits)
+
+    # Entry numbers change no timing, so a run with fewer entries follows the one with spare entries
+    # until an allocation finds every entry busy. The smallest safe count is therefore the peak.
+    peaks = other_peaks(lane_credits, lane_credits, output_slots, seeds)
+    return max(raster_peak, *peaks.values()), lane_credits, output_slots
+
+
+def first_overflow(wbuf_entries, lane_credits, output_slots, seeds):
+    """The first run, cycle and lane in which an allocation finds the buffer full, or None."""
+    raster = ((f"raster {name}", packets, None, None) for name, packets in raster_traffic())
+    for name, packets, source_valid, sink_ready in itertools.chain(other_traffic(seeds), raster):
+        simulation = SlotSimulation(wbuf_entries, lane_credits, output_slots, track_data=False)
+        try:
+            simulation.run(packets, source_valid, sink_ready)
+        except BufferFull as full:
+            return name, full.cycle, full.lane
+    return None
 
 
 def run_lengths(trace):
@@ -422,9 +483,9 @@ def run_lengths(trace):
     return " ".join(f"{'H' if level else 'L'}{length}" for level, length in runs)
 
 
-def stride3_behaviour(wbuf_entries, output_slots):
+def stride3_behaviour(wbuf_entries, lane_credits, output_slots):
     packets = stride3_traffic()
-    simulation = SlotSimulation(wbuf_entries, output_slots, track_data=False)
+    simulation = SlotSimulation(wbuf_entries, lane_credits, output_slots, track_data=False)
     simulation.run(packets)
     accepts = simulation.accept_cycles
     span = accepts[-1] - accepts[0] + 1
@@ -440,61 +501,67 @@ def stride3_behaviour(wbuf_entries, output_slots):
     }
 
 
-def random_check(wbuf_entries, output_slots, seed, packets=3000):
+def random_check(wbuf_entries, lane_credits, output_slots, seed, packets=3000):
     """Random traffic and back-pressure: no full buffer at allocation, results equal the functional model."""
-    generator = random.Random(seed)
-    traffic = random_traffic(generator, packets)
-    simulation = SlotSimulation(wbuf_entries, output_slots)
-    results = simulation.run(traffic, random_pattern(generator, generator.choice((0.5, 0.9, 1.0)), 12),
-                             random_pattern(generator, generator.choice((0.3, 0.7, 1.0)), 20))
+    traffic, source_valid, sink_ready = random_case(seed, packets)
+    simulation = SlotSimulation(wbuf_entries, lane_credits, output_slots)
+    results = simulation.run(traffic, source_valid, sink_ready)
     expected = run_packets(traffic, HizModel())
     assert results == expected, f"seed {seed}: cycle model and functional model differ"
     return simulation
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Size the write buffer and output slots.")
-    parser.add_argument("--seeds", type=int, default=20, help="random runs")
+    parser = argparse.ArgumentParser(description="Size the lane credits, write buffer and output slots.")
+    parser.add_argument("--seeds", type=int, default=SEEDS, help="random runs")
     arguments = parser.parse_args()
 
-    wbuf_entries, output_slots = sizes()
+    wbuf_entries, lane_credits, output_slots = sizes(arguments.seeds)
     stalls = 0
     worst_wait = (0, "")
-    lane_life = output_life = 0
-    for name, simulation in raster_runs(wbuf_entries, output_slots):
+    lane_life = output_life = raster_peak = 0
+    for name, simulation in raster_runs(wbuf_entries, lane_credits, output_slots):
         stalls += simulation.stall_cycles
         worst_wait = max(worst_wait, (simulation.worst_bank_wait, name), key=lambda item: item[0])
         lane_life = max(lane_life, simulation.lane_credit_life)
         output_life = max(output_life, simulation.output_credit_life)
+        raster_peak = max(raster_peak, simulation.peak_entries)
     assert stalls == 0
-    narrow = stalls_on_raster(wbuf_entries - 1, output_slots)
+    narrow = stalls_on_raster(wbuf_entries, lane_credits - 1, output_slots)
     narrow_widths = sorted({int(name.split()[1].split("x")[0]) for name in narrow if name.startswith("rect")})
-    stride = stride3_behaviour(wbuf_entries, output_slots)
+    stride = stride3_behaviour(wbuf_entries, lane_credits, output_slots)
 
-    peak_entries = peak_output = 0
+    random_peak = peak_output = 0
     for seed in range(arguments.seeds):
-        simulation = random_check(wbuf_entries, output_slots, seed)
-        peak_entries = max(peak_entries, simulation.peak_entries)
+        simulation = random_check(wbuf_entries, lane_credits, output_slots, seed)
+        random_peak = max(random_peak, simulation.peak_entries)
         peak_output = max(peak_output, simulation.peak_output)
 
+    overflow = first_overflow(wbuf_entries - 1, lane_credits, output_slots, arguments.seeds)
+    assert overflow, f"{wbuf_entries - 1} entries never find the buffer full"
+    overflow_name, overflow_cycle, overflow_lane = overflow
+
     rows = [
+        ("LANE_CREDITS", lane_credits),
         ("WBUF_ENTRIES", wbuf_entries),
         ("OUTPUT_SLOTS", output_slots),
         ("longest lane credit life on raster order (cycles)", lane_life),
         ("longest output credit life on raster order (cycles)", output_life),
         ("worst bank wait on raster order (cycles)", f"{worst_wait[0]} ({worst_wait[1]})"),
-        (f"raster sequences with ras_ready low at {wbuf_entries - 1} entries", len(narrow)),
-        (f"rectangle widths with ras_ready low at {wbuf_entries - 1} entries",
-         " ".join(map(str, narrow_widths))),
+        (f"raster sequences with ras_ready low at {lane_credits - 1} credits", len(narrow)),
+        (f"rectangle widths with ras_ready low at {lane_credits - 1} credits", " ".join(map(str, narrow_widths))),
+        ("peak busy entries in a lane (raster, stride 3, random)",
+         f"{raster_peak}, {stride['peak_entries']}, {random_peak}"),
+        (f"first full buffer at allocation, {wbuf_entries - 1} entries and {lane_credits} credits",
+         f"{overflow_name}, cycle {overflow_cycle}, lane {overflow_lane}"),
         ("stride 3: footprints", stride["footprints"]),
         ("stride 3: accepted before ras_ready falls", stride["accepted_before_low"]),
-        ("stride 3: peak buffer entries", stride["peak_entries"]),
         ("stride 3: worst bank wait (cycles)", stride["worst_bank_wait"]),
         ("stride 3: samples per cycle", f"{stride['samples_per_cycle']:.1f}"),
         ("stride 3: ras_ready runs (H high, L low)", stride["ready_pattern"][:48] + " ..."),
         (f"random traffic and back-pressure, {arguments.seeds} seeds",
          "no full buffer at allocation, results equal the functional model"),
-        ("random traffic: peak entries, peak output queue", f"{peak_entries}, {peak_output}"),
+        ("random traffic: peak output queue", peak_output),
     ]
     label_width = max(len(label) for label, _ in rows)
     for label, value in rows:
@@ -506,8 +573,14 @@ def main():
     print("A second cycle of visibility would serve no lookup: a footprint at S two cycles after the write")
     print("read its bank at D in the write cycle, and a bank is never written while it is read.")
     print(f"One cycle of bank wait adds one cycle, so the longest life is {lane_life} cycles and full rate needs")
-    print(f"{wbuf_entries} entries. The write of footprint j waits when footprint j+5 reads the same bank at D:")
-    print("index step 37 - w across one row end (w = 1 mod 3, w >= 4) or 69 - 2w across two (w = 3).")
+    print(f"{lane_credits} lane credits. The write of footprint j waits when footprint j+5 reads the same bank")
+    print("at D: index step 37 - w across one row end (w = 1 mod 3, w >= 4) or 69 - 2w across two (w = 3).")
+    print("Write buffer entry: busy from its allocation at W until the cycle after its bank write. A credit also")
+    print("covers the footprint on its way from the accept to W, so the busy bound, not the credit life, sets")
+    print(f"WBUF_ENTRIES. No lane above holds more than {wbuf_entries} busy entries, and with {wbuf_entries - 1} "
+          "an allocation finds")
+    print("the buffer full. The model shows the bound only for the traffic above, and the formal proof on the RTL")
+    print("covers every input sequence.")
     print("Output credit: taken at 0, result in the output register at the end of 5, transferred in 6,")
     print(f"usable again in 7, so {output_slots} slots. Stride 3 reads one bank every cycle, so writes only")
     print("drain while ras_ready is low and the rate settles near half.")

@@ -6,7 +6,9 @@
 // R and registered as one-hot selects, so that S is a flat AND-OR mux.
 module hiz_lane
   import hiz_pkg::*;
-(
+#(
+  parameter int CREDITS = LANE_CREDITS
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -349,7 +351,7 @@ module hiz_lane
   // hands it to the entry it allocated, which returns it when it is free.
   // credit_ok compares the count and the returns without the adder, because
   // the accept from the port comes late.
-  localparam int CREDIT_BITS = $clog2(ENTRIES + 1) + 1;
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1) + 1;
 
   logic [CREDIT_BITS-1:0] credit_count;
   logic [CREDIT_BITS-1:0] credit_sum;
@@ -387,7 +389,7 @@ module hiz_lane
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit_count <= CREDIT_BITS'(ENTRIES);
+      credit_count <= CREDIT_BITS'(CREDITS);
     end else begin
       credit_count <= credit_sum - CREDIT_BITS'(accept_footprint);
     end

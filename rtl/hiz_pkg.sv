@@ -2,7 +2,11 @@
 package hiz_pkg;
 
   // credit-counted stores
-  localparam int WBUF_ENTRIES = 10;
+  // A lane credit also covers a footprint on its way from the accept to W,
+  // which holds no entry yet, so the write buffer has two entries fewer than
+  // the lane has credits.
+  localparam int WBUF_ENTRIES = 8;
+  localparam int LANE_CREDITS = 10;
   localparam int OUTPUT_SLOTS = 7;
 
   // packet kinds

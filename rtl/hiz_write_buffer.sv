@@ -185,8 +185,8 @@ module hiz_write_buffer
     end
   end
 
-  // The credit comes back in the first cycle the entry is free, as the buffer
-  // is sized from that slot life.
+  // The credit comes back in the first cycle the entry is free, and the lane's
+  // credit count is sized from that slot life.
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_freed <= '0;
@@ -263,6 +263,14 @@ module hiz_write_buffer
       free_slot <= ENTRIES'(1);
     end else begin
       free_slot <= free_slot_next;
+    end
+  end
+
+  // An allocating write must find a free entry, or its record and its credit
+  // are lost without a trace at the ports.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!write_allocates || free_slot != '0);
     end
   end
 

@@ -261,15 +261,19 @@ def test_clear_depth_one_keeps_triangles_just_in_front():
     assert model.packet(*footprint(2, ONE)).cover == 0
 
 
+def slot_simulation(track_data=True):
+    return slots.SlotSimulation(slots.WBUF_ENTRIES, slots.LANE_CREDITS, slots.OUTPUT_SLOTS, track_data)
+
+
 @pytest.mark.parametrize("function", gen_cases.SCENARIOS, ids=lambda function: function.__name__)
 def test_cycle_model_agrees_on_directed_scenarios(function):
     case = gen_cases.Case()
     function(case)
     expected = run_packets(case.packets)
     generator = random.Random(7)
-    assert slots.SlotSimulation(10, 7).run(case.packets) == expected
-    assert slots.SlotSimulation(10, 7).run(case.packets, slots.random_pattern(generator, 0.7, 4),
-                                           slots.random_pattern(generator, 0.5, 15)) == expected
+    assert slot_simulation().run(case.packets) == expected
+    assert slot_simulation().run(case.packets, slots.random_pattern(generator, 0.7, 4),
+                                 slots.random_pattern(generator, 0.5, 15)) == expected
 
 
 # Case files
@@ -350,7 +354,7 @@ class StaleMatchLane(slots.SlotSimulation):
     """Slot model in which one lane's write at W also takes a stale entry of its tile, for one entry."""
 
     def __init__(self, lane, entry):
-        super().__init__(slots.WBUF_ENTRIES, slots.OUTPUT_SLOTS)
+        super().__init__(slots.WBUF_ENTRIES, slots.LANE_CREDITS, slots.OUTPUT_SLOTS)
         self.lane = lane
         self.entry = entry
         self.stale_matches = 0
@@ -368,7 +372,7 @@ class StaleMatchLane(slots.SlotSimulation):
 def test_stale_entry_match_moves_acceptance_cycles(lane):
     case = gen_cases.Case()
     gen_cases.stale_entry_per_lane(case)
-    reference = slots.SlotSimulation(slots.WBUF_ENTRIES, slots.OUTPUT_SLOTS)
+    reference = slot_simulation()
     expected = reference.run(case.packets)
     for entry in range(8):
         matching = StaleMatchLane(lane, entry)
@@ -388,47 +392,68 @@ def test_case_reader_rejects_missing_end_marker(tmp_path):
 
 # Slot model
 
+PACKAGE_SIZES = ("WBUF_ENTRIES", "LANE_CREDITS", "OUTPUT_SLOTS")
+
+
 def package_sizes():
     path = os.path.join(ROOT, "rtl", "hiz_pkg.sv")
     assert os.path.exists(path), "rtl/hiz_pkg.sv is missing"
     with open(path) as stream:
         text = stream.read()
-    sizes = {}
-    for name in ("WBUF_ENTRIES", "OUTPUT_SLOTS"):
+    sizes = []
+    for name in PACKAGE_SIZES:
         match = re.search(rf"localparam\s+(?:int\s+(?:unsigned\s+)?)?{name}\s*=\s*(\d+)\s*;", text)
         assert match, f"{name} not found in rtl/hiz_pkg.sv"
-        sizes[name] = int(match.group(1))
-    return sizes["WBUF_ENTRIES"], sizes["OUTPUT_SLOTS"]
+        sizes.append(int(match.group(1)))
+    return tuple(sizes)
 
 
 def test_package_sizes_match_slot_simulation():
-    assert slots.sizes() == package_sizes() == (slots.WBUF_ENTRIES, slots.OUTPUT_SLOTS)
+    assert slots.sizes() == package_sizes() == tuple(getattr(slots, name) for name in PACKAGE_SIZES)
 
 
-def test_narrow_rectangle_needs_one_more_entry():
+def test_narrow_rectangle_needs_one_more_credit():
     rectangle = slots.rectangle(4, 8, 0, 0)
-    short = slots.SlotSimulation(9, 7, track_data=False)
+    short = slots.SlotSimulation(slots.WBUF_ENTRIES, 9, slots.OUTPUT_SLOTS, track_data=False)
     short.run(rectangle)
     assert short.stall_cycles > 0 and short.worst_bank_wait == 1
-    enough = slots.SlotSimulation(10, 7, track_data=False)
+    enough = slots.SlotSimulation(slots.WBUF_ENTRIES, 10, slots.OUTPUT_SLOTS, track_data=False)
     enough.run(rectangle)
     assert enough.stall_cycles == 0
     assert enough.accept_cycles == list(range(len(rectangle)))
 
 
 def test_full_bin_keeps_full_rate():
-    simulation = slots.SlotSimulation(10, 7, track_data=False)
+    simulation = slot_simulation(track_data=False)
     simulation.run(slots.raster_traffic().__next__()[1])
     assert simulation.stall_cycles == 0 and simulation.worst_bank_wait == 0
     assert simulation.result_cycles[0] - simulation.accept_cycles[0] == 6
 
 
 def test_stride_three_fills_buffer_then_drains():
-    behaviour = slots.stride3_behaviour(11, 7)
+    behaviour = slots.stride3_behaviour(11, 11, 7)
     assert behaviour["accepted_before_low"] == 11
     assert behaviour["peak_entries"] <= 11
 
 
-@pytest.mark.parametrize("wbuf_entries, output_slots, seed", [(11, 7, 0), (11, 7, 1), (3, 2, 2), (5, 9, 3)])
-def test_random_traffic_never_finds_buffer_full(wbuf_entries, output_slots, seed):
-    slots.random_check(wbuf_entries, output_slots, seed, packets=1500)
+@pytest.mark.parametrize("wbuf_entries, lane_credits, output_slots, seed",
+                         [(11, 11, 7, 0), (11, 11, 7, 1), (3, 3, 2, 2), (5, 5, 9, 3)])
+def test_random_traffic_never_finds_buffer_full(wbuf_entries, lane_credits, output_slots, seed):
+    slots.random_check(wbuf_entries, lane_credits, output_slots, seed, packets=1500)
+
+
+def test_eight_entries_hold_ten_credits():
+    behaviour = slots.stride3_behaviour(8, 10, slots.OUTPUT_SLOTS)
+    assert behaviour["accepted_before_low"] == 10
+    assert behaviour["peak_entries"] == 8
+
+    # Seed 0 reaches all eight entries
+    peaks = [slots.random_check(8, 10, slots.OUTPUT_SLOTS, seed, packets=1500).peak_entries for seed in range(3)]
+    assert max(peaks) == 8
+
+
+def test_seven_entries_run_out_with_ten_credits():
+    simulation = slots.SlotSimulation(7, 10, slots.OUTPUT_SLOTS, track_data=False)
+    with pytest.raises(slots.BufferFull):
+        simulation.run(slots.stride3_traffic())
+    assert slots.first_overflow(7, 10, slots.OUTPUT_SLOTS, seeds=0)[0] == "stride 3"

@@ -21,7 +21,7 @@ from case_format import format_accepts, format_packets, format_results  # noqa: 
 from hiz_model import (ALWAYS, BIN_START, CLEAR_DEPTH, CODE_MAX, DEPTH_FUNC, EQUAL, FOOTPRINT,  # noqa: E402
                        FOOTPRINTS, FOOTPRINTS_X, GEQUAL, GREATER, LANES, LEQUAL, LESS, NEVER, NOTEQUAL, ONE,
                        TILE_MASK, HizModel, Record, merge_tile, run_packets, tile_bound)
-from slots import OUTPUT_SLOTS, WBUF_ENTRIES, SlotSimulation  # noqa: E402
+from slots import LANE_CREDITS, OUTPUT_SLOTS, WBUF_ENTRIES, SlotSimulation  # noqa: E402
 
 FULL = (1 << 256) - 1
 TILE = (1 << 64) - 1
@@ -399,7 +399,7 @@ def stale_drain(case, bank, position, gap, tail, tile):
 @scenario
 def stale_drain_order(case):
     for bank in range(3):
-        for position in range(1, WBUF_ENTRIES):
+        for position in range(1, LANE_CREDITS):
             stale_drain(case, bank, position, position % 3, 2 + 4 * (position % 2), 300 + 3 * position + bank)
 
 
@@ -468,7 +468,7 @@ def check_stale_entries(packets, watch):
     and stop when the stale copy is not in the intended entry alone."""
     if not watch:
         return
-    simulation = EntryTrace(WBUF_ENTRIES, OUTPUT_SLOTS)
+    simulation = EntryTrace(WBUF_ENTRIES, LANE_CREDITS, OUTPUT_SLOTS)
     simulation.run(packets)
     for number, lane, entry, tile in watch:
         cycle, stale, taken = simulation.notes[(simulation.accept_cycles[number], lane)]
@@ -685,7 +685,7 @@ def sink_pattern(ready, stall):
 
 
 def accept_cycles(packets, ready=1, stall=0):
-    simulation = SlotSimulation(WBUF_ENTRIES, OUTPUT_SLOTS)
+    simulation = SlotSimulation(WBUF_ENTRIES, LANE_CREDITS, OUTPUT_SLOTS)
     results = simulation.run(packets, sink_ready=sink_pattern(ready, stall))
     first = simulation.packet_cycles[0]
     return [cycle - first for cycle in simulation.packet_cycles], results
