@@ -40,7 +40,7 @@ reason = "the late kit release is met by an ECO on the signed-off layout, which 
 # The change is kept small: at most about 5% of the frozen layout's placed cells are added.
 [[goal]]
 figure = "cells_added"
-max = 4400
+max = 4000
 
 # scan pins carry no data in functional mode
 [[timing.port]]
