@@ -106,7 +106,9 @@ eco-handoff: $(ECO_BUILD)/handoff.tsv
 handoff-compare: $(BUILD)/handoff.tsv $(ECO_BUILD)/handoff.tsv
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@cp $(HANDOFF)/l2_pin_order.tsv $(HANDOFF_BAD)/
-	@sed '0,/RECT  0 51.968 0.07 52 ;/s//RECT  0 52.224 0.07 52.256 ;/' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_BAD)/$(DESIGN).lef
+	@awk '/^ *PIN l2_in_data\[0\]$$/ { pin = 1 } \
+	  pin && $$1 == "RECT" { $$3 += 0.256; $$5 += 0.256; pin = 0 } { print }' \
+	  $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_BAD)/$(DESIGN).lef
 	@if $(PYTHON) scripts/compare_handoff.py $(HANDOFF) $(HANDOFF_BAD) > $(HANDOFF_BAD)/compare.txt; then \
 	  cat $(HANDOFF_BAD)/compare.txt; echo "the moved pin was not refused"; exit 1; fi
 	@grep -q "pin l2_in_data\[0\] differs" $(HANDOFF_BAD)/compare.txt || { cat $(HANDOFF_BAD)/compare.txt; echo "the moved pin was not named"; exit 1; }
