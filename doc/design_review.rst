@@ -26,9 +26,10 @@ gives the rule that answers it now.
        cycle against 256.
      - serious
      - Every credit-counted store is sized from its slot life. Fixed at 10
-       entries (WBUF_ENTRIES), derived by the slot simulation. The second
-       visible cycle of a written entry was later dropped, since no lookup
-       needs it.
+       entries, derived by the slot simulation. The second visible cycle of a
+       written entry was later dropped, since no lookup needs it. The ten are
+       now the lane's credits (LANE_CREDITS), and row 19 cut the buffer to
+       eight entries.
      - slot simulation in model/, workload run
    * - 2
      - A's entry is written to its bank in cycle 6. Same-tile B reaches D in
@@ -175,10 +176,12 @@ gives the rule that answers it now.
        bank drain its oldest entry. On a copy with eleven credits the state is
        reached in 15 cycles, so eight entries are exactly enough.
        ``ras_ready`` and every result stay as they are with ten entries. The
-       resize is accepted for the next freeze, together with the slot model's
+       resize was accepted for the next freeze, together with the slot model's
        own credit count, a proof run at eleven credits that must fail, an
-       allocation assertion in the testbench and the plan's sizing text. The
-       RTL keeps ten entries until then.
-     - ``make prove`` on the RTL (entries 8 and 9 never busy), the same proof
-       on a copy with eight entries, slot simulation of a copy with eight
-       entries and random traffic
+       allocation assertion and the plan's sizing text. The buffer now has
+       eight entries (WBUF_ENTRIES) and the lane ten credits (LANE_CREDITS).
+       The testbench may not reach inside the design, so the allocation
+       assertion stands in the write buffer and fires in every testbench run.
+     - ``make prove`` and ``make prove-bad`` (eleven credits) on the RTL, the
+       allocation assertion (four runs stop on it with seven entries), slot
+       simulation with eight entries and ten credits

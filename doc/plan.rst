@@ -473,7 +473,8 @@ records.
 Write buffer
 ------------
 
-Each lane has WBUF_ENTRIES = 10 entries. An entry holds a state
+Each lane has WBUF_ENTRIES = 8 entries, two fewer than its LANE_CREDITS = 10
+credits (see Credits and slot sizing). An entry holds a state
 (free, dirty or written), the bank and entry address (together the index),
 the 128-bit record and a stale bit, and an age matrix orders the entries.
 
@@ -536,8 +537,8 @@ them from its package.
   D in the cycle in which footprint j would write. Across one row end the
   index step from j to j+5 is 37 - w, a multiple of 3 for widths 4 to 31 in
   steps of 3, and across two row ends (width 3) it is 69 - 2w = 63. The
-  longest life is therefore 10 cycles, and WBUF_ENTRIES is 10. With 9 entries
-  these widths stall, in 594 of the simulated raster sequences.
+  longest life is therefore 10 cycles, and LANE_CREDITS is 10. With 9
+  credits these widths stall, in 594 of the simulated raster sequences.
 - An output credit is taken at the accept (cycle 0). The result enters the
   output register at the end of W (cycle 5) and transfers in cycle 6, and the
   credit is usable again in cycle 7, so OUTPUT_SLOTS is 7.
@@ -546,29 +547,36 @@ The simulation also replays other traffic. Stride-3 footprints are accepted
 10 in a row, and then ``ras_ready`` alternates between 4 cycles low and 4
 high, about 130 samples per cycle, with correct results in order. Random
 traffic with random back-pressure, over 20 seeds, never finds the buffer full
-at an allocation, and its results equal those of the functional model.
+at an allocation, and its results equal those of the functional model. The
+most entries busy at once in a lane are 4 on raster order and 8 on stride 3
+and random traffic, and seven entries run out on stride 3.
 
-The sizing above counts credits, and a credit also covers a footprint that is
-still between its accept and W, which holds no entry yet. A formal proof on the
-RTL (``make prove``) shows that no lane ever has more than eight entries busy
-(dirty or still visible after its write), and that an allocating write always
-finds a free entry. The harness holds the input stage and one lane with its
-write buffer and credit counter as the block wires them. Every port input,
-the other lanes' and the output's credit checks (so any ``res_ready``
-back-pressure), bin starts and the raster reset after the first cycle are
-free, and ``scan_en`` is 0. The lane's coverage is a free input, which only
-adds behaviour, and the bank read data and the merge datapath are outside
-the properties' cone. The bound is proved by induction over three cycles together with helper
+A lane credit also covers a footprint that is still between its accept and
+W, which holds no entry yet, so the buffer needs fewer entries than the lane
+has credits. A formal proof on the RTL (``make prove``) shows that with ten
+credits no lane ever has more than eight entries busy (dirty, or in its
+visible cycle after the write), so an allocating write always finds a free
+entry, and WBUF_ENTRIES is 8. Two facts keep the ninth entry out of reach.
+An accept needs a credit that is already in the counter, because
+``ras_ready`` is a register, and a cycle in which a bank is not read lets it
+write its oldest dirty entry.
+
+The harness holds the input stage and one lane with its write buffer and
+credit counter as the block wires them. Every port input, the other lanes'
+and the output's credit checks (so any ``res_ready`` back-pressure), bin
+starts and the raster reset after the first cycle are free, and ``scan_en``
+is 0. The lane's coverage is a free input, which only adds behaviour, and the
+bank read data and the merge datapath are outside the properties' cone. The
+bound is proved by induction over three cycles together with helper
 invariants (credit conservation, the age order, one live entry per tile and
-the like). A bound of seven fails, and a cover reaches eight busy entries.
+the like). A cover reaches eight busy entries. ``make prove-bad`` runs the
+same harness with a bound of seven and with eleven credits, and each must
+find a counterexample. With eleven credits the counterexample is 14 cycles
+long.
 
-The proof also shows that entries 8 and 9 are never busy, and the same proof
-on a copy with eight entries and ten credits shows that every allocation
-finds a free entry there, while eleven credits overflow. So the buffer can
-hold eight entries with ten credits kept as the credit count. The RTL keeps
-ten entries in this release, because the resize needs a design review and a
-new freeze. Until then entries 8 and 9 are unused, and the three mutants that
-sit in them survive.
+The write buffer also asserts that an allocating write finds a free entry, so
+every simulation checks the bound. With seven entries, four of the sixteen
+testbench runs stop on that assertion.
 
 Resets
 ======
@@ -690,7 +698,7 @@ Scan
 ----
 
 Full scan uses the kit's SDFH flops in 16 chains whose lengths differ by at
-most one flop (1,103 and 1,104 of 17,658). A load takes about 11 us at
+most one flop (1,023 and 1,024 of 16,382). A load takes about 10 us at
 100 MHz. The one chain that passes from the fabric to the raster domain has a
 lockup latch at the boundary. No chain ends on a synchronizer's first stage.
 ``scan_en`` has its own buffer tree and is also the test enable of every clock
@@ -932,7 +940,7 @@ Model
 The Python reference model in model/ implements this specification bit for
 bit. It generates the case files that the testbench reads, and it gives the
 expected result of every footprint. The slot simulation in model/ replays the
-credit and write-buffer timing and sets WBUF_ENTRIES and OUTPUT_SLOTS.
+credit and write-buffer timing and sets LANE_CREDITS and OUTPUT_SLOTS.
 
 Case files
 ----------
@@ -1085,8 +1093,13 @@ The database was frozen again at commit 0afe170 with the same RTL. The hold
 work changed the flow after the tree (scan chains in order of clock arrival,
 the fabric tree aligned with the raster tree, a hold margin of 10 ps), so the
 frozen routed database that the kit update's ECO starts from is the one that
-commit builds. The next RTL change is the eight-entry write buffer of design
-review row 19, which needs a new freeze of both.
+commit builds.
+
+The RTL changed once more at commit eedbc01, for the eight-entry write buffer
+of design review row 19: the proof had shown that entries 8 and 9 were never
+busy, so their registers, compares and bank write-mux inputs served no
+function. Both databases were frozen again at commit 3ff91f0, which builds
+them with that RTL.
 
 First synthesis
 ---------------
