@@ -18,3 +18,7 @@ r4,0afe170,signoff,56.1,-,0.0,7.5,-,0,12180.7,whole sign-off run of make signoff
 e1,0afe170,eco,19.8,-,0.0,12.6,-,0,12353.4,kit update ECO: 1962 banned cells swapped; 598 added; 2149 resized; ECO stage's own extraction
 e1,0afe170,signoff,34.5,-,0.0,12.1,-,0,12353.4,whole sign-off run of the ECO under the update's views: SIGNOFF PASS; figures recorded
 rel1,0afe170,release,56.1,-,0.0,7.5,-,0,12180.7,signoff --release on both configurations after make signoff: SIGNOFF PASS for the frozen and the ECO database
+r5,3ff91f0,synth,-,-,-,-,-,-,8773.6,eight-entry write buffer (RTL eedbc01): 66330 cells synthesized against 71757
+r5,3ff91f0,signoff,60.5,-,0.0,9.3,-,0,11189.4,whole sign-off run of make signoff in a clean clone: SIGNOFF PASS; figures recorded; 3817 hold buffers
+e2,3ff91f0,eco,18.3,-,0.0,12.8,-,0,-,kit update ECO on r5: 1591 banned cells swapped; 617 added; 1805 resized; ECO stage's own extraction
+e2,3ff91f0,signoff,33.2,-,0.0,11.8,-,0,11339.0,whole sign-off run of the ECO under the update's views: SIGNOFF PASS; figures recorded
