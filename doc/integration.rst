@@ -2,8 +2,8 @@
 Apatite-HiZ integration
 =======================
 
-Apatite-HiZ goes into the top level as one flat hard block of 286.794 x
-191.160 um. The top places its abstract, joins its M9 supply straps, abuts the
+Apatite-HiZ goes into the top level as one flat hard block of 282.69 x
+188.46 um. The top places its abstract, joins its M9 supply straps, abuts the
 L2 neighbours on the west and east edges and times the block with one Liberty
 model per corner. The block runs on two asynchronous clocks, the raster clock
 ``clk`` and the fabric clock ``fab_clk``, and the top balances each of them
@@ -12,15 +12,15 @@ specified in the interface document (Apatite-HiZ interface), and the reasons
 for the floorplan and the budgets are given in the plan (Apatite-HiZ).
 
 Each figure below names the database it comes from. The frozen database is
-the layout of commit 0afe170 on the installed kit, signed off in run r4. The
+the layout of commit 3ff91f0 on the installed kit, signed off in run r5. The
 ECO database is the same layout taken through the late kit update, signed
-off in run e1. Both were built by ``make signoff`` from a clean checkout, and
+off in run e2. Both were built by ``make signoff`` from a clean checkout, and
 ``make handoff`` writes the views of both.
 
 Outline and pins
 ================
 
-The die is 286.794 x 191.160 um (54,823.5 um2), the DIEAREA of the final DEF
+The die is 282.69 x 188.46 um (53,275.8 um2), the DIEAREA of the final DEF
 of both databases, and the core sits 2.16 um inside it on all sides. The abstract
 blocks all layers from M1 to M9 over the whole area, so the top routes
 around the block and not across it.
@@ -40,18 +40,18 @@ The 1,801 signal pins sit on the die edge. The ECO keeps every pin, and
      - ``ras_*`` (377 inputs and ``ras_ready``), ``clk``, ``rst_n``,
        ``fab_clk``, ``fab_rst_n`` and ``scan_en``, 383 pins
      - M7
-     - ``ras_cover`` bits of lane l above lane l, x 19.5 to 267.2. The other
-       ``ras_*`` pins at x 131.7 to 162.4, clocks, resets and ``scan_en`` at
-       x 143.0 to 144.0.
+     - ``ras_cover`` bits of lane l above lane l, x 17.2 to 265.1. The other
+       ``ras_*`` pins at x 129.6 to 160.3, clocks, resets and ``scan_en`` at
+       x 140.9 to 141.8.
    * - south
      - ``res_*`` (279 outputs and ``res_ready``), 280 pins
      - M7
-     - ``res_cover`` bits of lane l below lane l, x 19.5 to 267.2. The other
-       ``res_*`` pins at x 141.3 to 146.8.
+     - ``res_cover`` bits of lane l below lane l, x 17.2 to 265.1. The other
+       ``res_*`` pins at x 139.2 to 144.7.
    * - west
      - ``l2_in_valid``, ``l2_in_data[551:0]``
      - M6
-     - y 51.856 to 139.152, in the order of the L2 pin order file
+     - y 50.192 to 137.488, in the order of the L2 pin order file
    * - west
      - ``scan_in[15:0]``
      - M4
@@ -76,12 +76,12 @@ unchanged into the hand-off folder. After a comment line and a header line
 (``bit``, ``west_port``, ``east_port``, ``layer``, ``y_um``), it holds one row
 per bit, the valid first and then data bits 0 to 551. For example::
 
-    valid	l2_in_valid	l2_out_valid	M6	51.856
-    0	l2_in_data[0]	l2_out_data[0]	M6	51.984
+    valid	l2_in_valid	l2_out_valid	M6	50.192
+    0	l2_in_data[0]	l2_out_data[0]	M6	50.320
 
 Each row gives one height for both ports, because the floorplan places the
 east pin at the height of its west twin, bit for bit. The heights rise
-from 51.856 um to 139.152 um in steps of 0.128 um, with gaps where the M8
+from 50.192 um to 137.488 um in steps of 0.128 um, with gaps where the M8
 straps cross the corridor. On both databases the floorplan check found all
 553 pairs at equal heights and the file in agreement with the layout, and the
 hand-off check found all ports that the file names in the abstract.
@@ -113,49 +113,49 @@ the pin.
      - ECO, skew
    * - ``clk``
      - SS
-     - 312.4
-     - 44.2
-     - 313.3
-     - 45.3
+     - 313.1
+     - 45.7
+     - 314.1
+     - 46.5
    * - ``clk``
      - TT
-     - 236.1
-     - 38.2
-     - 236.7
-     - 38.8
+     - 236.9
+     - 33.6
+     - 237.6
+     - 34.2
    * - ``clk``
      - FF
-     - 192.9
-     - 35.3
-     - 193.3
-     - 35.8
+     - 193.6
+     - 32.1
+     - 194.2
+     - 31.9
    * - ``fab_clk``
      - SS
-     - 319.6
-     - 17.9
-     - 320.2
-     - 18.6
+     - 309.1
+     - 13.3
+     - 309.6
+     - 13.6
    * - ``fab_clk``
      - TT
-     - 238.9
-     - 16.1
-     - 239.4
-     - 16.6
+     - 232.5
+     - 13.1
+     - 232.8
+     - 12.7
    * - ``fab_clk``
      - FF
-     - 193.2
-     - 16.9
-     - 193.5
-     - 17.4
+     - 189.5
+     - 13.4
+     - 189.7
+     - 13.1
 
 The figures come from ``make check-clocks`` with each database's hand-off
 SPEF, one corner per session, in the same timing session set-up as the views.
-The top's tree should take its figures from the database whose views it
-uses. Three buffers at the fabric root bring ``fab_clk`` to the raster tree's
-insertion, so that in scan shift, where one clock drives both ports, the two
-trees arrive together. The registers behind the ports lie within 5% of the
-period of the mean arrival (57 ps raster, 48 ps fabric), and the worst of
-them is 17.5 ps from the mean at SS.
+The top's tree should take its figures from the database whose views it uses.
+Two buffers at the fabric root bring ``fab_clk`` to within 5 ps of the raster
+tree's insertion, so that in scan shift, where one clock drives both ports,
+the two trees arrive together. The registers behind the ports lie within 5% of
+the period of the mean arrival (57 ps raster, 48 ps fabric), and the worst of
+them is 20.5 ps (frozen) and 20.9 ps (ECO) from the mean, both at SS.
 
 Port budgets
 ============
@@ -227,34 +227,79 @@ keeps the fast corner's short paths.
 
 Without the driver's delay, data that leaves a pin at the budget's minimum of
 0 ps reaches the registers behind ``ras_*`` and ``l2_in_*`` sooner than with
-it. The flow now repairs hold to 10 ps with the drivers in place, and the
-sessions that write the views, without drivers, read these worst hold slacks
-over all paths:
+it. The flow repairs hold to a 10 ps margin with the drivers in place, after
+the tree and again after global routing, on its own wire estimates. The table
+gives the worst hold slack of each input interface both ways. The view figures
+come from a session set up as the one that writes the views (hand-off SPEF,
+functional SDC without driving cells), which finds the same worst hold over
+all paths as ``make handoff`` logs for each corner. The sign-off figures are
+the worst hold slack from each interface in the sign-off timing, with the
+specification's ``BUFx2_ASAP7_75t_R`` driving every input.
 
-.. list-table:: Worst hold slack in the view sessions, without drivers (ps)
+.. list-table:: Worst hold slack at the inputs (ps)
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 10 19 19 18 18
 
-   * - Corner
-     - Frozen database
-     - ECO database
-   * - SS
-     - +10.8
-     - +16.4
-   * - TT
-     - +7.0
-     - +12.4
-   * - FF
-     - +3.7
-     - +7.8
+   * - Inputs
+     - Corner
+     - Frozen views, no driver (r5)
+     - Frozen sign-off, ``BUFx2`` (r5)
+     - ECO views, no driver (e2)
+     - ECO sign-off, ``BUFx2`` (e2)
+   * - ``ras_*``
+     - SS
+     - +25.8
+     - +66.7
+     - +26.6
+     - +66.1
+   * - ``ras_*``
+     - TT
+     - +12.8
+     - +37.2
+     - +14.1
+     - +38.1
+   * - ``ras_*``
+     - FF
+     - +5.9
+     - +20.9
+     - +5.9
+     - +22.4
+   * - ``l2_in_*``
+     - SS
+     - -0.3
+     - +31.6
+     - +23.9
+     - +65.3
+   * - ``l2_in_*``
+     - TT
+     - 0.0
+     - +21.6
+     - +17.5
+     - +43.9
+   * - ``l2_in_*``
+     - FF
+     - -4.2
+     - +9.3
+     - +10.9
+     - +27.9
 
-So the views carry no hold requirement at the pins beyond the usual one, and
-the first frozen database's miss of about 13 ps at ``ras_*`` and ``l2_in_*``
-is gone. The FF margin of the frozen views is thin. A top that launches into
-these pins from a register on the same tree, through a driver no faster than
-``BUFx2_ASAP7_75t_R``, has its driver's delay as further margin, and a top
-that clocks its launching registers early must place hold buffers in front of
-the pins.
+The frozen views miss hold at ``l2_in_*`` by 4.2 ps at FF and by 0.3 ps at SS,
+and meet it with nothing to spare at TT. The worst path is the same at all
+three corners, from ``l2_in_data[225]`` into the stage-1 register
+``u_l2_pipe.g_group[3].stage1_group[18]``. With the ``BUFx2`` in front of the
+pin, sign-off finds +9.3 ps on that path at FF, the smallest hold slack of run
+r5. The ECO views meet hold at every input, and their thinnest margin is
+5.9 ps at ``ras_*`` at FF. In both databases ``res_ready`` and ``scan_in``
+keep at least 11 ps without drivers.
+
+A top that uses the frozen views must therefore deliver ``l2_in_*`` at least
+4.2 ps after the mean ``fab_clk`` arrival at FF (0.3 ps at SS). A top that
+launches into these pins from a register on the same tree, through a driver
+no faster than ``BUFx2_ASAP7_75t_R``, gets this from its driver's delay, as
+sign-off shows. A top with a faster driver, or one that clocks its launching
+registers early, must place hold buffers in front of ``l2_in_*``. The ECO
+views carry no hold requirement at the pins beyond the usual one, and the
+same driver gives them further margin.
 
 Resets
 ======
@@ -299,7 +344,7 @@ raster side alone (Apatite-HiZ interface, section Resets).
 Scan
 ====
 
-Full scan covers all 17,658 flops in 16 chains. Chain k runs from
+Full scan covers all 16,382 flops in 16 chains. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``.
 
 .. list-table:: Scan ports
@@ -322,13 +367,13 @@ Full scan covers all 17,658 flops in 16 chains. Chain k runs from
 
 In shift mode the tester drives one 100 MHz scan clock into ``clk`` and
 ``fab_clk`` and has 3.0 ns on each port from the mean scan clock arrival.
-Chains 0 to 9 hold 1,104 flops and chains 10 to 15 hold 1,103, so a load
-takes 1,104 shifts, about 11.0 us. Chains 10 to 15 invert, so a bit comes out
-of them as the complement of the bit shifted in. Chain 0 and the head of
+Chains 0 to 13 hold 1,024 flops and chains 14 and 15 hold 1,023, so a load
+takes 1,024 shifts, about 10.2 us. Chains 14 and 15 invert, so a bit comes
+out of them as the complement of the bit shifted in. Chain 0 and the head of
 chain 1 hold the 1,108 fabric flops, and the one lockup latch
 (``scan_lockup_1``) sits in chain 1 where it passes from the fabric flops to
 the raster flops. These figures come from the scan shift simulation of both
-final netlists (runs r4 and e1).
+final netlists (runs r5 and e2).
 
 The RTL has no chains. The flow stitches them after the first global
 placement, and orders each chain again after the tree, leaf
@@ -367,21 +412,23 @@ its M9 straps.
        edge, supply pins
 
 The abstract has 26 VDD and 26 VSS straps on M9 (both databases), each 1.6 um wide
-and running from y 2.151 to 189.009 um. The VSS straps are centred at x =
+and running from y 2.151 to 186.309 um. The VSS straps are centred at x =
 4.16 + 10.8 k and the VDD straps at x = 9.56 + 10.8 k um. The top joins all
 straps, and a top grid with M9 straps at the same pitch and offsets runs
 straight into them.
 
 The static drop inside the block, with ideal supplies on its M9 straps, is
-at most 0.86% (6.0 mV) in both databases (sign-off, runs r4 and e1). The
-limit of 2.5% of the supply covers the whole path from the top's supply to
-the cells and is shared between the levels, so the top's grid may lose at
-most about 1.6% (about 11 mV) up to the block's straps. The drop takes each
-of the twelve banks at 3 mW, the figure that the specification states for an
-SRAM. The block draws 93.0 mW (frozen) and 93.4 mW (ECO) at TT on the bench
-workload. Sign-off puts 66.0 mW of that in the banks, more than the 36 mW of
-twelve banks at 3 mW. The split between the banks' own Liberty power and the
-stated figure was not examined.
+at most 0.95% (6.6 mV) in the frozen database (run r5) and 0.96% (6.7 mV) in
+the ECO database (run e2). The limit of 2.5% of the supply covers the whole
+path from the top's supply to the cells and is shared between the levels, so
+the top's grid may lose at most about 1.5% (about 10.8 mV) up to the block's
+straps. The block draws 91.7 mW (frozen) and 92.1 mW (ECO) at TT on the
+bench workload, 66.0 mW of it in the banks. Sign-off adds the
+specification's 3 mW for each SRAM to the bank's own Liberty power (2.50 mW
+on the workload), so each bank counts 5.5 mW where the specification means
+3 mW in all. The drop above is therefore taken at about 30 mW more load than
+the specification asks, and a top that budgets the banks at 3 mW each should
+take the block at about 62 mW.
 
 Views
 =====
@@ -450,8 +497,8 @@ all corners.
   cells a derate of 10% instead of the 5% of the other cells, and the read
   path from a bank to its read register takes about 240 ps of the 1,143 ps
   cycle.
-- The bank clock feed, which is placed ahead of the register mean (29 to 64
-  ps at SS in run r4) to give the banks' inputs part of their 50 ps of hold.
+- The bank clock feed, which is placed ahead of the register mean (27 to 60
+  ps at SS in run r5, with the hand-off SPEF) to give the banks' inputs part of their 50 ps of hold.
 - The power and the static drop, which take 3 mW per bank.
 - Simulation. The kit's behavioural model ORs each write into the stored
   word, so a top-level simulation of the hand-off netlist should use the

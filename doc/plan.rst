@@ -688,8 +688,8 @@ would need a tree level of its own near them.
 
 In scan shift one clock drives both trees, and the tester's strobe sits at
 the mean arrival of all registers. The fabric tree is about 30 ps shorter
-than the raster tree at FF, so three buffers at its root bring its mean
-insertion to that of the raster tree. With the tester's input and output
+than the raster tree at FF, so buffers at its root bring its mean insertion
+to within 5 ps of that of the raster tree (three in run r4, two in run r5). With the tester's input and output
 times both at the mean, one side of the L2 bus then needs hold delay in
 shift: the inputs take about 650 buffers, where the outputs took about 1,100
 without the root delay.
