@@ -87,7 +87,7 @@ ECO database under the late kit update, ``signoff/apatite_hiz_eco.toml``:
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS apatite_hiz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Later commits add proofs, documents and records, the formal targets in the
+Up to commit dd00945, later commits add proofs, documents and records, the formal targets in the
 Makefile and an open item of the project's own in signoff/pending. None of
 them changes the RTL, the constraints, the flow scripts or the sign-off
 configurations.
@@ -97,3 +97,6 @@ sign-off does not read and the project's banned-cell check judges (it passed
 on the ECO layout in run e1), the write buffer's unused entries (open, see the
 README), and the views for the top, which ``make handoff`` builds and
 compares but no sign-off check reads.
+
+Commit eedbc01 then changed the RTL (the eight-entry write buffer), and
+release 1.1 (``runs/rel2_release.rst``) replaces this one.

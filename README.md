@@ -8,28 +8,28 @@ footprint of 2x2 tiles per cycle at 875 MHz, each with three 256x128 SRAM
 banks. The texture unit's 552-bit L2 return crosses the block in two stages on
 its own 1.05 GHz clock. It is one flat ASAP7 block.
 
-![floorplan of the frozen database, run r4: banks, pin groups and cells coloured by unit](runs/r4_floorplan.png)
+![floorplan of the frozen database, run r5: banks, pin groups and cells coloured by unit](runs/r5_floorplan.png)
 
 The picture is drawn by `make floorplan-picture` from the final DEF of run
-r4. The routed layout of an earlier run is kept in `runs/r2_routed.png`.
+r5. The routed layout of an earlier run is kept in `runs/r2_routed.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 0afe170. From a clean checkout of it and an empty
-build folder, `make signoff` built the frozen database and its ECO under the
-late kit update and signed both off (runs r4 and e1, each SIGNOFF PASS, own
-checks passing). `make release` then ran `signoff run --release` on both
-configurations:
+Release 1.1 is commit 3ff91f0, with the eight-entry write buffer. From a
+clean checkout of it and an empty build folder, `make signoff` built the
+frozen database and its ECO under the late kit update and signed both off
+(runs r5 and e2, each SIGNOFF PASS, own checks passing). `make release` then
+ran `signoff run --release` on both configurations:
 
     SIGNOFF PASS apatite_hiz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS apatite_hiz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-`runs/rel1_release.rst` holds their lines. Later commits add proofs,
-documents, records and one open item of the project's own in
-`signoff/pending` (the write buffer's two unused entries, below); none
-changes the RTL, the constraints, the flow or the sign-off configurations.
-The ban of the update's cells rests on the project's banned-cell check,
-since sign-off does not read `dont_use`.
+`runs/rel2_release.rst` holds their lines. Later commits add records,
+documents, the renewed open items in `signoff/pending` and a fix to the
+hand-off compare's bad case (a make rule that no sign-off run reads). None
+changes the RTL, the constraints, the layout flow or the sign-off
+configurations. Release 1.0 (commit 0afe170, runs r4 and e1)
+had the ten-entry buffer; `runs/rel1_release.rst` keeps its lines.
 
 ## Targets and results
 
@@ -37,95 +37,94 @@ Two databases are signed off. The frozen database is built by the flow from
 the RTL on the installed kit. The ECO database is the same layout taken
 through the foundry's late kit update by a scripted ECO (`make eco`), and is
 timed with the update's Liberty and extraction rules. Both come from one
-`make signoff` in a clean clone of commit 0afe170 with an empty build folder:
-run r4 is the frozen database's whole sign-off and run e1 the ECO's, each
-SIGNOFF PASS and recorded in `runs/signoff.csv` (`runs/r4_freeze.rst` and
-`runs/e1_eco.rst` hold their lines). Timing is at SS 0.63 V 100 C with
+`make signoff` in a clean clone of commit 3ff91f0 with an empty build folder:
+run r5 is the frozen database's whole sign-off and run e2 the ECO's, each
+SIGNOFF PASS and recorded in `runs/signoff.csv` (`runs/r5_resize.rst` and
+`runs/e2_eco.rst` hold their lines). Timing is at SS 0.63 V 100 C with
 extracted parasitics, 5% OCV, 10% on the typical-only SRAM views (so every
 path that touches a bank is an estimate), and hold also at TT and FF.
 
-| target | specification | frozen database, run r4 | ECO database, run e1 | source |
+| target | specification | frozen database, run r5 | ECO database, run e2 | source |
 |---|---|---|---|---|
-| raster clock `clk` | 875 MHz (1.1428 ns) | met, worst setup +56.1 ps over both clocks at SS | met, +34.5 ps | sign-off `slack` |
-| fabric clock `fab_clk` | 1.05 GHz (0.9523 ns), asynchronous | met, +74.7 ps at SS on the flow's extraction | met (in the worst above) | flow, sign-off `slack` |
-| scan shift | 100 MHz | met, +4.45 ns at SS | met, +4.45 ns | sign-off `slack` |
-| hold | at least 0 at every corner, 8 ps uncertainty | +30.1 SS, +18.1 TT, +7.5 FF (ps) | +31.7, +19.6, +12.1 | sign-off `slack` |
+| raster clock `clk` | 875 MHz (1.1428 ns) | met, worst setup +60.5 ps over both clocks at SS | met, +33.2 ps | sign-off `slack` |
+| fabric clock `fab_clk` | 1.05 GHz (0.9523 ns), asynchronous | met (in the worst above) | met (in the worst above) | sign-off `slack` |
+| scan shift | 100 MHz | met, +4.37 ns at SS | met, +4.36 ns | sign-off `slack` |
+| hold | at least 0 at every corner, 8 ps uncertainty | +26.8 SS, +17.0 TT, +9.3 FF (ps) | +30.2, +19.8, +11.8 | sign-off `slack` |
 | setup uncertainty | 3% of each period | in the SDC, checked | same | sign-off `sdc` |
 | port budgets | 515 ps `ras_*`, 460 ps `res_*`, 475 ps `l2_*` | constrained from the mean clock arrival, met | met | sign-off `sdc`, `slack` |
-| port registers | within 5% of the period of the mean arrival | port skew 28.3 ps (clk limit 57 ps) | 28.5 ps | sign-off `clocks` |
+| port registers | within 5% of the period of the mean arrival | port skew 25.7 ps (clk limit 57 ps) | 26.5 ps | sign-off `clocks` |
 | throughput | 256 samples per cycle on raster order | 256 | 256 | bench workload run |
 | latency | at most 10 cycles | 6 | 6 | bench, every run with an always-ready sink |
-| SLVT share | at most 35% of cells | 5.35% | 5.33% | `make check-slvt` on each final layout |
-| outline | 3:2, long side east-west, 50% at the floorplan, die at most 54,900 um2 | 286.8 x 191.2 um die (54,824 um2, 1.50), 50.0% at the floorplan, 55.5% routed | same die, 55.8% | flow, sign-off `placement`, `goals` |
+| SLVT share | at most 35% of cells | 5.44% | 5.41% | `make check-slvt` on each final layout |
+| outline | 3:2, long side east-west, 50% at the floorplan, die at most 54,900 um2 | 282.7 x 188.5 um die (53,276 um2, 1.50), 50.0% at the floorplan, 55.2% routed | same die, 55.5% | flow, sign-off `placement`, `goals` |
 | routing layers | signals M1 to M7, supply M8 and M9 | met | met | sign-off `routing` |
-| static IR drop | 2.5% per rail, 3 mW per SRAM | 0.86% (6.0 mV), fed at the block's top straps | 0.86% (6.0 mV) | sign-off `ir` |
-| power | (no target) | 93.0 mW on the workload, 66.0 mW of it in the banks | 93.4 mW | sign-off `power` |
-| scan | 16 balanced chains, one lockup latch | 16 chains of 1,103 or 1,104 flops, all 17,658 flops, one lockup latch | same | `make check-scan` on each final netlist |
-| size | about 50,000 cells planned, ceiling 100,000 | 71,757 cells synthesized, 85,887 placed | 86,485 placed | sign-off `size`, `placement` |
+| static IR drop | 2.5% per rail, 3 mW per SRAM | 0.95% (6.6 mV), fed at the block's top straps | 0.96% (6.7 mV) | sign-off `ir` |
+| power | (no target) | 91.7 mW on the workload, 66.0 mW of it in the banks (see Open) | 92.1 mW | sign-off `power` |
+| scan | 16 balanced chains, one lockup latch | 16 chains of 1,023 or 1,024 flops, all 16,382 flops, one lockup latch | same | `make check-scan` on each final netlist |
+| size | about 50,000 cells planned, ceiling 100,000 | 66,330 cells synthesized, 79,096 placed | 79,713 placed | sign-off `size`, `placement` |
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
-| coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% and 100%, 27 of 30 and 19 of 20 | same | sign-off `coverage`, `mutants` |
-| banned cells | none after the kit update | 1,962 (before the update) | 0 | `make check-banned` |
-| ECO size | kept small | - | 598 cells added, 0 removed, 2,149 resized, 1,156 moved, 9,225 nets rerouted; clock trees, pins and logic unchanged | sign-off `frozen`, `goals` |
+| coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% and 100%, 30 of 30 and 19 of 20 | same | sign-off `coverage`, `mutants` |
+| banned cells | none after the kit update | 1,591 (before the update) | 0 | `make check-banned` |
+| ECO size | at most 4,000 cells added (about 5%) | - | 617 cells added, 0 removed, 1,805 resized, 927 moved, 8,027 nets rerouted; clock trees, pins and logic unchanged | sign-off `frozen`, `goals` |
 
 ## Status
 
-The RTL is frozen at commit f2b367e, its last change. The database was frozen
-again at commit 0afe170 after the hold work: each scan chain is put in
-falling order of clock arrival once the tree is built, the fabric tree is
-aligned with the raster tree, and hold repair aims at 10 ps.
+The RTL's last change is commit eedbc01, which cuts the write buffer from ten
+entries to the eight that a formal proof shows are ever busy, with ten lane
+credits kept. Both databases were frozen again at commit 3ff91f0 with that
+RTL (run r5 against run r4: 6,791 fewer placed cells, 992 um2 less cell area,
+a die 1,548 um2 smaller).
 
 Closed:
 
-- Both databases are signed off (runs r4 and e1), and the project's own
+- Both databases are signed off (runs r5 and e2), and the project's own
   checks pass on both final layouts: floorplan, scan shift through every
   chain, four-state reset, SLVT share and clock figures, and on the ECO
   layout also the banned-cell check.
-- The ECO leaves no banned cell. Sign-off times the ECO with the update's
-  Liberty and rules, but it does not read `dont_use`, so the ban itself is
-  judged by `make check-banned` (netlist and DEF), which refuses a bad case
-  first.
 - `make formal` proves that no lane ever has more than eight write-buffer
-  entries busy and never uses entries 8 and 9, and that the bound unit's
-  clock-gate enables follow the plan's gating rule (each with a bad case that
-  must fail).
-- A directed case leaves a stale tile in every write-buffer entry of every
-  lane, which catches the former lane-3 survivor and the same fault in all
-  32 lane and entry pairs.
-- Hold buffers fell from 6,765 to 3,852 and hold at FF rose from +3.8 to
-  +7.5 ps (run h1 has the causes). The bank clock lead is restated in the
+  entries busy, so every allocation finds a free entry, and that the bound
+  unit's clock-gate enables follow the plan's gating rule. Each proof has bad
+  cases that must fail: a bound of seven, eleven lane credits, and a broken
+  enable. The write buffer also asserts the free entry in every simulation,
+  and four testbench runs stop on it with seven entries.
+- The mutant check catches 30 of 30. A directed case leaves a stale tile in
+  every write-buffer entry of every lane.
+- Hold buffers fell from 6,765 (run r3) to 3,817, with hold at FF at
+  +9.3 ps (run h1 has the causes). The bank clock lead is restated in the
   plan from the paths through the banks.
 - `make handoff` writes the views of both databases and checks that they
   agree on outline, pins and L2 pin order. `doc/integration.rst` tells the
   top how to use them.
 
-Open:
+Open (also in `signoff/pending`):
 
-- The write buffer keeps ten entries, though entries 8 and 9 are proved
-  never to be busy and an eight-entry copy with ten credits is proved never to
-  run out. The resize is accepted by the design review (row 19) and waits for
-  the next RTL change and a new freeze of both databases. Mutants 10, 20
-  and 28 sit in the two unused entries and survive, so the mutant check passes
-  at 27 of 30 (85% needed).
+- Sign-off times the ECO with the update's Liberty and rules, but it does
+  not read `dont_use`, so it cannot judge the ban. `make check-banned`
+  (netlist and DEF) stands in, and it refuses a bad case first.
 - Control mutant 103 (the bound unit's power enable stuck on) survives in the
-  sign-off count, because no port shows it and the bench may not reach inside
-  the design. The formal proof of the enables catches it (19 of 20 in the
-  count, 70% needed).
-- The banks are clocked 29 to 64 ps ahead of the register mean at SS, short
-  of the 50 ps first aimed at for some of them. The plan now asks for 25 ps
-  or more, from the paths through the banks; a longer lead would save some of
-  the 330 hold buffers at their inputs.
-- The L2 bus in scan shift needs about 650 hold buffers at its inputs,
-  because the tester's input and output times are both at the mean clock
-  arrival.
+  sign-off count, because no port shows it and the testbench may not reach
+  inside the design. The formal proof of the enables catches it (19 of 20 in
+  the count, 70% needed).
+- The limits' 3 mW for each SRAM is added by sign-off to the bank's own
+  Liberty power (2.50 mW on the workload), so each bank counts 5.5 mW, 66.0
+  mW for twelve, where the requirements take 3 mW per SRAM. The power figure
+  is therefore about 30 mW high and the IR drop is judged on the higher load.
+  The limit is locked, so this stays open.
+- The Liberty views, written without driving cells, read -4.2 ps of hold at
+  FF on `l2_in_data` (frozen database) and +5.9 ps (ECO). With the
+  specification's `BUFx2` driver sign-off gives +9.3 ps on the same path. The
+  hand-off SDCs source the sign-off command's port-budget procedure, so a top
+  reads them only where that command is installed, and no timing view covers
+  scan shift.
+- The banks are clocked 25 to 64 ps ahead of the register mean at SS, short
+  of the 50 ps first aimed at for some of them. The plan asks for 25 ps or
+  more, from the paths through the banks; a longer lead would save some of the
+  326 buffers at their inputs.
+- The L2 bus in scan shift needs hold buffers at its inputs (305 counted at
+  shift-mode port endpoints in run r5), because the tester's input and
+  output times are both at the mean clock arrival.
 - The IR drop is fed at the block's own top straps, as a block is fed from
   the level above. The drop of that level adds to it.
-- Sign-off gives the banks 66.0 mW of the power, where twelve banks at the
-  specification's 3 mW make 36 mW. The split between the banks' Liberty power
-  and the stated figure was not examined.
-- The Liberty views, written without driving cells, keep only +3.7 ps of hold
-  at FF (frozen database) and +7.8 ps (ECO). The hand-off SDCs source the
-  sign-off command's port-budget procedure, so a top reads them only where
-  that command is installed, and no timing view covers scan shift.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Using the repository
