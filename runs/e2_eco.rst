@@ -92,6 +92,10 @@ Each check first refused its bad case. All passed.
 
 Not checked: sign-off does not read ``dont_use``, so it would time a banned
 cell like any other. The ban rests on the project's banned-cell check above.
+We tried this again with sign-off 1.6d: the ECO configuration pointed at the
+frozen layout of run r5, which holds 1,591 banned cells, passes ``size``,
+``structure``, ``placement`` and ``electrical`` (``--only``, run
+``dont_use_probe``), and none of them names a banned cell.
 
 Before and after
 ----------------
