@@ -6,6 +6,7 @@ include flow/eco.mk
 include formal/formal.mk
 include formal/bound_enable.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 .PHONY: synth floorplan place cts route final handoff ci-flow equivalence early check-floorplan clean
 synth: flow-synth
@@ -45,7 +46,7 @@ ci: test-model formal bench ci-flow equivalence early check-floorplan
 # own checks on its final layout; every check runs, any failure fails
 .PHONY: signoff release
 SIGNOFF_ECO_CONFIG = signoff/apatite_hiz_eco.toml
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-floorplan check-scan check-reset-x check-slvt check-clocks
 FINAL_CHECK_VARS = FLOORPLAN_DEF=$(FINAL)/$(DESIGN).def SCAN_NETLIST=$(FINAL)/$(DESIGN).v \
   SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb
@@ -64,6 +65,13 @@ signoff: flow-final eco
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check failed on the ECO layout"; status=1; }; \
 	done; \
 	exit $$status
+
+# The record check compares each run with runs/signoff.csv. Only a change that
+# moves the figures on purpose rewrites it, by this target, and the file is
+# then committed.
+.PHONY: signoff-record
+signoff-record:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
 # the release bars on both databases, after make signoff
 release:

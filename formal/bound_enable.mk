@@ -34,6 +34,6 @@ prove-bound-bad:
 	  $(SBY) -f -d $(BOUND_BAD_DIR)/prove $(BOUND_SBY_FILE) prove > $(BOUND_BAD_DIR)/prove.log 2>&1; \
 	rc=$$?; \
 	status=$$(cut -d' ' -f1 $(BOUND_BAD_DIR)/prove/status 2>/dev/null); \
-	grep "failed assertion" $(BOUND_BAD_DIR)/prove.log; \
+	grep "failed assertion" $(BOUND_BAD_DIR)/prove.log | sed 's/^/bad case, must fail: /'; \
 	echo "bound enables, bad: $${status:-no status} (sby exit $$rc)"; \
 	if [ $$rc -ne 2 ] || [ "$$status" != FAIL ]; then exit 1; fi

@@ -28,7 +28,7 @@ $(BUILD)/3_3_place.v:
 define refused
 	@mkdir -p $(CHECKS)
 	@if $(2) > $(CHECKS)/$(1) 2>&1; then cat $(CHECKS)/$(1); echo "the bad case $(1) was not refused"; exit 1; fi
-	@grep FAIL $(CHECKS)/$(1) | tail -1; echo "bad case $(1) refused as it should be"
+	@grep FAIL $(CHECKS)/$(1) | tail -1 | sed 's/^/bad case $(1), must fail: /'; echo "bad case $(1) refused as it should be"
 endef
 
 # $(call judged,LOG,COMMAND)
