@@ -17,6 +17,12 @@ PLACE = laypnr -threads $(PNR_THREADS) -no_splash -no_init -exit
 # layout pictures (OpenROAD)
 PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) openroad -no_splash -no_init -exit
 
+# hand-off parasitics (OpenROAD)
+# laypnr's extractor gave 8% more capacitance than sign-off's on the final
+# layout, with the same rules and cut resistances, so the hand-off SPEF comes
+# from OpenROAD's, which reproduces sign-off's.
+EXTRACT = openroad -threads $(HANDOFF_THREADS) -no_splash -no_init -exit
+
 # equivalence (eqcheck)
 EQUIVALENCE = eqcheck
 EQUIVALENCE_SCRIPT = tools/eqcheck.sh
