@@ -78,28 +78,22 @@ ECO_HANDOFF = $(ECO_BUILD)/handoff
 ECO_HANDOFF_ENV = $(HANDOFF_ENV) RESULTS_DIR=$(ECO_BUILD) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_KIT=$(KIT_UPDATE)
 
 $(ECO_STAMPS)/handoff.sum: $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).gds $(BUILD)/l2_pin_order.tsv \
-    $(KIT_UPDATE)/summary.txt flow/handoff.tcl flow/check_handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
-	$(call stamp,$(PLACE) $(PLATFORM_DIR) $(HANDOFF_CORNERS))
+    $(KIT_UPDATE)/summary.txt flow/handoff.tcl flow/check_handoff.tcl scripts/handoff_sdc.py $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,$(PLACE) $(EXTRACT) $(PLATFORM_DIR) $(HANDOFF_CORNERS) $(ECO_RUN) $(HANDOFF_COMMIT))
 $(ECO_BUILD)/handoff.tsv: $(ECO_STAMPS)/handoff.sum
 	@echo "stage eco handoff"
 	@rm -rf $@ $(ECO_HANDOFF)
-	@mkdir -p $(ECO_HANDOFF)
+	@mkdir -p $(ECO_HANDOFF) $(ECO_BUILD)/logs
 	@cp $(BUILD)/l2_pin_order.tsv $(ECO_BUILD)/
-	@cp $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/l2_pin_order.tsv $(ECO_HANDOFF)/
-	@for view in abstract $(HANDOFF_CORNERS); do \
-	  $(ECO_HANDOFF_ENV) HANDOFF_VIEW=$$view $(PLACE) flow/handoff.tcl > $(ECO_BUILD)/logs/handoff_$$view.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/handoff_$$view.log; exit 1; }; \
-	done
-	@for part in abstract netlist; do \
-	  $(ECO_HANDOFF_ENV) HANDOFF_CHECK=$$part $(PLACE) flow/check_handoff.tcl > $(ECO_BUILD)/logs/check_handoff_$$part.log 2>&1 \
-	    || { grep FAIL $(ECO_BUILD)/logs/check_handoff_$$part.log; tail -3 $(ECO_BUILD)/logs/check_handoff_$$part.log; exit 1; }; \
-	done
+	@cp $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN).v $(BUILD)/l2_pin_order.tsv $(ECO_HANDOFF)/
+	$(call handoff_views,$(ECO_HANDOFF_ENV),$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_BUILD)/logs,ECO,$(ECO_RUN))
 	@{ printf 'view\tbytes\n'; cd $(ECO_HANDOFF) && stat --printf '%n\t%s\n' *; } > $@.new
 	@mv $@.new $@
 	@cat $@
 
 # The two sets must agree on outline, pins and L2 pin order. A copy of the
-# frozen views with one pin moved must be refused first.
+# frozen views with one pin moved must be refused first, and so must an SDC
+# with a variable that the hand-off SDC writer can't resolve.
 HANDOFF_BAD = $(ECO_BUILD)/handoff_bad
 .PHONY: eco-handoff handoff-compare
 eco-handoff: $(ECO_BUILD)/handoff.tsv
@@ -113,4 +107,10 @@ handoff-compare: $(BUILD)/handoff.tsv $(ECO_BUILD)/handoff.tsv
 	  cat $(HANDOFF_BAD)/compare.txt; echo "the moved pin was not refused"; exit 1; fi
 	@grep -q "pin l2_in_data\[0\] differs" $(HANDOFF_BAD)/compare.txt || { cat $(HANDOFF_BAD)/compare.txt; echo "the moved pin was not named"; exit 1; }
 	@echo "bad case handoff_bad refused as it should be"
+	@sed 's/^set_load 4.0 /set_load $$load /' $(SDC_FUNC) > $(HANDOFF_BAD)/unresolved.sdc
+	@if $(PYTHON) scripts/handoff_sdc.py --out $(HANDOFF_BAD) --database frozen --run $(RUN) --commit $(HANDOFF_COMMIT) \
+	  --corners SS --sdc func:$(HANDOFF_BAD)/unresolved.sdc $(BUILD)/handoff_arrivals_func_SS.tsv > $(HANDOFF_BAD)/sdc.txt; then \
+	  cat $(HANDOFF_BAD)/sdc.txt; echo "the unresolved variable was not refused"; exit 1; fi
+	@grep -q 'load is not set above' $(HANDOFF_BAD)/sdc.txt || { cat $(HANDOFF_BAD)/sdc.txt; echo "the unresolved variable was not named"; exit 1; }
+	@echo "bad case unresolved.sdc refused as it should be"
 	$(PYTHON) scripts/compare_handoff.py $(HANDOFF) $(ECO_HANDOFF)

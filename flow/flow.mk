@@ -129,11 +129,11 @@ $(FLOORPLAN_REPORT): $(BUILD)/3_3_place.odb $(BUILD)/2_1_floorplan.odb scripts/c
 	@mkdir -p $(dir $@)
 	@$(CHECK_FLOORPLAN) --def $(BAD_CASE)/placed.def --floorplan-def $(BAD_CASE)/placed.def \
 	  --pin-order $(BAD_CASE)/l2_pin_order.tsv > $(dir $@)check_floorplan_bad.txt; \
-	  status=$$?; grep -e '^FAIL' -e '^floorplan' $(dir $@)check_floorplan_bad.txt; \
+	  status=$$?; grep -e '^FAIL' -e '^floorplan' $(dir $@)check_floorplan_bad.txt | sed 's/^/bad case floorplan_bad, must fail: /'; \
 	  if [ $$status -ne 1 ]; then echo "the bad case was not refused (exit $$status)"; exit 1; fi; \
 	  for fault in "u_ram (S)" "ras_valid not on the north edge" "same heights" "chain lengths 2 to 4"; do \
 	    grep -qF "$$fault" $(dir $@)check_floorplan_bad.txt || { echo "the bad case passed: $$fault"; exit 1; }; \
-	  done; echo "bad case refused as it should be"
+	  done; echo "bad case floorplan_bad refused as it should be"
 	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --floorplan-def $(BUILD)/2_1_floorplan.def \
 	  --pin-order $(BUILD)/l2_pin_order.tsv > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
@@ -200,32 +200,59 @@ flow-route: $(BUILD)/5_2_detail_route.odb
 flow-final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 
 # views for the top
-# Each corner's timing model is written in a session of its own. The copies
-# and every written view are read back before the stage counts as done.
+# The abstract, the parasitics, each mode and corner's reference pins and each
+# mode and corner's timing model are written in sessions of their own. The
+# hand-off SDC files come from the reference pins, and the timing models from
+# them. The copies and every written view are read back before the stage counts
+# as done.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 2
 HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_THREADS=$(HANDOFF_THREADS)
+RUN ?= unnamed
+ECO_RUN ?= $(RUN)
+HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -dirty)
+
+# $(call handoff_views,ENV,RESULTS,HANDOFF,LOGS,DATABASE,RUN)
+# Each session's wall time goes to LOGS/handoff_times.tsv.
+define handoff_views
+	@rm -f $(2)/handoff_arrivals_*.tsv
+	@printf 'session\tseconds\n' > $(4)/handoff_times.tsv
+	@session() { name=$$1; tool=$$2; shift 2; start=$$(date +%s%N); \
+	  env $(1) "$$@" $$tool flow/handoff.tcl > $(4)/handoff_$$name.log 2>&1 \
+	    || { tail -20 $(4)/handoff_$$name.log; return 1; }; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  printf '%s\t%d.%03d\n' $$name $$((ms / 1000)) $$((ms % 1000)) >> $(4)/handoff_times.tsv; }; \
+	session abstract "$(PLACE)" HANDOFF_STEP=abstract || exit 1; \
+	session parasitics "$(EXTRACT)" HANDOFF_STEP=parasitics || exit 1; \
+	for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do for corner in $(HANDOFF_CORNERS); do \
+	  session resolve_$${mode%%:*}_$$corner "$(PLACE)" HANDOFF_STEP=resolve HANDOFF_MODE=$${mode%%:*} \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$${mode#*:} || exit 1; \
+	done; done; \
+	$(PYTHON) scripts/handoff_sdc.py --out $(3) --database $(5) --run $(6) --commit $(HANDOFF_COMMIT) \
+	  --corners "$(HANDOFF_CORNERS)" --sdc func:$(SDC_FUNC) --sdc shift:$(SDC_SHIFT) $(2)/handoff_arrivals_*.tsv || exit 1; \
+	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	  session model_$${mode}_$$corner "$(PLACE)" HANDOFF_STEP=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; \
+	done; done
+	@for part in abstract netlist; do \
+	  env $(1) HANDOFF_CHECK=$$part $(PLACE) flow/check_handoff.tcl > $(4)/check_handoff_$$part.log 2>&1 \
+	    || { grep FAIL $(4)/check_handoff_$$part.log; tail -3 $(4)/check_handoff_$$part.log; exit 1; }; \
+	done
+	@grep -h -e 'original constraints' -e ' early ' $(4)/handoff_resolve_*.log
+endef
 
 $(BUILD)/l2_pin_order.tsv: $(BUILD)/2_1_floorplan.odb ;
 
 $(STAMPS)/handoff.sum: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(BUILD)/l2_pin_order.tsv \
-    flow/handoff.tcl flow/check_handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
-	$(call stamp,$(PLACE) $(PLATFORM_DIR) $(HANDOFF_CORNERS))
+    flow/handoff.tcl flow/check_handoff.tcl scripts/handoff_sdc.py $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,$(PLACE) $(EXTRACT) $(PLATFORM_DIR) $(HANDOFF_CORNERS) $(RUN) $(HANDOFF_COMMIT))
 $(BUILD)/handoff.tsv: $(STAMPS)/handoff.sum
 	@mkdir -p $(LOGS)
 	@echo "stage handoff"
 	@rm -rf $@ $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/l2_pin_order.tsv $(HANDOFF)/
-	@for view in abstract $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_ENV) HANDOFF_VIEW=$$view $(PLACE) flow/handoff.tcl > $(LOGS)/handoff_$$view.log 2>&1 \
-	    || { tail -20 $(LOGS)/handoff_$$view.log; exit 1; }; \
-	done
-	@for part in abstract netlist; do \
-	  $(HANDOFF_ENV) HANDOFF_CHECK=$$part $(PLACE) flow/check_handoff.tcl > $(LOGS)/check_handoff_$$part.log 2>&1 \
-	    || { grep FAIL $(LOGS)/check_handoff_$$part.log; tail -3 $(LOGS)/check_handoff_$$part.log; exit 1; }; \
-	done
+	@cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(BUILD)/l2_pin_order.tsv $(HANDOFF)/
+	$(call handoff_views,$(HANDOFF_ENV),$(BUILD),$(HANDOFF),$(LOGS),frozen,$(RUN))
 	@{ printf 'view\tbytes\n'; cd $(HANDOFF) && stat --printf '%n\t%s\n' *; } > $@.new
 	@mv $@.new $@
 	@cat $@
