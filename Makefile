@@ -7,6 +7,9 @@ include formal/formal.mk
 include formal/bound_enable.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include scripts/power.mk
+include scripts/power_causes.mk
+include flow/handoff_check.mk
 
 .PHONY: synth floorplan place cts route final handoff ci-flow equivalence early check-floorplan clean
 synth: flow-synth
@@ -48,6 +51,8 @@ ci: test-model formal bench ci-flow equivalence early check-floorplan
 SIGNOFF_ECO_CONFIG = signoff/apatite_hiz_eco.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-floorplan check-scan check-reset-x check-slvt check-clocks
+# the hand-off of both databases, read alone and against sign-off, and the reports
+HANDOFF_STEPS = handoff handoff-timing handoff-views power-groups power-causes worst-paths
 FINAL_CHECK_VARS = FLOORPLAN_DEF=$(FINAL)/$(DESIGN).def SCAN_NETLIST=$(FINAL)/$(DESIGN).v \
   SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb
 ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO_BUILD)/checks/check_floorplan.txt \
@@ -63,6 +68,9 @@ signoff: flow-final eco
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS) check-banned; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check failed on the ECO layout"; status=1; }; \
+	done; \
+	for step in $(HANDOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
