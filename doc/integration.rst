@@ -101,7 +101,7 @@ table gives the mean delay from the clock pin to the register clock pins,
 midway between early and late arrival, with a ``BUFx2_ASAP7_75t_R`` driving
 the pin.
 
-.. list-table:: Mean insertion delay and register skew (ps), extracted with the hand-off SPEF
+.. list-table:: Mean insertion delay and register skew (ps), runs r5 and e2
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -148,8 +148,11 @@ the pin.
      - 189.7
      - 13.1
 
-The figures come from ``make check-clocks`` with each database's hand-off
-SPEF, one corner per session, in the same timing session set-up as the views.
+The figures come from ``make check-clocks`` on the layouts of runs r5 and e2,
+one corner per session, with the parasitics that the layout tool extracted
+(the hand-off SPEF of release 1.1). The hand-off now carries sign-off's
+extraction, and the means in its ``arrivals.tsv`` lie -0.2 to +3.0 ps from
+the table (``clk`` at SS 315.7 ps frozen).
 The top's tree should take its figures from the database whose views it uses.
 Two buffers at the fabric root bring ``fab_clk`` to within 5 ps of the raster
 tree's insertion, so that in scan shift, where one clock drives both ports,
@@ -215,91 +218,66 @@ The block bounds the wire from ``rst_n`` to its synchronizer at 380 ps and
 from ``fab_rst_n`` at 317 ps, a third of each period, and leaves their hold
 unchecked.
 
-Input hold in the Liberty views
--------------------------------
+Timing views against the block
+------------------------------
 
-The Liberty views are written from the functional SDC with its
-``set_driving_cell`` lines dropped, because the timing model would otherwise
-count the ``BUFx2`` into each arc, that of the clock pin included, and the
-top would then count its driver a second time. Each corner is written in a
-separate session with that corner's libraries only, so that the FF view
-keeps the fast corner's short paths.
+The timing models are written from the hand-off SDC of their mode and
+corner with its ``set_driving_cell`` lines dropped, because the model would
+otherwise count the ``BUFx2`` into each arc, that of the clock pin included,
+and the top would then count its driver a second time. Each mode and corner
+is written in a session of its own with that corner's libraries only, so
+that the FF views keep the fast corner's short paths.
 
-Without the driver's delay, data that leaves a pin at the budget's minimum of
-0 ps reaches the registers behind ``ras_*`` and ``l2_in_*`` sooner than with
-it. The flow repairs hold to a 10 ps margin with the drivers in place, after
-the tree and again after global routing, on its own wire estimates. The table
-gives the worst hold slack of each input interface both ways. The view figures
-come from a session set up as the one that writes the views (hand-off SPEF,
-functional SDC without driving cells), which finds the same worst hold over
-all paths as ``make handoff`` logs for each corner. The sign-off figures are
-the worst hold slack from each interface in the sign-off timing, with the
-specification's ``BUFx2_ASAP7_75t_R`` driving every input.
+``make handoff-views`` times each model in a wrapper with the
+specification's ``BUFx2_ASAP7_75t_R`` on every input and 4 fF on every
+output, with the port budgets counted from the reference pin's arrival as a
+figure (``arrivals.tsv``), and sets the result beside the block's netlist and
+SPEF under the hand-off SDC. In run v1 the inputs of ``ras_*`` and ``res_*``
+agree within 1.5 ps in both modes and at every corner. The other
+differences have four causes, all read from the paths:
 
-.. list-table:: Worst hold slack at the inputs (ps)
+.. list-table:: Where the views differ from the block (view less block, ps, runs r5 and e2)
    :header-rows: 1
-   :widths: 16 10 19 19 18 18
+   :widths: 22 18 60
 
-   * - Inputs
-     - Corner
-     - Frozen views, no driver (r5)
-     - Frozen sign-off, ``BUFx2`` (r5)
-     - ECO views, no driver (e2)
-     - ECO sign-off, ``BUFx2`` (e2)
-   * - ``ras_*``
-     - SS
-     - +25.8
-     - +66.7
-     - +26.6
-     - +66.1
-   * - ``ras_*``
-     - TT
-     - +12.8
-     - +37.2
-     - +14.1
-     - +38.1
-   * - ``ras_*``
-     - FF
-     - +5.9
-     - +20.9
-     - +5.9
-     - +22.4
-   * - ``l2_in_*``
-     - SS
-     - -0.3
-     - +31.6
-     - +23.9
-     - +65.3
-   * - ``l2_in_*``
-     - TT
-     - 0.0
-     - +21.6
-     - +17.5
-     - +43.9
-   * - ``l2_in_*``
-     - FF
-     - -4.2
-     - +9.3
-     - +10.9
-     - +27.9
+   * - Ports
+     - Difference
+     - Cause
+   * - every output
+     - -1 to -35
+     - The block's paths share the top of the clock tree with the reference
+       pin, and the timer credits back the early-late spread of that shared
+       part. A model cannot, so the view is pessimistic by that credit.
+   * - ``l2_in_*``, ``scan_in`` (hold)
+     - up to +2.2 and +4.2
+     - A Liberty pin carries its net's whole capacitance, so the driver sees
+       no resistive shielding and comes out slower. Input hold reads better
+       in the view than in the block.
+   * - ``scan_in``, ``scan_out`` in functional mode (setup)
+     - -35 to +268
+     - The scan pins are bounded by ``set_max_delay -ignore_clock_latency``
+       between the clocks, and the model has folded the latency into its arcs.
+       The scan pins carry no data in this mode.
+   * - ``l2_in_*``, ``l2_out_*`` in shift mode
+     - down to -29
+     - One scan clock drives both clock ports, and the model hangs the L2
+       checks and arcs on ``clk`` while the block clocks them from the fabric
+       tree. The view is pessimistic.
 
-The frozen views miss hold at ``l2_in_*`` by 4.2 ps at FF and by 0.3 ps at SS,
-and meet it with nothing to spare at TT. The worst path is the same at all
-three corners, from ``l2_in_data[225]`` into the stage-1 register
-``u_l2_pipe.g_group[3].stage1_group[18]``. With the ``BUFx2`` in front of the
-pin, sign-off finds +9.3 ps on that path at FF, the smallest hold slack of run
-r5. The ECO views meet hold at every input, and their thinnest margin is
-5.9 ps at ``ras_*`` at FF. In both databases ``res_ready`` and ``scan_in``
-keep at least 11 ps without drivers.
+The check passes a group when the view is within 2 ps of the block, or of the
+block without its reconvergence credit, or within the bounds that
+``flow/handoff_view_differences.tsv`` gives for a recorded cause. Only the
+lumped pin makes a view optimistic, so a top that times hold with the views
+should keep 4.2 ps at ``scan_in`` and 2.2 ps at ``l2_in_*``, or time the block
+flat from its netlist and SPEF. The smallest input hold of the frozen block
+is +9.3 ps at FF on ``l2_in_data[225]``, and the ECO's +11.8 ps at
+``scan_in``.
 
-A top that uses the frozen views must therefore deliver ``l2_in_*`` at least
-4.2 ps after the mean ``fab_clk`` arrival at FF (0.3 ps at SS). A top that
-launches into these pins from a register on the same tree, through a driver
-no faster than ``BUFx2_ASAP7_75t_R``, gets this from its driver's delay, as
-sign-off shows. A top with a faster driver, or one that clocks its launching
-registers early, must place hold buffers in front of ``l2_in_*``. The ECO
-views carry no hold requirement at the pins beyond the usual one, and the
-same driver gives them further margin.
+A view timed without any driver reads +0.6 ps on ``l2_in_data[225]`` at FF,
+against +9.3 ps in the block. The budget figure counts from the reference
+pin's arrival with the clock driver in it, and dropping the drivers takes
+11.8 ps off the data and 5.2 ps off the clock, while the model's hold arc
+grows by 3.7 ps at a zero slew. A top therefore models its real drivers.
 
 Resets
 ======
@@ -422,13 +400,50 @@ at most 0.95% (6.6 mV) in the frozen database (run r5) and 0.96% (6.7 mV) in
 the ECO database (run e2). The limit of 2.5% of the supply covers the whole
 path from the top's supply to the cells and is shared between the levels, so
 the top's grid may lose at most about 1.5% (about 10.8 mV) up to the block's
-straps. The block draws 91.7 mW (frozen) and 92.1 mW (ECO) at TT on the
-bench workload, 66.0 mW of it in the banks. Sign-off adds the
-specification's 3 mW for each SRAM to the bank's own Liberty power (2.50 mW
-on the workload), so each bank counts 5.5 mW where the specification means
-3 mW in all. The drop above is therefore taken at about 30 mW more load than
-the specification asks, and a top that budgets the banks at 3 mW each should
-take the block at about 62 mW.
+straps.
+
+Sign-off gives 91.7 mW (frozen) and 92.1 mW (ECO) at TT on the bench
+workload. It counts each bank at its own Liberty power (2.50 mW, nearly all
+of it the clock pin's energy on each edge) and adds the specification's
+3 mW for each SRAM on top, so the banks count 66.0 mW. The standard cells
+take 25.7 mW (frozen) and 26.1 mW (ECO), and a top that budgets the banks at
+3 mW each should take the block at 61.7 and 62.1 mW. The drop above is
+therefore taken at about 30 mW more load than the specification asks.
+
+.. list-table:: Workload power by group, mW (``make power-groups``, runs r5 and e2)
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Group
+     - Frozen
+     - ECO
+   * - clock tree buffers and clock gates
+     - 6.78
+     - 6.86
+   * - registers, their clock pins included
+     - 11.64
+     - 11.69
+   * - combinational logic
+     - 2.70
+     - 2.84
+   * - hold buffers
+     - 0.64
+     - 0.69
+   * - repair and port buffers
+     - 3.89
+     - 4.00
+   * - leakage of all standard cells
+     - 0.04
+     - 0.05
+   * - standard cells
+     - 25.70
+     - 26.12
+   * - banks, own Liberty power
+     - 30.01
+     - 30.01
+   * - banks, the specification's 3 mW each as sign-off adds it
+     - 36.00
+     - 36.00
 
 Views
 =====
@@ -457,33 +472,48 @@ them), while its netlist, GDS, Liberty and SPEF differ. A top that uses the upda
      - ``apatite_hiz.lef``
      - block macro ``apatite_hiz``, signal pins, VDD and VSS on M9, M1 to M9
        blocked
-   * - Liberty
-     - ``apatite_hiz_SS.lib``, ``apatite_hiz_TT.lib``, ``apatite_hiz_FF.lib``
-     - library ``apatite_hiz_<corner>`` with cell ``apatite_hiz``, functional
-       mode, written without driving cells
+   * - Liberty, functional
+     - ``apatite_hiz_func_<corner>.lib``
+     - library ``apatite_hiz_func_<corner>``, cell ``apatite_hiz``, at SS, TT
+       and FF, clocks ``clk`` and ``fab_clk``, written without driving cells
+   * - Liberty, scan shift
+     - ``apatite_hiz_shift_<corner>.lib``
+     - library ``apatite_hiz_shift_<corner>``, the one scan clock on both
+       clock pins and ``scan_en`` high, for timing the scan ports
+   * - SDC
+     - ``apatite_hiz_<mode>_<corner>.sdc``
+     - the block's constraints of that mode, read alone: plain commands, port
+       budgets counted from the register clock pin that sign-off's rule picks
+       at that corner, the pin's early and late arrival and the register
+       mean in a comment, first line naming the rule, database, run and commit
+   * - arrivals
+     - ``arrivals.tsv``
+     - each mode, corner and clock with its reference pin and arrivals (ps)
    * - netlist
      - ``apatite_hiz.v``
      - the final netlist with the scan chains and the twelve banks
    * - SPEF
      - ``apatite_hiz_SS.spef``, ``apatite_hiz_TT.spef``,
        ``apatite_hiz_FF.spef``
-     - extracted parasitics, one file per corner
-   * - SDC
-     - ``apatite_hiz_func.sdc``, ``apatite_hiz_shift.sdc``
-     - the block's constraints, one per mode, as they are in the repository
+     - sign-off's extraction (the kit has one rule set, so the three agree)
    * - pin order
      - ``l2_pin_order.tsv``
      - the L2 pin order described above
 
-The Liberty views cover functional mode only, and the top times shift mode
-with the netlist, the SPEF and the shift SDC. The kit has one set of
-extraction rules for all corners, so the three SPEF files hold the same
-extraction. Both SDCs take their port delays from ``at_mean_arrival``, a
-procedure of the sign-off command that they source, so they can be read only
-where that command is installed. ``make handoff`` reads each view back in a
-fresh session and fails when one is missing, empty or unread, when a copy
-differs from its source, or when a Liberty view and the abstract disagree on
-the pins.
+A top that times the block flat reads the netlist, the SPEF of the corner
+and the SDC of the mode and corner, with the kit's Liberty (the update's for
+the ECO database). The SDCs name pins inside the block, so they serve the
+block's own timing and not a top's. A top that uses the Liberty views takes
+the functional views for functional timing and the shift views for its scan
+ports, with its own drivers, and keeps the margins above.
+
+``make handoff`` reads each view back in a fresh session and fails when one
+is missing, empty or unread, when a copy differs from its source, when an
+SDC names other reference pins than ``arrivals.tsv``, or when a Liberty view
+and the abstract disagree on the pins. ``make handoff-timing`` copies each
+hand-off folder into an empty folder and times it with the kit's Liberty
+alone, with no sign-off command on the path. In run v1 every mode and corner
+came within 0.7 ps of sign-off's worst setup and hold on both databases.
 
 Estimates from the bank views
 =============================

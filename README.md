@@ -59,13 +59,40 @@ path that touches a bank is an estimate), and hold also at TT and FF.
 | outline | 3:2, long side east-west, 50% at the floorplan, die at most 54,900 um2 | 282.7 x 188.5 um die (53,276 um2, 1.50), 50.0% at the floorplan, 55.2% routed | same die, 55.5% | flow, sign-off `placement`, `goals` |
 | routing layers | signals M1 to M7, supply M8 and M9 | met | met | sign-off `routing` |
 | static IR drop | 2.5% per rail, 3 mW per SRAM | 0.95% (6.6 mV), fed at the block's top straps | 0.96% (6.7 mV) | sign-off `ir` |
-| power | (no target) | 91.7 mW on the workload, 66.0 mW of it in the banks (see Open) | 92.1 mW | sign-off `power` |
+| power | (no target) | 91.7 mW on the workload: standard cells 25.7 mW, banks 30.0 mW of Liberty power and 36.0 mW that sign-off adds (see Power) | 92.1 mW: 26.1, 30.0 and 36.0 | sign-off `power`, `make power-groups` |
 | scan | 16 balanced chains, one lockup latch | 16 chains of 1,023 or 1,024 flops, all 16,382 flops, one lockup latch | same | `make check-scan` on each final netlist |
 | size | about 50,000 cells planned, ceiling 100,000 | 66,330 cells synthesized, 79,096 placed | 79,713 placed | sign-off `size`, `placement` |
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
 | coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% and 100%, 30 of 30 and 19 of 20 | same | sign-off `coverage`, `mutants` |
 | banned cells | none after the kit update | 1,591 (before the update) | 0 | `make check-banned` |
 | ECO size | at most 4,000 cells added (about 5%) | - | 617 cells added, 0 removed, 1,805 resized, 927 moved, 8,027 nets rerouted; clock trees, pins and logic unchanged | sign-off `frozen`, `goals` |
+
+## Power
+
+Sign-off counts each bank at its own Liberty power and adds the
+specification's 3 mW for each SRAM on top. `make power-groups` splits its
+figure with sign-off's own instance table and checks that the rows add up to
+it (run w1, on the sign-off runs r5 and e2; mW at TT on the workload):
+
+| group | frozen, r5 | ECO, e2 |
+|---|---|---|
+| clock tree buffers and clock gates | 6.78 | 6.86 |
+| registers, their clock pins included | 11.64 | 11.69 |
+| combinational logic | 2.70 | 2.84 |
+| hold buffers | 0.64 | 0.69 |
+| repair and port buffers | 3.89 | 4.00 |
+| leakage of all standard cells | 0.04 | 0.05 |
+| **standard cells** | **25.70** | **26.12** |
+| banks, own Liberty power | 30.01 | 30.01 |
+| banks, the specification's 3 mW each, as sign-off adds it | 36.00 | 36.00 |
+| sign-off's figure | 91.71 | 92.13 |
+
+By unit the four lanes take 19.2 mW each with their banks (2.7 mW of it in
+standard cells), the two L2 stages 2.9 and 3.3 mW, the input, bound and
+output units under 1 mW each and the clock tree 6.7 mW. The block's own
+estimate with the requirements' 3 mW per SRAM is therefore 61.7 mW (frozen)
+and 62.1 mW (ECO). `make power-causes` takes the standard-cell part to its
+causes (run w2).
 
 ## Status
 
@@ -93,36 +120,47 @@ Closed:
   +9.3 ps (run h1 has the causes). The bank clock lead is restated in the
   plan from the paths through the banks.
 - `make handoff` writes the views of both databases and checks that they
-  agree on outline, pins and L2 pin order. `doc/integration.rst` tells the
-  top how to use them.
+  agree on outline, pins and L2 pin order. The SDCs read alone, one for each
+  mode and corner, and `make handoff-timing` times each database from its
+  hand-off folder alone within 0.7 ps of sign-off at every mode and corner
+  (run v1). Timing views exist for scan shift as well, and `make
+  handoff-views` sets every view beside the block and explains each
+  difference beyond 2 ps. `doc/integration.rst` tells the top how to use
+  them.
+- `make signoff` compares each run with the committed run record, and only
+  `make signoff-record` rewrites it.
 
 Open (also in `signoff/pending`):
 
 - Sign-off times the ECO with the update's Liberty and rules, but it does
-  not read `dont_use`, so it cannot judge the ban. `make check-banned`
-  (netlist and DEF) stands in, and it refuses a bad case first.
+  not read `dont_use`, so it cannot judge the ban. Tried again with 1.6d:
+  the frozen layout with 1,591 banned cells passes its size, structure,
+  placement and electrical checks under the ECO configuration. `make
+  check-banned` (netlist and DEF) stands in, and it refuses a bad case first.
 - Control mutant 103 (the bound unit's power enable stuck on) survives in the
   sign-off count, because no port shows it and the testbench may not reach
   inside the design. The formal proof of the enables catches it (19 of 20 in
   the count, 70% needed).
-- The limits' 3 mW for each SRAM is added by sign-off to the bank's own
-  Liberty power (2.50 mW on the workload), so each bank counts 5.5 mW, 66.0
-  mW for twelve, where the requirements take 3 mW per SRAM. The power figure
-  is therefore about 30 mW high and the IR drop is judged on the higher load.
-  The limit is locked, so this stays open.
-- The Liberty views, written without driving cells, read -4.2 ps of hold at
-  FF on `l2_in_data` (frozen database) and +5.9 ps (ECO). With the
-  specification's `BUFx2` driver sign-off gives +9.3 ps on the same path. The
-  hand-off SDCs source the sign-off command's port-budget procedure, so a top
-  reads them only where that command is installed, and no timing view covers
-  scan shift.
+- Sign-off counts each bank at its own Liberty power (2.50 mW on the
+  workload, the clock pin's energy on each edge) and adds the limits' 3 mW,
+  so the banks count 66.0 mW where the requirements take 3 mW per SRAM. The
+  power figure is therefore about 30 mW above the block's own estimate, and
+  the IR drop is judged on the heavier load. The limit is locked, so this
+  stays open; the table under Power gives the split.
+- The Liberty views differ from the block beyond 2 ps where a timing model
+  cannot follow it (run v1). Only one cause makes them optimistic: a Liberty
+  pin lumps its net's capacitance, so the views read up to 4.2 ps more input
+  hold at `scan_in` and 2.2 ps more at `l2_in_*` than the block. The
+  integration notes ask a top to keep that margin or to time the block flat.
 - The banks are clocked 25 to 64 ps ahead of the register mean at SS, short
   of the 50 ps first aimed at for some of them. The plan asks for 25 ps or
   more, from the paths through the banks; a longer lead would save some of the
   326 buffers at their inputs.
-- The L2 bus in scan shift needs hold buffers at its inputs (305 counted at
-  shift-mode port endpoints in run r5), because the tester's input and
-  output times are both at the mean clock arrival.
+- In scan shift the tester's input and output times are both at the mean
+  clock arrival, so one side of the L2 bus needs hold delay. In run r5 305
+  hold buffers stand at 255 shift-mode output ports (`l2_out_data` and
+  `res_cover`), and the 719 at the L2 stage-1 inputs are bound by the
+  functional budget, which also starts at the mean arrival (run w2).
 - The IR drop is fed at the block's own top straps, as a block is fed from
   the level above. The drop of that level adds to it.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
@@ -140,20 +178,26 @@ RTL, the early sign-off of the placed layout and the floorplan check.
 
 `make signoff` rebuilds both databases from a clean checkout to GDS, the
 frozen one and its ECO, and runs the whole sign-off and the project's own
-checks on each. `make release` then runs the release bars on both. They run
-outside CI.
+checks on each. It then writes the hand-off of both, checks that it reads
+alone and that its views agree with the block, and writes the power by group
+and cause and the worst paths. Its record check compares the run with
+`runs/signoff.csv`; `make signoff-record` runs the same and rewrites the
+file, for a change that moves the figures on purpose. `make release` then
+runs the release bars on both. They run outside CI. `RUN=` and `ECO_RUN=`
+name the runs in the hand-off files.
 
 `make handoff` writes the views for the top into `build/apatite_hiz/handoff/`
 (frozen) and `build/apatite_hiz_eco/handoff/` (ECO): GDS, abstract LEF,
-Liberty at SS, TT and FF (one session a corner, from the functional SDC
-without driving cells), netlist, SPEF per corner, both SDCs and the L2 pin
-order. The ECO's views are timed with the update's Liberty and extraction
-rules. `make kit-update` writes the update itself into `build/kit_update/`.
+netlist, sign-off's SPEF, and for each mode (functional and scan shift) and
+corner (SS, TT, FF) an SDC that reads alone and a Liberty view, with the
+reference pins of the port budgets in `arrivals.tsv` and the L2 pin order.
+The ECO's views are timed with the update's Liberty and extraction rules.
+`make kit-update` writes the update itself into `build/kit_update/`.
 
 Required tools: the installed `signoff` command (the project's sign-off,
 1.6d), the synthesis, layout, simulation and equivalence tools listed with
 their versions in [tools/README.rst](tools/README.rst), SymbiYosys with Yosys
-and Yices for the proofs, OpenROAD and KLayout for pictures and the GDS
+and Yices for the proofs, OpenROAD for pictures and the hand-off parasitics, KLayout for the GDS
 merge, Verilator 5, Python 3.11 with pytest, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`.
 
