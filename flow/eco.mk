@@ -114,3 +114,19 @@ handoff-compare: $(BUILD)/handoff.tsv $(ECO_BUILD)/handoff.tsv
 	@grep -q 'load is not set above' $(HANDOFF_BAD)/sdc.txt || { cat $(HANDOFF_BAD)/sdc.txt; echo "the unresolved variable was not named"; exit 1; }
 	@echo "bad case unresolved.sdc refused as it should be"
 	$(PYTHON) scripts/compare_handoff.py $(HANDOFF) $(ECO_HANDOFF)
+
+# The released outline, pins and L2 pin order, against which both sets are
+# held once a top has placed the block. A record with one pin moved must be
+# refused first.
+RELEASE_PINS ?= runs/release_1_2_pins.tsv
+.PHONY: handoff-release
+handoff-release: $(BUILD)/handoff.tsv $(ECO_BUILD)/handoff.tsv
+	@rm -rf $(HANDOFF_BAD)/release && mkdir -p $(HANDOFF_BAD)/release
+	@awk -F'\t' -v OFS='\t' '$$1 == "pin" && $$2 == "l2_in_data[0]" { $$6 += 0.256; $$8 += 0.256 } { print }' \
+	  $(RELEASE_PINS) > $(HANDOFF_BAD)/release/pins.tsv
+	@if $(PYTHON) scripts/compare_handoff.py $(HANDOFF_BAD)/release/pins.tsv $(HANDOFF) > $(HANDOFF_BAD)/release/compare.txt; then \
+	  cat $(HANDOFF_BAD)/release/compare.txt; echo "the moved pin was not refused"; exit 1; fi
+	@grep -q "pin l2_in_data\[0\] differs" $(HANDOFF_BAD)/release/compare.txt || { cat $(HANDOFF_BAD)/release/compare.txt; echo "the moved pin was not named"; exit 1; }
+	@echo "bad case release_pins refused as it should be"
+	$(PYTHON) scripts/compare_handoff.py $(RELEASE_PINS) $(HANDOFF)
+	$(PYTHON) scripts/compare_handoff.py $(RELEASE_PINS) $(ECO_HANDOFF)
