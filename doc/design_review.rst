@@ -6,7 +6,9 @@ The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Rows 1 to 14 are the findings of the first review
 and rows 15 to 18 the cases of the second. Row 19 is the review of a proposed
 resize of the write buffer, read against the plan, the requirements and the
-proof before any RTL change. Every fix is in the specification
+proof before any RTL change, and row 20 that of clock gates on the lanes'
+valid bits, read against the plan and the requirements before the RTL
+changed. Every fix is in the specification
 (Apatite-HiZ), and where the design later departed from a first fix the row
 gives the rule that answers it now.
 
@@ -185,3 +187,23 @@ gives the rule that answers it now.
      - ``make prove`` and ``make prove-bad`` (eleven credits) on the RTL, the
        allocation assertion (four runs stop on it with seven entries), slot
        simulation with eight entries and ten credits
+   * - 20
+     - Each lane's 768 valid bits sit on the free tree under the rule for
+       small control registers, and take new data in about one cycle in a
+       thousand (3.1 mW of the 25.7 mW of standard cells, run w2). Gating
+       them in groups of 32 per bank raises four cases. A gate enable stuck
+       at 1 cannot be seen at the ports. The bank clock buffers tap tree nets
+       that clock the valid bits, so the bank clock lead moves. The die is
+       sized from the cell area, so the outline and every pin would move. And
+       the change cannot be an ECO, whose configuration keeps logic and
+       clock trees.
+     - moderate
+     - Accepted for a new freeze of both databases. Each gate's enable is
+       proved in both directions: open whenever one of its registers would
+       change, and only then. Two bad cases must fail, the enable tied to 1
+       and the enable without the bin start. The core and die are held at the
+       size of release 1.2, and the bank lead, the gate timing and the power
+       are measured on the rebuilt layouts.
+     - ``make prove-valid-gate`` and ``make prove-valid-gate-bad``, the
+       floorplan check and the hand-off compare against release 1.2's pins,
+       sign-off of both databases, ``make power-groups``

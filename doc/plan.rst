@@ -655,7 +655,10 @@ entries on their write enable, the configuration registers on their packet,
 and the L2 data stages on the incoming valid, in eight groups per stage. A
 gate in front of registers that the reset must clear has the synchronized
 reset in its enable. Small control registers (valid flags, counters and
-state bits) stay ungated.
+state bits) stay ungated. Each lane's valid-bit array is not small: its 768
+bits change in about one cycle in a thousand, so each bank's bits are gated
+in groups of 32 entries, opened by a set into the group, a bin start or the
+reset (24 gates a lane).
 
 Clock tree
 ----------
