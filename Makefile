@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/eco.mk
 include formal/formal.mk
 include formal/bound_enable.mk
+include formal/valid_gate.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/power.mk
@@ -25,10 +26,10 @@ early: flow-early
 check-floorplan: flow-check-floorplan
 clean: flow-clean
 
-# formal proofs: the write-buffer bound and the bound unit's gate enables,
-# each with its bad case
+# formal proofs: the write-buffer bound and the gate enables of the bound unit
+# and the lanes' valid bits, each with its bad cases
 .PHONY: formal
-formal: prove prove-bad prove-bound prove-bound-bad
+formal: prove prove-bad prove-bound prove-bound-bad prove-valid-gate prove-valid-gate-bad
 
 # model tests, formal proofs, bench with coverage and mutants, flow through placement,
 # equivalence, early sign-off and the floorplan check

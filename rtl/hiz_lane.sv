@@ -47,6 +47,9 @@ module hiz_lane
   // valid bits, [bank][entry]
   // A bin start at D clears every bit at the end of the cycle and wins over
   // the set of a footprint at W in the same cycle.
+  // The array is gated per bank and group of 32 entries, so that a set clocks
+  // 32 flops instead of 768 and a lane needs only 24 gates. Bits are set in
+  // about one cycle in a thousand.
   logic [2:0][255:0] valid_bits;
   logic              d_valid_bit;
   logic              valid_set;
@@ -57,15 +60,30 @@ module hiz_lane
 
   assign valid_set = w_active && !w_old;
 
-  always_ff @(posedge clk) begin
-    if (reset || d_bin_start) begin
-      valid_bits <= '0;
-    end else if (valid_set) begin
-      for (int b = 0; b < 3; b++) begin
-        if (w_bank == 2'(b)) begin
-          valid_bits[b][w_entry] <= 1'b1;
+  for (genvar b = 0; b < 3; b++) begin : g_valid_bank
+    for (genvar g = 0; g < 8; g++) begin : g_valid_group
+      logic        valid_clk;
+      logic        group_set;
+      logic [31:0] group_bits;
+
+      assign group_set = valid_set && w_bank == 2'(b) && w_entry[7:5] == 3'(g);
+
+      hiz_clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (reset || d_bin_start || group_set),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+      );
+
+      always_ff @(posedge valid_clk) begin
+        if (reset || d_bin_start) begin
+          group_bits <= '0;
+        end else if (group_set) begin
+          group_bits[w_entry[4:0]] <= 1'b1;
         end
       end
+
+      assign valid_bits[b][32 * g +: 32] = group_bits;
     end
   end
 
