@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {round($value * $::dbu)} }
 
-# core from utilization
+# cell and bank area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,21 +22,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.50
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# The die is 3:2 with its long side east-west. The margin between die and
-# core is a whole number of rows and sites, so that rows, rails and tracks stay
-# in step with the die origin.
+# core and die held at the released size
+# The top has placed the block from the release's views, so its outline and
+# pins stay. The core of 5155 sites by 682 rows is the one that 50%
+# utilization gave at that release, and the floorplan check keeps utilization
+# within its window. The margin between die and core is a whole number of rows
+# and sites, so that rows, rails and tracks stay in step with the die origin.
 set site_width 0.054
 set row_height 0.27
 set margin 2.16
-set a [expr {2.0 / 3.0}]
-set b [expr {-2.0 * $margin * (1.0 + $a)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {round(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_width / 1.5 - 2.0 * $margin) / $row_height) * $row_height}]
+set core_width [expr {5155 * $site_width}]
+set core_height [expr {682 * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 
