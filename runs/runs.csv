@@ -23,3 +23,6 @@ r5,3ff91f0,signoff,60.5,-,0.0,9.3,-,0,11189.4,whole sign-off run of make signoff
 e2,3ff91f0,eco,18.3,-,0.0,12.8,-,0,-,kit update ECO on r5: 1591 banned cells swapped; 617 added; 1805 resized; ECO stage's own extraction
 e2,3ff91f0,signoff,33.2,-,0.0,11.8,-,0,11339.0,whole sign-off run of the ECO under the update's views: SIGNOFF PASS; figures recorded
 rel2,3ff91f0,release,60.5,-,0.0,9.3,-,0,11189.4,signoff --release on both configurations after make signoff: SIGNOFF PASS for the frozen and the ECO database
+r6,d5ea281,signoff,60.5,-,0.0,9.3,-,0,11189.4,make signoff in a clean clone for release 1.2: SIGNOFF PASS; record compared; figures equal to r5; hand-off read alone within 0.7 ps of sign-off
+e3,d5ea281,signoff,33.2,-,0.0,11.8,-,0,11339.0,ECO of r6 under the update's views: SIGNOFF PASS; record compared; figures equal to e2
+rel3,d5ea281,release,60.5,-,0.0,9.3,-,0,11189.4,signoff --release on both configurations after make signoff: SIGNOFF PASS for the frozen and the ECO database

@@ -13,23 +13,26 @@ its own 1.05 GHz clock. It is one flat ASAP7 block.
 The picture is drawn by `make floorplan-picture` from the final DEF of run
 r5. The routed layout of an earlier run is kept in `runs/r2_routed.png`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 3ff91f0, with the eight-entry write buffer. From a
-clean checkout of it and an empty build folder, `make signoff` built the
-frozen database and its ECO under the late kit update and signed both off
-(runs r5 and e2, each SIGNOFF PASS, own checks passing). `make release` then
-ran `signoff run --release` on both configurations:
+Release 1.2 is commit d5ea281. It keeps the RTL, constraints, layout scripts
+and both databases of release 1.1 (commit 3ff91f0) and adds a hand-off that
+reads alone: one SDC for each mode and corner with every port budget
+resolved, scan-shift timing views, sign-off's parasitics, and checks that
+the hand-off times within 1 ps of sign-off and that its views agree with the
+block. From a clean checkout of it and an empty build folder, `make signoff
+RUN=r6 ECO_RUN=e3` built and signed off both databases (runs r6 and e3, each
+SIGNOFF PASS, own checks and hand-off checks passing, record compared and
+unchanged), and `make release` then ran the release bars on both:
 
     SIGNOFF PASS apatite_hiz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS apatite_hiz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-`runs/rel2_release.rst` holds their lines. Later commits add records,
-documents, the renewed open items in `signoff/pending` and a fix to the
-hand-off compare's bad case (a make rule that no sign-off run reads). None
-changes the RTL, the constraints, the layout flow or the sign-off
-configurations. Release 1.0 (commit 0afe170, runs r4 and e1)
-had the ten-entry buffer; `runs/rel1_release.rst` keeps its lines.
+`runs/rel3_release.rst` holds their lines and the worst paths, and
+`runs/release_1_2_pins.tsv` the released outline, pins and L2 pin order.
+Commits after d5ea281 change the RTL and the floorplan for the next freeze
+(see Status). Release 1.1 (`runs/rel2_release.rst`) and 1.0
+(`runs/rel1_release.rst`) stay buildable from their commits.
 
 ## Targets and results
 
