@@ -99,11 +99,14 @@ causes (run w2).
 
 ## Status
 
-The RTL's last change is commit eedbc01, which cuts the write buffer from ten
-entries to the eight that a formal proof shows are ever busy, with ten lane
-credits kept. Both databases were frozen again at commit 3ff91f0 with that
-RTL (run r5 against run r4: 6,791 fewer placed cells, 992 um2 less cell area,
-a die 1,548 um2 smaller).
+The RTL's last change is commit 3ff3023, which puts each lane's valid bits
+behind 24 clock gates for power (design review row 20, reason in run w2),
+and commit 9426420 holds the floorplan at release 1.2's core and die. The
+figures in the tables above are those of release 1.2 (runs r5/r6 and e2/e3),
+whose databases were frozen at commit 3ff91f0 with the RTL of commit
+eedbc01. A new freeze of both databases with the gated valid bits is not yet
+recorded here; a trial run of it (flow and sign-off's power and slack only)
+gave 87.71 mW frozen and 88.13 mW ECO, standard cells 21.71 and 22.13 mW.
 
 Closed:
 
