@@ -308,7 +308,7 @@ def check_layers(report, setup):
 
 
 SCAN_FLOP = re.compile(r"SDFH")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKBUF|CKINV)")
 LATCH = re.compile(r"^DLL")
 
 
