@@ -26,3 +26,6 @@ rel2,3ff91f0,release,60.5,-,0.0,9.3,-,0,11189.4,signoff --release on both config
 r6,d5ea281,signoff,60.5,-,0.0,9.3,-,0,11189.4,make signoff in a clean clone for release 1.2: SIGNOFF PASS; record compared; figures equal to r5; hand-off read alone within 0.7 ps of sign-off
 e3,d5ea281,signoff,33.2,-,0.0,11.8,-,0,11339.0,ECO of r6 under the update's views: SIGNOFF PASS; record compared; figures equal to e2
 rel3,d5ea281,release,60.5,-,0.0,9.3,-,0,11189.4,signoff --release on both configurations after make signoff: SIGNOFF PASS for the frozen and the ECO database
+g1,ceded46,signoff-part,53.8,-,0.0,7.9,-,-,11036.8,work-tree trial of the gated valid bits: flow; ECO; sign-off power and slack only: 87.71 mW frozen and 88.13 mW ECO
+r7,ceded46,signoff,53.8,-,0.0,7.9,-,0,11036.8,make signoff-record in a clean clone: SIGNOFF PASS; standard cells 21.71 mW (25.70 in r5); floorplan check stopped at a clock inverter in two scan links; hand-off shift SS hold 2.2 ps off sign-off
+e4,ceded46,signoff,32.9,-,0.0,13.0,-,0,11188.5,ECO of r7: SIGNOFF FAIL on electrical (scan enable tree slew 338 ps against 320 at three clock-gate SE pins); standard cells 22.13 mW
