@@ -1104,6 +1104,14 @@ busy, so their registers, compares and bank write-mux inputs served no
 function. Both databases were frozen again at commit 3ff91f0, which builds
 them with that RTL.
 
+The RTL changed again at commit 3ff3023, for the clock gates on the lanes'
+valid bits of design review row 20, whose reason is the standard-cell power
+breakdown of run w2. From commit 9426420 the floorplan holds the core and die
+of release 1.2, because a top has placed the block from that release's views.
+Both databases were frozen again at commit fae8154, which builds them with
+that RTL and sizes the scan enable tree in the ECO where the late release's
+slower cells need it (runs r8 and e5).
+
 First synthesis
 ---------------
 

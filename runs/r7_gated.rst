@@ -86,3 +86,21 @@ to +7.9 ps (shift mode at FF), still positive.
 
 The bank clock lead, which row 20 expected to move, was not measured here
 beyond the clock report's pass at every corner.
+
+Runs r8 and e5
+--------------
+
+With both fixes, ``make signoff-record RUN=r8 ECO_RUN=e5`` ran in a clean
+clone of commit fae8154 with an empty build folder and wrote
+``runs/signoff.csv``::
+
+    SIGNOFF PASS apatite_hiz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS apatite_hiz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    scan enable tree: 1 buffers sized up, worst load slew 267.7 ps
+
+The frozen database equals r7's (87.71 mW, setup +53.8 ps, hold +7.9 ps at
+worst), and every own check passed on it, the floorplan check with 21 of 21.
+The ECO gives 88.13 mW, setup +32.9 ps and hold +13.0 ps at FF, and its
+electrical check passes. ``record`` is not applicable with ``--record``.
+The hand-off steps of this run, and ``make release`` on it, are not part of
+this record.

@@ -29,3 +29,5 @@ rel3,d5ea281,release,60.5,-,0.0,9.3,-,0,11189.4,signoff --release on both config
 g1,ceded46,signoff-part,53.8,-,0.0,7.9,-,-,11036.8,work-tree trial of the gated valid bits: flow; ECO; sign-off power and slack only: 87.71 mW frozen and 88.13 mW ECO
 r7,ceded46,signoff,53.8,-,0.0,7.9,-,0,11036.8,make signoff-record in a clean clone: SIGNOFF PASS; standard cells 21.71 mW (25.70 in r5); floorplan check stopped at a clock inverter in two scan links; hand-off shift SS hold 2.2 ps off sign-off
 e4,ceded46,signoff,32.9,-,0.0,13.0,-,0,11188.5,ECO of r7: SIGNOFF FAIL on electrical (scan enable tree slew 338 ps against 320 at three clock-gate SE pins); standard cells 22.13 mW
+r8,fae8154,signoff,53.8,-,0.0,7.9,-,0,11036.8,make signoff-record in a clean clone: SIGNOFF PASS; equal to r7; own checks pass; figures recorded
+e5,fae8154,signoff,32.9,-,0.0,13.0,-,0,11188.5,ECO of r8 with the scan enable tree sized up: SIGNOFF PASS; 88.13 mW; figures recorded

@@ -1,31 +1,31 @@
 name,figure,value
 apatite_hiz,bench_latency_cycles,6
 apatite_hiz,bench_samples_per_cycle,256
-apatite_hiz,cell_area_um2,11189.4
+apatite_hiz,cell_area_um2,11036.8
 apatite_hiz,core_area_um2,51259.1
 apatite_hiz,die_area_um2,53275.8
 apatite_hiz,excepted_endpoints,70
 apatite_hiz,exceptions,10
-apatite_hiz,hold_slack_ns,0.009335
+apatite_hiz,hold_slack_ns,0.007891
 apatite_hiz,max_delays_ns,2.7921
 apatite_hiz,period_ns,1.1428
-apatite_hiz,power_mw,91.712
-apatite_hiz,setup_slack_ns,0.060479
-apatite_hiz,synth_cells,66330
-apatite_hiz,timed_endpoints,70718
-apatite_hiz,wire_length_um,867494
+apatite_hiz,power_mw,87.7143
+apatite_hiz,setup_slack_ns,0.053756
+apatite_hiz,synth_cells,63111
+apatite_hiz,timed_endpoints,70910
+apatite_hiz,wire_length_um,868497
 apatite_hiz_eco,bench_latency_cycles,6
 apatite_hiz_eco,bench_samples_per_cycle,256
-apatite_hiz_eco,cell_area_um2,11339
+apatite_hiz_eco,cell_area_um2,11188.5
 apatite_hiz_eco,core_area_um2,51259.1
 apatite_hiz_eco,die_area_um2,53275.8
 apatite_hiz_eco,excepted_endpoints,70
 apatite_hiz_eco,exceptions,10
-apatite_hiz_eco,hold_slack_ns,0.011835
+apatite_hiz_eco,hold_slack_ns,0.013003
 apatite_hiz_eco,max_delays_ns,2.7921
 apatite_hiz_eco,period_ns,1.1428
-apatite_hiz_eco,power_mw,92.1294
-apatite_hiz_eco,setup_slack_ns,0.033152
-apatite_hiz_eco,synth_cells,66330
-apatite_hiz_eco,timed_endpoints,70718
-apatite_hiz_eco,wire_length_um,869168
+apatite_hiz_eco,power_mw,88.1309
+apatite_hiz_eco,setup_slack_ns,0.032866
+apatite_hiz_eco,synth_cells,63111
+apatite_hiz_eco,timed_endpoints,70910
+apatite_hiz_eco,wire_length_um,870376

@@ -102,11 +102,15 @@ causes (run w2).
 The RTL's last change is commit 3ff3023, which puts each lane's valid bits
 behind 24 clock gates for power (design review row 20, reason in run w2),
 and commit 9426420 holds the floorplan at release 1.2's core and die. The
-figures in the tables above are those of release 1.2 (runs r5/r6 and e2/e3),
-whose databases were frozen at commit 3ff91f0 with the RTL of commit
-eedbc01. A new freeze of both databases with the gated valid bits is not yet
-recorded here; a trial run of it (flow and sign-off's power and slack only)
-gave 87.71 mW frozen and 88.13 mW ECO, standard cells 21.71 and 22.13 mW.
+targets table above gives release 1.2 (runs r5/r6 and e2/e3). The new freeze
+is commit fae8154: `make signoff-record` in a clean clone of it signed off
+the frozen database (run r8, SIGNOFF PASS, every own check passing) and
+its ECO under the late kit update (run e5, SIGNOFF PASS, 88.13 mW),
+and `runs/signoff.csv` holds their figures. Against release 1.2 the standard cells take 21.71 mW instead of
+25.70 (15.5% less) on the frozen database and 22.13 instead of 26.12 mW
+(15.3%) on the ECO, with the same die, pins and L2 pin order, 787 fewer hold
+buffers, setup +53.8 ps and hold +7.9 ps at worst (run r7 has the table).
+Release 1.3 (`make release` on that freeze) has not been run.
 
 Closed:
 
@@ -135,8 +139,21 @@ Closed:
   them.
 - `make signoff` compares each run with the committed run record, and only
   `make signoff-record` rewrites it.
+- `make power-groups` and `make power-causes` split sign-off's power by
+  group, unit and cause (runs w1 and w2), and the gated valid bits took
+  15% off the standard-cell power.
 
 Open (also in `signoff/pending`):
+
+- Release 1.3 is not recorded: the freeze of commit fae8154 has run
+  `make signoff-record` once (runs r8 and e5) and `make release` is still to
+  run on it.
+- The hand-off SDCs take their reference registers from the port-budget
+  procedure's branch for the layout tool, which chooses from a slightly
+  different set than sign-off's timer. On the new freeze the register it
+  picks at shift SS arrives 2.3 ps earlier than sign-off's, so the hand-off
+  read alone misses sign-off's hold there by 2.2 ps against the 1 ps bar and
+  `make handoff-timing` fails (release 1.2 was within 0.7 ps).
 
 - Sign-off times the ECO with the update's Liberty and rules, but it does
   not read `dont_use`, so it cannot judge the ban. Tried again with 1.6d:
