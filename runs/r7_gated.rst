@@ -102,5 +102,16 @@ The frozen database equals r7's (87.71 mW, setup +53.8 ps, hold +7.9 ps at
 worst), and every own check passed on it, the floorplan check with 21 of 21.
 The ECO gives 88.13 mW, setup +32.9 ps and hold +13.0 ps at FF, and its
 electrical check passes. ``record`` is not applicable with ``--record``.
-The hand-off steps of this run, and ``make release`` on it, are not part of
-this record.
+After sign-off the run wrote the hand-off and the reports, and
+``make signoff`` ended with exit 2 on two of them::
+
+    apatite_hiz shift SS hold differs by -2.2 ps: same path, l2_in_data[292] to u_l2_pipe.g_group[4].stage1_group[16]$_DFF_P_
+    apatite_hiz_eco: PASS, every figure within 1.0 ps of sign-off
+    apatite_hiz: FAIL, 12 groups beyond 2.0 ps: func SS ras_in, func SS res_in, func TT ras_in, func TT res_in, func FF res_in, shift SS ras_in, ...
+    apatite_hiz_eco: FAIL, 11 groups beyond 2.0 ps: func SS res_in, func TT res_in, func FF res_in, shift SS res_in, shift SS l2_in, ...
+
+The first is the reference-register fault described for r7. The second is
+new with this freeze and was not examined. Both hand-offs equal release
+1.2's outline, pins and L2 pin order, both power splits reconcile with
+sign-off, and the worst paths were read. ``make release`` has not run on
+this freeze.

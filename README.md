@@ -154,6 +154,12 @@ Open (also in `signoff/pending`):
   picks at shift SS arrives 2.3 ps earlier than sign-off's, so the hand-off
   read alone misses sign-off's hold there by 2.2 ps against the 1 ps bar and
   `make handoff-timing` fails (release 1.2 was within 0.7 ps).
+- On the same freeze `make handoff-views` fails: the views of the `ras_*`
+  and `res_*` inputs, and some shift-mode L2 and scan groups, differ from the
+  block beyond 2 ps or outside the recorded bounds, where release 1.2's views
+  agreed. Not yet examined. The rest of that run's hand-off passed: both
+  databases equal release 1.2's outline, pins and L2 pin order, and the power
+  split reconciles with sign-off.
 
 - Sign-off times the ECO with the update's Liberty and rules, but it does
   not read `dont_use`, so it cannot judge the ban. Tried again with 1.6d:
