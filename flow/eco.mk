@@ -77,7 +77,11 @@ check-banned:
 ECO_HANDOFF = $(ECO_BUILD)/handoff
 ECO_HANDOFF_ENV = $(HANDOFF_ENV) RESULTS_DIR=$(ECO_BUILD) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_KIT=$(KIT_UPDATE)
 
+$(ECO_BUILD)/handoff_references.tsv: scripts/signoff_references.py FORCE
+	$(call signoff_references,$(SIGNOFF_OUT)/$(DESIGN)_eco)
+
 $(ECO_STAMPS)/handoff.sum: $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).gds $(BUILD)/l2_pin_order.tsv \
+    $(ECO_BUILD)/handoff_references.tsv \
     $(KIT_UPDATE)/summary.txt flow/handoff.tcl flow/check_handoff.tcl scripts/handoff_sdc.py $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call stamp,$(PLACE) $(EXTRACT) $(PLATFORM_DIR) $(HANDOFF_CORNERS) $(ECO_RUN) $(HANDOFF_COMMIT))
 $(ECO_BUILD)/handoff.tsv: $(ECO_STAMPS)/handoff.sum
@@ -86,7 +90,7 @@ $(ECO_BUILD)/handoff.tsv: $(ECO_STAMPS)/handoff.sum
 	@mkdir -p $(ECO_HANDOFF) $(ECO_BUILD)/logs
 	@cp $(BUILD)/l2_pin_order.tsv $(ECO_BUILD)/
 	@cp $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN).v $(BUILD)/l2_pin_order.tsv $(ECO_HANDOFF)/
-	$(call handoff_views,$(ECO_HANDOFF_ENV),$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_BUILD)/logs,ECO,$(ECO_RUN))
+	$(call handoff_views,$(ECO_HANDOFF_ENV),$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_BUILD)/logs,ECO,$(ECO_RUN),$(ECO_BUILD)/handoff_references.tsv)
 	@{ printf 'view\tbytes\n'; cd $(ECO_HANDOFF) && stat --printf '%n\t%s\n' *; } > $@.new
 	@mv $@.new $@
 	@cat $@

@@ -213,7 +213,7 @@ RUN ?= unnamed
 ECO_RUN ?= $(RUN)
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -dirty)
 
-# $(call handoff_views,ENV,RESULTS,HANDOFF,LOGS,DATABASE,RUN)
+# $(call handoff_views,ENV,RESULTS,HANDOFF,LOGS,DATABASE,RUN,REFERENCES)
 # Each session's wall time goes to LOGS/handoff_times.tsv.
 define handoff_views
 	@rm -f $(2)/handoff_arrivals_*.tsv
@@ -227,7 +227,7 @@ define handoff_views
 	session parasitics "$(EXTRACT)" HANDOFF_STEP=parasitics || exit 1; \
 	for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do for corner in $(HANDOFF_CORNERS); do \
 	  session resolve_$${mode%%:*}_$$corner "$(PLACE)" HANDOFF_STEP=resolve HANDOFF_MODE=$${mode%%:*} \
-	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$${mode#*:} || exit 1; \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$${mode#*:} HANDOFF_REFERENCES=$(7) || exit 1; \
 	done; done; \
 	$(PYTHON) scripts/handoff_sdc.py --out $(3) --database $(5) --run $(6) --commit $(HANDOFF_COMMIT) \
 	  --corners "$(HANDOFF_CORNERS)" --sdc func:$(SDC_FUNC) --sdc shift:$(SDC_SHIFT) $(2)/handoff_arrivals_*.tsv || exit 1; \
@@ -243,8 +243,22 @@ endef
 
 $(BUILD)/l2_pin_order.tsv: $(BUILD)/2_1_floorplan.odb ;
 
+# The reference registers come from sign-off's resolved SDC of each mode and
+# corner, so the hand-off of a database follows its sign-off run. The table is
+# rewritten only when a pin changes.
+SIGNOFF_OUT ?= build/signoff
+HANDOFF_MODES = func shift
+# $(call signoff_references,SIGNOFF_FOLDER)
+define signoff_references
+	@mkdir -p $(dir $@)
+	@$(PYTHON) scripts/signoff_references.py --signoff $(1) --modes "$(HANDOFF_MODES)" \
+	  --corners "$(HANDOFF_CORNERS)" --out $@
+endef
+$(BUILD)/handoff_references.tsv: scripts/signoff_references.py FORCE
+	$(call signoff_references,$(SIGNOFF_OUT)/$(DESIGN))
+
 $(STAMPS)/handoff.sum: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(BUILD)/l2_pin_order.tsv \
-    flow/handoff.tcl flow/check_handoff.tcl scripts/handoff_sdc.py $(SDC_FUNC) $(SDC_SHIFT) FORCE
+    $(BUILD)/handoff_references.tsv flow/handoff.tcl flow/check_handoff.tcl scripts/handoff_sdc.py $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call stamp,$(PLACE) $(EXTRACT) $(PLATFORM_DIR) $(HANDOFF_CORNERS) $(RUN) $(HANDOFF_COMMIT))
 $(BUILD)/handoff.tsv: $(STAMPS)/handoff.sum
 	@mkdir -p $(LOGS)
@@ -252,7 +266,7 @@ $(BUILD)/handoff.tsv: $(STAMPS)/handoff.sum
 	@rm -rf $@ $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(BUILD)/l2_pin_order.tsv $(HANDOFF)/
-	$(call handoff_views,$(HANDOFF_ENV),$(BUILD),$(HANDOFF),$(LOGS),frozen,$(RUN))
+	$(call handoff_views,$(HANDOFF_ENV),$(BUILD),$(HANDOFF),$(LOGS),frozen,$(RUN),$(BUILD)/handoff_references.tsv)
 	@{ printf 'view\tbytes\n'; cd $(HANDOFF) && stat --printf '%n\t%s\n' *; } > $@.new
 	@mv $@.new $@
 	@cat $@

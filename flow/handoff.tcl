@@ -67,27 +67,44 @@ report_parasitic_annotation
 
 # reference pins
 # The committed SDC is read as the flow reads it, with the port budget
-# procedure, and each clock's choice is asked for again on the same timing.
+# procedure. Each clock's reference register is the one that sign-off counted
+# its port budgets from (HANDOFF_REFERENCES, a table written from sign-off's
+# resolved SDC), so that the hand-off reads the ports as sign-off did; this
+# session gives its arrivals and the mean over the clock's registers.
 if {$step eq "resolve"} {
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
   puts [format "%s %s original constraints: setup %.1f hold %.1f" $mode $corner [worst_slack -max] [worst_slack -min]]
 
+  set chosen [dict create]
+  set table [open $::env(HANDOFF_REFERENCES)]
+  foreach line [split [read $table] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "mode\t*" $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 4} { error "cannot read the line '$line' of $::env(HANDOFF_REFERENCES)" }
+    lassign $fields row_mode row_corner row_clock row_pin
+    if {$row_mode eq $mode && $row_corner eq $corner} { dict set chosen $row_clock $row_pin }
+  }
+  close $table
+
   set arrivals [open $results/handoff_arrivals_${mode}_$corner.tsv w]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    set words [at_mean_arrival $clock]
-    if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
-      error "$clock has no reference pin: $words"
+    if {![dict exists $chosen $clock]} {
+      error "sign-off gives no reference pin of $clock at $mode $corner in $::env(HANDOFF_REFERENCES)"
     }
-    set pin [lindex $words 3]
+    set name [dict get $chosen $clock]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { error "the reference pin $name of $clock is not in the database" }
+    set words [at_mean_arrival $clock]
+    puts "$mode $corner $clock: the layout tool's own choice would be [get_full_name [lindex $words 3]]"
     with_output_to_variable text {report_arrival -digits 3 $pin}
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      error "no rising arrival of $clock at [get_full_name $pin]: $text"
+      error "no rising arrival of $clock at $name: $text"
     }
     set mean [format %.3f [mean_clock_arrival $clock]]
-    puts "$mode $corner $clock: [get_full_name $pin] early $early late $late mean $mean"
-    puts $arrivals [join [list $mode $corner $clock [get_full_name $pin] $early $late $mean] \t]
+    puts "$mode $corner $clock: $name early $early late $late mean $mean"
+    puts $arrivals [join [list $mode $corner $clock $name $early $late $mean] \t]
   }
   close $arrivals
   exit

@@ -462,8 +462,15 @@ def view_constraints(text, mode, corner, figures, driver=True):
     return "\n".join(out) + "\n", folded
 
 
+NOT_FOUND = "cause not found:"
+
+
 def known_differences(path):
-    """{(group, mode, check): (lowest, highest, cause)} of the differences whose cause is on record."""
+    """{(group, mode, check): [(lowest, highest, cause), ...]} of the differences beyond the tolerance on record.
+
+    A difference whose cause has not been found may stand on record only where
+    the view reads less slack than the block (highest at most 0), and its rows
+    are labelled waived, not explained."""
     found = {}
     for row in csv.reader(Path(path).open(), delimiter="\t"):
         if not row or row[0].startswith("#") or row[0] == "group":
@@ -471,9 +478,12 @@ def known_differences(path):
         if len(row) != 6:
             raise Failed(f"cannot read the line {row} of {path}")
         try:
-            found[tuple(row[:3])] = (float(row[3]), float(row[4]), row[5])
+            lowest, highest = float(row[3]), float(row[4])
         except ValueError:
             raise Failed(f"cannot read the line {row} of {path}")
+        if row[5].startswith(NOT_FOUND) and highest > 0.0:
+            raise Failed(f"{path}: a difference without a cause may only make the view pessimistic: {row}")
+        found.setdefault(tuple(row[:3]), []).append((lowest, highest, row[5]))
     return found
 
 
@@ -532,7 +542,9 @@ def views(args):
                         continue
                     row += [f"{float(a):.1f}", f"{float(b):.1f}", f"{delta:+.1f}"]
                     if abs(delta) > VIEW_TOLERANCE_PS:
-                        lowest, highest, cause = known.get((name, mode, check), (0.0, 0.0, ""))
+                        causes = [entry for entry in known.get((name, mode, check), [])
+                                  if entry[0] <= delta <= entry[1]]
+                        cause = causes[0][2] if causes else ""
                         bare = uncredited.get(name, ["none"] * 2)[index]
                         if bare not in ("none", "absent") and abs(float(b) - float(bare)) <= VIEW_TOLERANCE_PS:
                             if verdict == "pass":
@@ -540,7 +552,11 @@ def views(args):
                             explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps: the block's reconvergence "
                                              f"credit of {float(a) - float(bare):.1f} ps (block without it "
                                              f"{float(bare):.1f} ps, view {float(b):.1f} ps)")
-                        elif cause and lowest <= delta <= highest:
+                        elif cause.startswith(NOT_FOUND):
+                            if verdict in ("pass", "explained"):
+                                verdict = "waived"
+                            explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps, waived: {cause}")
+                        elif cause:
                             if verdict == "pass":
                                 verdict = "explained"
                             explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps: {cause}")
@@ -581,12 +597,14 @@ def views(args):
         print("\t".join(row))
     print(f"table {table}; worst paths in {session.logs}")
     for line in explained:
-        print(f"explained: {line}")
+        print(f"{'waived' if ', waived: ' in line else 'explained'}: {line}")
     if failures:
         print(f"{args.name}: FAIL, {len(failures)} groups beyond {VIEW_TOLERANCE_PS} ps: {', '.join(failures)}")
         return 1
+    waived = sum(", waived: " in line for line in explained)
     print(f"{args.name}: PASS, every group within {VIEW_TOLERANCE_PS} ps or within the bounds of a known cause "
-          f"({len(explained)} such differences)")
+          f"({len(explained) - waived} such differences) or of a pessimistic difference on record whose cause "
+          f"is not found ({waived}, waived)")
     return 0
 
 
