@@ -494,6 +494,8 @@ def views(args):
     known = known_differences(args.known)
     explained = []
     session = Session(args.tool, args.script, work / "logs")
+    # the paths of this run only
+    (session.logs / f"{args.name}_differences.log").write_text("")
     wrapper_file = work / f"{TOP}_view_top.v"
     count = wrapper(handoff / f"{TOP}.v", wrapper_file, f"{TOP}_view_top")
     groups = " ".join(f"{name} {{{pattern}}} {direction}" for name, pattern, direction in PORT_GROUPS)
@@ -542,16 +544,30 @@ def views(args):
                         continue
                     row += [f"{float(a):.1f}", f"{float(b):.1f}", f"{delta:+.1f}"]
                     if abs(delta) > VIEW_TOLERANCE_PS:
-                        causes = [entry for entry in known.get((name, mode, check), [])
-                                  if entry[0] <= delta <= entry[1]]
-                        cause = causes[0][2] if causes else ""
+                        def cause_of(difference):
+                            causes = [entry for entry in known.get((name, mode, check), [])
+                                      if entry[0] <= difference <= entry[1]]
+                            return causes[0][2] if causes else ""
+                        cause = cause_of(delta)
                         bare = uncredited.get(name, ["none"] * 2)[index]
-                        if bare not in ("none", "absent") and abs(float(b) - float(bare)) <= VIEW_TOLERANCE_PS:
+                        credit = residual = None
+                        if bare not in ("none", "absent"):
+                            credit, residual = float(a) - float(bare), float(b) - float(bare)
+                        if residual is not None and abs(residual) <= VIEW_TOLERANCE_PS:
                             if verdict == "pass":
                                 verdict = "explained"
                             explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps: the block's reconvergence "
-                                             f"credit of {float(a) - float(bare):.1f} ps (block without it "
+                                             f"credit of {credit:.1f} ps (block without it "
                                              f"{float(bare):.1f} ps, view {float(b):.1f} ps)")
+                        elif (residual is not None and abs(credit) > VIEW_TOLERANCE_PS and not cause
+                              and cause_of(residual) and not cause_of(residual).startswith(NOT_FOUND)):
+                            # the credit, and what is left of the difference within a known cause
+                            if verdict == "pass":
+                                verdict = "explained"
+                            explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps: the block's reconvergence "
+                                             f"credit of {credit:.1f} ps, and {residual:+.1f} ps left (block without "
+                                             f"the credit {float(bare):.1f} ps, view {float(b):.1f} ps): "
+                                             f"{cause_of(residual)}")
                         elif cause.startswith(NOT_FOUND):
                             if verdict in ("pass", "explained"):
                                 verdict = "waived"
