@@ -11,11 +11,15 @@ against the block's insertion delay. The ports and their behaviour are
 specified in the interface document (Apatite-HiZ interface), and the reasons
 for the floorplan and the budgets are given in the plan (Apatite-HiZ).
 
-Each figure below names the database it comes from. The frozen database is
-the layout of commit 3ff91f0 on the installed kit, signed off in run r5. The
-ECO database is the same layout taken through the late kit update, signed
-off in run e2. Both were built by ``make signoff`` from a clean checkout, and
-``make handoff`` writes the views of both.
+Each figure below names the database and run it comes from. Release 1.3
+is commit fddaae5. Its frozen database is the layout of the RTL freeze of
+commit fae8154 on the installed kit, signed off in run r9. The ECO database
+is the same layout taken through the late kit update, signed off in run e6.
+Both were built by ``make signoff`` from a clean checkout, which then wrote
+the views of both (``make handoff``, after sign-off, since the hand-off
+takes its reference registers from it). Release 1.2's figures (runs r5 and
+e2) are kept where this release did not measure again. The outline, pins
+and L2 pin order are release 1.2's.
 
 Outline and pins
 ================
@@ -101,7 +105,7 @@ table gives the mean delay from the clock pin to the register clock pins,
 midway between early and late arrival, with a ``BUFx2_ASAP7_75t_R`` driving
 the pin.
 
-.. list-table:: Mean insertion delay and register skew (ps), runs r5 and e2
+.. list-table:: Mean insertion delay and register skew (ps), layouts of runs r9 and e6 (run v2)
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -113,52 +117,51 @@ the pin.
      - ECO, skew
    * - ``clk``
      - SS
-     - 313.1
-     - 45.7
-     - 314.1
-     - 46.5
+     - 311.3
+     - 34.4
+     - 312.2
+     - 34.3
    * - ``clk``
      - TT
-     - 236.9
-     - 33.6
-     - 237.6
-     - 34.2
+     - 234.7
+     - 30.0
+     - 235.3
+     - 30.2
    * - ``clk``
      - FF
-     - 193.6
-     - 32.1
-     - 194.2
-     - 31.9
+     - 191.3
+     - 29.5
+     - 191.8
+     - 29.2
    * - ``fab_clk``
      - SS
-     - 309.1
-     - 13.3
-     - 309.6
-     - 13.6
+     - 312.6
+     - 17.5
+     - 313.4
+     - 18.5
    * - ``fab_clk``
      - TT
-     - 232.5
-     - 13.1
-     - 232.8
-     - 12.7
+     - 236.0
+     - 11.0
+     - 236.5
+     - 11.7
    * - ``fab_clk``
      - FF
-     - 189.5
-     - 13.4
-     - 189.7
-     - 13.1
+     - 192.5
+     - 9.4
+     - 192.9
+     - 9.7
 
-The figures come from ``make check-clocks`` on the layouts of runs r5 and e2,
-one corner per session, with the parasitics that the layout tool extracted
-(the hand-off SPEF of release 1.1). The hand-off now carries sign-off's
-extraction, and the means in its ``arrivals.tsv`` lie -0.2 to +3.0 ps from
-the table (``clk`` at SS 315.7 ps frozen).
+The figures come from ``make check-clocks`` on the layouts of runs r8 and
+e5, which runs r9 and e6 repeated exactly, one corner per session, with the hand-off SPEF, which is sign-off's
+extraction (run v2). The means equal those of ``arrivals.tsv`` and of
+sign-off's own clock figures (``clk`` at SS 311.3 ps frozen).
 The top's tree should take its figures from the database whose views it uses.
 Two buffers at the fabric root bring ``fab_clk`` to within 5 ps of the raster
 tree's insertion, so that in scan shift, where one clock drives both ports,
 the two trees arrive together. The registers behind the ports lie within 5% of
 the period of the mean arrival (57 ps raster, 48 ps fabric), and the worst of
-them is 20.5 ps (frozen) and 20.9 ps (ECO) from the mean, both at SS.
+them is 17.7 ps (frozen) and 17.8 ps (ECO) from the mean, both at SS.
 
 Port budgets
 ============
@@ -167,7 +170,8 @@ The budgets come from the specification's limits. Each one is the delay
 outside the block, counted from the mean clock arrival at the block's
 registers of the port's clock, with a ``BUFx2_ASAP7_75t_R`` driving each
 input and 4 fF on each output. The block's SDC refers each port delay to the
-register whose clock arrives nearest that mean. For example, a ``ras_*``
+register whose clock arrives nearest that mean, and the hand-off SDCs name
+the register that sign-off chose at each mode and corner. For example, a ``ras_*``
 input must reach its pin at most 515 ps after the mean ``clk`` arrival at the
 block's registers, and the block keeps the remaining 594 ps after the pin.
 
@@ -232,52 +236,66 @@ that the FF views keep the fast corner's short paths.
 specification's ``BUFx2_ASAP7_75t_R`` on every input and 4 fF on every
 output, with the port budgets counted from the reference pin's arrival as a
 figure (``arrivals.tsv``), and sets the result beside the block's netlist and
-SPEF under the hand-off SDC. In run v1 the inputs of ``ras_*`` and ``res_*``
-agree within 1.5 ps in both modes and at every corner. The other
-differences have four causes, all read from the paths:
+SPEF under the hand-off SDC. On release 1.2 (run v1) the inputs of
+``ras_*`` and ``res_*`` agreed within 1.5 ps in both modes and at every
+corner. On this release (run v2) the differences have six causes, five
+read from the paths:
 
-.. list-table:: Where the views differ from the block (view less block, ps, runs r5 and e2)
+.. list-table:: Where the views differ from the block (view less block, ps; runs r5 and e2, and v2 on the layouts of r9 and e6)
    :header-rows: 1
    :widths: 22 18 60
 
    * - Ports
      - Difference
      - Cause
-   * - every output
+   * - every output, and ``l2_out_*`` hold in shift mode on the ECO
      - -1 to -35
      - The block's paths share the top of the clock tree with the reference
        pin, and the timer credits back the early-late spread of that shared
        part. A model cannot, so the view is pessimistic by that credit.
-   * - ``l2_in_*``, ``scan_in`` (hold)
-     - up to +2.2 and +4.2
+   * - ``l2_in_*``, ``scan_in``, ``ras_*`` (hold)
+     - up to +2.2, +4.2 and +3.1; +6.7 on single ``ras_cover`` ports
      - A Liberty pin carries its net's whole capacitance, so the driver sees
        no resistive shielding and comes out slower. Input hold reads better
-       in the view than in the block.
+       in the view than in the block, the more so the longer the net
+       (``ras_cover[104]``, 13.8 fF: 35.4 ps through the driver in the view,
+       28.3 ps in the block).
    * - ``scan_in``, ``scan_out`` in functional mode (setup)
      - -35 to +268
      - The scan pins are bounded by ``set_max_delay -ignore_clock_latency``
        between the clocks, and the model has folded the latency into its arcs.
        The scan pins carry no data in this mode.
-   * - ``l2_in_*``, ``l2_out_*`` in shift mode
+   * - ``l2_in_*``, ``l2_out_*``, and ``scan_in`` hold, in shift mode
      - down to -29
      - One scan clock drives both clock ports, and the model hangs the L2
-       checks and arcs on ``clk`` while the block clocks them from the fabric
-       tree. The view is pessimistic.
+       checks and arcs, and those of the chains that start in the L2 stages,
+       on ``clk`` while the block clocks them from the fabric tree. The view
+       is pessimistic: at FF the shift view reads -3.3 ps of hold at
+       ``l2_in_*`` on the frozen database, where the block has +7.9 ps.
+   * - ``res_ready`` (hold)
+     - -5.5 to -9.1
+     - Not found. The model's hold arc carries 8.9 ps (SS) more margin than
+       the block's worst path, from the two paths into
+       ``u_output.write_pointer[0]`` and ``[2]``; with those paths disabled
+       the arc equals the block. The view is pessimistic, and the record
+       waives it.
 
 The check passes a group when the view is within 2 ps of the block, or of the
 block without its reconvergence credit, or within the bounds that
-``flow/handoff_view_differences.tsv`` gives for a recorded cause. Only the
-lumped pin makes a view optimistic, so a top that times hold with the views
-should keep 4.2 ps at ``scan_in`` and 2.2 ps at ``l2_in_*``, or time the block
-flat from its netlist and SPEF. The smallest input hold of the frozen block
-is +9.3 ps at FF on ``l2_in_data[225]``, and the ECO's +11.8 ps at
-``scan_in``.
+``flow/handoff_view_differences.tsv`` gives for a recorded cause, alone or
+after the credit, or within a waiver, which the record may hold only where
+the view is pessimistic. Only the lumped pin makes a view optimistic, so a
+top that times hold with the views should keep 4.2 ps at ``scan_in``,
+2.2 ps at ``l2_in_*`` and 6.7 ps at ``ras_*``, or time the block flat from
+its netlist and SPEF. The smallest input hold of the frozen block is +7.9 ps
+at FF on ``l2_in_*`` in shift mode and +9.4 ps in functional mode; the
+ECO's is +20.0 ps at FF on ``ras_*`` (run v2).
 
-A view timed without any driver reads +0.6 ps on ``l2_in_data[225]`` at FF,
-against +9.3 ps in the block. The budget figure counts from the reference
-pin's arrival with the clock driver in it, and dropping the drivers takes
-11.8 ps off the data and 5.2 ps off the clock, while the model's hold arc
-grows by 3.7 ps at a zero slew. A top therefore models its real drivers.
+A view timed without any driver reads +6.5 ps on ``l2_in_*`` at FF, against
++9.4 ps in the block (run v2; +0.6 against +9.3 on release 1.2). The budget
+figure counts from the reference pin's arrival with the clock driver in it,
+so dropping the drivers changes data and clock alike and not by the same
+amount. A top therefore models its real drivers.
 
 Resets
 ======
@@ -346,12 +364,15 @@ Full scan covers all 16,382 flops in 16 chains. Chain k runs from
 In shift mode the tester drives one 100 MHz scan clock into ``clk`` and
 ``fab_clk`` and has 3.0 ns on each port from the mean scan clock arrival.
 Chains 0 to 13 hold 1,024 flops and chains 14 and 15 hold 1,023, so a load
-takes 1,024 shifts, about 10.2 us. Chains 14 and 15 invert, so a bit comes
-out of them as the complement of the bit shifted in. Chain 0 and the head of
+takes 1,024 shifts, about 10.2 us. Chains 10, 14 and 15 invert, so a bit
+comes out of them as the complement of the bit shifted in (release 1.2 had
+two inverting chains, 14 and 15; layout repair decides the count, so a
+tester takes it from ``build/apatite_hiz/scan_chains.tsv`` and the scan
+shift report of the release it uses). Chain 0 and the head of
 chain 1 hold the 1,108 fabric flops, and the one lockup latch
 (``scan_lockup_1``) sits in chain 1 where it passes from the fabric flops to
 the raster flops. These figures come from the scan shift simulation of both
-final netlists (runs r5 and e2).
+final netlists (runs r9 and e6).
 
 The RTL has no chains. The flow stitches them after the first global
 placement, and orders each chain again after the tree, leaf
@@ -396,21 +417,21 @@ straps, and a top grid with M9 straps at the same pitch and offsets runs
 straight into them.
 
 The static drop inside the block, with ideal supplies on its M9 straps, is
-at most 0.95% (6.6 mV) in the frozen database (run r5) and 0.96% (6.7 mV) in
-the ECO database (run e2). The limit of 2.5% of the supply covers the whole
+at most 0.95% (6.6 mV) in the frozen database (run r9) and 0.96% (6.8 mV) in
+the ECO database (run e6). The limit of 2.5% of the supply covers the whole
 path from the top's supply to the cells and is shared between the levels, so
 the top's grid may lose at most about 1.5% (about 10.8 mV) up to the block's
 straps.
 
-Sign-off gives 91.7 mW (frozen) and 92.1 mW (ECO) at TT on the bench
-workload. It counts each bank at its own Liberty power (2.50 mW, nearly all
+Sign-off gives 87.7 mW (frozen) and 88.1 mW (ECO) at TT on the bench
+workload (runs r9 and e6; release 1.2 gave 91.7 and 92.1 mW). It counts each bank at its own Liberty power (2.50 mW, nearly all
 of it the clock pin's energy on each edge) and adds the specification's
 3 mW for each SRAM on top, so the banks count 66.0 mW. The standard cells
-take 25.7 mW (frozen) and 26.1 mW (ECO), and a top that budgets the banks at
-3 mW each should take the block at 61.7 and 62.1 mW. The drop above is
+take 21.7 mW (frozen) and 22.1 mW (ECO), and a top that budgets the banks at
+3 mW each should take the block at 57.7 and 58.1 mW. The drop above is
 therefore taken at about 30 mW more load than the specification asks.
 
-.. list-table:: Workload power by group, mW (``make power-groups``, runs r5 and e2)
+.. list-table:: Workload power by group, mW (``make power-groups``, runs r9 and e6)
    :header-rows: 1
    :widths: 46 18 18
 
@@ -418,29 +439,29 @@ therefore taken at about 30 mW more load than the specification asks.
      - Frozen
      - ECO
    * - clock tree buffers and clock gates
-     - 6.78
-     - 6.86
+     - 6.09
+     - 6.15
    * - registers, their clock pins included
-     - 11.64
-     - 11.69
+     - 8.62
+     - 8.67
    * - combinational logic
-     - 2.70
-     - 2.84
+     - 2.64
+     - 2.79
    * - hold buffers
-     - 0.64
-     - 0.69
+     - 0.32
+     - 0.36
    * - repair and port buffers
-     - 3.89
-     - 4.00
+     - 3.99
+     - 4.13
    * - leakage of all standard cells
-     - 0.04
+     - 0.05
      - 0.05
    * - standard cells
-     - 25.70
-     - 26.12
+     - 21.71
+     - 22.13
    * - banks, own Liberty power
-     - 30.01
-     - 30.01
+     - 30.00
+     - 30.00
    * - banks, the specification's 3 mW each as sign-off adds it
      - 36.00
      - 36.00
@@ -512,8 +533,9 @@ is missing, empty or unread, when a copy differs from its source, when an
 SDC names other reference pins than ``arrivals.tsv``, or when a Liberty view
 and the abstract disagree on the pins. ``make handoff-timing`` copies each
 hand-off folder into an empty folder and times it with the kit's Liberty
-alone, with no sign-off command on the path. In run v1 every mode and corner
-came within 0.7 ps of sign-off's worst setup and hold on both databases.
+alone, with no sign-off command on the path. In run v2 every mode and corner
+came within 0.5 ps of sign-off's worst setup and hold on both databases of
+this release (run v1: 0.7 ps on release 1.2's).
 
 Estimates from the bank views
 =============================
@@ -527,8 +549,9 @@ all corners.
   cells a derate of 10% instead of the 5% of the other cells, and the read
   path from a bank to its read register takes about 240 ps of the 1,143 ps
   cycle.
-- The bank clock feed, which is placed ahead of the register mean (27 to 60
-  ps at SS in run r5, with the hand-off SPEF) to give the banks' inputs part of their 50 ps of hold.
+- The bank clock feed, which is placed ahead of the register mean (21 to 44
+  ps at SS in run r9, with the hand-off SPEF; 27 to 60 ps in run r5) to give
+  the banks' inputs part of their 50 ps of hold.
 - The power and the static drop, which take 3 mW per bank.
 - Simulation. The kit's behavioural model ORs each write into the stored
   word, so a top-level simulation of the hand-off netlist should use the

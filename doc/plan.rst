@@ -685,7 +685,10 @@ h1, extracted wires, estimates since the banks have typical timing only):
   of 170 bank pins, and leaves +28 to +57 ps of hold slack there.
 
 So the lead serves only the hold of the bank inputs, and the lead as built,
-25 ps or more at SS, is what the plan now asks for. A longer lead for the six
+25 ps or more at SS, is what the plan now asks for. On the freeze with gated
+valid bits (runs r9 and v2, with sign-off's extraction) the layout gives 21
+to 44 ps at SS (9 to 26 ps at FF), so one bank is 3.8 ps short of it; hold
+repair covers its inputs, and this stays open. A longer lead for the six
 late banks would save about two buffers for each of their input pins, and it
 would need a tree level of its own near them.
 

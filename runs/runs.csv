@@ -31,3 +31,7 @@ r7,ceded46,signoff,53.8,-,0.0,7.9,-,0,11036.8,make signoff-record in a clean clo
 e4,ceded46,signoff,32.9,-,0.0,13.0,-,0,11188.5,ECO of r7: SIGNOFF FAIL on electrical (scan enable tree slew 338 ps against 320 at three clock-gate SE pins); standard cells 22.13 mW
 r8,fae8154,signoff,53.8,-,0.0,7.9,-,0,11036.8,make signoff-record in a clean clone: SIGNOFF PASS; equal to r7; own checks pass; figures recorded
 e5,fae8154,signoff,32.9,-,0.0,13.0,-,0,11188.5,ECO of r8 with the scan enable tree sized up: SIGNOFF PASS; 88.13 mW; figures recorded
+v2,fddaae5,handoff,53.8,-,0.0,7.9,-,-,-,hand-off of r8 and e5 with sign-off's reference registers: read alone within 0.5 ps of sign-off; views pass with three causes added and res_ready hold waived (pessimistic; cause not found)
+r9,fddaae5,signoff,53.8,-,0.0,7.9,-,0,11036.8,make signoff in a clean clone: SIGNOFF PASS; record compared: equal to r8; own checks and hand-off checks pass; exit 0
+e6,fddaae5,signoff,32.9,-,0.0,13.0,-,0,11188.5,ECO of r9: SIGNOFF PASS; equal to e5; 88.13 mW; banned-cell check passes
+rel4,fddaae5,release,53.8,-,0.0,7.9,-,0,11036.8,signoff --release on both configurations after make signoff: SIGNOFF PASS for the frozen and the ECO database; release 1.3
