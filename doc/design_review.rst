@@ -8,7 +8,10 @@ and rows 15 to 18 the cases of the second. Row 19 is the review of a proposed
 resize of the write buffer, read against the plan, the requirements and the
 proof before any RTL change, and row 20 that of clock gates on the lanes'
 valid bits, read against the plan and the requirements before the RTL
-changed. Every fix is in the specification
+changed. Row 21 is the review of depth writes off (release 1.4), read against
+the plan and the requirements with the proposed RTL change, by cases worked
+cycle by cycle through the merge loop, the write buffer, the lane credits and
+the valid bits. Every fix is in the specification
 (Apatite-HiZ), and where the design later departed from a first fix the row
 gives the rule that answers it now.
 
@@ -207,3 +210,33 @@ gives the rule that answers it now.
      - ``make prove-valid-gate`` and ``make prove-valid-gate-bad``, the
        floorplan check and the hand-off compare against release 1.2's pins,
        sign-off of both databases, ``make power-groups``
+   * - 21
+     - Depth writes off, three findings. (a) The proposed lane used
+       ``m_write_off`` in the stage-flag block before its declaration. The
+       simulator took it, but the proofs' reader stops on it, so the
+       write-buffer bound and the valid-bit gate proof could not run. (b) The
+       testbench and the committed case files carried random values in the
+       unused bits of DEPTH_FUNC, so bit 3 now turned writes off at random and
+       10 of the 12 testbench runs failed on the proposed RTL (``same_tile``
+       in cycle 100). (c) The specification still said that every footprint
+       with coverage writes its record, sets its valid bit and returns its
+       credit only when it overwrites an entry, and listed the writes-off pass
+       as a restriction. No fault was shown in the merge loop, the write
+       buffer, the credits, the valid bits, BIN_START in D to W, DEPTH_FUNC in
+       flight or the raster reset. A writes-off footprint takes no entry and
+       returns its credit once at W, and a same-tile follower one, two or
+       three and more behind sees the record that it saw.
+     - serious (a), moderate (b), minor (c)
+     - (a) The declaration moved up to the stage flags. (b) The testbench
+       sends bit 3 only where a test means writes off, and the case generator
+       keeps its random fill off bit 3 (only the random case set's packets
+       changed, in that bit). (c) The interface gives the field, the state
+       and a collision row for each case, and the plan keeps only the
+       discarding shader as a restriction. The W registers take the record
+       that M saw under a register select, which adds one gate to the loop;
+       the reviewer's alternative, folding the bit into the unchanged case,
+       stays in reserve should the loop lose its slack.
+     - ``make prove`` and ``make prove-valid-gate`` (with a cover of a
+       writes-off footprint leaving W and an assertion that it opens no gate,
+       and a bad case that must fail on it), the ``writes_off`` testbench run
+       and case set, model tests

@@ -170,7 +170,8 @@ Every transfer on the rasterizer port carries one packet, whose kind is
      - one, in order
    * - 1
      - DEPTH_FUNC
-     - ``ras_z0[2:0]``, the function code
+     - ``ras_z0[2:0]``, the function code, and ``ras_z0[3]``, depth writes
+       off
      - none
    * - 2
      - CLEAR_DEPTH
@@ -229,6 +230,10 @@ Function codes
    * - 7
      - ALWAYS
 
+Bit 3 of a DEPTH_FUNC value turns depth writes off when set. The depth stage
+then tests the footprints behind the packet with the function but keeps its
+stored depth, as in a transparent pass drawn after the opaque geometry.
+
 A depth code q stands for the depth q/65535, so 0xFFFF is exactly 1.0.
 
 Configuration state
@@ -249,6 +254,10 @@ configuration is the state that packets set.
      - 3
      - 1 (LESS)
      - DEPTH_FUNC, from ``ras_z0[2:0]``
+   * - depth writes off
+     - 1
+     - 0
+     - DEPTH_FUNC, from ``ras_z0[3]``
    * - pending clear depth
      - 16
      - 0xFFFF
@@ -260,19 +269,27 @@ configuration is the state that packets set.
    * - tile valid bits
      - 4 x 768
      - all clear
-     - set by a FOOTPRINT with coverage in the tile, cleared all at once by
-       BIN_START
+     - set by a FOOTPRINT with coverage in the tile and depth writes on,
+       cleared all at once by BIN_START
 
-The depth function takes effect in packet order. Each footprint uses the
-function of the last DEPTH_FUNC before it, or the reset value.
+The depth function and depth writes off take effect in packet order. Each
+footprint uses both values of the last DEPTH_FUNC before it, or the reset
+values.
+
+A footprint with depth writes off is culled against the tile records exactly
+as with writes on and gets the same result. It changes no record and no valid
+bit, so every later footprint sees the tiles as if it had never been sent.
+Software that leaves the bit at 0 sees the behaviour of earlier releases.
 
 The clear depth is latched per bin. A CLEAR_DEPTH only sets the pending clear
 depth, and each BIN_START copies it into the bin clear depth. A tile whose
 valid bit is clear reads as the bin clear depth, in both layers and for every
 sample. A CLEAR_DEPTH inside a bin therefore changes nothing until the next
 BIN_START, since the depth stage cleared the bin's depth buffer to the value
-in force at the bin start. A raster reset sets both clear depths to 0xFFFF
-and acts as a BIN_START. A BIN_START leaves the function unchanged.
+in force at the bin start. A raster reset sets both clear depths to 0xFFFF,
+clears depth writes off and acts as a BIN_START. A BIN_START leaves the
+function and depth writes off unchanged, and a CLEAR_DEPTH does not touch
+them.
 
 Rasterizer handshake
 ====================
@@ -315,8 +332,8 @@ give none.
 
 The survivors are those of the cull rule applied to the footprints one at a
 time in acceptance order, each with its own configuration and against the
-records left by the footprints of its own bin before it. The timing of the
-pipeline never changes a result.
+records left by the footprints of its own bin before it that had depth
+writes on. The timing of the pipeline never changes a result.
 
 A result transfers at a rising edge of ``clk`` at which ``res_valid`` and
 ``res_ready`` are both high. Once ``res_valid`` is high it stays high, with
@@ -382,8 +399,9 @@ below then happens one edge later.
    * - F3
      - the synchronized reset acts. Every packet accepted before it whose
        result has not transferred is lost, with no result. The function
-       returns to LESS and both clear depths to 0xFFFF, every tile is clear,
-       the write buffer and output queue are empty and the credits are full.
+       returns to LESS, depth writes off to 0 and both clear depths to
+       0xFFFF, every tile is clear, the write buffer and output queue are
+       empty and the credits are full.
    * - after R2
      - the synchronized reset is released
    * - after R3
@@ -436,9 +454,24 @@ packets one at a time in acceptance order, and ``ras_ready`` stays high.
    * - footprints on the same tile, 1 to 8 footprints apart or more, with any
        bubbles or configuration packets between
      - each merges against the record that the previous footprint with
-       coverage on that tile in the same bin left. There is no stall.
-   * - a footprint whose covered samples in a tile are all culled, ahead of a
-       footprint on the same tile
+       coverage on that tile and depth writes on in the same bin left. There
+       is no stall.
+   * - a footprint with depth writes on, then the next footprint on that tile
+       with writes off
+     - the second culls against the record that the first left, and the
+       tile keeps that record
+   * - a footprint with depth writes off, then the next footprint on that
+       tile with writes on
+     - the second merges against the record that the first culled against,
+       as if the first had not been sent. There is no stall.
+   * - two footprints with depth writes off on the same tile, back to back
+       included
+     - both cull against the same record, and the tile keeps it
+   * - a footprint with depth writes off on a tile whose valid bit is clear
+     - it culls against the clear record of the bin clear depth, and the
+       tile stays clear for the footprints behind it
+   * - a footprint with depth writes on whose covered samples in a tile are
+       all culled, ahead of a footprint on the same tile
      - the first still writes the tile's record, unchanged, and sets its
        valid bit. The second merges against that record. A CLEAR_DEPTH
        between them does not change the tile.
@@ -457,8 +490,9 @@ packets one at a time in acceptance order, and ``ras_ready`` stays high.
      - the lane's record and valid bit are untouched, and the second
        footprint merges against the first one's record
    * - DEPTH_FUNC while footprints are in flight
-     - footprints ahead of the packet use the old function and footprints
-       behind it the new one, whether or not they have been accepted yet
+     - footprints ahead of the packet use the old function and depth writes
+       off, and footprints behind it the new ones, whether or not they have
+       been accepted yet
    * - CLEAR_DEPTH while footprints are in flight
      - no effect on them or on the current bin. Clear tiles read the new
        value only after the next BIN_START.
@@ -469,12 +503,24 @@ packets one at a time in acceptance order, and ``ras_ready`` stays high.
    * - two or more BIN_STARTs close together, back to back included
      - each footprint between them sees a bin that only the footprints
        between those BIN_STARTs have written. Any spacing is allowed.
+   * - BIN_START in any pipeline stage ahead of or behind a footprint with
+       depth writes off
+     - the BIN_START rule above holds unchanged. A writes-off footprint ahead
+       of the BIN_START culls against its own bin, and one behind it against
+       the new bin. A writes-off footprint has no buffered write that could
+       go stale and sets no valid bit, so a footprint behind the BIN_START
+       finds the tile clear until a footprint of the new bin with writes on
+       has written it. Depth writes off keeps its value across the
+       BIN_START.
    * - ``res_ready`` low while footprints arrive
      - results wait in order. ``ras_ready`` falls when OUTPUT_SLOTS
        footprints are accepted and not yet transferred.
    * - raster reset in mid-traffic
      - as in Resets. Results that transfer at F1 or F2 are delivered, and all
        other results of earlier footprints are lost. L2 beats pass unchanged.
+   * - raster reset with depth writes off set
+     - depth writes off returns to 0 at F3, so footprints after the reset
+       write their tiles until a DEPTH_FUNC sets it again
    * - fabric reset in mid-traffic
      - as in Resets. The raster side is unaffected.
    * - both resets together or overlapping

@@ -200,7 +200,8 @@ New ranges
 ----------
 
 A survivor's new stored depth follows from the function, because the depth
-stage writes every passing sample. The new range of survivors that came from
+stage writes every passing sample while depth writes are on. With writes off
+the record does not change. The new range of survivors that came from
 a layer [a, b] is given below.
 
 .. list-table::
@@ -325,12 +326,18 @@ follows, and the block's users must guarantee it.
 
 - Depth is clamped to [0, 1].
 - The depth test compares the plane's exact value at each sample.
-- Every covered sample that passes its depth test writes its depth. Depth
-  writes are on, and no later stage discards a sample after the test.
+- Every covered sample that passes its depth test writes its depth, unless
+  depth writes are off, and no later stage discards a sample after the test.
 
-A pass without depth writes, or a shader that discards, would leave the
-stored depth older than our record claims, and the unit would cull samples
-that must be drawn.
+A pass with depth writes off, such as transparent geometry drawn after the
+opaque pass, is announced by the DEPTH_FUNC packet, and we then leave the
+records alone (see Configuration and bin start). A shader that discards
+remains a restriction. Which of its samples write is decided after our cull,
+so the merged record can claim depths that were never written, and the
+unit would then cull samples that must be drawn. Sending such a draw with
+depth writes off does not help in general either, since the samples that do
+write move the stored depth away from the old record, which then culls wrongly
+once the function turns to the other direction.
 
 Configuration and bin start
 ===========================
@@ -338,6 +345,13 @@ Configuration and bin start
 Configuration arrives as typed packets on the rasterizer port (``ras_kind``).
 A DEPTH_FUNC packet sets the function at the end of its D cycle, so each
 footprint uses the function of the last DEPTH_FUNC before it.
+
+The same packet sets depth writes off from ``ras_z0[3]``, which a footprint
+takes along from D with the function and which the raster reset clears. A
+footprint with writes off is culled as usual but passes on the record it
+selected instead of the merged one, and at W it takes no buffer entry, sets
+no valid bit and returns its lane credits as a footprint without coverage
+does.
 
 The clear depth is latched per bin. A CLEAR_DEPTH packet only sets the
 pending clear depth, and each BIN_START copies the pending value into the bin
@@ -366,7 +380,7 @@ drain to their banks, oldest first within a bank, so a stale write always
 lands before a new-bin write of the same tile. No epoch is needed, so any
 number of BIN_STARTs in any spacing, back to back included, cannot wrap.
 Old and stale footprints still produce their results, culled against their
-own bin. A BIN_START leaves the function as it is.
+own bin. A BIN_START leaves the function and depth writes off as they are.
 
 Pipeline
 ========
@@ -478,7 +492,8 @@ credits (see Credits and slot sizing). An entry holds a state
 (free, dirty or written), the bank and entry address (together the index),
 the 128-bit record and a stale bit, and an age matrix orders the entries.
 
-- At W, a footprint with coverage in the lane writes its new record. A
+- At W, a footprint with coverage in the lane and depth writes on writes its
+  new record. One with writes off writes nothing. A
   non-stale entry with the same index, dirty or written, is overwritten and
   becomes dirty and the youngest. Otherwise the lowest-numbered free entry is
   allocated, dirty and youngest. There are no clean entries, so the valid bit
@@ -509,7 +524,8 @@ transfer takes one credit from each lane and one output credit.
 Configuration packets and BIN_START take none.
 
 - A lane credit comes back when the footprint leaves W without allocating an
-  entry (no coverage in the lane, or it overwrote an entry), or when the entry
+  entry (no coverage in the lane, depth writes off, or it overwrote an
+  entry), or when the entry
   that it allocated becomes free.
 - An output credit comes back when a result is transferred on ``res_*``.
 - ``ras_ready`` for the next cycle is high when the unit is not in reset and

@@ -24,6 +24,9 @@ KIND_NAMES = ("FOOTPRINT", "DEPTH_FUNC", "CLEAR_DEPTH", "BIN_START")
 NEVER, LESS, EQUAL, LEQUAL, GREATER, NOTEQUAL, GEQUAL, ALWAYS = range(8)
 FUNCTION_NAMES = ("NEVER", "LESS", "EQUAL", "LEQUAL", "GREATER", "NOTEQUAL", "GEQUAL", "ALWAYS")
 
+# DEPTH_FUNC value bit for depth writes off
+WRITES_OFF = 1 << 3
+
 # Depth formats
 ONE = 1 << 24
 CODE_MAX = 0xFFFF
@@ -184,6 +187,7 @@ class HizModel:
     def reset(self):
         # Records survive a reset, as the banks do, but the cleared valid bits hide them.
         self.function = LESS
+        self.writes_off = False
         self.pending_clear_code = CODE_MAX
         self.clear_code = CODE_MAX
         self.valid = [[False] * FOOTPRINTS for _ in range(LANES)]
@@ -192,6 +196,7 @@ class HizModel:
     def packet(self, kind, tag=0, x=0, y=0, cover=0, z0=0, dzdx=0, dzdy=0):
         if kind == DEPTH_FUNC:
             self.function = z0 & 0x7
+            self.writes_off = bool(z0 & WRITES_OFF)
             return None
         if kind == CLEAR_DEPTH:
             # takes effect at the next bin start, which is when the depth stage clears
@@ -218,11 +223,14 @@ class HizModel:
             tmin, tmax = tile_bound(x, y, lane, z0, dzdx, dzdy)
             survivors, record, branch = merge_tile(record, tmin, tmax, lane_cover, self.function)
             self.branches[branch] = self.branches.get(branch, 0) + 1
+            result |= survivors << (64 * lane)
 
-            # Every covered tile is written back, changed or not
+            # With writes off the depth stage keeps its depth, so the tile keeps its record and valid bit.
+            # Otherwise every covered tile is written back, changed or not.
+            if self.writes_off:
+                continue
             self.records[lane][index] = record
             self.valid[lane][index] = True
-            result |= survivors << (64 * lane)
         return result
 
     def read_record(self, lane, index):

@@ -6,7 +6,7 @@ import random
 import sys
 
 from hiz_model import (BIN_START, CLEAR_DEPTH, CODE_MAX, DEPTH_FUNC, FOOTPRINT, FOOTPRINTS, FOOTPRINTS_X,
-                       LANES, LESS, TILE_MASK, HizModel, Record, Result, footprint_index, merge_tile,
+                       LANES, LESS, TILE_MASK, WRITES_OFF, HizModel, Record, Result, footprint_index, merge_tile,
                        run_packets, tile_bound)
 
 BANKS = 3
@@ -63,6 +63,7 @@ class Slot:
         self.old = False
         self.stale = False
         self.function = None
+        self.writes_off = False
         self.clear_code = None
         self.valid_read = [False] * LANES
         self.bank_data = [None] * LANES
@@ -72,6 +73,9 @@ class Slot:
 
     def covers(self, lane):
         return self.kind == FOOTPRINT and self.lane_cover[lane] != 0
+
+    def writes(self, lane):
+        return self.covers(lane) and not self.writes_off
 
 
 class SlotSimulation:
@@ -85,6 +89,7 @@ class SlotSimulation:
         self.output_queue = []
         self.pipeline = [None] * 6
         self.function = LESS
+        self.writes_off = False
         self.pending_clear_code = CODE_MAX
         self.clear_code = CODE_MAX
         self.ras_ready = True
@@ -166,6 +171,7 @@ class SlotSimulation:
         read_banks = [set() for _ in range(LANES)]
         if decode is not None and decode.kind == FOOTPRINT:
             decode.function = self.function
+            decode.writes_off = self.writes_off
             decode.clear_code = self.clear_code
             for lane_number, lane in enumerate(self.lanes):
                 if decode.covers(lane_number):
@@ -201,7 +207,10 @@ class SlotSimulation:
                 survivors, new_record, _ = merge_tile(record, tmin, tmax, merge.lane_cover[lane_number],
                                                       merge.function)
                 merge.survivors[lane_number] = survivors
-                merge.new_record[lane_number] = new_record
+
+                # With writes off the record seen passes on unchanged, so a same-tile follower's bypass
+                # finds what it would have read without this footprint
+                merge.new_record[lane_number] = record if merge.writes_off else new_record
 
         # S: record select, newest copy first
         select = self.pipeline[STAGE_S]
@@ -214,7 +223,7 @@ class SlotSimulation:
         write = self.pipeline[STAGE_W]
         if write is not None and write.kind == FOOTPRINT:
             for lane_number, lane in enumerate(self.lanes):
-                if not write.covers(lane_number):
+                if not write.writes(lane_number):
                     lane_returns[lane_number] += 1
                     self.note_lane_return(write)
                     continue
@@ -234,6 +243,7 @@ class SlotSimulation:
         # D: configuration and bin start at the end of the cycle
         if decode is not None and decode.kind == DEPTH_FUNC:
             self.function = decode.z0 & 0x7
+            self.writes_off = bool(decode.z0 & WRITES_OFF)
         if decode is not None and decode.kind == CLEAR_DEPTH:
             self.pending_clear_code = decode.z0 & 0xFFFF
         if decode is not None and decode.kind == BIN_START:

@@ -16,7 +16,7 @@ import gen_cases  # noqa: E402
 import slots  # noqa: E402
 from case_format import read_accepts, read_header, read_packets, read_results  # noqa: E402
 from hiz_model import (ALWAYS, BIN_START, CLEAR_DEPTH, CODE_MAX, DEPTH_FUNC, EQUAL, FOOTPRINT,  # noqa: E402
-                       GEQUAL, GREATER, LEQUAL, LESS, NEVER, NOTEQUAL, ONE, HizModel, Record,
+                       GEQUAL, GREATER, LEQUAL, LESS, NEVER, NOTEQUAL, ONE, WRITES_OFF, HizModel, Record,
                        layer_culled, merge_tile, quantize_ceil, quantize_floor, run_packets,
                        survivor_range, tile_bound)
 
@@ -208,16 +208,130 @@ def test_culled_footprint_still_writes_clear_record():
 
 
 def test_depth_function_ignores_upper_bits():
-    packets = [(DEPTH_FUNC, 0, 0, 0, 0, 0xFFFFFFF8 | GREATER, 0, 0), footprint(0, ONE)]
+    packets = [(DEPTH_FUNC, 0, 0, 0, 0, 0xFFFFFFF0 | GREATER, 0, 0), footprint(0, ONE)]
     assert covers(packets) == [0]
-    packets = [(DEPTH_FUNC, 0, 0, 0, 0, 0xFFFFFFF8 | LEQUAL, 0, 0), footprint(0, ONE)]
-    assert covers(packets) == [FULL]
+    packets = [(DEPTH_FUNC, 0, 0, 0, 0, 0xFFFFFFF0 | LEQUAL, 0, 0), footprint(0, ONE), footprint(0, ONE)]
+    assert covers(packets) == [FULL, FULL]
 
 
 def test_lanes_keep_their_own_tiles():
     lane_2 = TILE << 128
     packets = [footprint(0, gen_cases.depth(0.3), cover=lane_2), footprint(0, gen_cases.depth(0.5))]
     assert covers(packets) == [lane_2, FULL & ~lane_2]
+
+
+# Depth writes off
+
+def depth_func(function, writes_off=False):
+    return (DEPTH_FUNC, 0, 0, 0, 0, function | (WRITES_OFF if writes_off else 0), 0, 0)
+
+
+def transparent_pass(writes_off):
+    return [footprint(9, gen_cases.depth(0.5)), depth_func(LESS, writes_off), footprint(9, gen_cases.depth(0.3)),
+            depth_func(LESS), footprint(9, gen_cases.depth(0.4))]
+
+
+def test_opaque_behind_writes_off_pass_survives():
+    assert covers(transparent_pass(writes_off=True)) == [FULL, FULL, FULL]
+
+
+def test_opaque_behind_writes_on_pass_is_culled():
+    assert covers(transparent_pass(writes_off=False)) == [FULL, FULL, 0]
+
+
+def test_writes_off_footprint_leaves_record_and_valid_bit():
+    model = HizModel()
+    model.packet(*footprint(9, gen_cases.depth(0.5), cover=LEFT))
+    before = (model.records[0][9], model.valid[0][9], model.valid[1][9])
+    model.packet(*depth_func(ALWAYS, writes_off=True))
+    assert model.packet(*footprint(9, gen_cases.depth(0.2))).cover == FULL
+    assert (model.records[0][9], model.valid[0][9], model.valid[1][9]) == before
+
+
+@pytest.mark.parametrize("first_off, second_off, expected", [
+    (False, True, [FULL, FULL, FULL, 0]),
+    (True, False, [FULL, FULL, 0, 0]),
+    (True, True, [FULL, FULL, FULL, FULL]),
+    (False, False, [FULL, FULL, 0, 0]),
+])
+def test_writes_off_back_to_back_orders(first_off, second_off, expected):
+    # 0.3 and then 0.2 on a clear tile, and two probes with writes off that show the record left behind
+    packets = [depth_func(LESS, first_off), footprint(4, gen_cases.depth(0.3)),
+               depth_func(LESS, second_off), footprint(4, gen_cases.depth(0.2)),
+               depth_func(LESS, True), footprint(4, gen_cases.depth(0.25)), footprint(4, gen_cases.depth(0.35))]
+    assert covers(packets) == expected
+
+
+def test_writes_off_off_then_off_keep_clear_tile():
+    packets = [depth_func(LESS, True), footprint(4, gen_cases.depth(0.3)), footprint(4, gen_cases.depth(0.6)),
+               depth_func(LESS), footprint(4, gen_cases.depth(0.9)), footprint(4, gen_cases.depth(0.95))]
+    assert covers(packets) == [FULL, FULL, FULL, 0]
+
+
+def test_writes_off_resets_to_zero():
+    model = HizModel()
+    assert model.writes_off is False
+    model.packet(*depth_func(GREATER, True))
+    assert model.writes_off is True
+    model.reset()
+    assert (model.function, model.writes_off) == (LESS, False)
+
+
+def test_bin_start_and_clear_depth_keep_writes_off():
+    model = HizModel()
+    model.packet(*depth_func(LESS, True))
+    model.packet(CLEAR_DEPTH, z0=gen_cases.code(0.5))
+    model.packet(BIN_START)
+    assert model.writes_off is True
+
+    # A writes-off footprint culls against the new clear depth and leaves the tile clear
+    assert model.packet(*footprint(6, gen_cases.depth(0.7))).cover == 0
+    assert model.packet(*footprint(6, gen_cases.depth(0.4))).cover == FULL
+    assert not any(model.valid[lane][6] for lane in range(4))
+    model.packet(*depth_func(LESS))
+    assert model.packet(*footprint(6, gen_cases.depth(0.45))).cover == FULL
+
+
+def test_only_bit_3_sets_writes_off():
+    model = HizModel()
+    model.packet(DEPTH_FUNC, z0=0xFFFFFFF0 | LESS)
+    assert model.writes_off is False
+    model.packet(DEPTH_FUNC, z0=WRITES_OFF | LESS)
+    assert model.writes_off is True
+
+
+def test_writes_on_gives_old_results_on_random_stream():
+    # The committed random results predate depth writes off, and the stream keeps bit 3 clear
+    packets = read_packets(os.path.join(CASES, "random_packets.hex"))
+    functions = [packet for packet in packets if packet[0] == DEPTH_FUNC]
+    assert functions and not any(packet[5] & WRITES_OFF for packet in functions)
+    assert any(packet[5] >> 4 for packet in functions)
+    assert run_packets(packets) == read_results(os.path.join(CASES, "random_results.hex"))
+
+    # The same kind of stream with bit 3 set gives other results
+    traffic = slots.random_traffic(random.Random(3), 1500)
+    assert all(packet[5] & WRITES_OFF == 0 for packet in traffic if packet[0] == DEPTH_FUNC)
+    forced = [packet[:5] + (packet[5] | WRITES_OFF,) + packet[6:] if packet[0] == DEPTH_FUNC else packet
+              for packet in traffic]
+    assert run_packets(traffic) != run_packets(forced)
+
+
+def test_writes_off_case_starts_with_transparent_pass_and_has_a_quarter_off():
+    packets = read_packets(os.path.join(CASES, "writes_off_packets.hex"))
+    footprints, off = gen_cases.writes_off_share(packets)
+    assert 0.2 * footprints <= off <= 0.3 * footprints
+    assert [result.cover for result in read_results(os.path.join(CASES, "writes_off_results.hex"))[:3]] == [FULL] * 3
+
+
+def test_cycle_model_agrees_with_writes_off():
+    case = gen_cases.Case()
+    gen_cases.writes_off_directed(case)
+    packets = case.packets + gen_cases.writes_off_case(5, 1500)
+    expected = run_packets(packets)
+    generator = random.Random(9)
+    assert slot_simulation().run(packets) == expected
+    assert slot_simulation().run(packets, slots.random_pattern(generator, 0.7, 4),
+                                 slots.random_pattern(generator, 0.5, 15)) == expected
 
 
 # Review cases

@@ -20,7 +20,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 from case_format import format_accepts, format_packets, format_results  # noqa: E402
 from hiz_model import (ALWAYS, BIN_START, CLEAR_DEPTH, CODE_MAX, DEPTH_FUNC, EQUAL, FOOTPRINT,  # noqa: E402
                        FOOTPRINTS, FOOTPRINTS_X, GEQUAL, GREATER, LANES, LEQUAL, LESS, NEVER, NOTEQUAL, ONE,
-                       TILE_MASK, HizModel, Record, merge_tile, run_packets, tile_bound)
+                       TILE_MASK, WRITES_OFF, HizModel, Record, merge_tile, run_packets, tile_bound)
 from slots import LANE_CREDITS, OUTPUT_SLOTS, WBUF_ENTRIES, SlotSimulation  # noqa: E402
 
 FULL = (1 << 256) - 1
@@ -73,6 +73,7 @@ class Case:
         self.packets = []
         self.tag = 0
         self.current_function = LESS
+        self.current_writes_off = False
         self.footprints = 0
         self.stale_watch = []
 
@@ -82,14 +83,17 @@ class Case:
         self.tag = (self.tag + 1) & 0xFFF
         self.footprints += 1
 
-    def function(self, function, junk=0):
-        self.packets.append((DEPTH_FUNC, 0, 0, 0, 0, (junk & ~0x7 | function) & 0xFFFFFFFF, 0, 0))
+    def function(self, function, junk=0, writes_off=False):
+        # Junk stays clear of bit 3, which turns depth writes off
+        value = junk & ~0xF | function | (WRITES_OFF if writes_off else 0)
+        self.packets.append((DEPTH_FUNC, 0, 0, 0, 0, value & 0xFFFFFFFF, 0, 0))
         self.current_function = function
+        self.current_writes_off = writes_off
 
     def bubbles(self, count):
         """Packets that read no bank and take no credit, since the source never idles."""
         for _ in range(count):
-            self.function(self.current_function)
+            self.function(self.current_function, writes_off=self.current_writes_off)
 
     def clear(self, clear_code, junk=0):
         self.packets.append((CLEAR_DEPTH, 0, 0, 0, 0, (junk & ~0xFFFF | clear_code) & 0xFFFFFFFF, 0, 0))
@@ -583,6 +587,112 @@ def raster_case(seed):
     return case.packets
 
 
+# Depth writes off
+
+def writes_off_directed(case):
+
+    # Opaque 0.5, transparent 0.3 with writes off, then opaque 0.4, which the depth stage draws
+    case.start(LESS, CODE_MAX)
+    case.footprint(0, FULL, depth(0.5))
+    case.function(LESS, writes_off=True)
+    case.footprint(0, FULL, depth(0.3))
+    case.function(LESS)
+    case.footprint(0, FULL, depth(0.4))
+
+    # Each order on one tile, 1 to 8 footprints apart
+    for distance in range(1, 9):
+        for first_off, second_off in ((True, False), (False, True), (True, True)):
+            tile = 40 + 24 * distance + (first_off + 2 * second_off)
+            case.start(LESS, CODE_MAX)
+            case.footprint(tile, every_tile(columns(0, 3)), depth(0.6))
+            case.function(LESS, writes_off=first_off)
+            case.footprint(tile, FULL, depth(0.5))
+            case.fillers(distance - 1, tile, same_bank=bool(distance & 1))
+            case.function(LESS, writes_off=second_off)
+            case.footprint(tile, every_tile(columns(2, 7)), depth(0.3))
+            case.function(LESS)
+            case.fillers(distance - 1, tile)
+            case.footprint(tile, FULL, depth(0.4))
+            case.footprint(tile, FULL, depth(0.55))
+
+    # Bin starts at every distance ahead of and behind a writes-off footprint
+    for ahead in range(0, 7):
+        for behind in range(0, 3):
+            tile = 400 + 7 * behind + ahead
+            case.start(LESS, CODE_MAX)
+            case.footprint(tile, FULL, depth(0.2))
+            case.function(LESS, writes_off=True)
+            case.footprint(tile, FULL, depth(0.1))
+            case.fillers(ahead, tile, same_bank=bool(behind & 1))
+            case.clear(code(0.6))
+            case.bin_start()
+            case.fillers(behind, tile)
+            case.footprint(tile, FULL, depth(0.7))
+            case.footprint(tile, FULL, depth(0.5))
+            case.function(LESS)
+            case.footprint(tile, FULL, depth(0.65))
+            case.footprint(tile, FULL, depth(0.55))
+
+    # Writes off on a clear tile, then writes on
+    case.start(LESS, code(0.5))
+    case.function(GREATER, writes_off=True)
+    case.footprint(700, FULL, depth(0.6))
+    case.footprint(700, FULL, depth(0.4))
+    case.function(LESS)
+    case.footprint(700, FULL, depth(0.55))
+    case.footprint(700, FULL, depth(0.45))
+
+
+def writes_off_case(seed, count):
+    """The directed writes-off sequences, then random traffic on a few hot tiles with about a quarter of the
+    footprints under writes off."""
+    generator = random.Random(seed)
+    case = Case()
+    writes_off_directed(case)
+    functions = [LESS, LESS, LESS, LEQUAL, LEQUAL, GREATER, GEQUAL, EQUAL, NOTEQUAL, ALWAYS, NEVER]
+    levels = [depth(value) for value in (0.1, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8, 0.9)] + [ONE, -ONE // 8]
+    slopes = (0, 0, 1 << 12, -(1 << 12), 1 << 15, -(1 << 15))
+    hot = []
+    while len(case.packets) < count:
+        choice = generator.random()
+        if choice < 0.02 or not hot:
+            hot = [generator.randrange(FOOTPRINTS) for _ in range(4)]
+            case.clear(generator.choice((CODE_MAX, CODE_MAX, 0, generator.randrange(0x10000))),
+                       generator.getrandbits(32))
+            case.bin_start()
+        elif choice < 0.08:
+            case.function(generator.choice(functions), generator.getrandbits(32), generator.random() < 0.25)
+        elif choice < 0.09:
+            case.bin_start()
+        else:
+            if choice < 0.6:
+                index = generator.choice(hot)
+            elif choice < 0.85:
+                index = (generator.choice(hot) + generator.choice((3, 6, 9, 32, 64))) % FOOTPRINTS
+            else:
+                index = generator.randrange(FOOTPRINTS)
+            cover = 0
+            for lane in range(LANES):
+                cover |= generator.choice(TILE_PATTERNS) << (64 * lane)
+            z0, dzdx, dzdy = plane_at(index, generator.choice(levels) + generator.randint(-ONE // 64, ONE // 64),
+                                      generator.choice(slopes), generator.choice(slopes))
+            case.footprint(index, cover, z0, dzdx, dzdy)
+    return case.packets[:count]
+
+
+def writes_off_share(packets):
+    """Footprints and the number of them under writes off."""
+    writes_off = False
+    footprints = off = 0
+    for packet in packets:
+        if packet[0] == DEPTH_FUNC:
+            writes_off = bool(packet[5] & WRITES_OFF)
+        elif packet[0] == FOOTPRINT:
+            footprints += 1
+            off += writes_off
+    return footprints, off
+
+
 # Bank traffic for exact acceptance cycles
 
 def bank_case(seed):
@@ -725,6 +835,10 @@ def main(argv=None):
     bank_parser.add_argument("--sink", default="1,0", metavar="READY,STALL",
                              help="sink ready for READY cycles, then stalled for STALL")
     bank_parser.add_argument("--name", default="banks")
+    writes_off_parser = kinds.add_parser("writes_off", help="depth writes off mixed into same-tile traffic")
+    writes_off_parser.add_argument("--seed", type=int, default=1)
+    writes_off_parser.add_argument("--packets", type=int, default=3000)
+    writes_off_parser.add_argument("--name", default="writes_off")
     kinds.add_parser("list", help="names of the directed scenarios")
     arguments = parser.parse_args(argv)
 
@@ -748,6 +862,11 @@ def main(argv=None):
     elif arguments.kind == "random":
         packets = random_case(arguments.seed, arguments.packets)
         name = arguments.name
+    elif arguments.kind == "writes_off":
+        packets = writes_off_case(arguments.seed, arguments.packets)
+        name = arguments.name
+        footprints, off = writes_off_share(packets)
+        print(f"{name}: {off} of {footprints} footprints with depth writes off")
     elif arguments.kind == "banks":
         packets = bank_case(arguments.seed)
         name = arguments.name
