@@ -54,7 +54,7 @@
       "+test=workload",
       "+test=same_tile",
       "+test=bin_start",
-      "+test=depth_func",
+      "+test=depth_func,writes_off,random_writes_off",
       "+test=stride3",
       "+test=rectangles",
       "+test=random +seed=1",
@@ -62,7 +62,7 @@
       "+test=raster_reset",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=cases +case=tests/cases/directed,tests/cases/raster,tests/cases/random,tests/cases/banks,tests/cases/banks_stalls"
+      "+test=cases +case=tests/cases/directed,tests/cases/raster,tests/cases/random,tests/cases/banks,tests/cases/banks_stalls,tests/cases/writes_off"
     ]
   },
   "spec": "doc/plan.rst",

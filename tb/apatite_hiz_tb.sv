@@ -7,6 +7,7 @@ module apatite_hiz_tb;
   localparam int TILE_LANES = 4;
   localparam int CASE_LINES = 16384;
   localparam int LATENCY_LIMIT = 10;
+  localparam int LATENCY_CYCLES = 6;
   localparam int PROGRESS_LIMIT = 4000;
 
   localparam logic [1:0] KIND_FOOTPRINT = 2'd0;
@@ -30,6 +31,7 @@ module apatite_hiz_tb;
   localparam int OP_DRAIN = 4;
   localparam int OP_SINK = 5;
   localparam int OP_TIMED = 6;
+  localparam int OP_SETTINGS = 7;
 
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
@@ -54,6 +56,7 @@ module apatite_hiz_tb;
     int count;
     packet_t packet;
     bit has_expect;
+    bit stated;
     logic [287:0] expect_word;
     longint accept_offset;
   } item_t;
@@ -140,10 +143,31 @@ module apatite_hiz_tb;
   bit sink_always_ready;
   bit ready_must_hold;
   bit measure_bins;
+  bit latency_exact;
   int sink_mode;
   int gap_percent;
   int gap_max;
   longint cycle_limit;
+
+  // A run may list several tests, separated by commas. Each one after the first starts behind a drain
+  // and a raster reset, with the generator reseeded and its own settings, so it sends the same packets
+  // as in a run of its own.
+  string test_names[$];
+
+  function int settings_word();
+    return (gap_max << 16) | (gap_percent << 8) | (int'(latency_exact) << 3) | (int'(measure_bins) << 2) |
+           (int'(ready_must_hold) << 1) | int'(sink_always_ready);
+  endfunction
+
+  function void apply_settings(int word);
+    sink_always_ready = word[0];
+    ready_must_hold = word[1];
+    measure_bins = word[2];
+    latency_exact = word[3];
+    gap_percent = (word >> 8) & 255;
+    gap_max = (word >> 16) & 255;
+    sink_mode = SINK_ALWAYS;
+  endfunction
 
   // random streams
   longint unsigned generate_state;
@@ -163,6 +187,12 @@ module apatite_hiz_tb;
   function longint unsigned generate_random();
     generate_state = xorshift(generate_state);
     return generate_state;
+  endfunction
+
+  function void seed_generate();
+    generate_state = 64'h9e3779b97f4a7c15 ^ longint'(seed);
+    for (int k = 0; k < 3; k++)
+      void'(generate_random());
   endfunction
 
   function int generate_below(int limit);
@@ -205,11 +235,13 @@ module apatite_hiz_tb;
   logic [127:0] model_record [0:TILE_LANES-1][0:FOOTPRINTS-1];
   bit model_valid [0:TILE_LANES-1][0:FOOTPRINTS-1];
   int model_function;
+  bit model_writes_off;
   logic [15:0] model_clear;
   logic [15:0] model_pending_clear;
 
   function void model_reset();
     model_function = FUNC_LESS;
+    model_writes_off = 0;
     model_clear = 16'hffff;
     model_pending_clear = 16'hffff;
     for (int lane = 0; lane < TILE_LANES; lane++)
@@ -375,8 +407,10 @@ module apatite_hiz_tb;
         record = model_valid[lane][index] ? model_record[lane][index] : {model_clear, model_clear, model_clear, model_clear, 64'd0};
         tile_bound(packet, lane, tmin, tmax);
         merge_tile(record, tmin, tmax, packet.coverage[64*lane +: 64], model_function, merged, survivors);
-        model_record[lane][index] = merged;
-        model_valid[lane][index] = 1;
+        if (!model_writes_off) begin
+          model_record[lane][index] = merged;
+          model_valid[lane][index] = 1;
+        end
         result[64*lane +: 64] = survivors;
       end
     end
@@ -386,6 +420,7 @@ module apatite_hiz_tb;
   // scoreboard
   result_t expected[$];
   longint footprints_accepted;
+  longint footprints_writes_off;
   longint footprints_lost;
   longint results_checked;
   longint packets_accepted;
@@ -424,6 +459,11 @@ module apatite_hiz_tb;
   bit gap_drawn;
   int next_tag;
 
+  // depth writes state as the stimulus leaves it, for the test summaries
+  bit stimulus_writes_off;
+  int built_footprints;
+  int built_writes_off;
+
   function automatic logic [255:0] random_bits256();
     logic [255:0] value;
     for (int k = 0; k < 4; k++)
@@ -437,6 +477,7 @@ module apatite_hiz_tb;
     item.count = count;
     item.packet = '0;
     item.has_expect = 0;
+    item.stated = 0;
     item.expect_word = '0;
     item.accept_offset = -1;
     stimulus.push_back(item);
@@ -448,6 +489,7 @@ module apatite_hiz_tb;
     item.count = 0;
     item.packet = packet;
     item.has_expect = 0;
+    item.stated = 0;
     item.expect_word = '0;
     item.accept_offset = -1;
     stimulus.push_back(item);
@@ -469,10 +511,14 @@ module apatite_hiz_tb;
     packet.dzdx = dzdx;
     packet.dzdy = dzdy;
     next_tag++;
+    built_footprints++;
+    if (stimulus_writes_off)
+      built_writes_off++;
     add_packet(packet);
   endfunction
 
-  // Configuration packets carry random values in every field they do not use.
+  // Configuration packets carry random values in every field they do not use. A DEPTH_FUNC takes
+  // bits 3:0 from value, and add_function keeps bit 3 clear, so the tests that use it write depth.
   function void add_config(logic [1:0] kind, int value);
     packet_t packet;
     logic [255:0] fill;
@@ -486,14 +532,30 @@ module apatite_hiz_tb;
     packet.dzdy = fill[127:96];
     packet.kind = kind;
     if (kind == KIND_DEPTH_FUNC)
-      packet.z0[2:0] = value[2:0];
+      packet.z0[3:0] = value[3:0];
     else if (kind == KIND_CLEAR_DEPTH)
       packet.z0[15:0] = value[15:0];
     add_packet(packet);
   endfunction
 
   function void add_function(int func);
-    add_config(KIND_DEPTH_FUNC, func);
+    add_config(KIND_DEPTH_FUNC, func & 7);
+    stimulus_writes_off = 0;
+  endfunction
+
+  function void add_depth_state(int func, bit writes_off);
+    add_config(KIND_DEPTH_FUNC, (func & 7) | (writes_off ? 8 : 0));
+    stimulus_writes_off = writes_off;
+  endfunction
+
+  // A stated result for the last footprint, checked against the reference model at the transfer
+  function void expect_result(logic [255:0] coverage);
+    item_t item;
+    item = stimulus[stimulus.size() - 1];
+    item.has_expect = 1;
+    item.stated = 1;
+    item.expect_word = {10'd0, item.packet.tag, item.packet.x, item.packet.y, coverage};
+    stimulus[stimulus.size() - 1] = item;
   endfunction
 
   function void add_clear(int code);
@@ -1037,6 +1099,364 @@ module apatite_hiz_tb;
     add_traffic(200, 0);
   endfunction
 
+  // depth writes off
+  int fresh_tile;
+  int stated_results;
+
+  // Walks all 768 tiles before it repeats one
+  function int next_tile();
+    fresh_tile = (fresh_tile + 97) % FOOTPRINTS;
+    return fresh_tile;
+  endfunction
+
+  function void expect_all(bit survives);
+    expect_result(survives ? '1 : '0);
+    stated_results++;
+  endfunction
+
+  // Flat footprint over all four tiles
+  function void add_flat(int tile, real value, bit survives);
+    add_footprint(tile, '1, depth(value), 0, 0);
+    expect_all(survives);
+  endfunction
+
+  function void add_flat_cover(int tile, real value, logic [255:0] coverage);
+    add_footprint(tile, coverage, depth(value), 0, 0);
+    expect_result(coverage);
+    stated_results++;
+  endfunction
+
+  function void start_bin(logic [15:0] clear_code);
+    add_clear(clear_code);
+    add_bin_start();
+  endfunction
+
+  function void build_writes_off();
+    int tile;
+    int start;
+    int tiles[$];
+    int gaps[$];
+    logic [255:0] coverage;
+    sink_always_ready = 1;
+    ready_must_hold = 1;
+    latency_exact = 1;
+    fresh_tile = generate_below(FOOTPRINTS);
+    stated_results = 0;
+
+    // opaque 0.5, transparent 0.3 with writes off, opaque 0.4 passes against the 0.5 in the depth buffer
+    tile = next_tile();
+    add_depth_state(FUNC_LESS, 0);
+    add_flat(tile, 0.5, 1);
+    add_depth_state(FUNC_LESS, 1);
+    add_flat(tile, 0.3, 1);
+    add_depth_state(FUNC_LESS, 0);
+    add_flat(tile, 0.4, 1);
+    add_flat(tile, 0.45, 0);
+
+    // one tile in each order, 0 to 6 idle cycles apart, with the opaque 0.5 just ahead or in its bank
+    start_bin(16'hffff);
+    for (int far = 0; far < 2; far++)
+      for (int gap = 0; gap <= 6; gap++)
+        for (int order = 0; order < 4; order++) begin
+          tile = next_tile();
+          add_depth_state(FUNC_LESS, 0);
+          add_flat(tile, 0.5, 1);
+          add_idle(far ? 12 : 0);
+          case (order)
+            0: begin
+              add_depth_state(FUNC_LESS, 1);
+              add_flat(tile, 0.3, 1);
+              add_idle(gap);
+              add_depth_state(FUNC_LESS, 0);
+              add_flat(tile, 0.4, 1);
+              add_flat(tile, 0.45, 0);
+            end
+            1: begin
+              add_flat(tile, 0.4, 1);
+              add_idle(gap);
+              add_depth_state(FUNC_LESS, 1);
+              add_flat(tile, 0.45, 0);
+              add_flat(tile, 0.3, 1);
+              add_depth_state(FUNC_LESS, 0);
+              add_flat(tile, 0.35, 1);
+              add_flat(tile, 0.38, 0);
+            end
+            2: begin
+              add_depth_state(FUNC_LESS, 1);
+              add_flat(tile, 0.3, 1);
+              add_idle(gap);
+              add_flat(tile, 0.4, 1);
+              add_flat(tile, 0.2, 1);
+              add_depth_state(FUNC_LESS, 0);
+              add_flat(tile, 0.45, 1);
+              add_flat(tile, 0.47, 0);
+            end
+            default: begin
+              // a DEPTH_FUNC that keeps writes off between the two
+              add_depth_state(FUNC_LESS, 1);
+              add_flat(tile, 0.3, 1);
+              add_idle(gap);
+              add_depth_state(FUNC_LEQUAL, 1);
+              add_flat(tile, 0.4, 1);
+              add_depth_state(FUNC_LESS, 0);
+              add_flat(tile, 0.45, 1);
+              add_flat(tile, 0.47, 0);
+            end
+          endcase
+        end
+
+    // DEPTH_FUNC packets back to back with footprints, writes going off and on
+    start_bin(16'hffff);
+    tile = next_tile();
+    add_depth_state(FUNC_LESS, 0);
+    add_flat(tile, 0.5, 1);
+    add_depth_state(FUNC_LESS, 1);
+    add_flat(tile, 0.2, 1);
+    add_depth_state(FUNC_LESS, 0);
+    add_flat(tile, 0.3, 1);
+    add_depth_state(FUNC_LESS, 1);
+    add_flat(tile, 0.25, 1);
+    add_depth_state(FUNC_LESS, 0);
+    add_flat(tile, 0.28, 1);
+    add_flat(tile, 0.29, 0);
+
+    // the function and the write bit change together
+    tile = next_tile();
+    add_depth_state(FUNC_LESS, 0);
+    add_flat(tile, 0.5, 1);
+    add_depth_state(FUNC_ALWAYS, 1);
+    add_flat(tile, 0.9, 1);
+    add_depth_state(FUNC_LESS, 0);
+    add_flat(tile, 0.6, 0);
+    add_depth_state(FUNC_GREATER, 1);
+    add_flat(tile, 0.55, 1);
+    add_flat(tile, 0.45, 0);
+    add_depth_state(FUNC_LESS, 0);
+    add_flat(tile, 0.52, 0);
+    add_flat(tile, 0.45, 1);
+
+    // writes off in some lanes of the footprint only
+    tile = next_tile();
+    add_flat(tile, 0.5, 1);
+    add_depth_state(FUNC_LESS, 1);
+    coverage = '0;
+    coverage[63:0] = '1;
+    add_flat_cover(tile, 0.3, coverage);
+    coverage = '0;
+    coverage[255:192] = '1;
+    coverage[127:64] = 64'h00ff00ff00ff00ff;
+    add_flat_cover(tile, 0.3, coverage);
+    add_depth_state(FUNC_LESS, 0);
+    add_flat(tile, 0.4, 1);
+    add_flat(tile, 0.45, 0);
+
+    // CLEAR_DEPTH and a fabric reset leave writes off
+    tile = next_tile();
+    add_flat(tile, 0.5, 1);
+    add_depth_state(FUNC_LESS, 1);
+    add_clear(16'h1234);
+    add_flat(tile, 0.3, 1);
+    add_clear(16'hffff);
+    add_flat(tile, 0.4, 1);
+    add_item(OP_FABRIC_RESET, 0);
+    add_flat(tile, 0.35, 1);
+    add_idle(10);
+    add_flat(tile, 0.45, 1);
+    add_depth_state(FUNC_LESS, 0);
+    add_flat(tile, 0.46, 1);
+    add_flat(tile, 0.47, 0);
+
+    // random planes and coverage on one tile, toggled in flight
+    for (int round = 0; round < 16; round++) begin
+      tile = next_tile();
+      add_depth_state(generate_below(8), generate_below(2) == 1);
+      for (int k = 0; k < 16; k++) begin
+        if (generate_below(3) == 0)
+          add_depth_state(round < 8 ? FUNC_LESS : generate_below(8), generate_below(2) == 1);
+        add_level_footprint(k % 5 == 4 ? (tile + 1) % FOOTPRINTS : tile, random_level(), random_cover());
+        if (round % 4 == 3 && generate_below(4) == 0)
+          add_idle(generate_below(4));
+      end
+    end
+
+    // a BIN_START 0 to 5 idle cycles ahead of a writes-off footprint, with an older write of the tile
+    // in flight or already in its bank
+    for (int far = 0; far < 2; far++)
+      for (int distance = 0; distance <= 5; distance++) begin
+        tile = next_tile();
+        add_depth_state(FUNC_LESS, 0);
+        add_flat(tile, 0.2, 1);
+        add_idle(far ? 12 : 0);
+        add_depth_state(FUNC_LESS, 1);
+        add_bin_start();
+        add_idle(distance);
+        add_flat(tile, 0.6, 1);
+        add_idle(far ? 8 : 0);
+        add_depth_state(FUNC_LESS, 0);
+        add_flat(tile, 0.7, 1);
+        add_flat(tile, 0.8, 0);
+      end
+
+    // a BIN_START 0 to 5 idle cycles behind a writes-off footprint, which leaves writes off
+    for (int then_on = 0; then_on < 2; then_on++)
+      for (int distance = 0; distance <= 5; distance++) begin
+        tile = next_tile();
+        add_depth_state(FUNC_LESS, 0);
+        add_flat(tile, 0.5, 1);
+        add_depth_state(FUNC_LESS, 1);
+        add_flat(tile, 0.6, 0);
+        add_flat(tile, 0.3, 1);
+        add_idle(distance);
+        add_bin_start();
+        if (then_on) begin
+          add_depth_state(FUNC_LESS, 0);
+          add_flat(tile, 0.7, 1);
+          add_flat(tile, 0.8, 0);
+        end
+        else begin
+          add_flat(tile, 0.7, 1);
+          add_flat(tile, 0.8, 1);
+          add_depth_state(FUNC_LESS, 0);
+          add_flat(tile, 0.9, 1);
+          add_flat(tile, 0.95, 0);
+        end
+      end
+
+    // Writes off over clear tiles whose banks still hold a record of the bin before, so a valid bit
+    // set without a write shows as that old record.
+    gaps = '{0, 1, 2, 3, 4, 5, 6, 8, 10};
+    for (int pass = 0; pass < 2; pass++) begin
+      start_bin(16'hffff);
+      add_depth_state(FUNC_LESS, 0);
+      tiles.delete();
+      foreach (gaps[k]) begin
+        tiles.push_back(next_tile());
+        add_flat(tiles[k], pass == 0 ? 0.1 : 0.9, 1);
+      end
+      add_idle(20);
+      start_bin(pass == 0 ? 16'h8000 : 16'h0000);
+      foreach (gaps[k]) begin
+        if (pass == 0) begin
+          add_depth_state(FUNC_LESS, 1);
+          add_flat(tiles[k], 0.6, 0);
+          add_flat(tiles[k], 0.3, 1);
+          add_idle(gaps[k]);
+          add_depth_state(FUNC_LESS, 0);
+          add_flat(tiles[k], 0.4, 1);
+          add_flat(tiles[k], 0.45, 0);
+        end
+        else begin
+          add_depth_state(FUNC_GREATER, 1);
+          add_flat(tiles[k], 0.0, 0);
+          add_flat(tiles[k], 0.7, 1);
+          add_idle(gaps[k]);
+          add_depth_state(FUNC_GREATER, 0);
+          add_flat(tiles[k], 0.6, 1);
+          add_flat(tiles[k], 0.55, 0);
+        end
+      end
+    end
+
+    // stride 3 with writes off takes no buffer entry, so ras_ready stays high
+    start_bin(16'hffff);
+    add_idle(20);
+    start = generate_below(3);
+    add_depth_state(FUNC_LESS, 1);
+    for (int k = 0; k < 60; k++)
+      add_level_footprint(start + 3 * k, k % 12, '1);
+    add_depth_state(FUNC_LESS, 0);
+    for (int k = 0; k < 60; k += 4) begin
+      add_flat(start + 3 * k, 0.95, 1);
+      add_idle(3);
+    end
+
+    // raster reset: LESS with writes on again, also with the DEPTH_FUNC or footprints still in flight
+    tile = next_tile();
+    add_depth_state(FUNC_GREATER, 1);
+    add_flat(tile, 0.5, 0);
+    add_item(OP_DRAIN, 0);
+    add_item(OP_RASTER_RESET, 0);
+    add_item(OP_DRAIN, 0);
+    stimulus_writes_off = 0;
+    add_flat(tile, 0.5, 1);
+    add_flat(tile, 0.6, 0);
+    tile = next_tile();
+    add_flat(tile, 0.5, 1);
+    add_idle(10);
+    add_flat(tile, 0.6, 0);
+
+    add_item(OP_DRAIN, 0);
+    add_depth_state(FUNC_LESS, 1);
+    add_item(OP_RASTER_RESET, 0);
+    add_item(OP_DRAIN, 0);
+    stimulus_writes_off = 0;
+    tile = next_tile();
+    add_flat(tile, 0.5, 1);
+    add_flat(tile, 0.6, 0);
+
+    add_depth_state(FUNC_LESS, 1);
+    for (int k = 0; k < 6; k++)
+      add_level_footprint(tile, random_level(), '1);
+    add_item(OP_RASTER_RESET, 0);
+    add_item(OP_DRAIN, 0);
+    stimulus_writes_off = 0;
+    add_flat(tile, 0.5, 1);
+    add_flat(tile, 0.6, 0);
+    add_flat(tile, 0.3, 1);
+
+    $display("writes_off: %0d footprints, %0d with depth writes off, %0d stated results", built_footprints,
+             built_writes_off, stated_results);
+  endfunction
+
+  // Random traffic as in the random test, with DEPTH_FUNC packets that set writes off often enough to
+  // hold about a quarter of the footprints under it
+  function void add_mixed_packet(int pool[$]);
+    int pick;
+    int index;
+    int share;
+    pick = generate_below(100);
+    if (pool.size() > 0)
+      index = pool[generate_below(pool.size())];
+    else
+      index = generate_below(FOOTPRINTS);
+    if (pick < 80)
+      add_level_footprint(index, random_level(), random_cover());
+    else if (pick < 89) begin
+      share = 100 * built_writes_off / maximum(built_footprints, 1);
+      add_depth_state(generate_below(8), generate_below(8) < (share < 22 ? 4 : (share > 28 ? 1 : 2)));
+    end
+    else if (pick < 95)
+      add_clear(generate_below(3) == 0 ? generate_below(65536) : (generate_below(2) == 0 ? 16'hffff : 16'h0000));
+    else if (pick < 97)
+      add_bin_start();
+    else
+      add_footprint(index, random_bits256(), 32'(generate_random()), 32'(generate_below(65536) - 32768),
+                    32'(generate_below(65536) - 32768));
+  endfunction
+
+  function void build_random_writes_off();
+    int pool[$];
+    gap_percent = 30;
+    gap_max = 4;
+    add_item(OP_SINK, SINK_RANDOM);
+    for (int phase = 0; phase < 8; phase++) begin
+      pool.delete();
+      if (phase != 7)
+        for (int k = 0; k <= phase % 4; k++)
+          pool.push_back(generate_below(FOOTPRINTS));
+      if (phase == 3)
+        add_item(OP_SINK, SINK_BURSTS);
+      if (phase == 5)
+        add_item(OP_SINK, SINK_ALWAYS);
+      if (phase == 6)
+        add_item(OP_SINK, SINK_RANDOM);
+      for (int k = 0; k < 320; k++)
+        add_mixed_packet(pool);
+    end
+    $display("random_writes_off: %0d footprints, %0d with depth writes off (%0.1f%%)", built_footprints,
+             built_writes_off, 100.0 * real'(built_writes_off) / real'(built_footprints));
+  endfunction
+
   // Case files: packets and expected results from the model's generator
   logic [383:0] case_packets [0:CASE_LINES-1];
   logic [287:0] case_results [0:CASE_LINES-1];
@@ -1097,6 +1517,7 @@ module apatite_hiz_tb;
       item.count = 0;
       item.packet = case_packets[k][375:0];
       item.has_expect = 0;
+      item.stated = 0;
       item.expect_word = '0;
       item.accept_offset = longint'(case_accepts[k][31:0]);
       if (item.packet.kind == KIND_FOOTPRINT) begin
@@ -1131,6 +1552,25 @@ module apatite_hiz_tb;
           load_case(name);
         end
       end
+  endtask
+
+  task automatic build_test(string name);
+    case (name)
+      "workload": build_workload();
+      "same_tile": build_same_tile();
+      "bin_start": build_bin_start();
+      "depth_func": build_depth_func();
+      "stride3": build_stride3();
+      "rectangles": build_rectangles();
+      "random": build_random();
+      "raster_reset": build_raster_reset();
+      "fabric_reset": build_fabric_reset();
+      "both_resets": build_both_resets();
+      "writes_off": build_writes_off();
+      "random_writes_off": build_random_writes_off();
+      "cases": build_cases();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   // cycle counts
@@ -1248,6 +1688,9 @@ module apatite_hiz_tb;
         latency_max = latency;
       if (sink_always_ready && latency > LATENCY_LIMIT)
         fail($sformatf("cycle %0d: tag %0h latency %0d cycles", cycle, expected[0].tag, latency));
+      if (latency_exact && sink_always_ready && latency != LATENCY_CYCLES)
+        fail($sformatf("cycle %0d: tag %0h latency %0d cycles, expected exactly %0d", cycle, expected[0].tag, latency,
+                       LATENCY_CYCLES));
     end
 
     // ras_ready in raster-order runs
@@ -1329,7 +1772,16 @@ module apatite_hiz_tb;
       case (current.packet.kind)
         KIND_FOOTPRINT: begin
           coverage = model_footprint(current.packet);
-          if (current.has_expect) begin
+          if (current.has_expect && current.stated) begin
+            if (current.expect_word[255:0] !== coverage) begin
+              $display("stated    coverage %h", current.expect_word[255:0]);
+              $display("own model coverage %h", coverage);
+              fail($sformatf("cycle %0d: footprint %0d (tag %0h x %0d y %0d, writes %s): stated result and reference model disagree",
+                             cycle, footprints_accepted, current.packet.tag, current.packet.x, current.packet.y,
+                             model_writes_off ? "off" : "on"));
+            end
+          end
+          else if (current.has_expect) begin
             expect_cover = current.expect_word[255:0];
             if (current.expect_word[277:266] !== current.packet.tag || current.expect_word[265:261] !== current.packet.x ||
                 current.expect_word[260:256] !== current.packet.y || expect_cover !== coverage) begin
@@ -1346,6 +1798,8 @@ module apatite_hiz_tb;
           result.accept_cycle = cycle;
           expected.push_back(result);
           footprints_accepted++;
+          if (model_writes_off)
+            footprints_writes_off++;
           if (bin_open) begin
             if (bin_config_pending)
               bin_config_seen = 1;
@@ -1357,6 +1811,7 @@ module apatite_hiz_tb;
         end
         KIND_DEPTH_FUNC: begin
           model_function = int'(current.packet.z0[2:0]);
+          model_writes_off = current.packet.z0[3];
           bin_config_pending = bin_first >= 0;
         end
         KIND_CLEAR_DEPTH: begin
@@ -1422,6 +1877,10 @@ module apatite_hiz_tb;
           if (expected.size() > 0 || raster_resetting || raster_reset_span() || fabric_request || fabric_phase != 0)
             return;
           void'(stimulus.pop_front());
+        end
+        OP_SETTINGS: begin
+          void'(stimulus.pop_front());
+          apply_settings(item.count);
         end
         OP_TIMED: begin
           void'(stimulus.pop_front());
@@ -1556,6 +2015,10 @@ module apatite_hiz_tb;
 
   // main
   initial begin
+    int start;
+    int position;
+    int first_settings;
+    item_t item;
     clk_period = 0.0;
     fab_period = 0.0;
     cycle_limit = 0;
@@ -1582,10 +2045,12 @@ module apatite_hiz_tb;
     sink_always_ready = 0;
     ready_must_hold = 0;
     measure_bins = 0;
+    latency_exact = 0;
     sink_mode = SINK_ALWAYS;
     gap_percent = 0;
     gap_max = 1;
     footprints_accepted = 0;
+    footprints_writes_off = 0;
     footprints_lost = 0;
     results_checked = 0;
     packets_accepted = 0;
@@ -1605,6 +2070,14 @@ module apatite_hiz_tb;
     idle_left = 0;
     gap_drawn = 0;
     next_tag = 0;
+    stimulus_writes_off = 0;
+    built_footprints = 0;
+    built_writes_off = 0;
+    fresh_tile = 0;
+    stated_results = 0;
+    start = 0;
+    position = 0;
+    first_settings = 0;
     prev_hold = 0;
     prev_tag = '0;
     prev_x = '0;
@@ -1647,30 +2120,46 @@ module apatite_hiz_tb;
     if (clk_period <= 0.0)
       fail("bad +period_ns");
     fab_period = 0.9523;
-    generate_state = 64'h9e3779b97f4a7c15 ^ longint'(seed);
+    seed_generate();
     flow_state = 64'hd1b54a32d192ed03 ^ (longint'(seed) << 8);
     fabric_state = 64'h8cb92ba72f3d8dd7 ^ (longint'(seed) << 16);
     for (int k = 0; k < 3; k++) begin
-      void'(generate_random());
       void'(flow_random());
       void'(fabric_random());
     end
 
-    case (test_name)
-      "workload": build_workload();
-      "same_tile": build_same_tile();
-      "bin_start": build_bin_start();
-      "depth_func": build_depth_func();
-      "stride3": build_stride3();
-      "rectangles": build_rectangles();
-      "random": build_random();
-      "raster_reset": build_raster_reset();
-      "fabric_reset": build_fabric_reset();
-      "both_resets": build_both_resets();
-      "cases": build_cases();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    cycle_limit = 60000;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        if (k > start)
+          test_names.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+    if (test_names.size() == 0)
+      fail("no +test=NAME");
+    foreach (test_names[k]) begin
+      if (k > 0) begin
+        apply_settings(32'h10000);
+        seed_generate();
+        add_item(OP_DRAIN, 0);
+        add_item(OP_RASTER_RESET, 0);
+        add_item(OP_DRAIN, 0);
+        position = stimulus.size();
+        add_item(OP_SETTINGS, 0);
+      end
+      stimulus_writes_off = 0;
+      built_footprints = 0;
+      built_writes_off = 0;
+      build_test(test_names[k]);
+      if (k == 0)
+        first_settings = settings_word();
+      else begin
+        item = stimulus[position];
+        item.count = settings_word();
+        stimulus[position] = item;
+      end
+    end
+    apply_settings(first_settings);
+    cycle_limit = 60000 * test_names.size();
     $display("test %s seed %0d: %0d stimulus items, clk %0.4f ns, fab_clk %0.4f ns", test_name, seed, stimulus.size(),
              clk_period, fab_period);
 
@@ -1689,6 +2178,8 @@ module apatite_hiz_tb;
       fail($sformatf("%0d footprints, %0d results, %0d lost in resets", footprints_accepted, results_checked, footprints_lost));
     $display("%0d packets, %0d footprints, %0d results checked, %0d lost in resets", packets_accepted, footprints_accepted,
              results_checked, footprints_lost);
+    if (footprints_writes_off > 0)
+      $display("%0d of %0d footprints with depth writes off", footprints_writes_off, footprints_accepted);
     $display("ras_ready low in %0d cycles outside resets", ready_low_cycles);
     $display("L2: %0d beats delivered, %0d dropped in fabric resets, %0d fabric resets", beats_delivered, beats_dropped,
              fabric_resets_done);
