@@ -40,6 +40,7 @@ module hiz_input
   output logic [31:0]      d_dzdx,
   output logic [31:0]      d_dzdy,
   output logic [2:0]       d_func,
+  output logic             d_write_off,
   output logic [15:0]      d_clear
 );
 
@@ -133,7 +134,8 @@ module hiz_input
   );
 
   always_ff @(posedge func_clk) begin
-    d_func <= reset ? FUNC_LESS : d_z0[2:0];
+    d_func      <= reset ? FUNC_LESS : d_z0[2:0];
+    d_write_off <= reset ? 1'b0 : d_z0[3];
   end
 
   always_ff @(posedge pending_clk) begin

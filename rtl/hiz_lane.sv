@@ -22,6 +22,7 @@ module hiz_lane
   input  logic [7:0]  d_entry,
   input  logic [63:0] d_cover,
   input  logic [2:0]  d_func,
+  input  logic        d_write_off,
   input  logic [15:0] d_clear,
 
   input  logic [15:0] s_tmin,
@@ -95,11 +96,13 @@ module hiz_lane
   end
 
   // stage flags
-  // w_write and w_survivor_enable are copies of w_active that split its
-  // fan-out between the write buffer and the survivor mask.
+  // w_write and w_survivor_enable split the fan-out between the write buffer
+  // and the survivor mask. A footprint with depth writes off leaves W with its
+  // survivors but writes no entry and sets no valid bit, so w_active and
+  // w_write are clear for it.
   logic r_footprint, r_active, r_bin_start;
   logic s_footprint, s_active, s_bin_start;
-  logic m_footprint, m_active;
+  logic m_footprint, m_active, m_write_off;
   logic w_footprint, w_write, w_survivor_enable;
 
   always_ff @(posedge clk) begin
@@ -126,8 +129,8 @@ module hiz_lane
       m_footprint       <= s_footprint;
       m_active          <= s_active;
       w_footprint       <= m_footprint;
-      w_active          <= m_active;
-      w_write           <= m_active;
+      w_active          <= m_active && !m_write_off;
+      w_write           <= m_active && !m_write_off;
       w_survivor_enable <= m_active;
     end
   end
@@ -153,6 +156,7 @@ module hiz_lane
   logic [7:0]  r_entry;
   logic [63:0] r_cover;
   logic [2:0]  r_func;
+  logic        r_write_off;
   logic [15:0] r_clear;
   logic        r_valid_bit;
 
@@ -168,6 +172,7 @@ module hiz_lane
     r_entry     <= d_entry;
     r_cover     <= d_cover;
     r_func      <= d_func;
+    r_write_off <= d_write_off;
     r_clear     <= d_clear;
     r_valid_bit <= d_valid_bit;
   end
@@ -273,6 +278,7 @@ module hiz_lane
   logic               s_clk;
   logic [63:0]        s_cover;
   logic [2:0]         s_func;
+  logic               s_write_off;
   logic               s_bypass;
   logic               s_pick_w;
   logic [ENTRIES-1:0] s_pick_entry;
@@ -291,6 +297,7 @@ module hiz_lane
     s_entry      <= r_entry;
     s_cover      <= r_cover;
     s_func       <= r_func;
+    s_write_off  <= r_write_off;
     s_pick_w     <= pick_w;
     s_pick_entry <= pick_entry;
     s_pick_bank  <= pick_bank;
@@ -298,7 +305,8 @@ module hiz_lane
   end
 
   always_ff @(posedge clk) begin
-    s_bypass <= same_as_m;
+    s_bypass    <= same_as_m;
+    m_write_off <= s_write_off;
   end
 
   // S-stage record select
@@ -329,6 +337,7 @@ module hiz_lane
     .s_tmax      (s_tmax),
     .s_cover     (s_cover),
     .s_func      (s_func),
+    .m_write_off (m_write_off),
     .w_active    (),
     .w_record    (w_record),
     .w_survivors (merge_survivors)

@@ -17,6 +17,7 @@ module hiz_merge
   input  logic [15:0]  s_tmax,
   input  logic [63:0]  s_cover,
   input  logic [2:0]   s_func,
+  input  logic         m_write_off,
   output logic         w_active,
   output logic [127:0] w_record,
   output logic [63:0]  w_survivors
@@ -512,6 +513,10 @@ module hiz_merge
   end
 
   // W stage registers
+  // With depth writes off the footprint passes on the record that it saw, so
+  // that a same-tile follower culls against the depth stage's real contents.
+  // The choice comes last, after the merge, because m_write_off is a register
+  // and the merged record is the loop's late signal.
   always_ff @(posedge clk) begin
     if (reset) begin
       w_active <= 1'b0;
@@ -521,16 +526,16 @@ module hiz_merge
   end
 
   always_ff @(posedge clk) begin
-    w_record[127:112] <= symbol_value(result_low0, low0, low1, m_tmin);
-    w_record[111:96]  <= symbol_value(result_high0, high0, high1, m_tmax);
-    w_record[95:80]   <= symbol_value(result_low1, low0, low1, m_tmin);
-    w_record[79:64]   <= symbol_value(result_high1, high0, high1, m_tmax);
-    w_record[63:0]    <= new_select;
+    w_record[127:112] <= m_write_off ? low0 : symbol_value(result_low0, low0, low1, m_tmin);
+    w_record[111:96]  <= m_write_off ? high0 : symbol_value(result_high0, high0, high1, m_tmax);
+    w_record[95:80]   <= m_write_off ? low1 : symbol_value(result_low1, low0, low1, m_tmin);
+    w_record[79:64]   <= m_write_off ? high1 : symbol_value(result_high1, high0, high1, m_tmax);
+    w_record[63:0]    <= m_write_off ? select : new_select;
     w_survivors       <= survivors;
-    w_from_low0       <= result_low0;
-    w_from_high0      <= result_high0;
-    w_from_low1       <= result_low1;
-    w_from_high1      <= result_high1;
+    w_from_low0       <= m_write_off ? SYMBOL_LAYER0 : result_low0;
+    w_from_high0      <= m_write_off ? SYMBOL_LAYER0 : result_high0;
+    w_from_low1       <= m_write_off ? SYMBOL_LAYER1 : result_low1;
+    w_from_high1      <= m_write_off ? SYMBOL_LAYER1 : result_high1;
   end
 
 endmodule
