@@ -54,6 +54,7 @@ module hiz_lane_bound
   logic [31:0]  d_dzdx;
   logic [31:0]  d_dzdy;
   logic [2:0]   d_func;
+  logic         d_write_off;
   logic [15:0]  d_clear;
   logic [63:0]  w_survivors;
 
@@ -88,6 +89,7 @@ module hiz_lane_bound
     .d_dzdx           (d_dzdx),
     .d_dzdy           (d_dzdy),
     .d_func           (d_func),
+    .d_write_off      (d_write_off),
     .d_clear          (d_clear)
   );
 
@@ -105,6 +107,7 @@ module hiz_lane_bound
     .d_entry          (d_entry),
     .d_cover          (lane_cover),
     .d_func           (d_func),
+    .d_write_off      (d_write_off),
     .d_clear          (d_clear),
     .s_tmin           (s_tmin),
     .s_tmax           (s_tmax),
@@ -205,8 +208,10 @@ module hiz_lane_bound
   // entry from USED_ENTRIES up is ever busy. With lowest-free allocation, a
   // buffer of USED_ENTRIES entries then takes the same entries as a larger
   // one. ahead_ok is the room check one cycle early: the footprint at M
-  // allocates next cycle when its lookup found nothing, and next cycle's busy
-  // set is take | dirty.
+  // allocates next cycle when it writes and its lookup found nothing, and
+  // next cycle's busy set is take | dirty. A footprint with depth writes off
+  // leaves W without a write and takes no room, so it is left out here as
+  // write_allocates leaves it out of room_ok.
   logic bound_ok;
   logic allocation_ok;
   logic room_ok;
@@ -218,7 +223,8 @@ module hiz_lane_bound
     allocation_ok = !write_allocates || (free_slot != '0 && (free_slot & busy) == '0);
     room_ok       = (!write_allocates || busy_count <= USED_ENTRIES - 1)
                  && (busy >> USED_ENTRIES) == '0;
-    ahead_ok      = reset || !u_lane.m_active || u_lane.u_write_buffer.next_write_hit != '0
+    ahead_ok      = reset || !u_lane.m_active || u_lane.m_write_off
+                 || u_lane.u_write_buffer.next_write_hit != '0
                  || $countones(u_lane.u_write_buffer.take | dirty) <= USED_ENTRIES - 1;
   end
 
@@ -263,11 +269,13 @@ module hiz_lane_bound
   // induction needs three steps: a state with too many busy entries can look
   // consistent on its own, and only the accept and the idle D cycle before it
   // rule it out (an accept needs a credit already in the counter, and a cycle
-  // without a bank read lets every bank drain).
+  // without a bank read lets every bank drain). The second cover is a
+  // footprint with depth writes off leaving W.
   always_comb begin
     if (reset_done) begin
       assert (helpers_ok && bound_ok && allocation_ok && room_ok && ahead_ok);
       cover (busy_count == BUSY_LIMIT);
+      cover (u_lane.w_survivor_enable && !u_lane.w_write);
     end
   end
 

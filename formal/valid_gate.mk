@@ -12,8 +12,9 @@ VALID_SOURCES = VALID_PKG_SOURCE=$(abspath rtl/hiz_pkg.sv) VALID_GATE_SOURCE=$(a
 
 .PHONY: prove-valid-gate prove-valid-gate-bad
 
-# The proof checks the enables both ways and the gated array against the
-# ungated one. It and the covers must each end in PASS.
+# The proof checks the enables both ways, that no gate opens for a footprint
+# with depth writes off, and the gated array against the ungated one. It and
+# the covers must each end in PASS.
 prove-valid-gate:
 	@mkdir -p $(VALID_PROVE_DIR)
 	@for task in prove cover; do \
@@ -28,14 +29,17 @@ prove-valid-gate:
 # Bad cases, each made by a sed on a copy of the lane that must change exactly
 # one line. With every enable tied to 1 the gates open without a write, and
 # without the bin start they stay shut on one, and each proof must fail on
-# that side. No test at the ports sees the first.
+# that side. No test at the ports sees the first. With w_active no longer
+# cleared for depth writes off, such a footprint sets its valid bit, and the
+# proof must fail on the closed gate.
 prove-valid-gate-bad:
 	@rm -rf $(VALID_BAD_DIR) && mkdir -p $(VALID_BAD_DIR)
 	@status=0; \
-	for name in tied_open no_bin_start; do \
+	for name in tied_open no_bin_start write_off_sets; do \
 	  case $$name in \
 	    tied_open) change="s/(reset || d_bin_start || group_set)/(1'b1)/"; expect=open_only_on_write ;; \
 	    no_bin_start) change="s/(reset || d_bin_start || group_set)/(reset || group_set)/"; expect=open_on_write ;; \
+	    write_off_sets) change="s/^\( *w_active *<= m_active\) \&\& !m_write_off;/\1;/"; expect=closed_on_write_off ;; \
 	  esac; \
 	  mkdir -p $(VALID_BAD_DIR)/$$name; \
 	  sed "$$change" rtl/hiz_lane.sv > $(VALID_BAD_DIR)/$$name/hiz_lane.sv; \

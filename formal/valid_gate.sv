@@ -45,6 +45,7 @@ module valid_gate
   input  logic [7:0]  d_entry,
   input  logic [63:0] d_cover,
   input  logic [2:0]  d_func,
+  input  logic        d_write_off,
   input  logic [15:0] d_clear,
   input  logic [15:0] s_tmin,
   input  logic [15:0] s_tmax
@@ -66,6 +67,7 @@ module valid_gate
     .d_entry          (d_entry),
     .d_cover          (d_cover),
     .d_func           (d_func),
+    .d_write_off      (d_write_off),
     .d_clear          (d_clear),
     .s_tmin           (s_tmin),
     .s_tmax           (s_tmax),
@@ -96,8 +98,28 @@ module valid_gate
     end
   end
 
+  // footprints with depth writes off, D to W
+  // The flag is taken from the lane's inputs and carried here, not from the
+  // lane's own registers, so a fault in their pipeline shows. Bits 0 to 3 are
+  // R, S, M and W.
+  logic [3:0] write_off_stage;
+  logic       write_off_at_w;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_off_stage <= '0;
+    end else begin
+      write_off_stage <= {write_off_stage[2:0], d_footprint && |d_cover && d_write_off};
+    end
+  end
+
+  assign write_off_at_w = reset_seen && write_off_stage[3];
+
   // properties
   // Scan forces every gate open through its test enable and is left out.
+  // Only the footprint at W sets a valid bit, so while a writes-off one is
+  // there only reset or a bin start may open a gate, in its own tile's group
+  // or any other.
   for (genvar b = 0; b < 3; b++) begin : g_bank
     for (genvar g = 0; g < 8; g++) begin : g_group
       logic enable;
@@ -110,10 +132,17 @@ module valid_gate
         if (!scan_en) begin
           open_on_write: assert (!write || enable);
           open_only_on_write: assert (!enable || write);
+          closed_on_write_off: assert (!write_off_at_w || !enable || clear);
           cover (reset_seen && enable && !clear);
           cover (reset_seen && !enable);
         end
       end
+    end
+  end
+
+  always_comb begin
+    if (!scan_en) begin
+      cover (write_off_at_w && !clear);
     end
   end
 
