@@ -1,7 +1,12 @@
 # Apatite-HiZ
 
+# The final layout is the functional ECO of release 1.3's routed database.
+FLOW_FINISH ?= 0
+HANDOFF_DATABASE ?= functional-ECO
+
 include tools/tools.mk
 include flow/flow.mk
+include flow/function_eco.mk
 include flow/eco.mk
 include formal/formal.mk
 include formal/bound_enable.mk
@@ -45,23 +50,27 @@ bench:
 
 ci: test-model formal bench ci-flow equivalence early check-floorplan
 
-# everything from a clean checkout to GDS, the frozen database and its ECO
-# under the late kit update, each with the whole sign-off and the project's
-# own checks on its final layout; every check runs, any failure fails
+# everything from a clean checkout to GDS: release 1.3's database rebuilt and
+# held to its record, the functional ECO on it, proved equal to the RTL, and
+# the kit update's ECO on that, each ECO with the whole sign-off and the
+# project's own checks on its final layout; every check runs, any failure fails
 .PHONY: signoff release
 SIGNOFF_ECO_CONFIG = signoff/apatite_hiz_eco.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-floorplan check-scan check-reset-x check-slvt check-clocks
 # the hand-off of both databases, read alone and against sign-off, and the reports
 HANDOFF_STEPS = handoff handoff-release handoff-timing handoff-views power-groups power-causes worst-paths
-FINAL_CHECK_VARS = FLOORPLAN_DEF=$(FINAL)/$(DESIGN).def SCAN_NETLIST=$(FINAL)/$(DESIGN).v \
-  SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb
+FINAL_CHECK_VARS = FLOORPLAN_DEF=$(FINAL)/$(DESIGN).def FLOORPLAN_INPUTS=$(FINAL)/$(DESIGN).def FLOORPLAN_START=$(BASE_BUILD) \
+  SCAN_NETLIST=$(FINAL)/$(DESIGN).v SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb
 ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO_BUILD)/checks/check_floorplan.txt \
+  FLOORPLAN_INPUTS=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_START=$(BASE_BUILD) \
   SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SLVT_LAYOUT=$(ECO_FINAL)/$(DESIGN).def CLOCK_DB=$(ECO_BUILD)/6_final.odb \
   CLOCK_LIB_DIR=$(KIT_UPDATE)/lib CHECKS=$(ECO_BUILD)/checks
 
 signoff: flow-final eco
 	@status=0; \
+	$(MAKE) --no-print-directory base-record || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS) || { echo "$$check failed"; status=1; }; \

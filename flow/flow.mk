@@ -10,6 +10,9 @@ PYTHON ?= python3
 
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The RTL that the flow synthesizes: the design's own, or another release's
+# for the database that an ECO starts from.
+FLOW_RTL ?= $(RTL)
 SDC_FUNC = constraints/apatite_hiz_func.sdc
 SDC_SHIFT = constraints/apatite_hiz_shift.sdc
 
@@ -38,14 +41,14 @@ endef
 STAGE_SCRIPTS = flow/setup.tcl $(SDC_FUNC)
 
 # synthesis
-$(STAMPS)/synth.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) FORCE
-	$(call stamp,$(TOP) $(RTL) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR))
+$(STAMPS)/synth.sum: $(FLOW_RTL) tools/synth.tcl $(SDC_FUNC) FORCE
+	$(call stamp,$(TOP) $(FLOW_RTL) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	@echo "stage synth"
 	@rm -rf $(BUILD)/stages
-	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL)" SYNTH_SDC=$(SDC_FUNC) \
+	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(FLOW_RTL)" SYNTH_SDC=$(SDC_FUNC) \
 	  SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 
@@ -123,9 +126,12 @@ $(EQ_DIR)/pass: $(STAMPS)/equivalence.sum
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --setup flow/setup.tcl --lef-dir $(PLATFORM_DIR)/lef
 # The placed layout by default; the sign-off run also checks a final one.
 BAD_CASE = tests/cases/floorplan_bad
+# FLOORPLAN_START is the flow folder whose floorplan the layout must keep.
 FLOORPLAN_DEF ?= $(BUILD)/3_3_place.def
 FLOORPLAN_REPORT ?= $(BUILD)/check_floorplan.txt
-$(FLOORPLAN_REPORT): $(BUILD)/3_3_place.odb $(BUILD)/2_1_floorplan.odb scripts/check_floorplan.py FORCE
+FLOORPLAN_START ?= $(BUILD)
+FLOORPLAN_INPUTS ?= $(BUILD)/3_3_place.odb $(BUILD)/2_1_floorplan.odb
+$(FLOORPLAN_REPORT): $(FLOORPLAN_INPUTS) scripts/check_floorplan.py FORCE
 	@mkdir -p $(dir $@)
 	@$(CHECK_FLOORPLAN) --def $(BAD_CASE)/placed.def --floorplan-def $(BAD_CASE)/placed.def \
 	  --pin-order $(BAD_CASE)/l2_pin_order.tsv > $(dir $@)check_floorplan_bad.txt; \
@@ -134,8 +140,8 @@ $(FLOORPLAN_REPORT): $(BUILD)/3_3_place.odb $(BUILD)/2_1_floorplan.odb scripts/c
 	  for fault in "u_ram (S)" "ras_valid not on the north edge" "same heights" "chain lengths 2 to 4"; do \
 	    grep -qF "$$fault" $(dir $@)check_floorplan_bad.txt || { echo "the bad case passed: $$fault"; exit 1; }; \
 	  done; echo "bad case floorplan_bad refused as it should be"
-	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --floorplan-def $(BUILD)/2_1_floorplan.def \
-	  --pin-order $(BUILD)/l2_pin_order.tsv > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --floorplan-def $(FLOORPLAN_START)/2_1_floorplan.def \
+	  --pin-order $(FLOORPLAN_START)/l2_pin_order.tsv > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
@@ -172,12 +178,17 @@ $(STAMPS)/detail_route.sum: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl 
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route.sum
 	$(call run_stage,detail_route)
 
+# The final layout comes from the finish stage, or, with FLOW_FINISH = 0, from
+# the functional ECO on another folder's final database (flow/function_eco.mk).
+FLOW_FINISH ?= 1
 FINAL = $(BUILD)/final
+ifeq ($(FLOW_FINISH),1)
 $(STAMPS)/finish.sum: $(BUILD)/5_2_detail_route.odb flow/finish.tcl $(SCENE_SCRIPTS) FORCE
 	$(call stamp,$(PLACE))
 $(FINAL)/$(DESIGN).def: $(STAMPS)/finish.sum
 	@mkdir -p $(FINAL)
 	$(call run_stage,finish)
+endif
 
 # The GDS merge reads the platform's layer map and cell layouts.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -210,6 +221,7 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 2
 HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_THREADS=$(HANDOFF_THREADS)
 RUN ?= unnamed
+HANDOFF_DATABASE ?= frozen
 ECO_RUN ?= $(RUN)
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -dirty)
 
@@ -241,7 +253,9 @@ define handoff_views
 	@grep -h -e 'original constraints' -e ' early ' $(4)/handoff_resolve_*.log
 endef
 
+ifeq ($(FLOW_FINISH),1)
 $(BUILD)/l2_pin_order.tsv: $(BUILD)/2_1_floorplan.odb ;
+endif
 
 # The reference registers come from sign-off's resolved SDC of each mode and
 # corner, so the hand-off of a database follows its sign-off run. The table is
@@ -266,7 +280,7 @@ $(BUILD)/handoff.tsv: $(STAMPS)/handoff.sum
 	@rm -rf $@ $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(BUILD)/l2_pin_order.tsv $(HANDOFF)/
-	$(call handoff_views,$(HANDOFF_ENV),$(BUILD),$(HANDOFF),$(LOGS),frozen,$(RUN),$(BUILD)/handoff_references.tsv)
+	$(call handoff_views,$(HANDOFF_ENV),$(BUILD),$(HANDOFF),$(LOGS),$(HANDOFF_DATABASE),$(RUN),$(BUILD)/handoff_references.tsv)
 	@{ printf 'view\tbytes\n'; cd $(HANDOFF) && stat --printf '%n\t%s\n' *; } > $@.new
 	@mv $@.new $@
 	@cat $@

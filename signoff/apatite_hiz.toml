@@ -1,10 +1,29 @@
+# Apatite-HiZ: the functional ECO of release 1.3's routed database
 include = "signoff/apatite_hiz.limits.toml"
 design = "design.json"
 
+# synth: the design's RTL synthesized, whose changed cones the ECO took in
 [files]
 synth = "build/apatite_hiz/synth.v"
 def = "build/apatite_hiz/final/apatite_hiz.def"
 gds = "build/apatite_hiz/final/apatite_hiz.gds"
+
+# The ECO adds registers and gates and removes the old cones. Ports, pins and
+# outline stay those of release 1.3, and so does every clock tree cell; the
+# new registers hang on existing gate and leaf nets.
+[frozen]
+start = "build/apatite_hiz_base/final/apatite_hiz.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_input.d_write_off$_DFF_P_", "g_lane*.u_lane.r_write_off$_DFF_P_", "g_lane*.u_lane.s_write_off$_DFF_P_", "g_lane*.u_lane.m_write_off$_DFF_P_"]
+reason = "depth writes off is taken into release 1.3's routed layout as a functional ECO, which keeps the block's edges and clock trees; the thirteen new registers are new sinks of existing gates and leaves"
+
+# The patch has 599 cells: 568 gates that select the change into the changed
+# registers, 13 registers and 18 others. Repair then buffers the four select
+# nets (142 loads each) and the new paths; 1,140 cells were added in all on
+# the first trial, and the bound leaves a third more.
+[[goal]]
+figure = "cells_added"
+max = 1500
 
 # scan pins carry no data in functional mode
 [[timing.port]]

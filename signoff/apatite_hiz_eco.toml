@@ -2,13 +2,13 @@
 include = "signoff/apatite_hiz.limits.toml"
 design = "design.json"
 
-# start: the frozen build; eco: the ECO's build; kit: the release's views
+# start: the functional ECO's build; eco: the kit ECO's build; kit: the release's views
 [vars]
 start = "build/apatite_hiz"
 eco = "build/apatite_hiz_eco"
 kit = "build/kit_update"
 
-# The RTL did not change, so the frozen synthesis netlist stands.
+# The kit update changes no function, so the functional ECO's synthesis netlist stands.
 [files]
 synth = "$start/synth.v"
 def = "$eco/final/apatite_hiz.def"
