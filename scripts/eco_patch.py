@@ -318,7 +318,7 @@ def main():
                           f"A={levels[(output, 1)]} Y={levels[(output, 0)]}\n")
             on = levels[(output, 0 if active else 1)]
             off = levels[(output, 1 if active else 0)]
-            result = f"eco_choice_{count}"
+            result = f"eco_net_choice_{count}"
             old = database_name(old_net)
             if kind == "one":
                 out.write(f"cell\teco_choice_{count}\tOR2x2_ASAP7_75t_R\tA={on} B={old} Y={result}\n")
