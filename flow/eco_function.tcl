@@ -442,6 +442,46 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
+
+# scan enable tree
+# Case analysis holds scan_en in both modes, so repair leaves its tree alone,
+# while sign-off judges the tree's slew as if it switched. The new registers
+# load some of its leaf nets: in a first trial two clock-gate SE pins of the
+# L2 stages reached 333 ps against 320. As in the kit update's ECO, a tree
+# buffer whose loads see more than 90% of the limit is sized up.
+unset_case_analysis [get_ports scan_en]
+set slew_target 288.0
+set larger [dict create BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+              BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R]
+proc tree_load_slew {inst} {
+  set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach inst [get_cells {scan_en_tree_* scan_en_root}] {
+    set master [get_property $inst ref_name]
+    if {[tree_load_slew $inst] <= $slew_target || ![dict exists $larger $master]} continue
+    unset_dont_touch $inst
+    replace_cell $inst [dict get $larger $master]
+    set_dont_touch $inst
+    incr changed
+  }
+  incr upsized $changed
+  if {!$changed} break
+}
+set worst_tree 0.0
+foreach inst [get_cells {scan_en_tree_* scan_en_root}] {
+  set worst_tree [expr {max($worst_tree, [tree_load_slew $inst])}]
+}
+puts [format "scan enable tree: %d buffers sized up, worst load slew %.1f ps" $upsized $worst_tree]
+set_case_analysis 0 [get_ports scan_en]
+
 connect_supplies
 legalize_changed $patched_cells
 route_changed $patched_cells
