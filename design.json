@@ -54,7 +54,7 @@
       "+test=workload",
       "+test=same_tile",
       "+test=bin_start",
-      "+test=depth_func,writes_off,random_writes_off",
+      "+test=depth_func,writes_off,random_writes_off,fold_edges",
       "+test=stride3",
       "+test=rectangles",
       "+test=random +seed=1",

@@ -1060,7 +1060,14 @@ It has these runs.
        included
    * - depth_func
      - every depth function and clear depth change, with clear depth 1.0 and
-       triangles just in front of it
+       triangles just in front of it. The same run then drives writes_off
+       (each order of writes on and off on one tile 0 to 6 cycles apart, the
+       field changing in flight, bin starts 0 to 5 cycles ahead and behind,
+       clear tiles whose bank still holds an old record, the raster reset,
+       with exact latency and ``ras_ready`` held high), random_writes_off
+       (random traffic on few tiles, about a quarter of the footprints with
+       writes off) and fold_edges (fold choices at ties and one code either
+       side, and every function at equal endpoints, back to back and apart)
    * - stride3
      - footprints on one bank every cycle, ``ras_ready`` falling and rising,
        results in order
@@ -1080,8 +1087,9 @@ It has these runs.
      - both resets at minimum length, together and offset, in each cycle of a
        ``ras_*`` transfer and of an L2 beat's passage
    * - cases
-     - the case files (directed, raster, random, and two with heavy bank
-       conflicts, one of them with a stalling sink), each result checked
+     - the case files (directed, raster, random, two with heavy bank
+       conflicts, one of them with a stalling sink, and writes_off, 27% of
+       its footprints with writes off), each result checked
        against the file and the bench's own model, and each packet's
        acceptance cycle checked exactly against the file
    * - cases
@@ -1095,8 +1103,9 @@ Sign-off
 --------
 
 Sign-off is the installed ``signoff`` command. ``signoff/apatite_hiz.toml``
-configures the frozen database and ``signoff/apatite_hiz_eco.toml`` the kit
-update ECO, with its ``[frozen]`` table. Both include the specification's
+configures the functional ECO of release 1.4 on release 1.3's database and
+``signoff/apatite_hiz_eco.toml`` the kit update ECO on that, each with its
+``[frozen]`` table. Both include the specification's
 limits in ``signoff/apatite_hiz.limits.toml``, and the outline joins those
 limits at the RTL freeze. The project's own scripts cover what the command
 does not measure: utilization and the floorplan targets, the SLVT share (at

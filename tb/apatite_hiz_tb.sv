@@ -1457,6 +1457,141 @@ module apatite_hiz_tb;
              built_writes_off, 100.0 * real'(built_writes_off) / real'(built_footprints));
   endfunction
 
+  // fold choice and compare edges
+  localparam logic [63:0] LEFT_HALF = 64'h0f0f0f0f0f0f0f0f;
+  localparam logic [63:0] UPPER_HALF = 64'h00000000ffffffff;
+
+  // A footprint that covers mask in one lane only, where its tile has the code range [low, high]. The
+  // plane rises along x in whole steps, so low must be below high and neither may be 0 or 0xFFFF.
+  function void add_lane_range(int index, int lane, logic [63:0] mask, int low, int high);
+    longint z_low;
+    longint z_high;
+    longint step;
+    longint origin_x;
+    logic [255:0] coverage;
+    z_low = (longint'(low) * ONE + 65534) / 65535;
+    z_high = (longint'(high) * ONE) / 65535;
+    step = (z_high - z_low) / 7;
+    origin_x = longint'(16 * (index % 32) + 8 * (lane % 2));
+    coverage = '0;
+    coverage[64*lane +: 64] = mask;
+    add_footprint(index, coverage, 32'(z_low - step * origin_x), 32'(step), 0);
+  endfunction
+
+  function void expect_lane(int lane, logic [63:0] mask);
+    logic [255:0] coverage;
+    coverage = '0;
+    coverage[64*lane +: 64] = mask;
+    expect_result(coverage);
+    stated_results++;
+  endfunction
+
+  // Layer 0 over the whole tile, then layer 1 on its left half, both under ALWAYS
+  function void add_two_layers(int index, int lane, int low0, int high0, int low1, int high1, int gap);
+    add_function(FUNC_ALWAYS);
+    add_lane_range(index, lane, '1, low0, high0);
+    expect_lane(lane, '1);
+    add_idle(gap);
+    add_lane_range(index, lane, LEFT_HALF, low1, high1);
+    expect_lane(lane, LEFT_HALF);
+    add_idle(gap);
+  endfunction
+
+  function void build_fold_edges();
+    int tile;
+    logic [63:0] group;
+    logic [63:0] groups [3];
+    int fold_low [4];
+    int fold_high [4];
+    bit joins_layer1 [4];
+    int edge_function [12];
+    int edge_low [12];
+    bit edge_survives [12];
+    sink_always_ready = 1;
+    fresh_tile = generate_below(FOOTPRINTS);
+    stated_results = 0;
+    start_bin(16'hffff);
+
+    // new samples in layer 0 only, in layer 1 only, in both
+    groups = '{UPPER_HALF & ~LEFT_HALF, UPPER_HALF & LEFT_HALF, UPPER_HALF};
+
+    // Layers [1000, 1100] and [8000, 8100] and a new group between them. w0n - w1n is 0 (the tie goes
+    // to w0n), 1 with w1n even, -1, and 1 with w1n odd. A LESS footprint at 6000 then passes exactly
+    // the samples of layer 1.
+    fold_low = '{16'h4800, 16'h4800, 16'h4800, 16'h4801};
+    fold_high = '{16'h4900, 16'h4901, 16'h48ff, 16'h4900};
+    joins_layer1 = '{0, 1, 0, 1};
+    for (int lane = 0; lane < TILE_LANES; lane++)
+      for (int gap = 0; gap <= 9; gap += 9)
+        for (int k = 0; k < 4; k++)
+          for (int way = 0; way < 3; way++) begin
+            tile = next_tile();
+            group = groups[way];
+            add_two_layers(tile, lane, 16'h1000, 16'h1100, 16'h8000, 16'h8100, gap);
+            add_lane_range(tile, lane, group, fold_low[k], fold_high[k]);
+            expect_lane(lane, group);
+            add_idle(gap);
+            add_function(FUNC_LESS);
+            add_lane_range(tile, lane, '1, 16'h6000, 16'h6001);
+            expect_lane(lane, joins_layer1[k] ? (LEFT_HALF | group) : (LEFT_HALF & ~group));
+          end
+
+    // Layers [1000, 1100] and [1200, 1300] and a group below both: w01 ties with w0n and wins
+    for (int lane = 0; lane < TILE_LANES; lane++)
+      for (int gap = 0; gap <= 9; gap += 9)
+        for (int way = 0; way < 3; way++) begin
+          tile = next_tile();
+          group = groups[way];
+          add_two_layers(tile, lane, 16'h1000, 16'h1100, 16'h1200, 16'h1300, gap);
+          add_lane_range(tile, lane, group, 16'h0e00, 16'h0f00);
+          expect_lane(lane, group);
+          add_idle(gap);
+          add_function(FUNC_LESS);
+          add_lane_range(tile, lane, '1, 16'h1180, 16'h1181);
+          expect_lane(lane, ~group);
+        end
+
+    // GREATER above layer 1 and inside layer 0: where layer 1 and the group fold, their high is
+    // layer 0's 8000, and a LESS footprint at 9000 is culled everywhere
+    for (int lane = 0; lane < TILE_LANES; lane++)
+      for (int gap = 0; gap <= 9; gap += 9)
+        for (int way = 0; way < 3; way++) begin
+          tile = next_tile();
+          group = groups[way];
+          add_two_layers(tile, lane, 16'h1000, 16'h8000, 16'h3000, 16'h3800, gap);
+          add_function(FUNC_GREATER);
+          add_lane_range(tile, lane, group, 16'h3f00, 16'h4000);
+          expect_lane(lane, group);
+          add_idle(gap);
+          add_function(FUNC_LESS);
+          add_lane_range(tile, lane, '1, 16'h9000, 16'h9001);
+          expect_lane(lane, '0);
+        end
+
+    // Equal endpoints against layer 0 [5000, 6000], each footprint repeated right behind
+    edge_function = '{FUNC_LESS, FUNC_LESS, FUNC_LEQUAL, FUNC_LEQUAL, FUNC_GREATER, FUNC_GREATER, FUNC_GEQUAL,
+                      FUNC_GEQUAL, FUNC_EQUAL, FUNC_EQUAL, FUNC_EQUAL, FUNC_EQUAL};
+    edge_low = '{16'h6000, 16'h5fff, 16'h6000, 16'h6001, 16'h4fff, 16'h5000, 16'h4fff, 16'h4ffe, 16'h6001, 16'h6000,
+                 16'h4fff, 16'h4ffe};
+    edge_survives = '{0, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 0};
+    for (int lane = 0; lane < TILE_LANES; lane++)
+      for (int gap = 0; gap <= 9; gap += 9)
+        for (int k = 0; k < 12; k++) begin
+          tile = next_tile();
+          add_function(FUNC_ALWAYS);
+          add_lane_range(tile, lane, '1, 16'h5000, 16'h6000);
+          expect_lane(lane, '1);
+          add_idle(gap);
+          add_function(edge_function[k]);
+          for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+            add_lane_range(tile, lane, '1, edge_low[k], edge_low[k] + 1);
+            expect_lane(lane, {64{edge_survives[k]}});
+          end
+        end
+
+    $display("fold_edges: %0d footprints, %0d stated results", built_footprints, stated_results);
+  endfunction
+
   // Case files: packets and expected results from the model's generator
   logic [383:0] case_packets [0:CASE_LINES-1];
   logic [287:0] case_results [0:CASE_LINES-1];
@@ -1568,6 +1703,7 @@ module apatite_hiz_tb;
       "both_resets": build_both_resets();
       "writes_off": build_writes_off();
       "random_writes_off": build_random_writes_off();
+      "fold_edges": build_fold_edges();
       "cases": build_cases();
       default: fail($sformatf("unknown test %s", name));
     endcase
