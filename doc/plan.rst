@@ -1140,6 +1140,19 @@ Both databases were frozen again at commit fae8154, which builds them with
 that RTL and sizes the scan enable tree in the ECO where the late release's
 slower cells need it (runs r8 and e5).
 
+Release 1.4 changes the RTL for depth writes off (design review row 21) and
+takes the change into release 1.3's routed layout as a functional ECO, since
+a top holds that release's views and placement. ``make base`` rebuilds
+release 1.3's database from its RTL, read from the repository's history at
+commit fddaae5, with the unchanged flow, and ``make base-record`` holds it to
+release 1.3's flow figures. The new RTL is synthesized beside it, and the ECO
+gives each of the 568 registers whose next state changed one gate that
+selects the change in under the lane's ``m_write_off``, adds the 13 new
+registers on existing clock gate and leaf nets and in the scan chains, and
+repairs and routes what it touched (runs f2 and f3). The merge loop keeps
+its cells and gains that one gate. ``make equivalence-eco`` proves the ECO's
+netlist equal to the RTL.
+
 First synthesis
 ---------------
 
