@@ -59,7 +59,7 @@ SIGNOFF_ECO_CONFIG = signoff/apatite_hiz_eco.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-floorplan check-scan check-reset-x check-slvt check-clocks
 # the hand-off of both databases, read alone and against sign-off, and the reports
-HANDOFF_STEPS = handoff handoff-release handoff-timing handoff-views power-groups power-causes worst-paths
+HANDOFF_STEPS = handoff handoff-release handoff-timing handoff-views power-groups power-causes worst-paths merge-loop
 FINAL_CHECK_VARS = FLOORPLAN_DEF=$(FINAL)/$(DESIGN).def FLOORPLAN_INPUTS=$(FINAL)/$(DESIGN).def FLOORPLAN_START=$(BASE_BUILD) \
   SCAN_NETLIST=$(FINAL)/$(DESIGN).v SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb
 ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO_BUILD)/checks/check_floorplan.txt \
