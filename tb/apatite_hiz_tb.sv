@@ -1820,7 +1820,8 @@ module apatite_hiz_tb;
     if (res_valid === 1'b1 && expected.size() > 0 && !head_seen && !raster_reset_span()) begin
       head_seen = 1;
       latency = int'(cycle - expected[0].accept_cycle);
-      if (latency > latency_max)
+      // A run of several tests reports only what its always-ready tests measured.
+      if (sink_always_ready && latency > latency_max)
         latency_max = latency;
       if (sink_always_ready && latency > LATENCY_LIMIT)
         fail($sformatf("cycle %0d: tag %0h latency %0d cycles", cycle, expected[0].tag, latency));
