@@ -11,15 +11,92 @@ against the block's insertion delay. The ports and their behaviour are
 specified in the interface document (Apatite-HiZ interface), and the reasons
 for the floorplan and the budgets are given in the plan (Apatite-HiZ).
 
-Each figure below names the database and run it comes from. Release 1.3
-is commit fddaae5. Its frozen database is the layout of the RTL freeze of
-commit fae8154 on the installed kit, signed off in run r9. The ECO database
-is the same layout taken through the late kit update, signed off in run e6.
-Both were built by ``make signoff`` from a clean checkout, which then wrote
-the views of both (``make handoff``, after sign-off, since the hand-off
-takes its reference registers from it). Release 1.2's figures (runs r5 and
-e2) are kept where this release did not measure again. The outline, pins
-and L2 pin order are release 1.2's.
+Each figure below names the database and run it comes from. Release 1.4
+is release 1.3's routed layout with depth writes off taken in by a
+functional ECO (the functional-ECO database, run r11), and that layout
+taken through the late kit update (the kit ECO database, run e8). Both were
+built by ``make signoff`` from a clean checkout of commit 8b7d9b8, which then
+wrote the views of both (``make handoff``, after sign-off, since the
+hand-off takes its reference registers from it). Figures of release 1.3
+(runs r9 and e6, whose frozen and ECO databases these two replace) and of
+release 1.2 (runs r5 and e2) are kept where they still hold and this release
+did not measure again; the ECOs kept the clock trees, so the clock figures
+moved by less than 1 ps. The outline, pins and L2 pin order are release
+1.2's.
+
+Changes in release 1.4
+======================
+
+For the top, three things changed.
+
+- The DEPTH_FUNC packet's ``ras_z0[3]`` now sets depth writes off (interface
+  specification, Packets and Configuration state). Software that sends 0
+  there sees release 1.3's behaviour. Before this release the bit was
+  ignored, so a driver that fills unused bits must clear it.
+- The port timing moved within the budgets, because the ECO routed again
+  the nets that it touched and its hold repair buffered every input path
+  that the extracted wires left under the flow's 10 ps margin. The table
+  gives, for each port group, the largest move of the block's own setup and
+  hold slack at any mode and corner, from ``make handoff-views`` (columns
+  block setup and hold) of release 1.3 against release 1.4. Every slack
+  stays positive, and the budgets of the SDCs are unchanged.
+- The scan chains hold 13 more flops and invert differently (see Scan).
+
+.. list-table:: Port timing, release 1.4 less release 1.3 (ps; worst move and where)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Group
+     - Functional ECO, setup
+     - Functional ECO, hold
+     - Kit ECO, setup
+     - Kit ECO, hold
+   * - ``ras_*`` in
+     - -1.3 (shift SS)
+     - +9.0 (func SS)
+     - -1.3 (func FF)
+     - -2.5 (func TT)
+   * - ``ras_ready``
+     - -7.8 (func TT)
+     - -6.8 (func TT)
+     - +12.0 (func TT)
+     - +12.6 (func TT)
+   * - ``res_ready``
+     - +0.9
+     - +0.8
+     - -10.8 (shift SS)
+     - +10.8 (func SS)
+   * - ``res_*`` out
+     - -10.0 (func TT)
+     - +7.8 (func FF)
+     - +15.1 (func TT)
+     - -9.5 (func TT)
+   * - ``l2_in_*``
+     - -0.4
+     - +19.8 (func SS)
+     - +1.1
+     - +2.2 (func FF)
+   * - ``l2_out_*``
+     - -6.5 (func FF)
+     - +4.0 (func TT)
+     - -13.9 (shift FF)
+     - -13.5 (shift FF)
+   * - ``scan_in``
+     - -3.6 (shift SS)
+     - +27.1 (func SS)
+     - -1.0
+     - -3.4 (func FF)
+   * - ``scan_out``
+     - -4.2 (shift SS)
+     - +7.1 (func FF)
+     - +35.8 (shift SS)
+     - -9.5 (func TT)
+
+A top that timed release 1.3's views with margins to spare needs nothing
+new; one that closed hold at a port group within the moves above should time
+again with this release's views. The views of the functional-ECO database
+replace the frozen ones of release 1.3, and those of the kit ECO database
+the ECO ones.
 
 Outline and pins
 ================
@@ -340,7 +417,7 @@ raster side alone (Apatite-HiZ interface, section Resets).
 Scan
 ====
 
-Full scan covers all 16,382 flops in 16 chains. Chain k runs from
+Full scan covers all 16,395 flops in 16 chains. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``.
 
 .. list-table:: Scan ports
@@ -363,16 +440,19 @@ Full scan covers all 16,382 flops in 16 chains. Chain k runs from
 
 In shift mode the tester drives one 100 MHz scan clock into ``clk`` and
 ``fab_clk`` and has 3.0 ns on each port from the mean scan clock arrival.
-Chains 0 to 13 hold 1,024 flops and chains 14 and 15 hold 1,023, so a load
-takes 1,024 shifts, about 10.2 us. Chains 10, 14 and 15 invert, so a bit
-comes out of them as the complement of the bit shifted in (release 1.2 had
-two inverting chains, 14 and 15; layout repair decides the count, so a
-tester takes it from ``build/apatite_hiz/scan_chains.tsv`` and the scan
-shift report of the release it uses). Chain 0 and the head of
+Chains 4 to 13 and 15 hold 1,025 flops and the others 1,024, so a load
+takes 1,025 shifts, about 10.3 us. Chains 4 to 9, 11 to 13 and 15 invert, so
+a bit comes out of them as the complement of the bit shifted in (release 1.3
+had chains 10, 14 and 15 inverting; each flop of the functional ECO joined a
+chain and turned its polarity, since the scan flop has only an inverted
+output). A tester takes the count from the scan shift report of the release
+it uses. Chain 0 and the head of
 chain 1 hold the 1,108 fabric flops, and the one lockup latch
 (``scan_lockup_1``) sits in chain 1 where it passes from the fabric flops to
 the raster flops. These figures come from the scan shift simulation of both
-final netlists (runs r9 and e6).
+final netlists (runs r11 and e8). The 13 flops of release 1.4 sit after the
+nearest flop of the chain that took them, so a chain's order is release
+1.3's with one flop inserted (two in chain 15).
 
 The RTL has no chains. The flow stitches them after the first global
 placement, and orders each chain again after the tree, leaf
@@ -417,48 +497,52 @@ straps, and a top grid with M9 straps at the same pitch and offsets runs
 straight into them.
 
 The static drop inside the block, with ideal supplies on its M9 straps, is
-at most 0.95% (6.6 mV) in the frozen database (run r9) and 0.96% (6.8 mV) in
-the ECO database (run e6). The limit of 2.5% of the supply covers the whole
+at most 0.95% (6.6 mV) in the functional-ECO database (run r11) and 0.96%
+(6.8 mV) in the kit ECO database (run e8). The limit of 2.5% of the supply covers the whole
 path from the top's supply to the cells and is shared between the levels, so
 the top's grid may lose at most about 1.5% (about 10.8 mV) up to the block's
 straps.
 
-Sign-off gives 87.7 mW (frozen) and 88.1 mW (ECO) at TT on the bench
-workload (runs r9 and e6; release 1.2 gave 91.7 and 92.1 mW). It counts each bank at its own Liberty power (2.50 mW, nearly all
+Sign-off gives 87.8 mW (functional ECO) and 88.2 mW (kit ECO) at TT on the
+bench workload (runs r11 and e8; release 1.3 gave 87.7 and 88.1 mW, release
+1.2 91.7 and 92.1 mW). It counts each bank at its own Liberty power (2.50 mW, nearly all
 of it the clock pin's energy on each edge) and adds the specification's
 3 mW for each SRAM on top, so the banks count 66.0 mW. The standard cells
-take 21.7 mW (frozen) and 22.1 mW (ECO), and a top that budgets the banks at
-3 mW each should take the block at 57.7 and 58.1 mW. The drop above is
+take 21.8 mW (functional ECO) and 22.2 mW (kit ECO), and a top that budgets
+the banks at 3 mW each should take the block at 57.8 and 58.2 mW. The drop above is
 therefore taken at about 30 mW more load than the specification asks.
 
-.. list-table:: Workload power by group, mW (``make power-groups``, runs r9 and e6)
+.. list-table:: Workload power by group, mW (``make power-groups``, runs r11 and e8)
    :header-rows: 1
    :widths: 46 18 18
 
    * - Group
-     - Frozen
-     - ECO
+     - Functional ECO
+     - Kit ECO
    * - clock tree buffers and clock gates
-     - 6.09
-     - 6.15
+     - 6.11
+     - 6.16
    * - registers, their clock pins included
-     - 8.62
-     - 8.67
+     - 8.64
+     - 8.68
    * - combinational logic
-     - 2.64
+     - 2.65
      - 2.79
    * - hold buffers
-     - 0.32
      - 0.36
+     - 0.37
    * - repair and port buffers
-     - 3.99
+     - 3.98
      - 4.13
+   * - ECO gates and other flow cells
+     - 0.01
+     - 0.01
    * - leakage of all standard cells
      - 0.05
      - 0.05
    * - standard cells
-     - 21.71
-     - 22.13
+     - 21.80
+     - 22.19
    * - banks, own Liberty power
      - 30.00
      - 30.00
@@ -469,15 +553,16 @@ therefore taken at about 30 mW more load than the specification asks.
 Views
 =====
 
-The views come from two databases. The frozen database is the signed-off
-layout on the installed kit, and ``make handoff`` writes its views to
-``build/apatite_hiz/handoff/``. The ECO database takes the late kit update
-(plan, section Late kit update), and its views go to
+The views come from two databases. The functional-ECO database is the
+signed-off layout on the installed kit, and ``make handoff`` writes its views
+to ``build/apatite_hiz/handoff/``. The kit ECO database takes the late kit
+update (plan, section Late kit update) on top of it, and its views go to
 ``build/apatite_hiz_eco/handoff/``, with the Liberty and SPEF timed and
-extracted with the update's Liberty and RC rules. The ECO keeps the outline,
-the pins, the L2 pin order and the clock trees of the frozen database, so its
-abstract and pin order agree with the frozen ones (``make handoff`` compares
-them), while its netlist, GDS, Liberty and SPEF differ. A top that uses the update's libraries takes the ECO views.
+extracted with the update's Liberty and RC rules. Both ECOs keep the outline,
+the pins, the L2 pin order and the clock trees, so the two abstracts and pin
+orders agree with each other and with release 1.2's record (``make handoff``
+and ``make handoff-release`` compare them), while netlist, GDS, Liberty and
+SPEF differ. A top that uses the update's libraries takes the kit ECO views.
 
 .. list-table:: Hand-off views
    :header-rows: 1

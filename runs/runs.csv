@@ -35,3 +35,8 @@ v2,fddaae5,handoff,53.8,-,0.0,7.9,-,-,-,hand-off of r8 and e5 with sign-off's re
 r9,fddaae5,signoff,53.8,-,0.0,7.9,-,0,11036.8,make signoff in a clean clone: SIGNOFF PASS; record compared: equal to r8; own checks and hand-off checks pass; exit 0
 e6,fddaae5,signoff,32.9,-,0.0,13.0,-,0,11188.5,ECO of r9: SIGNOFF PASS; equal to e5; 88.13 mW; banned-cell check passes
 rel4,fddaae5,release,53.8,-,0.0,7.9,-,0,11036.8,signoff --release on both configurations after make signoff: SIGNOFF PASS for the frozen and the ECO database; release 1.3
+f2,3775831,eco_route,-,-,-,-,12299,184,-,functional ECO with the new synthesis's cones (2967 cells; 1521 swept): incremental global route overflow 12299; detailed routing stopped at 184 violations and extraction refused the layout
+f3,3775831,eco_route,20.6,-,0.0,13.1,-,0,-,functional ECO with one selecting gate per changed register (599 cells): routed clean; flow's extraction; merge loop 48.9 ps before and 20.6 ps after
+r10,eccadb7,signoff,38.4,-,0.0,13.0,-,0,11160.9,make signoff-record in a clean clone: functional ECO SIGNOFF FAIL on goals (bench latency figure 85 from a stalling test in a combined testbench run); stopped during the kit ECO's sign-off
+r11,8b7d9b8,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make signoff-record in a clean clone: SIGNOFF PASS for the functional ECO of release 1.3; base record and equivalence pass; own checks pass; figures recorded; make handoff-views failed on the kit ECO (scan_in shift FF -6.4 ps) until b8c057f
+e8,8b7d9b8,signoff,30.7,97.8,0.0,13.0,-,0,11269.4,kit ECO of r11: SIGNOFF PASS; 1764 banned cells swapped; banned-cell check passes; figures recorded

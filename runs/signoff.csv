@@ -1,31 +1,31 @@
 name,figure,value
 apatite_hiz,bench_latency_cycles,6
 apatite_hiz,bench_samples_per_cycle,256
-apatite_hiz,cell_area_um2,11036.8
+apatite_hiz,cell_area_um2,11160.9
 apatite_hiz,core_area_um2,51259.1
 apatite_hiz,die_area_um2,53275.8
 apatite_hiz,excepted_endpoints,70
 apatite_hiz,exceptions,10
-apatite_hiz,hold_slack_ns,0.007891
+apatite_hiz,hold_slack_ns,0.012997
 apatite_hiz,max_delays_ns,2.7921
 apatite_hiz,period_ns,1.1428
-apatite_hiz,power_mw,87.7143
-apatite_hiz,setup_slack_ns,0.053756
-apatite_hiz,synth_cells,63111
-apatite_hiz,timed_endpoints,70910
-apatite_hiz,wire_length_um,868497
+apatite_hiz,power_mw,87.8038
+apatite_hiz,setup_slack_ns,0.038428
+apatite_hiz,synth_cells,63802
+apatite_hiz,timed_endpoints,70962
+apatite_hiz,wire_length_um,875287
 apatite_hiz_eco,bench_latency_cycles,6
 apatite_hiz_eco,bench_samples_per_cycle,256
-apatite_hiz_eco,cell_area_um2,11188.5
+apatite_hiz_eco,cell_area_um2,11269.4
 apatite_hiz_eco,core_area_um2,51259.1
 apatite_hiz_eco,die_area_um2,53275.8
 apatite_hiz_eco,excepted_endpoints,70
 apatite_hiz_eco,exceptions,10
-apatite_hiz_eco,hold_slack_ns,0.013003
+apatite_hiz_eco,hold_slack_ns,0.013016
 apatite_hiz_eco,max_delays_ns,2.7921
 apatite_hiz_eco,period_ns,1.1428
-apatite_hiz_eco,power_mw,88.1309
-apatite_hiz_eco,setup_slack_ns,0.032866
-apatite_hiz_eco,synth_cells,63111
-apatite_hiz_eco,timed_endpoints,70910
-apatite_hiz_eco,wire_length_um,870376
+apatite_hiz_eco,power_mw,88.1931
+apatite_hiz_eco,setup_slack_ns,0.030716
+apatite_hiz_eco,synth_cells,63802
+apatite_hiz_eco,timed_endpoints,70962
+apatite_hiz_eco,wire_length_um,876613
