@@ -139,10 +139,14 @@ From ``make worst-paths`` (sign-off's reports)::
 Release bars
 ------------
 
-``make release`` in the same clone at commit b8c057f:
+``make release`` in the same clone at commit b8c057f, exit 0, about 55
+minutes:
 
-    (make release was running in the same clone when this was written; its
-    result is not recorded here yet, so release 1.4 is not yet released)
+    SIGNOFF PASS apatite_hiz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS apatite_hiz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both report files say release: true, and both record checks compared the
+runs with runs r11 and e8 and found them equal (17 of 17 items each).
 
 Not run: gate-level simulation of the patch beyond sign-off's own gate
 simulation, and the views check of release 1.3's views against this

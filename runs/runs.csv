@@ -40,3 +40,4 @@ f3,3775831,eco_route,20.6,-,0.0,13.1,-,0,-,functional ECO with one selecting gat
 r10,eccadb7,signoff,38.4,-,0.0,13.0,-,0,11160.9,make signoff-record in a clean clone: functional ECO SIGNOFF FAIL on goals (bench latency figure 85 from a stalling test in a combined testbench run); stopped during the kit ECO's sign-off
 r11,8b7d9b8,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make signoff-record in a clean clone: SIGNOFF PASS for the functional ECO of release 1.3; base record and equivalence pass; own checks pass; figures recorded; make handoff-views failed on the kit ECO (scan_in shift FF -6.4 ps) until b8c057f
 e8,8b7d9b8,signoff,30.7,97.8,0.0,13.0,-,0,11269.4,kit ECO of r11: SIGNOFF PASS; 1764 banned cells swapped; banned-cell check passes; figures recorded
+rel5,b8c057f,release,38.4,99.5,0.0,13.0,-,0,11160.9,signoff --release on both configurations after make signoff-record (r11 and e8) and make handoff-views: SIGNOFF PASS for the functional ECO and the kit ECO database; release 1.4

@@ -59,8 +59,11 @@ recorded bounds of its known cause); after the record's bounds were widened
 for it (commit b8c057f), `make handoff-views` passed in the same clone, and
 `make release` there gave
 
-    (make release was running in the same clone when this was written; its
-    result is not recorded here yet, so release 1.4 is not yet released)
+    SIGNOFF PASS apatite_hiz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS apatite_hiz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with release: true in both report files and the record compared equal to
+runs r11 and e8. Release 1.4 is commit b8c057f.
 
 `runs/r11_release.rst` holds the runs' lines, the before-and-after table
 against release 1.3 and the ECO figures. Run r10, the first clean run, failed
