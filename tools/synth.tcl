@@ -7,16 +7,28 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(SYNTH_THREADS)
 
 # libraries
-# The first threshold gives the flops and the clock buffers.
+# The first threshold gives the flops and the clock buffers. A kit release
+# (SYNTH_KIT) brings its own Liberty and a list of banned cells.
+set lib_dir $platform/lib/NLDM
+set banned {}
+if {[info exists ::env(SYNTH_KIT)] && $::env(SYNTH_KIT) ne ""} {
+  set lib_dir $::env(SYNTH_KIT)/lib
+  set channel [open $::env(SYNTH_KIT)/replacements.tsv]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} { lappend banned [lindex $line 0] }
+  }
+  close $channel
+  if {$banned eq {}} { error "no banned cells in $::env(SYNTH_KIT)/replacements.tsv" }
+}
 set thresholds {LVT RVT SLVT}
 set libraries {}
 foreach vt $thresholds {
   lappend libraries \
-    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $libraries
@@ -34,6 +46,7 @@ set_dont_use {
   DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF*
   DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 }
+if {$banned ne {}} { set_dont_use $banned }
 
 # sources
 read_rtl -top $top {*}$::env(SYNTH_FILES)
