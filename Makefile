@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/function_eco.mk
 include flow/eco.mk
+include flow/grade.mk
 include formal/formal.mk
 include formal/bound_enable.mk
 include formal/valid_gate.mk
@@ -24,7 +25,7 @@ place: flow-place
 cts: flow-cts
 route: flow-route
 final: flow-final
-handoff: flow-handoff eco-handoff handoff-compare
+handoff: flow-handoff eco-handoff handoff-compare grade-handoff
 ci-flow: flow-ci
 equivalence: flow-equivalence
 early: flow-early
@@ -51,9 +52,10 @@ bench:
 ci: test-model formal bench ci-flow equivalence early check-floorplan
 
 # everything from a clean checkout to GDS: release 1.3's database rebuilt and
-# held to its record, the functional ECO on it, proved equal to the RTL, and
-# the kit update's ECO on that, each ECO with the whole sign-off and the
-# project's own checks on its final layout; every check runs, any failure fails
+# held to its record, the functional ECO on it, proved equal to the RTL, the
+# kit update's ECO on that, and the 1 GHz grade laid out from the start, each
+# with the whole sign-off and the project's own checks on its final layout;
+# every check runs, any failure fails
 .PHONY: signoff release
 SIGNOFF_ECO_CONFIG = signoff/apatite_hiz_eco.toml
 SIGNOFF_FLAGS ?=
@@ -67,7 +69,7 @@ ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO
   SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SLVT_LAYOUT=$(ECO_FINAL)/$(DESIGN).def CLOCK_DB=$(ECO_BUILD)/6_final.odb \
   CLOCK_LIB_DIR=$(KIT_UPDATE)/lib CHECKS=$(ECO_BUILD)/checks
 
-signoff: flow-final eco
+signoff: flow-final eco grade-final
 	@status=0; \
 	$(MAKE) --no-print-directory base-record || status=1; \
 	$(MAKE) --no-print-directory equivalence-eco || status=1; \
@@ -79,6 +81,8 @@ signoff: flow-final eco
 	for check in $(SIGNOFF_CHECKS) check-banned; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check failed on the ECO layout"; status=1; }; \
 	done; \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	for step in $(HANDOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
@@ -91,9 +95,10 @@ signoff: flow-final eco
 signoff-record:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
-# the release bars on both databases, after make signoff
+# the release bars on the three databases, after make signoff
 release:
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
 	exit $$status

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 read_db $results/3_3_place.odb
-source $platform/setRC.tcl
+source $rc_script
 set mode $::env(CHECK_MODE)
 
 set failures {}

@@ -1,9 +1,9 @@
 # Fast corner and scan shift mode beside the slow functional timing of setup.tcl
 
 foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
   foreach group {INVBUF_${vt}_FF_nldm_220122 SIMPLE_${vt}_FF_nldm_211120 AO_${vt}_FF_nldm_211120 OA_${vt}_FF_nldm_211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group].lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_[subst $group].lib.gz
   }
 }
 
@@ -28,7 +28,7 @@ proc load_scenes {name} {
   read_db $::results/$name.odb
   read_constraints
   define_scenes
-  source $::platform/setRC.tcl
+  source $::rc_script
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_dont_use $::dont_use

@@ -52,6 +52,8 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_STAMPS)/eco_gds.sum
 # BUFx2 is banned in SLVT and allowed in RVT.
 BANNED_CASE = tests/cases/banned_bad
 CHECK_BANNED = $(PYTHON) scripts/check_banned.py
+BANNED_LAYOUT ?= $(ECO_FINAL)
+BANNED_CHECKS ?= $(ECO_BUILD)/checks
 
 .PHONY: kit-update eco check-banned
 kit-update: $(KIT_UPDATE)/summary.txt
@@ -61,16 +63,16 @@ eco: $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).gds
 	@cat $(ECO_BUILD)/eco_summary.tsv
 
 check-banned:
-	@mkdir -p $(ECO_BUILD)/checks
-	@if $(CHECK_BANNED) $(BANNED_CASE)/netlist.v $(BANNED_CASE)/placed.def > $(ECO_BUILD)/checks/banned_bad.txt 2>&1; then \
-	  cat $(ECO_BUILD)/checks/banned_bad.txt; echo "the bad case banned_bad was not refused"; exit 1; fi
+	@mkdir -p $(BANNED_CHECKS)
+	@if $(CHECK_BANNED) $(BANNED_CASE)/netlist.v $(BANNED_CASE)/placed.def > $(BANNED_CHECKS)/banned_bad.txt 2>&1; then \
+	  cat $(BANNED_CHECKS)/banned_bad.txt; echo "the bad case banned_bad was not refused"; exit 1; fi
 	@for fault in "u_buf_slvt is a BUFx2_ASAP7_75t_SL" "u_xor is a XOR2xp5_ASAP7_75t_R" "u_nand3 is a NAND3xp33_ASAP7_75t_SL"; do \
-	  grep -qF "$$fault" $(ECO_BUILD)/checks/banned_bad.txt || { echo "the bad case passed: $$fault"; exit 1; }; done
-	@if grep -e u_buf_rvt -e u_xor_wide -e u_inv_rvt $(ECO_BUILD)/checks/banned_bad.txt; then \
+	  grep -qF "$$fault" $(BANNED_CHECKS)/banned_bad.txt || { echo "the bad case passed: $$fault"; exit 1; }; done
+	@if grep -e u_buf_rvt -e u_xor_wide -e u_inv_rvt $(BANNED_CHECKS)/banned_bad.txt; then \
 	  echo "an allowed cell of the bad case was refused"; exit 1; fi
 	@echo "bad case banned_bad refused as it should be"
-	@$(CHECK_BANNED) $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).def > $(ECO_BUILD)/checks/banned.txt 2>&1; \
-	  status=$$?; cat $(ECO_BUILD)/checks/banned.txt; exit $$status
+	@$(CHECK_BANNED) $(BANNED_LAYOUT)/$(DESIGN).v $(BANNED_LAYOUT)/$(DESIGN).def > $(BANNED_CHECKS)/banned.txt 2>&1; \
+	  status=$$?; cat $(BANNED_CHECKS)/banned.txt; exit $$status
 
 # views of the ECO database for the top, timed with the update's Liberty and
 # extraction rules, and checked against the frozen database's views
@@ -134,3 +136,4 @@ handoff-release: $(BUILD)/handoff.tsv $(ECO_BUILD)/handoff.tsv
 	@echo "bad case release_pins refused as it should be"
 	$(PYTHON) scripts/compare_handoff.py $(RELEASE_PINS) $(HANDOFF)
 	$(PYTHON) scripts/compare_handoff.py $(RELEASE_PINS) $(ECO_HANDOFF)
+	$(PYTHON) scripts/compare_handoff.py $(RELEASE_PINS) $(GRADE_BUILD)/handoff

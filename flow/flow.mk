@@ -29,7 +29,13 @@ define stamp
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "stamp $(notdir $@) changed"; fi
 endef
 
-STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC)
+# A kit release that the flow is given (FLOW_KIT, a folder written by the kit
+# update's stage in flow/eco.mk) replaces the kit's cell libraries, layer RC
+# and banned cells in every stage, synthesis included.
+FLOW_KIT ?=
+FLOW_KIT_INPUTS = $(if $(FLOW_KIT),$(FLOW_KIT)/summary.txt)
+
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC) FLOW_KIT=$(FLOW_KIT)
 
 # $(call run_stage,NAME)
 define run_stage
@@ -38,17 +44,17 @@ define run_stage
 	@$(STAGE_ENV) $(PLACE) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
-STAGE_SCRIPTS = flow/setup.tcl $(SDC_FUNC)
+STAGE_SCRIPTS = flow/setup.tcl $(SDC_FUNC) $(FLOW_KIT_INPUTS)
 
 # synthesis
-$(STAMPS)/synth.sum: $(FLOW_RTL) tools/synth.tcl $(SDC_FUNC) FORCE
-	$(call stamp,$(TOP) $(FLOW_RTL) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR))
+$(STAMPS)/synth.sum: $(FLOW_RTL) tools/synth.tcl $(SDC_FUNC) $(FLOW_KIT_INPUTS) FORCE
+	$(call stamp,$(TOP) $(FLOW_RTL) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR) $(FLOW_KIT))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	@echo "stage synth"
 	@rm -rf $(BUILD)/stages
-	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(FLOW_RTL)" SYNTH_SDC=$(SDC_FUNC) \
+	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(FLOW_RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_KIT=$(FLOW_KIT) \
 	  SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 
@@ -219,7 +225,8 @@ flow-final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 2
-HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_THREADS=$(HANDOFF_THREADS)
+HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  HANDOFF_KIT=$(FLOW_KIT)
 RUN ?= unnamed
 HANDOFF_DATABASE ?= frozen
 ECO_RUN ?= $(RUN)
@@ -261,6 +268,7 @@ endif
 # corner, so the hand-off of a database follows its sign-off run. The table is
 # rewritten only when a pin changes.
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_NAME ?= $(DESIGN)
 HANDOFF_MODES = func shift
 # $(call signoff_references,SIGNOFF_FOLDER)
 define signoff_references
@@ -269,10 +277,11 @@ define signoff_references
 	  --corners "$(HANDOFF_CORNERS)" --out $@
 endef
 $(BUILD)/handoff_references.tsv: scripts/signoff_references.py FORCE
-	$(call signoff_references,$(SIGNOFF_OUT)/$(DESIGN))
+	$(call signoff_references,$(SIGNOFF_OUT)/$(SIGNOFF_NAME))
 
 $(STAMPS)/handoff.sum: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(BUILD)/l2_pin_order.tsv \
-    $(BUILD)/handoff_references.tsv flow/handoff.tcl flow/check_handoff.tcl scripts/handoff_sdc.py $(SDC_FUNC) $(SDC_SHIFT) FORCE
+    $(BUILD)/handoff_references.tsv flow/handoff.tcl flow/check_handoff.tcl scripts/handoff_sdc.py $(SDC_FUNC) $(SDC_SHIFT) \
+    $(FLOW_KIT_INPUTS) FORCE
 	$(call stamp,$(PLACE) $(EXTRACT) $(PLATFORM_DIR) $(HANDOFF_CORNERS) $(RUN) $(HANDOFF_COMMIT))
 $(BUILD)/handoff.tsv: $(STAMPS)/handoff.sum
 	@mkdir -p $(LOGS)

@@ -11,11 +11,29 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 
+# The kit's cell libraries and layer RC, or those of a kit release that the
+# flow is given (FLOW_KIT): its Liberty, its set_layer_rc script and its
+# banned cells, which every stage leaves unused.
+set lib_dir $platform/lib/NLDM
+set rc_script $platform/setRC.tcl
+set banned {}
+if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
+  set lib_dir $::env(FLOW_KIT)/lib
+  set rc_script $::env(FLOW_KIT)/setRC.tcl
+  set channel [open $::env(FLOW_KIT)/replacements.tsv]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} { lappend banned [lindex $line 0] }
+  }
+  close $channel
+  if {$banned eq {}} { error "no banned cells in $::env(FLOW_KIT)/replacements.tsv" }
+  puts "kit release $::env(FLOW_KIT): [llength $banned] banned cells"
+}
+
 # slow corner
 foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   foreach group {INVBUF_${vt}_SS_nldm_220122 SIMPLE_${vt}_SS_nldm_211120 AO_${vt}_SS_nldm_211120 OA_${vt}_SS_nldm_211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group].lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_[subst $group].lib.gz
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
@@ -23,7 +41,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 proc load_stage {name} {
   read_db $::results/$name.odb
   read_sdc $::env(SDC_FILE)
-  source $::platform/setRC.tcl
+  source $::rc_script
   # The platform estimates clock wires at 51 ohm/um; the tree is built on M5.
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -38,9 +56,7 @@ proc save_stage {name} {
 # Flops stay DFFHQN/SDFH, latches come only from the scan stitch, and clock
 # gates only from the RTL. The weak hold buffers are left to hold repair,
 # since placement's rebuffering put them on late nets.
-set dont_use {
-  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLL* SDFL* ICG* HB*
-}
+set dont_use [list DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLL* SDFL* ICG* HB* {*}$banned]
 
 # Power grid pitches that the pin plan must also know: the L2 corridor on M6
 # keeps clear of the M8 straps, under which the grid stacks vias through M6.

@@ -9,7 +9,10 @@ RESET_NETLIST ?= $(SCAN_NETLIST)
 SLVT_LAYOUT ?= $(BUILD)/3_3_place.def
 CLOCK_DB ?= $(BUILD)/3_3_place.odb
 CLOCK_SPEF ?=
+CLOCK_SPEF_DIR ?=
 CLOCK_LIB_DIR ?=
+CLOCK_RC ?=
+CLOCK_BANK_LEAD ?=
 CLOCK_CORNERS ?= SS TT FF
 BANK_MODEL = tb/fakeram_256x128.sv
 BAD_NETLIST = $(PYTHON) tests/cases/netlist_bad/make_case.py
@@ -59,7 +62,8 @@ check-slvt:
 check-clocks:
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in $(CLOCK_CORNERS); do for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LIB_DIR=$(CLOCK_LIB_DIR) CLOCK_CORNER=$$corner \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_LIB_DIR=$(CLOCK_LIB_DIR) \
+	    CLOCK_RC=$(CLOCK_RC) CLOCK_BANK_LEAD=$(CLOCK_BANK_LEAD) CLOCK_CORNER=$$corner \
 	    CLOCK_MODE=$${mode%%:*} CLOCK_SDC=$${mode#*:} $(PLACE) scripts/clock_report.tcl \
 	    > $(CHECKS)/clocks_$${mode%%:*}_$$corner.log 2>&1 || status=1; \
 	  grep -e '^clock report' -e '^FAIL' -e '^  ' -e '^[a-z_]* [(t]' -e '^clock slew' -e '^bank inputs' \

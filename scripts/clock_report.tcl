@@ -43,9 +43,18 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 # layout, constraints and wires
 read_db $::env(CLOCK_DB)
 read_sdc $sdc
-source $platform/setRC.tcl
+if {[info exists ::env(CLOCK_RC)] && $::env(CLOCK_RC) ne ""} {
+  source $::env(CLOCK_RC)
+} else {
+  source $platform/setRC.tcl
+}
 set_wire_rc -clock -layer M5
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+  set spef $::env(CLOCK_SPEF_DIR)/$corner.spef
+  if {![file exists $spef]} { error "no parasitics $spef" }
+  read_spef $spef
+  set wires "parasitics from $spef"
+} elseif {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   set wires "parasitics from $::env(CLOCK_SPEF)"
 } else {
@@ -167,6 +176,20 @@ foreach clock [all_clocks] {
     set offsets [lmap time [dict values $banks] { expr {$time - $average} }]
     puts [format "  %d bank clock pins, offset from the register mean %+.1f to %+.1f ps" \
       [dict size $banks] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+    # The lead that the plan asks for is judged at SS in functional mode only.
+    if {[info exists ::env(CLOCK_BANK_LEAD)] && $::env(CLOCK_BANK_LEAD) ne "" && $corner eq "SS" && $mode eq "func"} {
+      set short 0
+      dict for {pin time} $banks {
+        if {$average - $time < $::env(CLOCK_BANK_LEAD)} {
+          incr short
+          puts [format "  bank %s leads the register mean by %.1f ps" $pin [expr {$average - $time}]]
+        }
+      }
+      if {$short} {
+        fail [format "%s: %d bank clock pins lead the register mean by less than %s ps" $name $short $::env(CLOCK_BANK_LEAD)]
+      }
+    }
   }
 }
 

@@ -3,6 +3,7 @@
 SIGNOFF_OUT ?= build/signoff
 POWER_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 POWER_ECO_NETLIST ?= $(ECO_BUILD)/final/$(DESIGN).v
+POWER_GRADE_NETLIST ?= $(GRADE_BUILD)/final/$(DESIGN).v
 POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
 POWER_LEFS ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -25,7 +26,8 @@ power-groups:
 	@grep '^FAIL' $(POWER_BAD)/power_groups.txt | sed 's/^/bad case power_groups_bad, refused as expected: /'
 	@rm -f $(POWER_BAD)/instances.tsv
 	@status=0; \
-	for db in $(DESIGN):$(BUILD):$(POWER_NETLIST) $(DESIGN)_eco:$(ECO_BUILD):$(POWER_ECO_NETLIST); do \
+	for db in $(DESIGN):$(BUILD):$(POWER_NETLIST) $(DESIGN)_eco:$(ECO_BUILD):$(POWER_ECO_NETLIST) \
+	    $(DESIGN)_$(GRADE):$(GRADE_BUILD):$(POWER_GRADE_NETLIST); do \
 	  name=$${db%%:*}; rest=$${db#*:}; folder=$${rest%%:*}; netlist=$${rest#*:}; \
 	  $(POWER_GROUPS) --signoff $(SIGNOFF_OUT)/$$name --netlist $$netlist > $$folder/power_groups.txt 2>&1 || status=1; \
 	  cat $$folder/power_groups.txt; echo; \

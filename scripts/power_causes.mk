@@ -1,4 +1,4 @@
-# Standard-cell power of both signed-off databases, broken down by cause
+# Standard-cell power of the signed-off databases, broken down by cause
 
 DESIGN ?= apatite_hiz
 BUILD ?= build/$(DESIGN)
@@ -32,7 +32,9 @@ power-causes:
 	  > $(POWER_CAUSES_OUT)/$(DESIGN).txt 2>&1 || status=1; \
 	$(POWER_CAUSES) --design $(DESIGN)_eco --label ECO --netlist $(POWER_ECO_NETLIST) --liberty $(POWER_ECO_LIBERTY) \
 	  > $(POWER_CAUSES_OUT)/$(DESIGN)_eco.txt 2>&1 || status=1; \
-	for name in $(DESIGN) $(DESIGN)_eco; do \
+	$(POWER_CAUSES) --design $(DESIGN)_$(GRADE) --label grade --netlist $(GRADE_BUILD)/final/$(DESIGN).v \
+	  --liberty $(POWER_ECO_LIBERTY) > $(POWER_CAUSES_OUT)/$(DESIGN)_$(GRADE).txt 2>&1 || status=1; \
+	for name in $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(GRADE); do \
 	  grep -e '^FAIL' -e '^  standard cells' $(POWER_CAUSES_OUT)/$$name.txt | sed "s/^/$$name: /"; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "power causes FAIL"; exit 1; fi; \

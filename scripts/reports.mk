@@ -12,30 +12,33 @@ worst-paths:
 	  echo "the bad case worst_paths_bad was read"; exit 1; fi
 	@grep FAIL $(BUILD)/worst_paths_bad/out.txt | sed 's/^/bad case worst_paths_bad, must fail: /'
 	@status=0; \
-	for db in $(DESIGN):$(BUILD) $(DESIGN)_eco:$(ECO_BUILD); do \
+	for db in $(DESIGN):$(BUILD) $(DESIGN)_eco:$(ECO_BUILD) $(DESIGN)_$(GRADE):$(GRADE_BUILD); do \
 	  $(WORST_PATHS) $(SIGNOFF_OUT)/$${db%%:*}/timing > $${db#*:}/worst_paths.txt 2>&1 || status=1; \
 	  echo "$${db%%:*}:"; grep -e '^[a-z]' -e '^  group ' $${db#*:}/worst_paths.txt; \
 	done; exit $$status
 
-# The merge loop, the plan's critical path, before and after each ECO: the
-# W registers' worst setup path at SS on the base, the functional ECO and the
-# kit update's ECO, each with the extraction rules of its kit and, for the two
-# signed-off databases, with sign-off's SPEF as well. The script fails unless
-# it finds all 560 W register inputs.
-LOOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FUNC)
+# The merge loop, the plan's critical path, before and after each ECO and in
+# the 1 GHz grade: the W registers' worst setup path at SS on the base, the
+# functional ECO, the kit update's ECO and the grade, each with the extraction
+# rules of its kit and, for the signed-off databases, with sign-off's SPEF as
+# well, against its own clock. The script fails unless it finds all 560 W
+# register inputs.
+LOOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 .PHONY: merge-loop
 merge-loop:
 	@mkdir -p $(BUILD)/merge_loop
 	@rm -f $(BUILD)/merge_loop/summary.txt
 	@status=0; \
-	for run in base:$(BASE_BUILD):$(PLATFORM_DIR)/lib/NLDM:$(PLATFORM_DIR)/rcx_patterns.rules: \
-	    function:$(BUILD):$(PLATFORM_DIR)/lib/NLDM:$(PLATFORM_DIR)/rcx_patterns.rules: \
-	    function_signoff:$(BUILD):$(PLATFORM_DIR)/lib/NLDM::$(SIGNOFF_OUT)/$(DESIGN)/parasitics/SS.spef \
-	    kit:$(ECO_BUILD):$(KIT_UPDATE)/lib:$(KIT_UPDATE)/rcx_patterns.rules: \
-	    kit_signoff:$(ECO_BUILD):$(KIT_UPDATE)/lib::$(SIGNOFF_OUT)/$(DESIGN)_eco/parasitics/SS.spef; do \
+	for run in base:$(BASE_BUILD):$(PLATFORM_DIR)/lib/NLDM:$(PLATFORM_DIR)/rcx_patterns.rules::$(SDC_FUNC) \
+	    function:$(BUILD):$(PLATFORM_DIR)/lib/NLDM:$(PLATFORM_DIR)/rcx_patterns.rules::$(SDC_FUNC) \
+	    function_signoff:$(BUILD):$(PLATFORM_DIR)/lib/NLDM::$(SIGNOFF_OUT)/$(DESIGN)/parasitics/SS.spef:$(SDC_FUNC) \
+	    kit:$(ECO_BUILD):$(KIT_UPDATE)/lib:$(KIT_UPDATE)/rcx_patterns.rules::$(SDC_FUNC) \
+	    kit_signoff:$(ECO_BUILD):$(KIT_UPDATE)/lib::$(SIGNOFF_OUT)/$(DESIGN)_eco/parasitics/SS.spef:$(SDC_FUNC) \
+	    grade:$(GRADE_BUILD):$(KIT_UPDATE)/lib:$(KIT_UPDATE)/rcx_patterns.rules::$(GRADE_SDC_FUNC) \
+	    grade_signoff:$(GRADE_BUILD):$(KIT_UPDATE)/lib::$(GRADE_SIGNOFF)/parasitics/SS.spef:$(GRADE_SDC_FUNC); do \
 	  name=$$(echo $$run | cut -d: -f1); folder=$$(echo $$run | cut -d: -f2); libs=$$(echo $$run | cut -d: -f3); \
-	  rules=$$(echo $$run | cut -d: -f4); spef=$$(echo $$run | cut -d: -f5); \
-	  $(LOOP_ENV) LOOP_NAME=$$name LOOP_DB=$$folder/6_final.odb LOOP_LIB_DIR=$$libs LOOP_RULES=$$rules LOOP_SPEF=$$spef \
+	  rules=$$(echo $$run | cut -d: -f4); spef=$$(echo $$run | cut -d: -f5); sdc=$$(echo $$run | cut -d: -f6); \
+	  $(LOOP_ENV) SDC_FILE=$$sdc LOOP_NAME=$$name LOOP_DB=$$folder/6_final.odb LOOP_LIB_DIR=$$libs LOOP_RULES=$$rules LOOP_SPEF=$$spef \
 	    LOOP_REPORT=$(BUILD)/merge_loop/$$name.txt $(PLACE) scripts/merge_loop.tcl > $(BUILD)/merge_loop/$$name.log 2>&1 \
 	    || { tail -3 $(BUILD)/merge_loop/$$name.log; status=1; continue; }; \
 	  grep '^merge loop' $(BUILD)/merge_loop/$$name.log | tee -a $(BUILD)/merge_loop/summary.txt; \
