@@ -2,10 +2,15 @@
 #
 # Included after tools/tools.mk and flow/flow.mk, before flow/eco.mk. The base
 # is release 1.3's RTL, read from the repository's history, through the same
-# flow in BASE_BUILD. The design's RTL is synthesized in BUILD, and the ECO
-# copies the cones of the registers whose next state changed from that
-# netlist into the base's routed database. BUILD then holds the final layout
-# that sign-off, the checks and the hand-off read, with FLOW_FINISH = 0.
+# flow in BASE_BUILD. The design's RTL is synthesized in BUILD, and its netlist
+# is simulated against the base's (scripts/eco_patch.py) to find the registers
+# whose next state changed. The ECO adds the new registers, with the few gates
+# of the new synthesis that feed them, and in front of each changed register
+# input one gate that selects the new next state from the old one by a new
+# register's value. It removes nothing from the base's routed database: the
+# old logic keeps its loads, and sign-off's frozen check counts 0 removed.
+# BUILD then holds the final layout that sign-off, the checks and the hand-off
+# read, with FLOW_FINISH = 0.
 
 BASE_COMMIT = fddaae5
 BASE_RELEASE = 1.3

@@ -2,15 +2,18 @@
 include = "signoff/apatite_hiz.limits.toml"
 design = "design.json"
 
-# synth: the design's RTL synthesized, whose changed cones the ECO took in
+# synth: the design's RTL synthesized; the ECO's patch was found by simulating
+# it against the base's netlist
 [files]
 synth = "build/apatite_hiz/synth.v"
 def = "build/apatite_hiz/final/apatite_hiz.def"
 gds = "build/apatite_hiz/final/apatite_hiz.gds"
 
-# The ECO adds registers and gates and removes the old cones. Ports, pins and
-# outline stay those of release 1.3, and so does every clock tree cell; the
-# new registers hang on existing gate and leaf nets.
+# The ECO adds registers, one selecting gate per changed register input, and
+# the buffers that repair then needs; it removes nothing, and the old logic
+# stays in place behind the selecting gates. Ports, pins and outline stay
+# those of release 1.3, and so does every clock tree cell; the new registers
+# hang on existing gate and leaf nets.
 [frozen]
 start = "build/apatite_hiz_base/final/apatite_hiz.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
