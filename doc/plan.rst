@@ -953,6 +953,76 @@ scripts stay as they are, so make still rebuilds the frozen database. Any RTL
 or test change would go as a patch in eco/ that make applies to a copy, and
 none was needed.
 
+1 GHz speed grade
+=================
+
+The GPU's faster part runs the raster slices at 1 GHz, 256 Gsamples/s a slice.
+The grade is release 1.4's RTL, synthesized, placed and routed from the start
+at 1 GHz on the late kit release (banned cells never used, M1 to M4
+capacitance +10% in the layer RC and the extraction rules), inside release
+1.2's outline with its pins and L2 pin order, so that it drops into the top's
+existing floorplan. It changes no cycle of the function: latency stays 6
+cycles and same-tile footprints never stall. It is a setting of the one flow
+(``make grade-final``): the grade's functional SDC
+(``constraints/apatite_hiz_1ghz_func.sdc``), the shift SDC as it is, and the
+kit release's Liberty, layer RC and banned cells in synthesis and every layout
+stage, repair, clock tree and hold repair included.
+
+Budgets
+-------
+
+The figures below are derived once here, and the grade's SDC and checks take
+them from this table. Setup uncertainty stays 3% of the period and hold
+uncertainty 8 ps. The raster-side port budgets keep the share of the raster
+period that the requirements give at 875 MHz (45.1% in from the rasterizer,
+40.3% out to the depth stage), since those neighbours run on the same faster
+clock. The fabric clock, the L2 budgets and scan shift are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Derivation
+     - 1 GHz (875 MHz)
+   * - raster period, setup uncertainty
+     - 1,000 ps, 3%
+     - 1,000 and 30 ps (1,142.8 and 34.3)
+   * - merge loop, M to M, logic
+     - (1,000 - 30 uncertainty - 33 setup - 8 clock OCV) / 1.05 - 94
+     - about 790 ps (920)
+   * - ``ras_*`` outside budget; inputs to the input register
+     - 45.1% of 1,000; 1,000 - 451 - 30
+     - 451 ps; 519 ps (515; 594)
+   * - ``res_*`` outside budget; output register to ``res_*``
+     - 40.3% of 1,000; 1,000 - 403 - 30
+     - 403 ps; 567 ps (460; 649)
+   * - ``l2_*``, L2 stage 1 to stage 2
+     - unchanged
+     - 475 ps outside, about 450 and 740 ps
+   * - reset wire bound, raster
+     - a third of the period
+     - 333 ps (380)
+   * - port-register skew
+     - 5% of the period from the mean arrival of the clock's registers
+     - 50 ps raster, 48 ps fabric (57, 48)
+   * - bank clock to output to the read register
+     - 218 x 1.10 (typical view with its 10% derate)
+     - about 240 ps of 1,000
+   * - register to bank input at SS
+     - 1,000 - 30 - 94 clock to output - 50 x 1.10 setup - lead
+     - about 820 ps less the lead
+   * - bank clock lead at SS
+     - hold of the bank inputs, as in the clock tree section
+     - at least 25 ps at every bank
+
+The bank lead is bounded by hold, not by the period: the read path gains the
+lead and the write path loses it, and both keep hundreds of ps at 875 MHz
+(see Clock tree), so the faster clock takes the lead from neither. The merge
+loop loses 130 ps of logic against 875 MHz, and release 1.4's merge loop met
+875 MHz by 38.4 ps at sign-off, so it is the path that the grade presses on
+first.
+
 Verification
 ============
 
