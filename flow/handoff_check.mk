@@ -26,7 +26,9 @@ handoff-timing:
 	  --signoff $(SIGNOFF_OUT)/$(DESIGN)_$(GRADE) --work $(GRADE_BUILD)/handoff_check || status=1; \
 	exit $$status
 
-# Without the record of known causes, the same views must be refused.
+# Without the record of known causes, the same views must be refused, and so
+# must those that the tree's gap explains once that gap is taken 20 ps off
+# (--bad-cases on the frozen database).
 HANDOFF_VIEWS_BAD = $(BUILD)/handoff_views_bad
 handoff-views:
 	@rm -rf $(HANDOFF_VIEWS_BAD) && mkdir -p $(HANDOFF_VIEWS_BAD)
@@ -37,7 +39,7 @@ handoff-views:
 	@grep -q 'groups beyond' $(HANDOFF_VIEWS_BAD)/out.txt || { tail -3 $(HANDOFF_VIEWS_BAD)/out.txt; echo "the bad case failed for another reason"; exit 1; }
 	@grep ': FAIL, ' $(HANDOFF_VIEWS_BAD)/out.txt | cut -c1-150 | sed 's/^/bad case handoff_views_unexplained, must fail: /'
 	@status=0; \
-	$(HANDOFF_CHECK) views $(HANDOFF_TOOL_ARGS) $(HANDOFF_KIT_ARGS) --handoff $(HANDOFF) \
+	$(HANDOFF_CHECK) views $(HANDOFF_TOOL_ARGS) $(HANDOFF_KIT_ARGS) --bad-cases --handoff $(HANDOFF) \
 	  --work $(BUILD)/handoff_views --table $(BUILD)/handoff_views.tsv --known $(HANDOFF_KNOWN) || status=1; \
 	$(HANDOFF_CHECK) views $(HANDOFF_TOOL_ARGS) $(ECO_HANDOFF_KIT_ARGS) --handoff $(ECO_HANDOFF) \
 	  --work $(ECO_BUILD)/handoff_views --table $(ECO_BUILD)/handoff_views.tsv --known $(HANDOFF_KNOWN) || status=1; \

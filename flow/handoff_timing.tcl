@@ -94,6 +94,46 @@ if {$role eq "model"} {
   exit
 }
 
+# the tree of a clock's second port
+# Where one clock drives two ports, the model hangs every check on one of
+# them. The views check sets the mean arrival of the other port's tree in the
+# block beside the one that the model assumes. Clock gates and banks stay out
+# of the mean, as in the reference arrivals below.
+set tree_cells {}
+if {[info exists ::env(HANDOFF_TREE_PORT)]} {
+  set tree_port $::env(HANDOFF_TREE_PORT)
+  set reached [dict create]
+  foreach pin [get_fanout -from [get_ports $tree_port]] {
+    dict set reached [get_full_name $pin] 1
+  }
+  set total 0.0
+  set count 0
+  foreach sink [all_registers -clock_pins] {
+    if {![dict exists $reached [get_full_name $sink]]} continue
+    set cell [get_cells -of_objects $sink]
+    lappend tree_cells $cell
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} continue
+    set late [get_property $sink arrival_max_rise]
+    if {$late eq ""} continue
+    set total [expr {$total + $late}]
+    incr count
+  }
+  if {!$count} {
+    puts "Error: $tree_port reaches no register"
+    exit 1
+  }
+  emit tree $tree_port [ps [expr {$total / $count}]] $count
+}
+if {[info exists ::env(HANDOFF_CLOCK_PIN)]} {
+  set pin [get_pins $::env(HANDOFF_CLOCK_PIN)]
+  emit clock_pin $::env(HANDOFF_CLOCK_PIN) [ps [get_property $pin arrival_min_rise]] [ps [get_property $pin arrival_max_rise]]
+}
+if {$role eq "tree"} {
+  emit end
+  exit
+}
+
 # worst slack and its paths
 emit setup [ps [worst_slack -max]]
 emit hold [ps [worst_slack -min]]
@@ -148,6 +188,39 @@ if {[info exists ::env(HANDOFF_PORT_GROUPS)]} {
       report_checks $side $ports -path_delay $delay -format full_clock_expanded -digits 3
     }
     emit group $group {*}$worst
+  }
+
+  # The groups whose record names the tree's gap are timed once more, apart
+  # for the registers of that tree and for every other endpoint.
+  if {$role eq "block" && [info exists ::env(HANDOFF_TREE_GROUPS)]} {
+    set in_tree [dict create]
+    foreach cell $tree_cells {
+      dict set in_tree [get_full_name $cell] 1
+    }
+    set elsewhere [all_outputs]
+    foreach cell [get_cells -of_objects [all_registers -clock_pins]] {
+      if {![dict exists $in_tree [get_full_name $cell]]} { lappend elsewhere $cell }
+    }
+    foreach {group pattern direction} $::env(HANDOFF_PORT_GROUPS) {
+      if {$group ni $::env(HANDOFF_TREE_GROUPS)} continue
+      set ports [get_ports -quiet $pattern -filter "direction == $direction"]
+      if {![llength $ports] || $direction ne "input" || ![llength $tree_cells]} {
+        puts "Error: group $group has no inputs that the tree of $::env(HANDOFF_TREE_PORT) can capture"
+        exit 1
+      }
+      set worst {}
+      foreach delay {max min} {
+        foreach ends [list $tree_cells $elsewhere] {
+          set slack ""
+          foreach path [find_timing_paths -from $ports -to $ends -path_delay $delay -group_path_count 1 -sort_by_slack] {
+            set value [get_property $path slack]
+            if {$slack eq "" || $value < $slack} { set slack $value }
+          }
+          lappend worst [expr {$slack eq "" ? "none" : [ps $slack]}]
+        }
+      }
+      emit tree_group $group {*}$worst
+    }
   }
 
   # The block earns a reconvergence credit on the clock path that the port

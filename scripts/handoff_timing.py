@@ -463,14 +463,34 @@ def view_constraints(text, mode, corner, figures, driver=True):
 
 
 NOT_FOUND = "cause not found:"
+TREE_GAP = "tree_gap"
+BAD_GAP_PS = 20.0
+
+
+class Figure:
+    """A bound that follows a figure the check measures on the hand-off, in ps."""
+
+    def __init__(self, name, offset):
+        self.name, self.offset = name, offset
+
+
+def bound(text):
+    """A bound of the record: a number, or tree_gap with an optional offset such as tree_gap-2.0."""
+    if re.fullmatch(r"-?\d+(\.\d+)?", text):
+        return float(text)
+    match = re.fullmatch(rf"{TREE_GAP}(?:([+-]\d+(?:\.\d+)?))?", text)
+    if not match:
+        raise ValueError(text)
+    return Figure(TREE_GAP, float(match.group(1) or 0.0))
 
 
 def known_differences(path):
     """{(group, mode, check): [(lowest, highest, cause), ...]} of the differences beyond the tolerance on record.
 
-    A difference whose cause has not been found may stand on record only where
-    the view reads less slack than the block (highest at most 0), and its rows
-    are labelled waived, not explained."""
+    A bound is a number or a Figure. A difference whose cause has not been
+    found may stand on record only where the view reads less slack than the
+    block (highest at most 0, as a number), and its rows are labelled waived,
+    not explained."""
     found = {}
     for row in csv.reader(Path(path).open(), delimiter="\t"):
         if not row or row[0].startswith("#") or row[0] == "group":
@@ -478,13 +498,106 @@ def known_differences(path):
         if len(row) != 6:
             raise Failed(f"cannot read the line {row} of {path}")
         try:
-            lowest, highest = float(row[3]), float(row[4])
+            lowest, highest = bound(row[3]), bound(row[4])
         except ValueError:
             raise Failed(f"cannot read the line {row} of {path}")
-        if row[5].startswith(NOT_FOUND) and highest > 0.0:
-            raise Failed(f"{path}: a difference without a cause may only make the view pessimistic: {row}")
+        figures = [value for value in (lowest, highest) if isinstance(value, Figure)]
+        if row[5].startswith(NOT_FOUND) and (figures or highest > 0.0):
+            raise Failed(f"{path}: a difference without a cause may only make the view pessimistic, "
+                         f"with numbers for bounds: {row}")
+        if figures and (row[1] not in MODES or row[2] != "hold"):
+            raise Failed(f"{path}: {TREE_GAP} is measured for the hold of a mode's groups only: {row}")
+        if not figures and lowest > highest:
+            raise Failed(f"{path}: the lowest bound is above the highest: {row}")
         found.setdefault(tuple(row[:3]), []).append((lowest, highest, row[5]))
     return found
+
+
+def resolved(value, figures, shift=0.0):
+    """A bound in ps; figures gives each figure from the shift of what it is measured from."""
+    if not isinstance(value, Figure):
+        return value
+    if value.name not in figures:
+        raise Failed(f"the figure {value.name} was not measured")
+    return figures[value.name](shift) + value.offset
+
+
+def cause_for(entries, difference, figures, shift=0.0):
+    """The first cause on record whose bounds hold the difference, and whether those bounds follow a figure."""
+    for lowest, highest, cause in entries:
+        if resolved(lowest, figures, shift) <= difference <= resolved(highest, figures, shift):
+            return cause, isinstance(lowest, Figure) or isinstance(highest, Figure)
+    return "", False
+
+
+# the tree of a clock's second port
+
+def clock_ports(sdc_text, model_text):
+    """The pin that the model hangs the checks of a clock on two ports on, the other port, and its transition (ps).
+
+    The model marks its check pin as the clock. The model writer times the
+    other port's tree from that port at its largest transition, which is
+    its max_transition in the model."""
+    found = []
+    for line in commands(sdc_text):
+        if re.match(r"\s*create_clock\b", line):
+            ports = re.search(r"\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\]", line)
+            if ports:
+                names = (ports.group(1) or ports.group(2)).split()
+                if len(names) > 1:
+                    found.append(names)
+    if len(found) != 1 or len(found[0]) != 2:
+        raise Failed(f"{TREE_GAP} needs one clock on exactly two ports, and the SDC has {found or 'none'}")
+    if not re.search(r'^\s*time_unit\s*:\s*"1ps"', model_text, re.M):
+        raise Failed(f"{TREE_GAP} reads the model's transitions in ps, and the model has another time unit")
+    marked, limits = [], {}
+    for name in found[0]:
+        body = re.search(rf'^\s*pin\("{re.escape(name)}"\)\s*\{{(.*?)^\s*(?:timing\s*\(|\}})', model_text, re.M | re.S)
+        if not body:
+            raise Failed(f"the model has no pin {name}")
+        if re.search(r"^\s*clock\s*:\s*true\s*;", body.group(1), re.M):
+            marked.append(name)
+        limit = re.search(r"^\s*max_transition\s*:\s*([\d.]+)\s*;", body.group(1), re.M)
+        if limit:
+            limits[name] = float(limit.group(1))
+    if len(marked) != 1:
+        raise Failed(f"{TREE_GAP} needs one of {found[0]} marked as the model's clock pin, and it marks {marked or 'none'}")
+    other = next(name for name in found[0] if name != marked[0])
+    if other not in limits:
+        raise Failed(f"the model gives no max_transition for {other}")
+    return marked[0], other, limits[other]
+
+
+def tree_gap(block, model, view, groups, group):
+    """The group's worst hold, view less block, that the tree's gap gives, as a function of a shift of the gap.
+
+    The view takes the tree's registers at its check pin's arrival plus the
+    model's arrival for them, where the block has its own arrival. The paths
+    captured there move by that gap, and the others stay."""
+    tree = [first(results, "tree") for results in (block, model)]
+    pin = first(view, "clock_pin")
+    gap = float(tree[0][2]) - float(tree[1][2]) - float(pin[3])
+    rows = [row for row in block if row[0] == "tree_group" and row[1] == group]
+    if len(rows) != 1 or len(rows[0]) != 6:
+        raise Failed(f"the block session gave no tree_group line for {group}")
+    here, elsewhere = rows[0][4:6]
+    if here == "none":
+        raise Failed(f"no path of {group} is captured through the tree of {tree[0][1]}")
+    worst = float(groups[group][1])
+    if elsewhere == "none":
+        def expected(shift=0.0):
+            return gap + shift
+    else:
+        if abs(min(float(here), float(elsewhere)) - worst) > 0.01:
+            raise Failed(f"{group}: the tree's paths ({here} ps) and the others ({elsewhere} ps) "
+                         f"do not make up the group's worst hold of {worst} ps")
+
+        def expected(shift=0.0):
+            return min(float(here) + gap + shift, float(elsewhere)) - worst
+    detail = (f"{tree[0][1]} tree {float(tree[0][2]):.2f} ps in the block, {float(tree[1][2]):.2f} ps as the model "
+              f"times it, check pin {pin[1]} {float(pin[3]):.2f} ps in the view, gap {gap:+.2f} ps; block hold "
+              f"through the tree {here} ps, elsewhere {elsewhere} ps")
+    return expected, detail
 
 
 def views(args):
@@ -501,6 +614,16 @@ def views(args):
     groups = " ".join(f"{name} {{{pattern}}} {direction}" for name, pattern, direction in PORT_GROUPS)
     rows, failures, logs_for = [], [], {}
     extra = []
+
+    # groups whose record follows the tree's gap, measured at every corner of their mode
+    tree_groups = {}
+    for (name, mode, check), entries in known.items():
+        if any(isinstance(value, Figure) for entry in entries for value in entry[:2]):
+            if name not in {group for group, _, _ in PORT_GROUPS}:
+                raise Failed(f"the record names {TREE_GAP} for {name}, which is no port group")
+            tree_groups.setdefault(mode, set()).add(name)
+    measured, gap_notes, by_figure = {}, [], []
+
     for mode in MODES:
         for corner in CORNERS:
             label = f"{mode}_{corner}"
@@ -510,13 +633,32 @@ def views(args):
             for needed in (sdc, model, handoff / f"{TOP}_{corner}.spef"):
                 if not needed.is_file():
                     raise Failed(f"missing {needed}")
-            block, block_text = session.checked(f"{args.name}_block_{label}", {
-                "HANDOFF_ROLE": "block", "HANDOFF_SDC": sdc, "HANDOFF_TOP": TOP, "HANDOFF_NETLIST": handoff / f"{TOP}.v",
-                "HANDOFF_SPEF": handoff / f"{TOP}_{corner}.spef", "HANDOFF_LIBS": libraries,
-                "HANDOFF_PORT_GROUPS": groups}, work)
             text = sdc.read_text()
+            design = {"HANDOFF_TOP": TOP, "HANDOFF_NETLIST": handoff / f"{TOP}.v",
+                      "HANDOFF_SPEF": handoff / f"{TOP}_{corner}.spef", "HANDOFF_LIBS": libraries}
             view = {"HANDOFF_ROLE": "view", "HANDOFF_TOP": TOP, "HANDOFF_LIBS": libraries, "HANDOFF_VIEW_LIB": model,
                     "HANDOFF_WRAPPER": wrapper_file, "HANDOFF_WRAPPER_TOP": f"{TOP}_view_top", "HANDOFF_PORT_GROUPS": groups}
+            tree = {}
+            if mode in tree_groups:
+                check_pin, tree_port, transition = clock_ports(text, model.read_text())
+                tree = {"HANDOFF_TREE_PORT": tree_port, "HANDOFF_TREE_GROUPS": " ".join(sorted(tree_groups[mode]))}
+                view["HANDOFF_CLOCK_PIN"] = f"u_block/{check_pin}"
+
+                # The tree as the model writer times it: the SDC without its
+                # driving cells, as the model was written, and the second port
+                # at its largest transition.
+                if re.search(r"\S.*set_driving_cell|set_driving_cell.*;", text):
+                    raise Failed(f"a set_driving_cell in {sdc} is not on a line of its own")
+                model_clock = work / f"model_clock_{label}.sdc"
+                model_clock.write_text("".join(line + "\n" for line in text.splitlines()
+                                               if not line.lstrip().startswith("set_driving_cell"))
+                                       + f"set_input_transition {transition / time_unit_scale(text):.6f} "
+                                         f"[get_ports {{{tree_port}}}]\n")
+                model_tree, _ = session.checked(f"{args.name}_tree_{label}", {
+                    **design, "HANDOFF_ROLE": "tree", "HANDOFF_SDC": model_clock, "HANDOFF_TREE_PORT": tree_port}, work)
+
+            block, block_text = session.checked(f"{args.name}_block_{label}", {
+                **design, **tree, "HANDOFF_ROLE": "block", "HANDOFF_SDC": sdc, "HANDOFF_PORT_GROUPS": groups}, work)
             constraints, folded = view_constraints(text, mode, corner, figures)
             view_sdc = work / f"view_{label}.sdc"
             view_sdc.write_text(constraints)
@@ -525,6 +667,13 @@ def views(args):
             block_groups = {row[1]: row[2:4] for row in block if row[0] == "group"}
             uncredited = {row[1]: row[2:4] for row in block if row[0] == "uncredited"}
             view_groups = {row[1]: row[2:4] for row in timed if row[0] == "group"}
+            for name in sorted(tree_groups.get(mode, ())):
+                if name not in block_groups:
+                    raise Failed(f"the block has no group {name} in {mode} at {corner}, so {TREE_GAP} cannot be measured")
+                expected, detail = tree_gap(block, model_tree, timed, block_groups, name)
+                measured[(mode, corner, name)] = {TREE_GAP: expected}
+                gap_notes.append(f"{mode} {corner} {name} hold {TREE_GAP} {expected():+.2f} ps: {detail}")
+
             for name, _, _ in PORT_GROUPS:
                 if name not in block_groups and name not in view_groups:
                     continue
@@ -544,11 +693,14 @@ def views(args):
                         continue
                     row += [f"{float(a):.1f}", f"{float(b):.1f}", f"{delta:+.1f}"]
                     if abs(delta) > VIEW_TOLERANCE_PS:
+                        entries = known.get((name, mode, check), [])
+                        figures_here = measured.get((mode, corner, name), {})
+
+                        # A figure gives the bounds of the difference itself, never of what the credit leaves.
                         def cause_of(difference):
-                            causes = [entry for entry in known.get((name, mode, check), [])
-                                      if entry[0] <= difference <= entry[1]]
-                            return causes[0][2] if causes else ""
-                        cause = cause_of(delta)
+                            return cause_for([entry for entry in entries if not any(
+                                isinstance(value, Figure) for value in entry[:2])], difference, {})[0]
+                        cause, follows = cause_for(entries, delta, figures_here)
                         bare = uncredited.get(name, ["none"] * 2)[index]
                         credit = residual = None
                         if bare not in ("none", "absent"):
@@ -575,6 +727,9 @@ def views(args):
                         elif cause:
                             if verdict == "pass":
                                 verdict = "explained"
+                            if follows:
+                                by_figure.append((mode, corner, name, check, delta))
+                                cause = f"{TREE_GAP} {figures_here[TREE_GAP]():+.1f} ps; {cause}"
                             explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps: {cause}")
                         else:
                             verdict = "FAIL"
@@ -612,10 +767,29 @@ def views(args):
     for row in rows + extra:
         print("\t".join(row))
     print(f"table {table}; worst paths in {session.logs}")
+    for line in gap_notes:
+        print(f"measured: {line}")
     for line in explained:
         print(f"{'waived' if ', waived: ' in line else 'explained'}: {line}")
+
+    # bad case: every difference that the gap explains must be refused with the gap 20 ps off
+    if args.bad_cases:
+        if not by_figure:
+            failures.append(f"bad case {TREE_GAP}_off: no difference follows {TREE_GAP}, so the case cannot be made")
+            print(f"bad case {TREE_GAP}_off: cannot be made, no difference follows {TREE_GAP}")
+        for mode, corner, name, check, delta in by_figure:
+            expected = measured[(mode, corner, name)][TREE_GAP]
+            cause, _ = cause_for(known[(name, mode, check)], delta, measured[(mode, corner, name)], shift=BAD_GAP_PS)
+            case = (f"{mode} {corner} {name} {check} {delta:+.1f} ps with the gap {BAD_GAP_PS:.0f} ps off: "
+                    f"{TREE_GAP} {expected(BAD_GAP_PS):+.1f} ps in place of {expected():+.1f}")
+            if cause:
+                failures.append(f"bad case {TREE_GAP}_off was accepted: {case}")
+                print(f"bad case {TREE_GAP}_off: NOT refused: {case}")
+            else:
+                print(f"bad case {TREE_GAP}_off: refused as it should be: {case}")
     if failures:
-        print(f"{args.name}: FAIL, {len(failures)} groups beyond {VIEW_TOLERANCE_PS} ps: {', '.join(failures)}")
+        print(f"{args.name}: FAIL, {len(failures)} groups beyond {VIEW_TOLERANCE_PS} ps or bad cases accepted: "
+              f"{', '.join(failures)}")
         return 1
     waived = sum(", waived: " in line for line in explained)
     print(f"{args.name}: PASS, every group within {VIEW_TOLERANCE_PS} ps or within the bounds of a known cause "
@@ -647,6 +821,9 @@ def main():
         if name == "views":
             sub.add_argument("--table", required=True)
             sub.add_argument("--known", required=True, help="differences beyond the tolerance whose cause is on record")
+            sub.add_argument("--bad-cases", action="store_true",
+                             help=f"also require the record to refuse the differences that follow {TREE_GAP} "
+                                  f"with the gap {BAD_GAP_PS:.0f} ps off")
     args = parser.parse_args()
     try:
         return {"provisional": provisional, "timing": read_alone, "views": views}[args.command](args) or 0
