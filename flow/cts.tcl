@@ -140,6 +140,54 @@ foreach pin $bank_pins buffer $bank_buffers {
 }
 estimate_parasitics -placement
 
+# A bank whose lead is still under the floor tries the nearest nets that
+# arrive early enough, however far, and keeps the one that gives it the lead
+# nearest the aim, since the west banks lie far from every early net. A feed
+# moved loads the tree, so the banks are judged again in a second round.
+# The floor is a setting of the flow (BANK_LEAD_FLOOR, in ps); without it the
+# banks keep their first feeds, as release 1.3's database was built.
+set bank_lead_floor [expr {[info exists ::env(BANK_LEAD_FLOOR)] && $::env(BANK_LEAD_FLOOR) ne "" ? $::env(BANK_LEAD_FLOOR) : -1e9}]
+proc bank_lead {pin} {
+  expr {$::register_mean - [arrival [pin_name $pin] slow]}
+}
+proc distance_to {net pin} {
+  lassign [$pin getAvgXY] ok x y
+  set distance 1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok load_x load_y
+    set distance [expr {min($distance, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  return $distance
+}
+foreach round {1 2} {
+  foreach pin $bank_pins buffer $bank_buffers {
+    set lead [bank_lead $pin]
+    if {$lead >= $bank_lead_floor} continue
+    set input [$buffer findITerm A]
+    set latest [expr {[dict get $nets [$input getNet]] - ($bank_lead_floor - $lead)}]
+    set early [dict keys [dict filter $nets script {net time} { expr {$time <= $latest} }]]
+    set early [lrange [lsort -real -index 1 [lmap net $early { list $net [distance_to $net $pin] }]] 0 5]
+    set best [$input getNet]
+    set best_cost [expr {abs($lead - $bank_lead)}]
+    foreach candidate $early {
+      set net [lindex $candidate 0]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set trial [bank_lead $pin]
+      set cost [expr {abs($trial - $bank_lead) + ($trial < $bank_lead_floor ? 1000 : 0)}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    puts [format "bank clock %s: round %d, lead %.1f ps, fed again for %.1f ps" [pin_name $pin] $round $lead [bank_lead $pin]]
+  }
+}
+
 foreach pin $bank_pins {
   puts [format "bank clock %s: %+.1f ps from the register mean (slow)" [pin_name $pin] \
     [expr {[arrival [pin_name $pin] slow] - $register_mean}]]

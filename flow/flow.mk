@@ -169,8 +169,11 @@ flow-clean:
 STAGE_ENV += SHIFT_SDC_FILE=$(SDC_SHIFT)
 SCENE_SCRIPTS = $(STAGE_SCRIPTS) flow/corners.tcl $(SDC_SHIFT)
 
+# BANK_LEAD_FLOOR (ps): banks that lead the register mean by less are fed again
+BANK_LEAD_FLOOR ?=
+STAGE_ENV += BANK_LEAD_FLOOR=$(BANK_LEAD_FLOOR)
 $(STAMPS)/cts.sum: $(BUILD)/3_3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(SCENE_SCRIPTS) FORCE
-	$(call stamp,$(PLACE))
+	$(call stamp,$(PLACE) $(BANK_LEAD_FLOOR))
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts)
 

@@ -8,7 +8,7 @@ GRADE_SDC_FUNC = constraints/$(DESIGN)_$(GRADE)_func.sdc
 GRADE_SIGNOFF_CONFIG = signoff/$(DESIGN)_$(GRADE).toml
 GRADE_SIGNOFF = $(SIGNOFF_OUT)/$(DESIGN)_$(GRADE)
 GRADE_RUN ?= $(RUN)
-GRADE_SETTINGS = BUILD=$(GRADE_BUILD) SDC_FUNC=$(GRADE_SDC_FUNC) FLOW_KIT=$(KIT_UPDATE) FLOW_FINISH=1 \
+GRADE_SETTINGS = BUILD=$(GRADE_BUILD) SDC_FUNC=$(GRADE_SDC_FUNC) FLOW_KIT=$(KIT_UPDATE) FLOW_FINISH=1 BANK_LEAD_FLOOR=30 \
   HANDOFF_DATABASE=grade-$(GRADE) SIGNOFF_NAME=$(DESIGN)_$(GRADE) RUN=$(GRADE_RUN)
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
@@ -25,6 +25,12 @@ grade-handoff: $(KIT_UPDATE)/summary.txt
 	@$(GRADE_MAKE) flow-handoff
 grade-early: grade-place
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/3_3_place.def
+
+# CI's share: the grade through placement, equivalence of its placed netlist
+# with the RTL, early sign-off and the floorplan check
+.PHONY: grade-ci
+grade-ci: grade-early
+	@$(GRADE_MAKE) flow-equivalence flow-check-floorplan
 
 # the project's own checks on the grade's final layout, with the kit release's
 # views and sign-off's parasitics for the clock figures
