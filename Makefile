@@ -37,8 +37,9 @@ clean: flow-clean
 .PHONY: formal
 formal: prove prove-bad prove-bound prove-bound-bad prove-valid-gate prove-valid-gate-bad
 
-# model tests, formal proofs, bench with coverage and mutants, flow through placement,
-# equivalence, early sign-off and the floorplan check
+# model tests, formal proofs, bench with coverage and mutants, and the 1 GHz
+# grade's flow through placement, equivalence, early sign-off and the
+# floorplan check
 .PHONY: ci test-model bench
 SIGNOFF_CONFIG = signoff/apatite_hiz.toml
 SIGNOFF_J ?= 8
@@ -49,7 +50,7 @@ test-model:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: test-model formal bench ci-flow equivalence early check-floorplan
+ci: test-model formal bench grade-ci
 
 # everything from a clean checkout to GDS: release 1.3's database rebuilt and
 # held to its record, the functional ECO on it, proved equal to the RTL, the
