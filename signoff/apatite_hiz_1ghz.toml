@@ -80,4 +80,4 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own clock domain"
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0"
