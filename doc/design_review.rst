@@ -11,9 +11,13 @@ valid bits, read against the plan and the requirements before the RTL
 changed. Row 21 is the review of depth writes off (release 1.4), read against
 the plan and the requirements with the proposed RTL change, by cases worked
 cycle by cycle through the merge loop, the write buffer, the lane credits and
-the valid bits. Every fix is in the specification
-(Apatite-HiZ), and where the design later departed from a first fix the row
-gives the rule that answers it now.
+the valid bits. Row 22 is the review of the 1 GHz speed grade's plan, read
+against the requirements and the plan before any RTL change, by cases worked
+through the merge loop, the port budgets, the bank paths and hold at FF, and
+checked against the grade's first routed trial. Every fix of rows 1 to 21 is
+in the specification (Apatite-HiZ), row 22's fixes are in the plan's speed-grade section,
+and where the design later departed from a first fix the row gives the rule
+that answers it now.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +244,115 @@ gives the rule that answers it now.
        writes-off footprint leaving W and an assertion that it opens no gate,
        and a bad case that must fail on it), the ``writes_off`` testbench run
        and case set, model tests
+   * - 22a
+     - 1 GHz grade, merge loop at SS. The budget is right:
+       (1,000 - 30 - 33 - 8) / 1.05 - 94 = 790.8 ps of logic, against 922.7 ps
+       at 875 MHz. The plan takes the loop's 875 MHz slack as 38.4 ps, which
+       is the installed kit's figure; on the late release the loop met
+       875 MHz by 33.9 ps. The loop loses 138.5 ps (period less uncertainty),
+       so release 1.4's loop as laid out would miss 1 GHz by about 105 ps,
+       and about 100 of its 890 ps of logic must go with the RTL unchanged.
+       The plan states neither figure. On the grade's first trial the loop
+       meets 1 GHz by 53.5 ps at sign-off (an SLVT launch flop with 53.6 ps
+       clock to output, 7.3 ps of clock OCV, 33.5 ps setup).
+     - minor
+     - In the plan (1 GHz speed grade): the grade's section cites 33.9 ps, the 105 ps
+       shortfall and the trial's figure. The budget stands.
+     - sign-off timing of the grade's run (func, SS); ``make merge-loop`` has
+       not been run on the grade
+   * - 22b
+     - 1 GHz grade, ``ras_*`` inputs and ``res_ready`` at SS. The outside
+       budgets are right (1,000 - 451 - 30 = 519 ps, 1,000 - 403 - 30 =
+       567 ps), but they are not what the logic gets. A port path gets no
+       common-path credit, so sign-off takes the reference register late
+       (370.4 ps, mean 343.3 ps) and the capturing flop early (310.6 ps),
+       59.8 ps in all. With 28.1 ps of setup, 431.1 ps remain from pin to
+       flop. The I stage also holds logic that the plan does not list: bank
+       and entry from ``ras_x`` and ``ras_y``, and the accept into four lane
+       credit counters, the ready register and the input register's gate.
+       Hold at FF asks for about 45 ps from each pin (``ras_cover[53]``:
+       20.8 ps of clock, 8 ps uncertainty, 7.6 ps hold, 10 ps margin), and on
+       the worst path its two hold buffers take 50.4 ps at SS. ``ras_valid``
+       and ``res_ready`` also end at clock-gate enables that are clocked 190
+       to 200 ps ahead of the reference and need 72 to 74 ps of setup, which
+       leaves 257 and 293 ps from the pin. On the first trial the four
+       tightest paths of the block are port paths: ``ras_y[1]`` to
+       ``u_input.d_bank[0]`` +28.9 ps and ``d_bank[1]`` +40.8 ps, and
+       ``ras_valid`` to a lane credit counter +46.4 and +48.6 ps. They come
+       ahead of the merge loop (+53.5 ps), so the plan's statement that the
+       loop is the path the grade presses on first does not hold.
+     - moderate
+     - In the plan (1 GHz speed grade): the port rows are derived in the loop row's form
+       (about 430 ps from pin to flop, about 260 and 290 ps to the two
+       gates), the I-stage logic behind the pins is listed, and the hold
+       delay is reserved. The outside budgets are the specification's and
+       stay.
+     - sign-off timing of the grade's run (port paths, func SS and FF); no
+       check covers the derived figures before sign-off
+   * - 22c
+     - 1 GHz grade, L2 ports. The unchanged figures hold:
+       952.4 - 475 - 28.6 = 448.8 ps, and stage 1 to stage 2
+       (952.4 - 28.6 - 33 - 15) / 1.05 - 94 = 740.1 ps (the limits and the SDC
+       use 952.3 ps). On the trial stage 1 to stage 2 meets by 287.6 ps and
+       stage 2 to ``l2_out`` by 101.8 ps. ``l2_in_valid`` ends at the
+       stage-1 gate enables, whose clock (168.1 ps) leads the reference
+       (370.1 ps) by 202 ps, so with 71.7 ps of gate setup it has 175 ps from
+       the pin, not 450. It meets by 70.4 ps and is the fabric side's
+       tightest port path.
+     - minor
+     - In the plan (1 GHz speed grade): the L2 row gives the 175 ps to the stage-1
+       gates.
+     - sign-off timing of the grade's run (``fab_clk``, SS)
+   * - 22d
+     - 1 GHz grade, bank paths at SS. The read row holds: 218 x 1.10 =
+       239.8 ps in sign-off's path, and read data meets the read registers by
+       680.8 to 699.7 ps. The write row takes 50 x 1.10 = 55 ps of setup, but
+       the SDC derates only the banks' delays, so sign-off checks 50 ps (as
+       the plan's hold figures assume). Unlike the loop row, the write row
+       has no derate and no clock OCV. Its reason is also wrong. The Clock
+       tree section gives the write path +110 to +219 ps at 875 MHz, not
+       hundreds, and with the same delays that is -28.5 to +80.5 ps at
+       1 GHz. The trial meets by 130.1 to 250.2 ps because synthesis at
+       1 GHz sped the path up, not because the lead comes free.
+     - minor
+     - In the plan (1 GHz speed grade): (1,000 - 30 - 50 - 8 - lead) / 1.05 - 94, about
+       750 ps at a 25 ps lead, with the 875 MHz slack and the trial's figure
+       in the text.
+     - sign-off timing of the grade's run (bank pins, SS and FF); the bank
+       paths script has not been run on the grade
+   * - 22e
+     - 1 GHz grade, bank clock lead. The plan asks for at least 25 ps at every
+       bank, and the grade's checks take 25 ps. The clock report of ``make
+       check-clocks`` was run by hand on a copy of the trial's final layout
+       with sign-off's parasitics. It gives 21.4 to 34.3 ps at SS (9.0 to
+       24.5 ps at FF) and fails: lane 0's three banks and lane 1's bank 0
+       lead by 21.4 to 24.0 ps. ``make grade-checks`` runs the same report on
+       the same inputs, so it would fail, and ``make signoff`` with it. The four are the westmost banks of the
+       row, where the clock tree step aimed at 50 ps and got 22.3 to 24.2 ps
+       on placement wires. The lead still does its job: the bank inputs hold by
+       22.6 to 40.4 ps at FF.
+     - moderate
+     - The aim stays at 50 ps and the floor at 25 ps. For the grade the clock
+       tree step feeds each bank under 30 ps again from the nearest tree
+       nets that arrive early enough, however far, and keeps the feed whose
+       lead is nearest 50 ps (plan, 1 GHz speed grade). The second trial
+       gives 33.4 to 65.7 ps at SS with sign-off's extraction.
+     - ``make check-clocks`` in ``make grade-checks``, which fails a bank
+       under 25 ps at SS (failed on the first trial's layout, passed on the
+       second's)
+   * - 22f
+     - 1 GHz grade, hold at FF. No timing fault was shown. Sign-off gives
+       +10.25 ps worst in both modes (scan inputs, at the flow's 10 ps
+       margin), +14.5 ps at ``l2_in``, +28.4 ps at ``ras_*``, +32.3 ps at
+       ``res_ready`` and +22.6 ps at the bank inputs, which the banks lead by
+       only 9.0 to 24.5 ps at FF. In the clock report, port registers sit within 13.6 ps of the mean
+       (limit 50 ps) and fabric ones within 12.7 ps (limit 47.6 ps). The late
+       release's capacitance is in every extraction of the grade, so the
+       10 ps margin now has to cover only flat timing at the top (4 to 6 ps).
+       The plan's Hold margin section does not say this. It still counts the
+       kit update as a later effect, and it leaves out the port hold delay
+       that costs setup (row 22b).
+     - minor
+     - In the plan (1 GHz speed grade): one sentence on the grade's hold margin.
+     - sign-off hold at FF, func and shift, of the grade's run; flat timing
+       at the top is not covered

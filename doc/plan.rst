@@ -398,7 +398,9 @@ raster reset.
      - Work
    * - I
      - 0
-     - transfer, packet into the input register at the end of the cycle
+     - transfer, packet into the input register at the end of the cycle,
+       with the footprint's bank and entry computed from ``ras_x`` and
+       ``ras_y``. The accept takes the lane and output credits.
    * - D
      - 1
      - decode. Configuration registers updated. BIN_START clears the valid
@@ -991,15 +993,28 @@ clock. The fabric clock, the L2 budgets and scan shift are unchanged.
    * - merge loop, M to M, logic
      - (1,000 - 30 uncertainty - 33 setup - 8 clock OCV) / 1.05 - 94
      - about 790 ps (920)
-   * - ``ras_*`` outside budget; inputs to the input register
+   * - ``ras_*`` outside budget; output register to ``ras_ready``
      - 45.1% of 1,000; 1,000 - 451 - 30
      - 451 ps; 519 ps (515; 594)
+   * - ``ras_*`` pin to an I-stage flop
+     - 1,000 - 451 - 30 - 60 clock - 28 setup, of which hold delay takes
+       about 50
+     - about 430 ps
+   * - ``ras_valid`` to the input register's clock gate
+     - 1,000 - 451 - 30 - 190 clock - 72 gate setup
+     - about 260 ps
    * - ``res_*`` outside budget; output register to ``res_*``
      - 40.3% of 1,000; 1,000 - 403 - 30
      - 403 ps; 567 ps (460; 649)
+   * - ``res_ready`` to the output queue's clock gates
+     - 1,000 - 403 - 30 - 200 clock - 74 gate setup
+     - about 290 ps
    * - ``l2_*``, L2 stage 1 to stage 2
      - unchanged
      - 475 ps outside, about 450 and 740 ps
+   * - ``l2_in_valid`` to the stage-1 clock gates
+     - 952.3 - 475 - 28.6 - 200 clock - 72 gate setup
+     - about 175 ps
    * - reset wire bound, raster
      - a third of the period
      - 333 ps (380)
@@ -1009,19 +1024,56 @@ clock. The fabric clock, the L2 budgets and scan shift are unchanged.
    * - bank clock to output to the read register
      - 218 x 1.10 (typical view with its 10% derate)
      - about 240 ps of 1,000
-   * - register to bank input at SS
-     - 1,000 - 30 - 94 clock to output - 50 x 1.10 setup - lead
-     - about 820 ps less the lead
+   * - register to bank input at SS, logic
+     - (1,000 - 30 - 50 setup - 8 clock OCV - lead) / 1.05 - 94
+     - about 750 ps at a 25 ps lead (880)
    * - bank clock lead at SS
-     - hold of the bank inputs, as in the clock tree section
+     - aimed at 50 ps, for the hold of the bank inputs
      - at least 25 ps at every bank
 
-The bank lead is bounded by hold, not by the period: the read path gains the
-lead and the write path loses it, and both keep hundreds of ps at 875 MHz
-(see Clock tree), so the faster clock takes the lead from neither. The merge
-loop loses 130 ps of logic against 875 MHz, and release 1.4's merge loop met
-875 MHz by 38.4 ps at sign-off, so it is the path that the grade presses on
-first.
+A port path has no common clock path to credit, so at SS sign-off takes the
+register that stands for the mean arrival late and the capturing register
+early. On the first trial that costs 59.8 ps at the worst ``ras_*`` input
+(370.4 and 310.6 ps against a mean of 343.3 ps), and the clock of a clock
+gate arrives another 130 to 140 ps earlier than the clock of its registers.
+The I stage is more than wires. It computes the footprint's bank and entry
+from ``ras_x`` and ``ras_y``, and the accept drives the four lanes' credit
+counters, the ready register and the input register's clock gate. Hold at FF
+asks for about 45 ps from every ``ras_*`` pin (20.8 ps of clock, 8 ps
+uncertainty, 7.6 ps hold and the 10 ps margin at ``ras_cover[53]``), and the
+buffers that give it take about 50 ps of the 430 ps at SS. These port paths
+are the grade's tightest. On the first trial at sign-off, ``ras_y[1]`` to the
+bank register meets by 28.9 ps and ``ras_valid`` to a lane's credit counter
+by 46.4 ps, ahead of the merge loop at 53.5 ps.
+
+The merge loop loses 138.5 ps against 875 MHz (period less uncertainty).
+Release 1.4's loop met 875 MHz on the late release by 33.9 ps at sign-off, so
+as laid out it would miss 1 GHz by about 105 ps. With the RTL unchanged,
+synthesis and repair at 1 GHz must therefore take about 100 ps out of its
+890 ps of logic. The first trial does so with 11.9% SLVT cells, where 35% are
+allowed.
+
+The bank lead is bounded by hold, not by the period. The read path gains the
+lead and keeps about 680 ps. The write path loses it. At 875 MHz the write
+path kept 110 to 219 ps, which would be -28 to +81 ps at 1 GHz with the same
+delays, so the grade's synthesis has to speed it up as well. On the first
+trial it meets by 130 to 250 ps. The banks' setup and hold are taken at 50 ps,
+as sign-off checks them, because the 10% derate applies to the banks' delays
+only. The flow aims the lead at 50 ps as before. With sign-off's extraction
+the first trial gave 21.4 to 34.3 ps at SS (9.0 to 24.5 ps at FF), and the
+four westmost banks (lane 0 and bank 0 of lane 1) were up to 3.6 ps short of
+25 ps, because no tree net near them arrives early enough. For the grade the
+clock tree step therefore feeds a bank whose lead is under 30 ps again: it
+tries the six nearest tree nets that arrive early enough, however far, keeps
+the one that brings the lead nearest 50 ps, and judges every bank a second
+time, since a moved feed loads the tree. The second trial gives 33.4 to
+65.7 ps at SS with sign-off's extraction, and the bank inputs take 108 hold
+buffers. Release 1.4's databases keep their first feeds, since their trees
+are release 1.3's.
+
+The grade is extracted with the late release's rules in every stage, so the
+late release's capacitance is already in its hold figures. The 10 ps hold
+margin therefore only has to cover flat timing at the top (4 to 6 ps).
 
 Verification
 ============
