@@ -56,7 +56,10 @@ proc save_stage {name} {
 # Flops stay DFFHQN/SDFH, latches come only from the scan stitch, and clock
 # gates only from the RTL. The weak hold buffers are left to hold repair,
 # since placement's rebuffering put them on late nets.
-set dont_use [list DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLL* SDFL* ICG* HB* {*}$banned]
+set dont_use {
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLL* SDFL* ICG* HB*
+}
+lappend dont_use {*}$banned
 
 # Power grid pitches that the pin plan must also know: the L2 corridor on M6
 # keeps clear of the M8 straps, under which the grid stacks vias through M6.
