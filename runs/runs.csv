@@ -41,3 +41,5 @@ r10,eccadb7,signoff,38.4,-,0.0,13.0,-,0,11160.9,make signoff-record in a clean c
 r11,8b7d9b8,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make signoff-record in a clean clone: SIGNOFF PASS for the functional ECO of release 1.3; base record and equivalence pass; own checks pass; figures recorded; make handoff-views failed on the kit ECO (scan_in shift FF -6.4 ps) until b8c057f
 e8,8b7d9b8,signoff,30.7,97.8,0.0,13.0,-,0,11269.4,kit ECO of r11: SIGNOFF PASS; 1764 banned cells swapped; banned-cell check passes; figures recorded
 rel5,b8c057f,release,38.4,99.5,0.0,13.0,-,0,11160.9,signoff --release on both configurations after make signoff-record (r11 and e8) and make handoff-views: SIGNOFF PASS for the functional ECO and the kit ECO database; release 1.4
+g1,bc23ac2,signoff,28.9,70.4,0.0,10.3,0,0,11275.8,1 GHz grade first trial on the late kit release: global route +23.1 ps (flow); sign-off setup and hold met; power and ir stopped on the workload's 875 MHz bench period; four west banks lead 21.4 to 24.0 ps (plan 25)
+g2,402f13d,signoff,13.0,69.3,0.0,7.9,0,0,-,1 GHz grade with short banks fed again: --only slack electrical power ir all pass (94.3 mW); bank lead 33.4 to 65.7 ps at SS; make grade-checks passes; worst path ras_y to the bank select with two hold buffers
