@@ -77,7 +77,7 @@ def read_report(path):
     if not power:
         raise Refused(f"{path} holds no power check")
     texts = {item.get("name"): item.get("text", "") for item in power.get("items", [])}
-    run = re.search(r"on the run test=(\S+), mode (\S+), corner (\S+)", texts.get("total", ""))
+    run = re.search(r"on the run (test=\S+(?: \+\S+)*), mode (\S+), corner (\S+)", texts.get("total", ""))
     if not run:
         raise Refused(f"{path}: the power check's total item names no workload, mode and corner")
     periods = {}
@@ -485,7 +485,7 @@ def check(arguments, lines):
         f"Power of {report['name']} at sign-off (signoff {report['version']}, verdict {report['verdict']}, "
         f"power check {report['status']})",
         "",
-        f"activity      the bench's test={report['workload']}, {figures.get('workload_ns', '?')} ns simulated, "
+        f"activity      the bench's {report['workload']}, {figures.get('workload_ns', '?')} ns simulated, "
         f"annotated {report['annotated']}",
         f"corner, mode  {report['corner']}, {report['mode']}",
         f"clocks        {periods} as signed off; the workload ran {simulated}",
