@@ -98,6 +98,80 @@ again with this release's views. The views of the functional-ECO database
 replace the frozen ones of release 1.3, and those of the kit ECO database
 the ECO ones.
 
+The 1 GHz speed grade (release 1.5)
+===================================
+
+The grade is a third database for the GPU's faster part: release 1.4's RTL
+and function, synthesized and laid out from the start at 1 GHz on the late
+kit release (plan, section 1 GHz speed grade). Its views are in
+``build/apatite_hiz_1ghz/handoff/``, written and checked as those of the
+other two, with the late release's Liberty and extraction rules. The die,
+the abstract, the 1,801 pins and the L2 pin order are release 1.2's, so the
+grade drops into the same place in the top's floorplan (``make
+handoff-release`` compares its views with the record), and the top routes
+around it as before.
+
+For the top, these things differ from release 1.4.
+
+- ``clk`` runs at 1 GHz (1.000 ns, 30 ps setup uncertainty). The budgets
+  are 451 ps for ``ras_*`` and 403 ps for ``res_*``, the same share of the
+  raster period as at 875 MHz, and the L2 budgets and ``fab_clk`` are
+  unchanged (Port budgets). The grade's hand-off SDCs carry these figures.
+- The trees are new and about 30 ps longer, so the top balances its trees to
+  the grade's own figures below, never to release 1.4's.
+- The scan chains are stitched anew. They keep 16 chains of 1,024 or 1,025
+  flops with one lockup latch and 10 inverting chains, but the order of the
+  flops belongs to the grade's netlist, and test patterns are made from it.
+- The netlist holds no cell that the late release bans, and every cell's
+  timing is the late release's.
+
+.. list-table:: The grade's mean insertion delay, register skew and worst port-register offset (ps), run g2
+   :header-rows: 1
+   :widths: 16 12 18 18 18
+
+   * - Clock
+     - Corner
+     - Mean
+     - Skew
+     - Port registers
+   * - ``clk``
+     - SS
+     - 341.0
+     - 39.9
+     - 20.0 (limit 50)
+   * - ``clk``
+     - TT
+     - 255.2
+     - 33.0
+     - 16.0
+   * - ``clk``
+     - FF
+     - 207.1
+     - 31.0
+     - 13.8
+   * - ``fab_clk``
+     - SS
+     - 342.5
+     - 23.9
+     - 12.2 (limit 47.6)
+   * - ``fab_clk``
+     - TT
+     - 256.5
+     - 18.8
+     - 10.4
+   * - ``fab_clk``
+     - FF
+     - 208.2
+     - 16.0
+     - 9.6
+
+The figures come from ``make check-clocks`` on the grade's final layout with
+sign-off's parasitics, one corner per session. The banks lead the register
+mean by 33.4 to 65.7 ps at SS. Sign-off gives 94.3 mW at TT on the workload
+at 1 ns (standard cells 24.3 mW, banks 34.1 mW of their own Liberty power,
+which follows the clock, and the 36 mW that sign-off adds), against 88.2 mW
+for release 1.4's kit ECO at 875 MHz.
+
 Outline and pins
 ================
 
@@ -298,6 +372,10 @@ uncertainty of 3% (plan, section Timing budgets). The resets have no budget.
 The block bounds the wire from ``rst_n`` to its synchronizer at 380 ps and
 from ``fab_rst_n`` at 317 ps, a third of each period, and leaves their hold
 unchecked.
+
+In the 1 GHz grade ``ras_*`` and ``ras_ready`` have 451 ps outside and 519 ps
+in the block, ``res_ready`` and ``res_*`` 403 ps outside and 567 ps in the
+block, and the ``rst_n`` wire is bounded at 333 ps. The other rows stand.
 
 Timing views against the block
 ------------------------------
