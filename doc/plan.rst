@@ -1075,6 +1075,66 @@ The grade is extracted with the late release's rules in every stage, so the
 late release's capacitance is already in its hold figures. The 10 ps hold
 margin therefore only has to cover flat timing at the top (4 to 6 ps).
 
+Trial and fixes by class
+------------------------
+
+The first trial ran the flow as it stood at 1 GHz on the late release (run
+g1, ``runs/g1_grade_trials.rst``). No class of setup path missed at global
+route or at sign-off, so each class keeps the means that it has, and only
+the bank lead needed a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Class
+     - Global route (ps)
+     - Sign-off (ps)
+     - Fix and reason
+   * - merge loop
+     - +26.3
+     - +53.5
+     - none. Synthesis at 1 GHz and repair took the 100 ps out with SLVT
+       cells; no placement beside the banks or recoding is needed, and the
+       design review's reserve (the writes-off bit folded into the unchanged
+       case) stays unused
+   * - bound unit
+     - +32.9
+     - +55.5
+     - none
+   * - ``ras_*`` to the I stage
+     - +39.0
+     - +28.9
+     - none. The worst class at sign-off, because of the port clocking and
+       hold delay described above. A bank select recoded from ``ras_x`` and
+       ``ras_y`` would be the first RTL change if it missed
+   * - clock-gate enables
+     - +60.3
+     - +70.4
+     - none
+   * - bank write, bank read
+     - +134.6, +662.6
+     - +130.1, +680.8
+     - the lead, which the write path pays for, is raised for the west banks
+       (below), since the write path has the slack
+   * - L2 stages
+     - +226.8
+     - +287.6
+     - none
+   * - scan enable
+     - not timed
+     - not timed
+     - held at 0 in functional mode; +4.35 ns in shift
+
+No last violations were left for an ECO stage on the routed database. The
+thresholds are left to repair, which swaps a cell to SLVT where its path
+needs it, and the 35% budget is held for the block as a whole (``make
+check-slvt``). The grade uses 10.4%: 8.0 to 9.1% of each lane's cells,
+16.5% of the bound unit's, 10.1% of the input stage's, almost none in the
+output queue and the L2 stages, and 22.6% of the flow's repair and port
+cells, which sit on the critical paths. No unit comes near 35% on its own,
+so no unit needs a share of its own.
+
 Verification
 ============
 
