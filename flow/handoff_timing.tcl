@@ -191,36 +191,48 @@ if {[info exists ::env(HANDOFF_PORT_GROUPS)]} {
   }
 
   # The groups whose record names the tree's gap are timed once more, apart
-  # for the registers of that tree and for every other endpoint.
+  # for the paths through that tree and for all others: an input group to the
+  # tree's registers and to every other endpoint, an output group from the
+  # tree's registers and from every other startpoint.
   if {$role eq "block" && [info exists ::env(HANDOFF_TREE_GROUPS)]} {
     set in_tree [dict create]
     foreach cell $tree_cells {
       dict set in_tree [get_full_name $cell] 1
     }
-    set elsewhere [all_outputs]
+    set other_cells {}
     foreach cell [get_cells -of_objects [all_registers -clock_pins]] {
-      if {![dict exists $in_tree [get_full_name $cell]]} { lappend elsewhere $cell }
+      if {![dict exists $in_tree [get_full_name $cell]]} { lappend other_cells $cell }
     }
-    foreach {group pattern direction} $::env(HANDOFF_PORT_GROUPS) {
-      if {$group ni $::env(HANDOFF_TREE_GROUPS)} continue
-      set ports [get_ports -quiet $pattern -filter "direction == $direction"]
-      if {![llength $ports] || $direction ne "input" || ![llength $tree_cells]} {
-        puts "Error: group $group has no inputs that the tree of $::env(HANDOFF_TREE_PORT) can capture"
-        exit 1
-      }
-      set worst {}
-      foreach delay {max min} {
-        foreach ends [list $tree_cells $elsewhere] {
-          set slack ""
-          foreach path [find_timing_paths -from $ports -to $ends -path_delay $delay -group_path_count 1 -sort_by_slack] {
-            set value [get_property $path slack]
-            if {$slack eq "" || $value < $slack} { set slack $value }
-          }
-          lappend worst [expr {$slack eq "" ? "none" : [ps $slack]}]
+    set sides [dict create \
+      input [list -to [concat [all_outputs] $other_cells]] \
+      output [list -from [concat [all_inputs -no_clocks] $other_cells]]]
+    proc tree_split {kind} {
+      global tree_cells sides
+      foreach {group pattern direction} $::env(HANDOFF_PORT_GROUPS) {
+        if {$group ni $::env(HANDOFF_TREE_GROUPS)} continue
+        set ports [get_ports -quiet $pattern -filter "direction == $direction"]
+        if {![llength $ports] || ![llength $tree_cells]} {
+          puts "Error: group $group has no ports that the tree of $::env(HANDOFF_TREE_PORT) can time"
+          exit 1
         }
+        set port_side [expr {$direction eq "input" ? "-from" : "-to"}]
+        set tree_side [expr {$direction eq "input" ? "-to" : "-from"}]
+        set worst {}
+        foreach delay {max min} {
+          foreach ends [list [list $tree_side $tree_cells] [dict get $sides $direction]] {
+            set slack ""
+            foreach path [find_timing_paths $port_side $ports {*}$ends -path_delay $delay \
+                            -group_path_count 1 -sort_by_slack] {
+              set value [get_property $path slack]
+              if {$slack eq "" || $value < $slack} { set slack $value }
+            }
+            lappend worst [expr {$slack eq "" ? "none" : [ps $slack]}]
+          }
+        }
+        emit $kind $group $direction {*}$worst
       }
-      emit tree_group $group {*}$worst
     }
+    tree_split tree_group
   }
 
   # The block earns a reconvergence credit on the clock path that the port
@@ -242,6 +254,9 @@ if {[info exists ::env(HANDOFF_PORT_GROUPS)]} {
         lappend worst [expr {$slack eq "" ? "none" : [ps $slack]}]
       }
       emit uncredited $group {*}$worst
+    }
+    if {[info exists ::env(HANDOFF_TREE_GROUPS)]} {
+      tree_split uncredited_tree_group
     }
   }
 }

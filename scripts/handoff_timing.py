@@ -464,6 +464,10 @@ def view_constraints(text, mode, corner, figures, driver=True):
 
 NOT_FOUND = "cause not found:"
 TREE_GAP = "tree_gap"
+DIRECTIONS = {name: direction for name, _, direction in PORT_GROUPS}
+# The gap moves the tree's late arrival: the capture of an input's hold and
+# the launch of an output's setup.
+TREE_CHECKS = {"input": "hold", "output": "setup"}
 BAD_GAP_PS = 20.0
 
 
@@ -505,8 +509,9 @@ def known_differences(path):
         if row[5].startswith(NOT_FOUND) and (figures or highest > 0.0):
             raise Failed(f"{path}: a difference without a cause may only make the view pessimistic, "
                          f"with numbers for bounds: {row}")
-        if figures and (row[1] not in MODES or row[2] != "hold"):
-            raise Failed(f"{path}: {TREE_GAP} is measured for the hold of a mode's groups only: {row}")
+        if figures and (row[1] not in MODES or TREE_CHECKS.get(DIRECTIONS.get(row[0])) != row[2]):
+            raise Failed(f"{path}: {TREE_GAP} moves the late side of the tree only, which is the hold of an input "
+                         f"group and the setup of an output group: {row}")
         if not figures and lowest > highest:
             raise Failed(f"{path}: the lowest bound is above the highest: {row}")
         found.setdefault(tuple(row[:3]), []).append((lowest, highest, row[5]))
@@ -528,6 +533,28 @@ def cause_for(entries, difference, figures, shift=0.0):
         if resolved(lowest, figures, shift) <= difference <= resolved(highest, figures, shift):
             return cause, isinstance(lowest, Figure) or isinstance(highest, Figure)
     return "", False
+
+
+def judge(delta, credit, residual, entries, figures, bare_figures, shift=0.0):
+    """How the record takes a difference beyond the tolerance: (way, cause, the figures its bounds followed or None).
+
+    The ways are the block's reconvergence credit alone (credit), the credit
+    and a known cause of what it leaves (credit and cause, where a figure is
+    measured on the block without the credit), a known cause (cause), a
+    waiver (waived), or none (FAIL). residual is the view less the block
+    without the credit, or None where the block has no such figure."""
+    cause, follows = cause_for(entries, delta, figures, shift)
+    if residual is not None and abs(residual) <= VIEW_TOLERANCE_PS:
+        return "credit", "", None
+    if residual is not None and abs(credit) > VIEW_TOLERANCE_PS and not cause:
+        left, left_follows = cause_for(entries, residual, bare_figures, shift)
+        if left and not left.startswith(NOT_FOUND):
+            return "credit and cause", left, bare_figures if left_follows else None
+    if cause.startswith(NOT_FOUND):
+        return "waived", cause, None
+    if cause:
+        return "cause", cause, figures if follows else None
+    return "FAIL", "", None
 
 
 # the tree of a clock's second port
@@ -568,35 +595,56 @@ def clock_ports(sdc_text, model_text):
     return marked[0], other, limits[other]
 
 
-def tree_gap(block, model, view, groups, group):
-    """The group's worst hold, view less block, that the tree's gap gives, as a function of a shift of the gap.
+def number(text, what):
+    try:
+        return float(text)
+    except ValueError:
+        raise Failed(f"{what} is {text!r}, not a number")
 
-    The view takes the tree's registers at its check pin's arrival plus the
-    model's arrival for them, where the block has its own arrival. The paths
-    captured there move by that gap, and the others stay."""
+
+def tree_gap(block, model, view, groups, group, kind="tree_group"):
+    """The group's worst slack, view less block, that the tree's gap gives, as a function of a shift of the gap.
+
+    The view takes the tree's registers at its check pin's late arrival plus
+    the model's arrival for them, where the block has its own. That moves the
+    hold of the paths captured there and the setup of the paths launched
+    there by the gap, and leaves the others. kind names the block's split of
+    the group, with the reconvergence credit (tree_group) or without it
+    (uncredited_tree_group), and groups gives the worst slacks to match."""
     tree = [first(results, "tree") for results in (block, model)]
     pin = first(view, "clock_pin")
-    gap = float(tree[0][2]) - float(tree[1][2]) - float(pin[3])
-    rows = [row for row in block if row[0] == "tree_group" and row[1] == group]
-    if len(rows) != 1 or len(rows[0]) != 6:
-        raise Failed(f"the block session gave no tree_group line for {group}")
-    here, elsewhere = rows[0][4:6]
+    gap = (number(tree[0][2], "the block's tree arrival") - number(tree[1][2], "the model's tree arrival")
+           - number(pin[3], "the check pin's arrival"))
+    rows = [row for row in block if row[0] == kind and row[1] == group]
+    if len(rows) != 1 or len(rows[0]) != 7:
+        raise Failed(f"the block session gave no {kind} line for {group}")
+    direction = rows[0][2]
+    if direction not in TREE_CHECKS:
+        raise Failed(f"{kind} of {group} has the direction {direction}")
+    check = TREE_CHECKS[direction]
+    here, elsewhere = rows[0][3:5] if check == "setup" else rows[0][5:7]
     if here == "none":
-        raise Failed(f"no path of {group} is captured through the tree of {tree[0][1]}")
-    worst = float(groups[group][1])
+        raise Failed(f"no {check} path of {group} goes through the tree of {tree[0][1]} ({kind})")
+    through = number(here, f"{group}'s {check} through the tree ({kind})")
+    worst = number(groups.get(group, ["absent"] * 2)[0 if check == "setup" else 1], f"{group}'s worst {check} ({kind})")
     if elsewhere == "none":
-        def expected(shift=0.0):
-            return gap + shift
+        other = None
+        if abs(through - worst) > 0.01:
+            raise Failed(f"{group}: the tree's paths ({here} ps) do not make up the group's worst {check} "
+                         f"of {worst} ps ({kind})")
     else:
-        if abs(min(float(here), float(elsewhere)) - worst) > 0.01:
+        other = number(elsewhere, f"{group}'s {check} elsewhere ({kind})")
+        if abs(min(through, other) - worst) > 0.01:
             raise Failed(f"{group}: the tree's paths ({here} ps) and the others ({elsewhere} ps) "
-                         f"do not make up the group's worst hold of {worst} ps")
+                         f"do not make up the group's worst {check} of {worst} ps ({kind})")
 
-        def expected(shift=0.0):
-            return min(float(here) + gap + shift, float(elsewhere)) - worst
+    def expected(shift=0.0):
+        moved = through + gap + shift
+        return (moved if other is None else min(moved, other)) - worst
+    side = "captured" if direction == "input" else "launched"
     detail = (f"{tree[0][1]} tree {float(tree[0][2]):.2f} ps in the block, {float(tree[1][2]):.2f} ps as the model "
-              f"times it, check pin {pin[1]} {float(pin[3]):.2f} ps in the view, gap {gap:+.2f} ps; block hold "
-              f"through the tree {here} ps, elsewhere {elsewhere} ps")
+              f"times it, check pin {pin[1]} {float(pin[3]):.2f} ps in the view, gap {gap:+.2f} ps; block {check} "
+              f"{side} through the tree {here} ps, elsewhere {elsewhere} ps")
     return expected, detail
 
 
@@ -622,7 +670,7 @@ def views(args):
             if name not in {group for group, _, _ in PORT_GROUPS}:
                 raise Failed(f"the record names {TREE_GAP} for {name}, which is no port group")
             tree_groups.setdefault(mode, set()).add(name)
-    measured, gap_notes, by_figure = {}, [], []
+    measured, measured_bare, gap_notes, by_figure = {}, {}, [], []
 
     for mode in MODES:
         for corner in CORNERS:
@@ -671,8 +719,13 @@ def views(args):
                 if name not in block_groups:
                     raise Failed(f"the block has no group {name} in {mode} at {corner}, so {TREE_GAP} cannot be measured")
                 expected, detail = tree_gap(block, model_tree, timed, block_groups, name)
+                bare_expected, bare_detail = tree_gap(block, model_tree, timed, uncredited, name,
+                                                      "uncredited_tree_group")
                 measured[(mode, corner, name)] = {TREE_GAP: expected}
-                gap_notes.append(f"{mode} {corner} {name} hold {TREE_GAP} {expected():+.2f} ps: {detail}")
+                measured_bare[(mode, corner, name)] = {TREE_GAP: bare_expected}
+                gap_notes.append(f"{mode} {corner} {name} {TREE_CHECKS[DIRECTIONS[name]]} {TREE_GAP} "
+                                 f"{expected():+.2f} ps ({bare_expected():+.2f} ps without the credit): {detail}; "
+                                 f"without the credit {bare_detail.rsplit('; ', 1)[1]}")
 
             for name, _, _ in PORT_GROUPS:
                 if name not in block_groups and name not in view_groups:
@@ -695,44 +748,35 @@ def views(args):
                     if abs(delta) > VIEW_TOLERANCE_PS:
                         entries = known.get((name, mode, check), [])
                         figures_here = measured.get((mode, corner, name), {})
-
-                        # A figure gives the bounds of the difference itself, never of what the credit leaves.
-                        def cause_of(difference):
-                            return cause_for([entry for entry in entries if not any(
-                                isinstance(value, Figure) for value in entry[:2])], difference, {})[0]
-                        cause, follows = cause_for(entries, delta, figures_here)
+                        bare_figures = measured_bare.get((mode, corner, name), {})
                         bare = uncredited.get(name, ["none"] * 2)[index]
                         credit = residual = None
                         if bare not in ("none", "absent"):
-                            credit, residual = float(a) - float(bare), float(b) - float(bare)
-                        if residual is not None and abs(residual) <= VIEW_TOLERANCE_PS:
-                            if verdict == "pass":
-                                verdict = "explained"
-                            explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps: the block's reconvergence "
-                                             f"credit of {credit:.1f} ps (block without it "
-                                             f"{float(bare):.1f} ps, view {float(b):.1f} ps)")
-                        elif (residual is not None and abs(credit) > VIEW_TOLERANCE_PS and not cause
-                              and cause_of(residual) and not cause_of(residual).startswith(NOT_FOUND)):
-                            # the credit, and what is left of the difference within a known cause
-                            if verdict == "pass":
-                                verdict = "explained"
-                            explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps: the block's reconvergence "
-                                             f"credit of {credit:.1f} ps, and {residual:+.1f} ps left (block without "
-                                             f"the credit {float(bare):.1f} ps, view {float(b):.1f} ps): "
-                                             f"{cause_of(residual)}")
-                        elif cause.startswith(NOT_FOUND):
+                            bare = number(bare, f"the block's {check} of {name} without the credit")
+                            credit, residual = float(a) - bare, float(b) - bare
+                        way, cause, followed = judge(delta, credit, residual, entries, figures_here, bare_figures)
+                        if followed:
+                            by_figure.append((mode, corner, name, check, delta, credit, residual, followed))
+                            cause = f"{TREE_GAP} {followed[TREE_GAP]():+.1f} ps; {cause}"
+                        if way == "FAIL":
+                            verdict = "FAIL"
+                        elif way == "waived":
                             if verdict in ("pass", "explained"):
                                 verdict = "waived"
                             explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps, waived: {cause}")
-                        elif cause:
+                        else:
                             if verdict == "pass":
                                 verdict = "explained"
-                            if follows:
-                                by_figure.append((mode, corner, name, check, delta))
-                                cause = f"{TREE_GAP} {figures_here[TREE_GAP]():+.1f} ps; {cause}"
-                            explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps: {cause}")
-                        else:
-                            verdict = "FAIL"
+                            if way == "cause":
+                                explained.append(f"{mode} {corner} {name} {check} {delta:+.1f} ps: {cause}")
+                            else:
+                                credited = (f"{mode} {corner} {name} {check} {delta:+.1f} ps: the block's "
+                                            f"reconvergence credit of {credit:.1f} ps")
+                                if way == "credit":
+                                    explained.append(f"{credited} (block without it {bare:.1f} ps, view {float(b):.1f} ps)")
+                                else:
+                                    explained.append(f"{credited}, and {residual:+.1f} ps left (block without the "
+                                                     f"credit {bare:.1f} ps, view {float(b):.1f} ps): {cause}")
                         with open(session.logs / f"{args.name}_differences.log", "a") as stream:
                             delay = "max" if check == "setup" else "min"
                             stream.write(f"===== {mode} {corner} {name} {check}: block {a} ps, view {b} ps\n"
@@ -777,12 +821,14 @@ def views(args):
         if not by_figure:
             failures.append(f"bad case {TREE_GAP}_off: no difference follows {TREE_GAP}, so the case cannot be made")
             print(f"bad case {TREE_GAP}_off: cannot be made, no difference follows {TREE_GAP}")
-        for mode, corner, name, check, delta in by_figure:
-            expected = measured[(mode, corner, name)][TREE_GAP]
-            cause, _ = cause_for(known[(name, mode, check)], delta, measured[(mode, corner, name)], shift=BAD_GAP_PS)
+        for mode, corner, name, check, delta, credit, residual, followed in by_figure:
+            expected = followed[TREE_GAP]
+            way, _, _ = judge(delta, credit, residual, known[(name, mode, check)], measured[(mode, corner, name)],
+                              measured_bare[(mode, corner, name)], shift=BAD_GAP_PS)
             case = (f"{mode} {corner} {name} {check} {delta:+.1f} ps with the gap {BAD_GAP_PS:.0f} ps off: "
-                    f"{TREE_GAP} {expected(BAD_GAP_PS):+.1f} ps in place of {expected():+.1f}")
-            if cause:
+                    f"{TREE_GAP} {expected(BAD_GAP_PS):+.1f} ps in place of {expected():+.1f}"
+                    f"{' (without the credit)' if followed is measured_bare[(mode, corner, name)] else ''}")
+            if way != "FAIL":
                 failures.append(f"bad case {TREE_GAP}_off was accepted: {case}")
                 print(f"bad case {TREE_GAP}_off: NOT refused: {case}")
             else:
