@@ -409,7 +409,7 @@ read from the paths:
        pin, and the timer credits back the early-late spread of that shared
        part. A model cannot, so the view is pessimistic by that credit.
    * - ``l2_in_*``, ``scan_in``, ``ras_*`` (hold)
-     - up to +2.2, +4.2 and +3.1; +6.7 on single ``ras_cover`` ports
+     - up to +3.4, +4.2 and +3.1; +6.7 on single ``ras_cover`` ports
      - A Liberty pin carries its net's whole capacitance, so the driver sees
        no resistive shielding and comes out slower. Input hold reads better
        in the view than in the block, the more so the longer the net
@@ -420,12 +420,16 @@ read from the paths:
      - The scan pins are bounded by ``set_max_delay -ignore_clock_latency``
        between the clocks, and the model has folded the latency into its arcs.
        The scan pins carry no data in this mode.
-   * - ``l2_in_*``, ``l2_out_*``, and ``scan_in`` hold, in shift mode
-     - down to -29
+   * - ``l2_in_*`` hold, ``l2_out_*`` setup and ``scan_in`` hold, in shift mode
+     - down to -35
      - One scan clock drives both clock ports, and the model hangs the L2
        checks and arcs, and those of the chains that start in the L2 stages,
-       on ``clk`` while the block clocks them from the fabric tree. The view
-       is pessimistic: at FF the shift view reads -3.3 ps of hold at
+       on ``clk``, while the model writer times the fabric tree from a
+       ``fab_clk`` pin at its largest transition. The view takes the fabric
+       registers late by a gap that ``make handoff-views`` measures on each
+       hand-off: 25.8, 17.6 and 11.9 ps at SS, TT and FF on release 1.4's
+       databases, 34.5, 22.9 and 15.5 ps on the 1 GHz grade. The view is
+       pessimistic: at FF the shift view reads -3.3 ps of hold at
        ``l2_in_*`` on the frozen database, where the block has +7.9 ps.
    * - ``res_ready`` (hold)
      - -5.5 to -9.1
@@ -441,7 +445,7 @@ block without its reconvergence credit, or within the bounds that
 after the credit, or within a waiver, which the record may hold only where
 the view is pessimistic. Only the lumped pin makes a view optimistic, so a
 top that times hold with the views should keep 4.2 ps at ``scan_in``,
-2.2 ps at ``l2_in_*`` and 6.7 ps at ``ras_*``, or time the block flat from
+3.4 ps at ``l2_in_*`` and 6.7 ps at ``ras_*``, or time the block flat from
 its netlist and SPEF. The smallest input hold of the frozen block is +7.9 ps
 at FF on ``l2_in_*`` in shift mode and +9.4 ps in functional mode; the
 ECO's is +20.0 ps at FF on ``ras_*`` (run v2).
