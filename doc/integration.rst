@@ -409,7 +409,7 @@ read from the paths:
        pin, and the timer credits back the early-late spread of that shared
        part. A model cannot, so the view is pessimistic by that credit.
    * - ``l2_in_*``, ``scan_in``, ``ras_*`` (hold)
-     - up to +3.4, +4.2 and +3.1; +6.7 on single ``ras_cover`` ports
+     - up to +3.3, +4.2 and +3.1; +6.7 on single ``ras_cover`` ports
      - A Liberty pin carries its net's whole capacitance, so the driver sees
        no resistive shielding and comes out slower. Input hold reads better
        in the view than in the block, the more so the longer the net
@@ -445,7 +445,7 @@ block without its reconvergence credit, or within the bounds that
 after the credit, or within a waiver, which the record may hold only where
 the view is pessimistic. Only the lumped pin makes a view optimistic, so a
 top that times hold with the views should keep 4.2 ps at ``scan_in``,
-3.4 ps at ``l2_in_*`` and 6.7 ps at ``ras_*``, or time the block flat from
+3.3 ps at ``l2_in_*`` and 6.7 ps at ``ras_*``, or time the block flat from
 its netlist and SPEF. The smallest input hold of the frozen block is +7.9 ps
 at FF on ``l2_in_*`` in shift mode and +9.4 ps in functional mode; the
 ECO's is +20.0 ps at FF on ``ras_*`` (run v2).

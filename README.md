@@ -9,7 +9,10 @@ banks. A DEPTH_FUNC packet sets the depth function and, from release 1.4,
 depth writes off (bit 3), under which footprints are culled but leave the
 records alone, as a transparent pass after the opaque geometry needs. The
 texture unit's 552-bit L2 return crosses the block in two stages on its own
-1.05 GHz clock. It is one flat ASAP7 block.
+1.05 GHz clock. It is one flat ASAP7 block. From release 1.5 it also comes as
+a 1 GHz speed grade for the GPU's faster part (256 Gsamples/s a slice): the
+same RTL, laid out from the start at 1 GHz on the foundry's late kit release,
+in the same outline and pins.
 
 ![floorplan of release 1.4's functional-ECO database, run r11: banks, pin groups and cells coloured by unit](runs/r11_floorplan.png)
 
