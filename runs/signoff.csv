@@ -14,6 +14,21 @@ apatite_hiz,setup_slack_ns,0.038428
 apatite_hiz,synth_cells,63802
 apatite_hiz,timed_endpoints,70962
 apatite_hiz,wire_length_um,875287
+apatite_hiz_1ghz,bench_latency_cycles,6
+apatite_hiz_1ghz,bench_samples_per_cycle,256
+apatite_hiz_1ghz,cell_area_um2,11162.2
+apatite_hiz_1ghz,core_area_um2,51259.1
+apatite_hiz_1ghz,die_area_um2,53275.8
+apatite_hiz_1ghz,excepted_endpoints,70
+apatite_hiz_1ghz,exceptions,10
+apatite_hiz_1ghz,hold_slack_ns,0.00791
+apatite_hiz_1ghz,max_delays_ns,2.6023
+apatite_hiz_1ghz,period_ns,1
+apatite_hiz_1ghz,power_mw,94.3039
+apatite_hiz_1ghz,setup_slack_ns,0.013043
+apatite_hiz_1ghz,synth_cells,63484
+apatite_hiz_1ghz,timed_endpoints,70962
+apatite_hiz_1ghz,wire_length_um,871408
 apatite_hiz_eco,bench_latency_cycles,6
 apatite_hiz_eco,bench_samples_per_cycle,256
 apatite_hiz_eco,cell_area_um2,11269.4
