@@ -43,3 +43,6 @@ e8,8b7d9b8,signoff,30.7,97.8,0.0,13.0,-,0,11269.4,kit ECO of r11: SIGNOFF PASS; 
 rel5,b8c057f,release,38.4,99.5,0.0,13.0,-,0,11160.9,signoff --release on both configurations after make signoff-record (r11 and e8) and make handoff-views: SIGNOFF PASS for the functional ECO and the kit ECO database; release 1.4
 g1,bc23ac2,signoff,28.9,70.4,0.0,10.3,0,0,11275.8,1 GHz grade first trial on the late kit release: global route +23.1 ps (flow); sign-off setup and hold met; power and ir stopped on the workload's 875 MHz bench period; four west banks lead 21.4 to 24.0 ps (plan 25)
 g2,402f13d,signoff,13.0,69.3,0.0,7.9,0,0,-,1 GHz grade with short banks fed again: --only slack electrical power ir all pass (94.3 mW); bank lead 33.4 to 65.7 ps at SS; make grade-checks passes; worst path ras_y to the bank select with two hold buffers
+r12,a7827f1,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make signoff-record in a clean clone (release 1.5): SIGNOFF PASS for the functional ECO; every recorded figure equal to r11
+e9,a7827f1,signoff,30.7,97.8,0.0,13.0,-,0,11269.4,kit ECO of r12: SIGNOFF PASS; figures equal to e8; banned-cell check passes
+g3,a7827f1,signoff,13.0,69.3,0.0,7.9,0,0,11162.2,1 GHz grade in the clean run: SIGNOFF PASS; own checks pass; same final DEF as g2; handoff-views and power-groups failed on the grade and passed after cefc570 and dcd45c4 in the same clone
