@@ -14,12 +14,56 @@ a 1 GHz speed grade for the GPU's faster part (256 Gsamples/s a slice): the
 same RTL, laid out from the start at 1 GHz on the foundry's late kit release,
 in the same outline and pins.
 
-![floorplan of release 1.4's functional-ECO database, run r11: banks, pin groups and cells coloured by unit](runs/r11_floorplan.png)
+![floorplan of the 1 GHz grade, run g3: banks, pin groups and cells coloured by unit](runs/g3_floorplan.png)
 
-The picture is drawn by `make floorplan-picture` from the final DEF of run
-r11; the ECO's gates are among the grey cells. Release 1.3's is kept in
-`runs/r9_floorplan.png`, and the routed layout of an earlier run in
+The picture is drawn by `make floorplan-picture` (in the grade's folder) from
+the final DEF of the 1 GHz grade, whose run g3 file is the same as run g2's.
+Release 1.4's functional-ECO database is in `runs/r11_floorplan.png`, release
+1.3's in `runs/r9_floorplan.png`, and the routed layout of an earlier run in
 `runs/r2_routed.png`.
+
+## Release 1.5: the 1 GHz speed grade
+
+Release 1.5 adds a third database for the GPU's faster part. It takes
+release 1.4's RTL unchanged, synthesizes and lays it out from the start at
+1 GHz on the late kit release (banned cells never used, M1 to M4 capacitance
++10% in the layer RC and the extraction rules) and keeps release 1.2's
+outline, pins and L2 pin order, so that it drops into the top's floorplan.
+The grade is a setting of the one flow (`make grade-final`): its own
+functional SDC (`constraints/apatite_hiz_1ghz_func.sdc`), the shift SDC as
+it is, and the kit release's Liberty, layer RC and banned cells in synthesis
+and every layout stage. Release 1.4's two databases stay in `make signoff`
+and equal their record. The plan's section 1 GHz speed grade derives the
+budgets, and design review row 22 worked them through before any RTL
+change; no RTL change was needed.
+
+- Trial g1, the flow as it stood, met 1 GHz at sign-off (+28.9 ps at SS), but
+  the four westmost banks led the register mean by 21.4 to 24.0 ps, short of
+  the plan's 25 ps. Trial g2 feeds such banks again from the nearest early
+  tree nets (33.4 to 65.7 ps). `runs/g1_grade_trials.rst` gives the worst
+  paths by class and both trials' figures.
+- The worst path of the grade is a port path, `ras_y` into the I stage's
+  bank select, not the merge loop (+42.9 ps with sign-off's SPEF).
+- Run g3 is the grade in the clean run below. Its final DEF is the same file
+  as run g2's.
+
+From a clean clone of commit a7827f1 and an empty build folder, `make
+signoff-record RUN=r12 ECO_RUN=e9 GRADE_RUN=g3` built all three databases
+and gave
+
+    SIGNOFF PASS apatite_hiz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS apatite_hiz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS apatite_hiz_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the base record, the equivalence and every own check passing on all
+three final layouts, and `make handoff`, `make handoff-release` and `make
+handoff-timing` passing. It exited 2 because two steps failed on the grade:
+`make handoff-views` (two shift groups beyond the fixed bounds of their
+known cause, since the grade's fabric tree gap is larger) and `make
+power-groups` (a workload name with plusargs that the script did not read).
+Both were mended (commits cefc570 and dcd45c4); in the same clone, fast
+forwarded to commit 9531a89, `make handoff-views power-groups` passed, and
+nothing else was rerun. `runs/r12_release.rst` holds the lines.
 
 ## Release 1.4
 
@@ -77,39 +121,42 @@ and each stays buildable from its commit.
 
 ## Targets and results
 
-Two databases are signed off. The functional-ECO database is release 1.3's
+Three databases are signed off. The functional-ECO database is release 1.3's
 routed layout with depth writes off taken in (`make final`). The kit ECO
 database is that layout taken through the foundry's late kit update
-(`make eco`), timed with the update's Liberty and extraction rules. Both
-come from the clean run above: run r11 is the functional-ECO database's
-whole sign-off and run e8 the kit ECO's, each SIGNOFF PASS, their figures
-now the record in `runs/signoff.csv`. Timing is at SS 0.63 V 100 C with
-extracted parasitics, 5% OCV, 10% on the typical-only SRAM views (so every
-path that touches a bank is an estimate), and hold also at TT and FF.
+(`make eco`), timed with the update's Liberty and extraction rules. The
+1 GHz grade is release 1.4's RTL laid out from the start at 1 GHz on the late
+kit release (`make grade-final`), with the same Liberty and rules at
+sign-off. All three come from the clean run of release 1.5 (runs r12, e9 and
+g3), each SIGNOFF PASS, their figures now the record in `runs/signoff.csv`;
+runs r12 and e9 equal release 1.4's runs r11 and e8 in every recorded figure.
+Timing is at SS 0.63 V 100 C with extracted parasitics, 5% OCV, 10% on the
+typical-only SRAM views (so every path that touches a bank is an estimate),
+and hold also at TT and FF.
 
-| target | specification | functional ECO, run r11 | kit ECO, run e8 | source |
-|---|---|---|---|---|
-| raster clock `clk` | 875 MHz (1.1428 ns) | met, worst setup +38.4 ps over both clocks at SS (release 1.3: +53.8) | met, +30.7 ps (+32.9) | sign-off `slack` |
-| fabric clock `fab_clk` | 1.05 GHz (0.9523 ns), asynchronous | met (in the worst above) | met | sign-off `slack` |
-| scan shift | 100 MHz | met, +4.41 ns at SS | met, +4.40 ns | sign-off `slack` |
-| hold | at least 0 at every corner, 8 ps uncertainty | +30.4 SS, +19.8 TT, +13.0 FF (ps, worst of both modes) | +30.7, +20.1, +13.0 | sign-off `slack` |
-| setup uncertainty | 3% of each period | in the SDC, checked | same | sign-off `sdc` |
-| port budgets | 515 ps `ras_*`, 460 ps `res_*`, 475 ps `l2_*` | constrained from the mean clock arrival, met | met | sign-off `sdc`, `slack` |
-| port registers | within 5% of the period of the mean arrival | port skew 17.5 ps (clk limit 57 ps) | 17.9 ps | sign-off `clocks` |
-| throughput | 256 samples per cycle on raster order | 256 | 256 | bench workload run |
-| latency | at most 10 cycles | 6 | 6 | bench, every always-ready test |
-| SLVT share | at most 35% of cells | 5.67% | 5.69% | `make check-slvt` on each final layout |
-| outline | 3:2, long side east-west, 50% at the floorplan, die at most 54,900 um2 | 282.7 x 188.5 um die (53,276 um2, 1.50), release 1.2's, 55.1% routed | same die, 55.3% | flow, sign-off `placement`, `goals` |
-| routing layers | signals M1 to M7, supply M8 and M9 | met | met | sign-off `routing` |
-| static IR drop | 2.5% per rail, 3 mW per SRAM | 0.95% (6.6 mV), fed at the block's top straps | 0.96% (6.8 mV) | sign-off `ir` |
-| power | (no target) | 87.8 mW on the workload: standard cells 21.8 mW, banks 30.0 mW of Liberty power and 36.0 mW that sign-off adds (see Power) | 88.2 mW: 22.2, 30.0 and 36.0 | sign-off `power`, `make power-groups` |
-| scan | 16 balanced chains, one lockup latch | 16 chains of 1,024 or 1,025 flops, all 16,395 flops, one lockup latch | same | `make check-scan` on each final netlist |
-| size | about 50,000 cells planned, ceiling 100,000 | 63,802 cells synthesized, 76,258 placed | 76,298 placed | sign-off `size`, `placement` |
-| DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
-| coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 99.4% branches, 30 of 30 and 19 of 20 | same | sign-off `coverage`, `mutants` |
-| banned cells | none after the kit update | 1,764 (before the update) | 0 | `make check-banned` |
-| functional ECO size | at most 1,500 cells added, from the patch's 599 | 1,140 added, 0 removed, 226 resized, 2 moved, 5,871 nets rerouted; ports, pins, pin order, outline and clock trees kept, the 13 new registers excepted | - | sign-off `frozen`, `goals` |
-| kit ECO size | at most 4,000 cells added (about 5%) | - | 40 added, 0 removed, 1,952 resized, 1,115 moved, 6,410 nets rerouted; clock trees, pins and logic unchanged | sign-off `frozen`, `goals` |
+| target | specification | functional ECO, runs r11 and r12 | kit ECO, runs e8 and e9 | 1 GHz grade, run g3 | source |
+|---|---|---|---|---|---|
+| raster clock `clk` | 875 MHz (1.1428 ns) | met, worst setup +38.4 ps over both clocks at SS (release 1.3: +53.8) | met, +30.7 ps (+32.9) | 1 GHz (1.000 ns): met, +13.0 ps at SS (`ras_y[3]` to the I stage's bank select) | sign-off `slack` |
+| fabric clock `fab_clk` | 1.05 GHz (0.9523 ns), asynchronous | met (in the worst above) | met | met, +69.3 ps | sign-off `slack` |
+| scan shift | 100 MHz | met, +4.41 ns at SS | met, +4.40 ns | met, +4.36 ns | sign-off `slack` |
+| hold | at least 0 at every corner, 8 ps uncertainty | +30.4 SS, +19.8 TT, +13.0 FF (ps, worst of both modes) | +30.7, +20.1, +13.0 | +27.9, +16.9, +7.9 | sign-off `slack` |
+| setup uncertainty | 3% of each period | in the SDC, checked | same | 30 ps and 8 ps in the grade's SDC, checked | sign-off `sdc` |
+| port budgets | 515 ps `ras_*`, 460 ps `res_*`, 475 ps `l2_*` | constrained from the mean clock arrival, met | met | 451 ps `ras_*`, 403 ps `res_*`, 475 ps `l2_*`: met | sign-off `sdc`, `slack` |
+| port registers | within 5% of the period of the mean arrival | port skew 17.5 ps (clk limit 57 ps) | 17.9 ps | 22.3 ps (limit 50 ps) | sign-off `clocks` |
+| throughput | 256 samples per cycle on raster order | 256 | 256 | 256 | bench workload run |
+| latency | at most 10 cycles | 6 | 6 | 6 | bench, every always-ready test |
+| SLVT share | at most 35% of cells | 5.67% | 5.69% | 10.42% | `make check-slvt` on each final layout |
+| outline | 3:2, long side east-west, 50% at the floorplan, die at most 54,900 um2 | 282.7 x 188.5 um die (53,276 um2, 1.50), release 1.2's, 55.1% routed | same die, 55.3% | same die, release 1.2's, cell area 11,162 um2 (kit ECO: 11,269) | flow, sign-off `placement`, `goals` |
+| routing layers | signals M1 to M7, supply M8 and M9 | met | met | met | sign-off `routing` |
+| static IR drop | 2.5% per rail, 3 mW per SRAM | 0.95% (6.6 mV), fed at the block's top straps | 0.96% (6.8 mV) | 0.98% (6.8 mV) | sign-off `ir` |
+| power | (no target) | 87.8 mW on the workload: standard cells 21.8 mW, banks 30.0 mW of Liberty power and 36.0 mW that sign-off adds (see Power) | 88.2 mW: 22.2, 30.0 and 36.0 | 94.3 mW at 1 ns: 24.3, 34.1 and 36.0 | sign-off `power`, `make power-groups` |
+| scan | 16 balanced chains, one lockup latch | 16 chains of 1,024 or 1,025 flops, all 16,395 flops, one lockup latch | same | same counts, chains stitched anew | `make check-scan` on each final netlist |
+| size | about 50,000 cells planned, ceiling 100,000 | 63,802 cells synthesized, 76,258 placed | 76,298 placed | 63,484 synthesized, 76,969 placed | sign-off `size`, `placement` |
+| DRC and LVS | clean | clean | clean | clean | sign-off `drc`, `lvs` |
+| coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 99.4% branches, 30 of 30 and 19 of 20 | same | same | sign-off `coverage`, `mutants` |
+| banned cells | none after the kit update | 1,764 (before the update) | 0 | 0 (never used) | `make check-banned` |
+| functional ECO size | at most 1,500 cells added, from the patch's 599 | 1,140 added, 0 removed, 226 resized, 2 moved, 5,871 nets rerouted; ports, pins, pin order, outline and clock trees kept, the 13 new registers excepted | - | - | sign-off `frozen`, `goals` |
+| kit ECO size | at most 4,000 cells added (about 5%) | - | 40 added, 0 removed, 1,952 resized, 1,115 moved, 6,410 nets rerouted; clock trees, pins and logic unchanged | - (ports, pins, pin order and outline kept against the functional ECO's layout: sign-off `frozen`) | sign-off `frozen`, `goals` |
 
 The merge loop is the plan's critical path. `make merge-loop` times its W
 registers' worst setup path at SS: 48.9 ps on the base, 20.6 ps after the
@@ -118,6 +165,37 @@ functional ECO and 13.6 ps after the kit ECO with the flow's extraction, and
 selecting gate sits after the old cone, and the worst path of the block is
 now in the loop (`g_lane[2].u_lane.u_merge.w_record[96]` to `w_record[25]`,
 +38.4 ps).
+
+## The grade against release 1.4
+
+Release 1.4's kit ECO at 875 MHz (run e9, equal to e8) against the 1 GHz
+grade (run g3), both on the late kit release and sign-off's extraction:
+
+| figure | kit ECO, 875 MHz | 1 GHz grade |
+|---|---|---|
+| cells synthesized, placed | 63,802, 76,298 | 63,484, 76,969 |
+| standard-cell area (um2) | 11,269 | 11,162 |
+| SLVT share | 5.69% | 10.42% |
+| hold buffers | 3,579 | 3,061 |
+| setup at SS, TT, FF, functional (ps) | +30.7, +159.2, +203.8 | +13.0, +150.8, +217.2 |
+| hold at SS, TT, FF, worst of both modes (ps) | +30.7, +20.1, +13.0 | +27.9, +16.9, +7.9 |
+| merge loop, worst W path at SS (ps) | +33.9 | +42.9 |
+| worst path | merge loop | `ras_y[3]` to `u_input.d_bank[0]`, +13.0 |
+| port-register skew (ps, sign-off) | 17.9 of 57 | 22.3 of 50 |
+| bank clock lead at SS (ps) | 21.2 to 43.6 (release 1.3's trees, run v2) | 33.4 to 65.7 |
+| mean clock insertion at SS, `clk` (ps) | 313.5 | 342.6 |
+| standard cells, internal and switching (mW) | 22.14 at 875 MHz | 24.17 at 1 GHz |
+| standard cells, leakage (mW) | 0.05 | 0.08 |
+| sign-off's power (mW) | 88.19 at 875 MHz | 94.30 at 1 GHz |
+| static IR drop | 0.96% (6.8 mV) | 0.98% (6.8 mV) |
+
+Power is at TT on the workload at each database's own period, as sign-off
+takes it. The kit ECO's standard cells scaled to 1 GHz would draw about
+25.3 mW, an estimate from its dynamic part times 1,000/875 that no run
+measured, so the grade's repair and higher SLVT share cost little power. The
+hold and setup figures come from sign-off's reports of the clean run,
+`make merge-loop` gives the loop, `make power-groups` the power rows and
+hold buffers, and `make check-clocks` the bank lead.
 
 ## Power
 
@@ -152,10 +230,23 @@ standard-cell part to its causes.
 
 ## Status
 
-Figures in this README come from runs r11, e8 and the release run in the
-same clone, unless a row names another run.
+Figures in this README come from the clean run of release 1.5 (runs r12,
+e9 and g3, commit a7827f1, with the two steps rerun at commit 9531a89 as
+`runs/r12_release.rst` says) and the release run in the same clone, unless a
+row names another run. Runs r12 and e9 equal release 1.4's runs r11 and e8.
 
 Closed:
+
+- Release 1.5: the 1 GHz grade, on the late kit release, in release 1.2's
+  outline and pins, with no banned cell, signed off (run g3) with every own
+  check passing on its final layout: floorplan, scan shift through all 16
+  chains, four-state reset, SLVT share (10.42%), clock figures (bank lead
+  33.4 ps or more at SS with sign-off's SPEF) and the banned-cell check. Its
+  budgets are derived once in the plan and were worked through by design
+  review row 22 (six findings, each answered in the plan or the flow). No
+  RTL change was needed, so release 1.4's databases stay proved equal to the
+  checkout's RTL. Its hand-off reads alone and agrees with the block
+  (`make handoff-timing`, `make handoff-views`).
 
 - Release 1.4: depth writes off, specified (interface specification),
   reviewed against the plan before the RTL (design review row 21: three
@@ -165,7 +256,7 @@ Closed:
   (the buffer bound and the valid-bit gate proofs take the new input, with a
   bad case that a writes-off footprint opening a gate must fail), and taken
   into release 1.3's layout as a functional ECO proved equal to the RTL.
-- Both databases are signed off (runs r11 and e8), and the project's own
+- Release 1.4's databases are signed off (runs r11 and e8, again as r12 and e9), and the project's own
   checks pass on both final layouts: floorplan, scan shift through every
   chain, four-state reset, SLVT share and clock figures, and on the kit ECO
   layout also the banned-cell check. Outline, pins and L2 pin order equal
@@ -178,7 +269,7 @@ Closed:
 - The mutant check catches 30 of 30. Draws with two other seeds left two
   mutants of the fold and endpoint compares alive; the `fold_edges` test
   now catches both.
-- `make handoff` writes the views of both databases; they read alone
+- `make handoff` writes the views of the three databases; they read alone
   (`make handoff-timing`, within 1 ps of sign-off) and agree with the block
   within 2 ps or a recorded cause (`make handoff-views`). `doc/integration.rst`
   tells the top what changed.
@@ -187,11 +278,11 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- Sign-off times the kit ECO with the update's Liberty and rules, but it
-  does not read `dont_use`, so it cannot judge the ban. Read again with
-  1.6d on 2026-12-25: no key or check for a banned list. `make
-  check-banned` (netlist and DEF) stands in, and it refuses a bad case
-  first.
+- Sign-off times the kit ECO and the grade with the late release's Liberty
+  and rules, but it does not read `dont_use`, so it cannot judge the ban.
+  Read again with 1.6d on 2026-12-25: no key or check for a banned list.
+  `make check-banned` (netlist and DEF) stands in on both, and it refuses a
+  bad case first.
 - Control mutant 105 in this draw (the bound unit's R-stage footprint flag
   stuck at 1, 101 in release 1.3's) survives in the sign-off count, because
   no port shows it and the testbench may not reach inside the design. The
@@ -210,13 +301,23 @@ Open (also in `signoff/pending`):
 - The Liberty views differ from the block beyond 2 ps where a timing model
   cannot follow it: the lumped pin capacitance on inputs (up to 6.7 ps on
   single `ras_cover` ports in release 1.3), the scan chains that start in the
-  L2 stages in shift mode (4 to 30 ps, pessimistic), and the `res_ready`
+  L2 stages and the L2 ports in shift mode (pessimistic by the fabric tree's
+  gap, which the check measures on each hand-off: 25.8 ps at SS on release
+  1.4, 34.5 ps on the grade), and the `res_ready`
   hold arc, 5.5 to 9.1 ps pessimistic, whose cause was not found and which
   the record waives. The integration notes ask a top to keep the margins.
 - The banks are clocked 21 to 44 ps ahead of the register mean at SS in
   release 1.3 (run v2), one of them 3.8 ps short of the plan's 25 ps; hold
-  repair completes the bank inputs' hold. Not measured again on release 1.4,
-  whose clock trees are release 1.3's.
+  repair completes the bank inputs' hold. Release 1.4 keeps release 1.3's
+  trees. The grade meets the lead.
+- No SDC sets a clock-path slew limit, so the clock check has none to hold
+  the trees to. Sign-off's clock-pin bar (60 ps at TT) is met by all three
+  (37.5 ps on the grade), but inside the grade's fabric tree one leaf buffer
+  input behind a long wire reaches 74.6 ps at SS.
+- The grade's worst path is a port path (`ras_y[3]` into the I stage's bank
+  select, +13.0 ps, 1.3% of the period), because a port path has no common
+  clock path to credit and carries the hold buffers that FF needs. It met,
+  so the bank select was not recoded.
 - A writes-off footprint that set a valid bit while writing the clear record
   would not show at the ports; the valid-bit gate proof's assertion covers
   it.
@@ -231,31 +332,39 @@ The test command, run by CI:
     make ci
 
 It runs the model tests, the formal proofs, the sign-off command's lock,
-design, bench, coverage and mutant checks, synthesis and the flow through
-placement with its checks, the equivalence of the placed netlist with the
-RTL, the early sign-off of the placed layout and the floorplan check.
+design, bench, coverage and mutant checks, and the 1 GHz grade's database
+through placement: the late kit release, synthesis and the flow with its
+checks, the equivalence of the placed netlist with the RTL, the early
+sign-off of the placed layout and the floorplan check. CI passed in a fresh
+clone of commit 9531a89 with an empty HOME in 10.6 minutes; the build folder
+is a link to an empty folder outside the checkout, since the kit release may
+not be written inside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS: release
 1.3's database from the repository's history (held to its record), the
-functional ECO on it (proved equal to the RTL) and the kit update's ECO on
-that, and runs the whole sign-off and the project's own checks on each
-ECO. It then writes the hand-off of both, checks that it reads
+functional ECO on it (proved equal to the RTL), the kit update's ECO on
+that and the 1 GHz grade from synthesis, and runs the whole sign-off and the
+project's own checks on each of the three. It then writes the hand-off of
+all three, checks that it reads
 alone and that its views agree with the block, and writes the power by group
 and cause, the worst paths and the merge loop's worst path before and after
-each ECO. Its record check compares the run with
+each ECO and in the grade. Its record check compares the run with
 `runs/signoff.csv`; `make signoff-record` runs the same and rewrites the
 file, for a change that moves the figures on purpose. `make release` then
-runs the release bars on both. They run outside CI. `RUN=` and `ECO_RUN=`
-name the runs in the hand-off files.
+runs the release bars on all three. They run outside CI. `RUN=`, `ECO_RUN=`
+and `GRADE_RUN=` name the runs in the hand-off files. `make grade-final`
+builds the grade alone, and `make grade-checks` runs the own checks on it.
 
 `make handoff` writes the views for the top into `build/apatite_hiz/handoff/`
-(functional ECO) and `build/apatite_hiz_eco/handoff/` (kit ECO), after the sign-off of
+(functional ECO), `build/apatite_hiz_eco/handoff/` (kit ECO) and
+`build/apatite_hiz_1ghz/handoff/` (1 GHz grade), after the sign-off of
 each database, since each port budget counts from the register that
 sign-off counted it from: GDS, abstract LEF,
 netlist, sign-off's SPEF, and for each mode (functional and scan shift) and
 corner (SS, TT, FF) an SDC that reads alone and a Liberty view, with the
 reference pins of the port budgets in `arrivals.tsv` and the L2 pin order.
-The ECO's views are timed with the update's Liberty and extraction rules.
+The kit ECO's and the grade's views are timed with the update's Liberty and
+extraction rules.
 `make kit-update` writes the update itself into `build/kit_update/`.
 
 Required tools: the installed `signoff` command (the project's sign-off,
@@ -273,8 +382,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `model/` | the bit-exact reference model and the slot simulation |
 | `tests/` | model tests, the generated case files and the checks' bad cases |
 | `formal/` | the proof harnesses and their jobs |
-| `constraints/` | one SDC per mode |
-| `flow/` | the stage scripts, the functional and kit ECO stages and their make rules |
+| `constraints/` | one SDC per mode, and the 1 GHz grade's functional SDC |
+| `flow/` | the stage scripts, the functional and kit ECO stages, the grade's settings and their make rules |
 | `scripts/` | the kit update, the project's own netlist and layout checks and reports |
 | `tools/` | tool commands, the synthesis script and tool notes |
 | `signoff/` | the sign-off configurations, the specification's limits, open items |
