@@ -125,7 +125,7 @@ For the top, these things differ from release 1.4.
 - The netlist holds no cell that the late release bans, and every cell's
   timing is the late release's.
 
-.. list-table:: The grade's mean insertion delay, register skew and worst port-register offset (ps), run g2
+.. list-table:: The grade's mean insertion delay, register skew and worst port-register offset (ps), run g2 (run g3 is the same layout)
    :header-rows: 1
    :widths: 16 12 18 18 18
 
