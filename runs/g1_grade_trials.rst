@@ -88,6 +88,30 @@ placed cells (sign-off; netlist for g2)   78,139          76,981
 power on the workload at 1 ns (mW)        not run         94.3
 ========================================  ==============  ==============
 
+The worst setup slack of each class, over every endpoint, at SS (ps): the
+path classes at global route of both trials, and on g2's final layout with
+sign-off's SPEF. The last column is the router's timer on sign-off's
+parasitics, which credits the port paths more than sign-off does (sign-off
+gives the port class +13.0 ps).
+
+======================  ==============  ==============  ====================
+class                   g1, global      g2, global      g2, sign-off SPEF
+======================  ==============  ==============  ====================
+merge loop (W)          +26.3           +15.4           +42.9
+merge, other            +29.3           +15.0           +59.7
+bound unit              +32.9           +24.2           +51.5
+port                    +39.0           +25.2           +27.2
+clock-gate enables      +60.3           +51.6           +67.4
+reset                   +57.0           +100.4          +104.5
+lane, other             +95.7           +70.4           +130.9
+write buffer            +131.1          +118.6          +128.6
+bank write              +134.6          +134.8          +142.8
+output                  +185.6          +142.8          +192.7
+L2 stages               +226.8          +225.8          +275.1
+input register          +602.6          +612.1          +619.2
+bank read               +662.6          +683.2          +693.3
+======================  ==============  ==============  ====================
+
 The worst path of g2 at sign-off is the same port path, ``ras_y[3]`` to
 ``u_input.d_bank[0]``: 16 gates of the bank select, all SLVT, and two hold
 buffers at its end. The worse setup against g1 was not traced to one cause:
