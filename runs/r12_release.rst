@@ -52,3 +52,16 @@ handoff-views power-groups`` passed for all three databases (the grade: 49
 differences within known causes, 0 waived; power groups within 0.05 mW of
 sign-off). Nothing else was rerun. The record was then committed (commit
 d973008) and ``make release`` ran in the same clone.
+
+Release
+-------
+
+``make release`` in the same clone at commit d973008 took 84 minutes and
+exited 0::
+
+    SIGNOFF PASS apatite_hiz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS apatite_hiz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS apatite_hiz_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each report file has release: true, and the record check passed its 17
+items against runs r12, e9 and g3 on each. Release 1.5 is commit d973008.

@@ -46,3 +46,4 @@ g2,402f13d,signoff,13.0,69.3,0.0,7.9,0,0,-,1 GHz grade with short banks fed agai
 r12,a7827f1,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make signoff-record in a clean clone (release 1.5): SIGNOFF PASS for the functional ECO; every recorded figure equal to r11
 e9,a7827f1,signoff,30.7,97.8,0.0,13.0,-,0,11269.4,kit ECO of r12: SIGNOFF PASS; figures equal to e8; banned-cell check passes
 g3,a7827f1,signoff,13.0,69.3,0.0,7.9,0,0,11162.2,1 GHz grade in the clean run: SIGNOFF PASS; own checks pass; same final DEF as g2; handoff-views and power-groups failed on the grade and passed after cefc570 and dcd45c4 in the same clone
+rel6,d973008,release,13.0,69.3,0.0,7.9,0,0,11162.2,signoff --release on the three configurations after make signoff-record (r12 e9 g3) and the rerun of handoff-views and power-groups: SIGNOFF PASS for all three with release true; release 1.5

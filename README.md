@@ -63,7 +63,17 @@ known cause, since the grade's fabric tree gap is larger) and `make
 power-groups` (a workload name with plusargs that the script did not read).
 Both were mended (commits cefc570 and dcd45c4); in the same clone, fast
 forwarded to commit 9531a89, `make handoff-views power-groups` passed, and
-nothing else was rerun. `runs/r12_release.rst` holds the lines.
+nothing else was rerun. The record was committed (commit d973008), and
+`make release` in the same clone at that commit gave
+
+    SIGNOFF PASS apatite_hiz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS apatite_hiz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS apatite_hiz_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with release: true in all three report files and the record compared equal
+to runs r12, e9 and g3. Release 1.5 is commit d973008. `runs/r12_release.rst`
+holds the lines. Release 1.4 (commit b8c057f) stays buildable from its
+commit.
 
 ## Release 1.4
 
@@ -232,8 +242,8 @@ standard-cell part to its causes.
 
 Figures in this README come from the clean run of release 1.5 (runs r12,
 e9 and g3, commit a7827f1, with the two steps rerun at commit 9531a89 as
-`runs/r12_release.rst` says) and the release run in the same clone, unless a
-row names another run. Runs r12 and e9 equal release 1.4's runs r11 and e8.
+`runs/r12_release.rst` says) and the release run in the same clone at commit
+d973008 (run rel6), unless a row names another run. Runs r12 and e9 equal release 1.4's runs r11 and e8.
 
 Closed:
 
