@@ -194,8 +194,8 @@ FOOTPRINT fields
    * - ``ras_x``
      - footprint column, 0 to 31
    * - ``ras_y``
-     - footprint row, 0 to 23. A footprint with ``ras_y`` of 24 or more must
-       not be sent, and the unit's behaviour for it is undefined.
+     - footprint row. Rows 0 to 23 lie in the bin. Rows 24 to 31 are the
+       guard band below it (see Guard-band footprints).
    * - ``ras_cover``
      - bit 64*t + 8*sy + sx covers sample (sx, sy) of tile t, where
        t = 2*ty + tx
@@ -203,6 +203,23 @@ FOOTPRINT fields
      - two's complement with 24 fraction bits (1.0 is 0x01000000). The depth
        at bin sample (SX, SY) is z0 + dzdx*SX + dzdy*SY, with SX = 16*x + 8*tx
        + sx and SY = 16*y + 8*ty + sy.
+
+Guard-band footprints
+---------------------
+
+The rasterizer sends the footprints of the guard band below the bin (rows 24
+to 31) instead of dropping them. Such a footprint has no tile record. It gets
+exactly one result, in order, with the latency of any other footprint, and its
+survivors are its coverage unchanged, whatever the depth function, the
+clear depth and the plane. It changes no tile record, no valid bit and no
+configuration state, so every later footprint sees the tiles as if it had
+never been sent. Footprints of the bin and of the guard band may follow each
+other back to back on the same column, and none of them stalls the port.
+
+For example, a footprint at row 24, column 5 with ``ras_cover`` 0xFF in tile
+0 returns ``res_cover`` 0xFF in tile 0, even under NEVER, and a following
+footprint at row 0, column 5 is culled against the records that row 0,
+column 5 held before it.
 
 Function codes
 --------------
@@ -328,12 +345,14 @@ give none.
    * - ``res_cover``
      - bit 64*t + 8*sy + sx is set when sample (sx, sy) of tile t was covered
        and survives the cull. It is a subset of the footprint's
-       ``ras_cover``, and zero for a footprint without coverage.
+       ``ras_cover``, and zero for a footprint without coverage. For a
+       guard-band footprint (rows 24 to 31) it equals ``ras_cover``.
 
 The survivors are those of the cull rule applied to the footprints one at a
 time in acceptance order, each with its own configuration and against the
 records left by the footprints of its own bin before it that had depth
-writes on. The timing of the pipeline never changes a result.
+writes on and lay in the bin. Guard-band footprints are not culled and leave
+no record. The timing of the pipeline never changes a result.
 
 A result transfers at a rising edge of ``clk`` at which ``res_valid`` and
 ``res_ready`` are both high. Once ``res_valid`` is high it stays high, with

@@ -43,8 +43,8 @@ tiles.
    * - Quantity
      - Definition
    * - Footprint position
-     - (x, y) with x in 0 to 31 and y in 0 to 23. The sender never sends
-       y of 24 or more, and the behaviour for such a footprint is undefined.
+     - (x, y) with x in 0 to 31 and y in 0 to 23 inside the bin. Rows 24 to
+       31 are the guard band below the bin (see Guard band).
    * - Footprint index
      - i = 32*y + x, from 0 to 767
    * - Tile position in a footprint

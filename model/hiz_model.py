@@ -7,6 +7,7 @@ from typing import NamedTuple
 # Geometry
 FOOTPRINTS_X = 32
 FOOTPRINTS_Y = 24
+GUARD_ROWS = 8
 FOOTPRINTS = FOOTPRINTS_X * FOOTPRINTS_Y
 LANES = 4
 TILE_SIZE = 8
@@ -208,8 +209,12 @@ class HizModel:
             return None
         if kind != FOOTPRINT:
             raise ValueError(f"unknown packet kind {kind}")
-        if not (0 <= x < FOOTPRINTS_X and 0 <= y < FOOTPRINTS_Y):
-            raise ValueError(f"footprint ({x}, {y}) is outside the bin")
+        if not (0 <= x < FOOTPRINTS_X and 0 <= y < FOOTPRINTS_Y + GUARD_ROWS):
+            raise ValueError(f"footprint ({x}, {y}) is outside the bin and its guard band")
+
+        # A guard-band footprint has no record: all of its coverage survives and nothing changes.
+        if y >= FOOTPRINTS_Y:
+            return Result(tag, x, y, cover)
         return Result(tag, x, y, self.footprint(x, y, cover, z0, dzdx, dzdy))
 
     def footprint(self, x, y, cover, z0, dzdx, dzdy):
