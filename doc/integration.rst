@@ -98,6 +98,13 @@ again with this release's views. The views of the functional-ECO database
 replace the frozen ones of release 1.3, and those of the kit ECO database
 the ECO ones.
 
+The 875 MHz part (release 1.4's two databases) carries release 1.5's
+function, whose RTL, testbench and bench cases are those of release 1.4. The
+rasterizer must therefore still send it no footprint with ``ras_y`` of 24 or
+more, because its behaviour for such a footprint is undefined. Only the 1 GHz
+part (release 1.6) takes the guard band of rows 24 to 31 (Apatite-HiZ
+interface, section Guard-band footprints).
+
 The 1 GHz speed grade (release 1.5)
 ===================================
 

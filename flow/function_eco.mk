@@ -22,7 +22,7 @@ BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) FLOW_RTL="$(BASE_RT
 
 # The base's own make runs the flow with FLOW_FINISH = 1 and sees none of
 # what follows.
-ifneq ($(FLOW_FINISH),1)
+ifeq ($(FLOW_FINISH),0)
 
 # base RTL, rewritten only where its content differs
 .PHONY: base-rtl base base-record
@@ -71,16 +71,16 @@ $(FINAL)/$(DESIGN).def: $(STAMPS)/eco_function.sum
 $(BUILD)/l2_pin_order.tsv: $(BASE_FINAL)/$(DESIGN).def
 	@cp $(BASE_BUILD)/l2_pin_order.tsv $@
 
-# equivalence of the ECO's netlist with the design's RTL
+# equivalence of the ECO's netlist with the RTL that BUILD synthesized
 # The bad case leaves one changed register's cone out of the patch and takes
 # the rest into the base's netlist, which must then not be proved.
 FUNCTION_EQ_DIR = $(BUILD)/equivalence_eco
 FUNCTION_BAD = $(BUILD)/equivalence_eco_bad
 FUNCTION_BAD_REGISTER = g_lane\[1\].u_lane.u_merge.w_record\[100\]
-EQUIVALENCE_ENV = TOP=$(TOP) RTL="$(RTL)" STAGES=$(BUILD)/stages PLATFORM_DIR=$(PLATFORM_DIR) \
+EQUIVALENCE_ENV = TOP=$(TOP) RTL="$(FLOW_RTL)" STAGES=$(BUILD)/stages PLATFORM_DIR=$(PLATFORM_DIR) \
   REFERENCE="$(REFERENCE)" EQUIVALENCE="$(EQUIVALENCE)" BUDGET_S=$(EQUIVALENCE_BUDGET_S)
 .PHONY: equivalence-eco
-equivalence-eco: $(FINAL)/$(DESIGN).def
+equivalence-eco: $(FINAL)/$(DESIGN).def $(FLOW_RTL)
 	@rm -rf $(FUNCTION_BAD) && mkdir -p $(FUNCTION_BAD)
 	@$(ECO_PATCH) --new $(BUILD)/synth.v --out $(FUNCTION_BAD)/eco_patch.tsv --leave-out '$(FUNCTION_BAD_REGISTER)' \
 	  > $(FUNCTION_BAD)/eco_patch.log 2>&1 || { cat $(FUNCTION_BAD)/eco_patch.log; exit 1; }

@@ -1,6 +1,12 @@
 # Apatite-HiZ: the functional ECO of release 1.3's routed database
 include = "signoff/apatite_hiz.limits.toml"
-design = "design.json"
+
+# This database carries release 1.5's function: its RTL, bench, cases and
+# model are read from history by make history.
+design = "$history/design.json"
+
+[vars]
+history = "build/release_1_5"
 
 # synth: the design's RTL synthesized; the ECO's patch was found by simulating
 # it against the base's netlist
@@ -46,7 +52,7 @@ reason = "lockup latch where the one scan chain passes from fab_clk to clk flops
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
+model = ["$history/tb/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"

@@ -1,9 +1,13 @@
 # Apatite-HiZ after the late kit release: the ECO layout against the release's views
 include = "signoff/apatite_hiz.limits.toml"
-design = "design.json"
+
+# This database carries release 1.5's function: its RTL, bench, cases and
+# model are read from history by make history.
+design = "$history/design.json"
 
 # start: the functional ECO's build; eco: the kit ECO's build; kit: the release's views
 [vars]
+history = "build/release_1_5"
 start = "build/apatite_hiz"
 eco = "build/apatite_hiz_eco"
 kit = "build/kit_update"
@@ -60,7 +64,7 @@ reason = "lockup latch where the one scan chain passes from fab_clk to clk flops
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
+model = ["$history/tb/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"
