@@ -1,7 +1,11 @@
 # Detailed placement after the scan stitch, with electrical and setup repair
 
 source flow/setup.tcl
-load_stage 3_2_scan_stitch
+if {$::env(SPARE_CLUSTERS) ne ""} {
+  load_stage 3_2_spares
+} else {
+  load_stage 3_2_scan_stitch
+}
 
 estimate_parasitics -placement
 repair_design

@@ -28,10 +28,12 @@ UNITS = [
     ("hold", "hold buffers", 0x8C564B),
     ("scan", "scan enable tree, scan ports", 0x303030),
     ("clock", "clock tree, reset sync", 0xFFD21F),
+    ("spare", "spare cells (spare_*), framed by cluster", 0x000000),
 ]
 
 # first match wins, so the clock buffers named after a lane are not lane cells
 UNIT_PATTERNS = [
+    ("spare", re.compile(r"^spare_")),
     ("clock", re.compile(r"^(clkbuf|fabric_clock|bank_clock|u_raster_reset\.|u_fabric_reset\.)")),
     ("hold", re.compile(r"^hold")),
     ("scan", re.compile(r"^scan_")),
@@ -247,6 +249,7 @@ def build(design, sizes, site_height):
     pin_layer = layout.layer(103, 0)
     text_layer = layout.layer(104, 0)
     control_pin_layer = layout.layer(105, 0)
+    cluster_layer = layout.layer(106, 0)
 
     # die and core
     top.shapes(outline).insert(db.Path([die.p1, db.Point(die.left, die.top), die.p2,
@@ -260,6 +263,7 @@ def build(design, sizes, site_height):
     # cells and banks
     counts = {unit: 0 for unit, _, _ in UNITS}
     banks = []
+    clusters = {}
     for name, master, x, y, orient in design["components"]:
         if master not in sizes:
             raise InputError(f"component {name}: master {master} not in the LEFs")
@@ -272,6 +276,14 @@ def build(design, sizes, site_height):
         unit = unit_of(name)
         counts[unit] += 1
         top.shapes(layers[unit]).insert(box)
+        if unit == "spare":
+            cluster = name.rsplit("_", 1)[0]
+            clusters[cluster] = clusters.get(cluster, db.Box()) + box
+
+    # A spare cell is a few sites wide, so each cluster gets a frame.
+    margin = round(1.5 * um)
+    for box in clusters.values():
+        top.shapes(cluster_layer).insert(box.enlarged(margin, margin))
 
     for name, box in banks:
         top.shapes(bank_layer).insert(box)
@@ -328,9 +340,10 @@ def build(design, sizes, site_height):
     # legend below the die, lanes in the first column
     texts = {unit: text for unit, text, _ in UNITS}
     texts["bank"] = f"{BANK_MASTER} bank Ln/Bm"
+    texts["spare"] = f"{counts['spare']} spare cells (spare_*), {len(clusters)} clusters framed"
     legend = ["lane0", "lane1", "lane2", "lane3", "bank",
               "input", "bound", "output", "l2", "other",
-              "clock", "hold", "scan"]
+              "clock", "hold", "scan"] + (["spare"] if clusters else [])
     rows = 5
     row_pitch = round(6.5 * um)
     columns = [die.left, die.left + die.width() * 38 // 100, die.left + die.width() * 68 // 100]
@@ -342,6 +355,9 @@ def build(design, sizes, site_height):
         y = legend_top - (index % rows) * row_pitch
         layer = bank_layer if unit == "bank" else layers[unit]
         top.shapes(layer).insert(db.Box(x, y - swatch // 2, x + swatch, y + swatch // 2))
+        if unit == "spare":
+            frame = db.Box(x, y - swatch // 2, x + swatch, y + swatch // 2).enlarged(gap // 2, gap // 2)
+            top.shapes(cluster_layer).insert(frame)
         add_text(top.shapes(text_layer), texts[unit], x + swatch + gap, y, legend_height)
 
     return layout, top, layers, counts
@@ -377,6 +393,7 @@ def render(layout, top, layers, out, width):
         (layout.layer(100, 0), dict(colour=0x000000)),
         (layout.layer(102, 0), dict(colour=0xF2F2F2, frame=0x000000, width=2)),
         (layout.layer(104, 0), dict(colour=0x000000)),
+        (layout.layer(106, 0), dict(colour=0xFFFFFF, frame=0x000000, hollow=True, width=2)),
     ]
     for layer_index, style in stack:
         view.insert_layer(view.end_layers(), layer_props(layer_index, layout, **style))

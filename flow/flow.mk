@@ -86,7 +86,16 @@ $(STAMPS)/scan_stitch.sum: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(
 $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_stage,scan_stitch)
 
-$(STAMPS)/detail_place.sum: $(BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl $(STAGE_SCRIPTS) FORCE
+# spare cells, where SPARE_CLUSTERS asks for them
+SPARE_CLUSTERS ?=
+STAGE_ENV += SPARE_CLUSTERS=$(SPARE_CLUSTERS)
+PLACE_START = $(if $(SPARE_CLUSTERS),3_2_spares,3_2_scan_stitch)
+$(STAMPS)/spares.sum: $(BUILD)/3_2_scan_stitch.odb flow/spares.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE) $(SPARE_CLUSTERS))
+$(BUILD)/3_2_spares.odb: $(STAMPS)/spares.sum
+	$(call run_stage,spares)
+
+$(STAMPS)/detail_place.sum: $(BUILD)/$(PLACE_START).odb flow/detail_place.tcl $(STAGE_SCRIPTS) FORCE
 	$(call stamp,$(PLACE))
 $(BUILD)/3_3_place.odb: $(STAMPS)/detail_place.sum
 	$(call run_stage,detail_place)
@@ -115,15 +124,15 @@ $(BUILD)/check_flow.tsv: $(STAMPS)/check_flow.sum
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# equivalence of the stitched, placed netlist against the RTL
+# equivalence of the stitched, placed netlist against the RTL that was synthesized
 EQ_DIR = $(BUILD)/equivalence
-$(STAMPS)/equivalence.sum: $(BUILD)/3_3_place.odb $(BUILD)/synth.v $(RTL) flow/write_netlist.tcl $(EQUIVALENCE_SCRIPT) FORCE
+$(STAMPS)/equivalence.sum: $(BUILD)/3_3_place.odb $(BUILD)/synth.v $(FLOW_RTL) flow/write_netlist.tcl $(EQUIVALENCE_SCRIPT) FORCE
 	$(call stamp,$(EQUIVALENCE) $(EQUIVALENCE_BUDGET_S))
 $(EQ_DIR)/pass: $(STAMPS)/equivalence.sum
 	@rm -f $@
 	@$(STAGE_ENV) NETLIST_STAGE=3_3_place NETLIST_OUT=$(BUILD)/3_3_place.v $(PLACE) flow/write_netlist.tcl > $(LOGS)/write_netlist.log 2>&1 \
 	  || { tail -20 $(LOGS)/write_netlist.log; exit 1; }
-	@EQ_DIR=$(EQ_DIR) TOP=$(TOP) RTL="$(RTL)" NETLIST=$(BUILD)/3_3_place.v STAGES=$(BUILD)/stages \
+	@EQ_DIR=$(EQ_DIR) TOP=$(TOP) RTL="$(FLOW_RTL)" NETLIST=$(BUILD)/3_3_place.v STAGES=$(BUILD)/stages \
 	  PLATFORM_DIR=$(PLATFORM_DIR) REFERENCE="$(REFERENCE)" EQUIVALENCE="$(EQUIVALENCE)" \
 	  BUDGET_S=$(EQUIVALENCE_BUDGET_S) bash $(EQUIVALENCE_SCRIPT)
 	@touch $@
@@ -172,13 +181,19 @@ SCENE_SCRIPTS = $(STAGE_SCRIPTS) flow/corners.tcl $(SDC_SHIFT)
 # BANK_LEAD_FLOOR (ps): banks that lead the register mean by less are fed again
 BANK_LEAD_FLOOR ?=
 STAGE_ENV += BANK_LEAD_FLOOR=$(BANK_LEAD_FLOOR)
+# CLOCK_SLEW_LIMIT (ps): the clock network's slew limit that the bank feeds keep to
+CLOCK_SLEW_LIMIT ?=
+STAGE_ENV += CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT)
 $(STAMPS)/cts.sum: $(BUILD)/3_3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(SCENE_SCRIPTS) FORCE
-	$(call stamp,$(PLACE) $(BANK_LEAD_FLOOR))
+	$(call stamp,$(PLACE) $(BANK_LEAD_FLOOR) $(CLOCK_SLEW_LIMIT))
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts)
 
+# SCAN_ENABLE_SLEW (ps): scan enable tree buffers whose loads see more are sized up
+SCAN_ENABLE_SLEW ?=
+STAGE_ENV += SCAN_ENABLE_SLEW=$(SCAN_ENABLE_SLEW)
 $(STAMPS)/global_route.sum: $(BUILD)/4_cts.odb flow/global_route.tcl $(SCENE_SCRIPTS) FORCE
-	$(call stamp,$(PLACE))
+	$(call stamp,$(PLACE) $(SCAN_ENABLE_SLEW))
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.sum
 	$(call run_stage,global_route)
 

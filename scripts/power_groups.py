@@ -2,6 +2,8 @@
 """Sign-off power of one database split by cell group and by unit."""
 
 import argparse
+import gzip
+import itertools
 import json
 import math
 import re
@@ -19,6 +21,7 @@ PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 REGISTER_CELL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
 TIE_CELL = re.compile(r"^TIE")
+SPARE_PREFIX = "spare_"
 
 # group names, in table order
 TREE = "clock tree buffers and inverters"
@@ -31,9 +34,10 @@ REPAIR = "repair buffers and inverters"
 PORTS = "port buffers"
 SCAN_ENABLE = "scan enable tree"
 TIES = "tie cells"
+SPARES = "free spare cells"
 OTHER = "other flow cells"
 PHYSICAL = "fill, tap and end cells"
-GROUPS = [TREE, GATES, REGISTERS, LOGIC, REBUILT, HOLD, REPAIR, PORTS, SCAN_ENABLE, TIES, OTHER, PHYSICAL]
+GROUPS = [TREE, GATES, REGISTERS, LOGIC, REBUILT, HOLD, REPAIR, PORTS, SCAN_ENABLE, TIES, SPARES, OTHER, PHYSICAL]
 
 # generated names, first match wins
 NAMED_GROUPS = [
@@ -47,7 +51,7 @@ NAMED_GROUPS = [
 ]
 
 UNITS = ["input", "bound", "lane 0", "lane 1", "lane 2", "lane 3", "output",
-         "L2 stage 1", "L2 stage 2", "resets", "clock tree", "unassigned"]
+         "L2 stage 1", "L2 stage 2", "resets", "clock tree", "spare cells", "unassigned"]
 LANE = re.compile(r"^g_lane\[(\d)\]\.")
 L2_STAGE = re.compile(r"\.(?:g_group\[\d+\]\.)?(?:stage([12])_|u_gate([12])\.)")
 
@@ -191,6 +195,7 @@ def read_adders(path):
 def read_directions(paths):
     directions = {}
     blocks = set()
+    areas = {}
     for path in paths:
         try:
             text = Path(path).read_text()
@@ -207,7 +212,10 @@ def read_directions(paths):
             directions[cell] = pins
             if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
                 blocks.add(cell)
-    return directions, blocks
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            if size:
+                areas[cell] = float(size.group(1)) * float(size.group(2))
+    return directions, blocks, areas
 
 
 def split_nets(text):
@@ -226,6 +234,7 @@ def read_netlist(path, directions):
         raise Refused(f"cannot read netlist {path}: {error.strerror}")
     text = re.sub(r"/\*.*?\*/|//[^\n]*", "", text, flags=re.S)
     cells = {}
+    connections = {}
     drivers = {}
     loads = {}
     ports = {}
@@ -274,6 +283,7 @@ def read_netlist(path, directions):
                 raise Refused(f"{path}: {name} connects pin {pin} that {cell} does not have")
             pins[pin] = (direction, split_nets(nets))
         cells[name] = cell
+        connections[name] = pins
         for pin, (direction, nets) in pins.items():
             for net in nets:
                 if direction == "output":
@@ -284,16 +294,160 @@ def read_netlist(path, directions):
         raise Refused(f"{path}: one flat module with cells expected, found {modules} modules")
     for target, source in aliases.items():
         loads.setdefault(source, []).extend(loads.pop(target, []))
-    return {"cells": cells, "drivers": drivers, "loads": loads, "ports": ports}
+    return {"cells": cells, "pins": connections, "drivers": drivers, "loads": loads, "ports": ports}
+
+
+# spare cells
+
+def free_spares(netlist):
+    """Spare cells that no change has wired in: inputs on a spare tie, outputs open, a tie loading spares only."""
+    cells = netlist["cells"]
+    free = set()
+    for name, cell in cells.items():
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        pins = netlist["pins"][name].values()
+        inputs = [net for direction, nets in pins if direction == "input" for net in nets]
+        loads = [load for direction, nets in pins if direction == "output" for net in nets
+                 for load in netlist["loads"].get(net, [])]
+        if TIE_CELL.match(cell):
+            if all(load.startswith(SPARE_PREFIX) for load in loads):
+                free.add(name)
+            continue
+        drivers = [driver for net in inputs for driver in netlist["drivers"].get(net, [None])]
+        if not loads and all(driver and driver.startswith(SPARE_PREFIX) and TIE_CELL.match(cells[driver])
+                             for driver in drivers):
+            free.add(name)
+    return free
+
+
+LEAKAGE_UNITS = {"pW": 1e-12, "nW": 1e-9, "uW": 1e-6, "mW": 1e-3, "W": 1.0}
+WHEN_TOKEN = re.compile(r"\s*(?:([A-Za-z_]\w*)|([!*&+|()]))")
+
+
+def holds(when, values):
+    """Value of a Liberty when expression (!, * or &, + or |, parentheses) for the pin values given."""
+    python = []
+    position = 0
+    when = when.strip()
+    while position < len(when):
+        token = WHEN_TOKEN.match(when, position)
+        if not token:
+            raise Refused(f"unparsed Liberty condition {when!r}")
+        name, operator = token.groups()
+        if name:
+            if name not in values:
+                raise Refused(f"Liberty condition {when!r} names an unknown pin {name}")
+            python.append(str(values[name]))
+        else:
+            python.append({"!": " not ", "*": " and ", "&": " and ", "+": " or ", "|": " or "}.get(operator, operator))
+        position = token.end()
+    return eval("".join(python), {"__builtins__": {}})
+
+
+def read_leakage(paths, wanted, directions):
+    """Leakage (W) of each wanted cell with every input low; the states of its outputs are equally likely."""
+    leakage = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        try:
+            with opener(path, "rt") as handle:
+                text = handle.read()
+        except OSError as error:
+            raise Refused(f"cannot read Liberty {path}: {error.strerror}")
+        unit = re.search(r'leakage_power_unit\s*:\s*"?1(\w+)"?\s*;', text)
+        starts = [(match.start(), match.group(1))
+                  for match in re.finditer(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M)]
+        for index, (start, cell) in enumerate(starts):
+            if cell not in wanted or cell in leakage:
+                continue
+            if not unit or unit.group(1) not in LEAKAGE_UNITS:
+                raise Refused(f"{path} states no leakage_power_unit")
+            end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+            entries = []
+            for body in re.findall(r"leakage_power\s*\(\s*\)\s*\{(.*?)\}", text[start:end], re.S):
+                value = re.search(r"value\s*:\s*\"?([-\d.eE+]+)", body)
+                when = re.search(r'when\s*:\s*"([^"]*)"', body)
+                if value:
+                    watts = float(value.group(1)) * LEAKAGE_UNITS[unit.group(1)]
+                    entries.append((watts, when.group(1) if when else None))
+            inputs = {pin for pin, direction in directions.get(cell, {}).items() if direction == "input"}
+            free = sorted({name for _, when in entries if when for name in re.findall(r"[A-Za-z_]\w*", when)} - inputs)
+            # An entry without a condition is the default for a cell that has no conditional ones.
+            states = []
+            for bits in itertools.product((False, True), repeat=len(free)):
+                values = dict.fromkeys(inputs, False) | dict(zip(free, bits))
+                matched = [value for value, when in entries if when is not None and holds(when, values)]
+                if matched:
+                    states.append(sum(matched))
+            if entries and all(when is None for _, when in entries):
+                states = [sum(value for value, _ in entries)]
+            if not states:
+                raise Refused(f"{path}: no leakage of {cell} with its inputs low")
+            leakage[cell] = sum(states) / len(states)
+    missing = sorted(set(wanted) - leakage.keys())
+    if missing:
+        raise Refused(f"no Liberty file of the list has leakage for {', '.join(missing)}")
+    return leakage
+
+
+def spare_table(lines, netlist, free, lef, liberty, rows):
+    """Area and leakage of the free spares by kind; rows is the sign-off instance table, or None."""
+    cells = netlist["cells"]
+    directions, blocks, areas = lef
+    spares = sorted(name for name in cells if name.startswith(SPARE_PREFIX))
+    kinds = {}
+    for name in spares:
+        kind = name.rsplit("_", 1)[1]
+        entry = kinds.setdefault((kind, cells[name]), {"free": 0, "used": 0, "signoff": 0.0})
+        entry["free" if name in free else "used"] += 1
+        if rows is not None and name in free:
+            entry["signoff"] += rows[name][3]
+    missing = sorted({cells[name] for name in spares} - areas.keys())
+    if missing:
+        raise Refused(f"no LEF gives the size of {', '.join(missing)}")
+    leakage = read_leakage(liberty, {cells[name] for name in free}, directions)
+    table_rows = []
+    total = {"free": 0, "used": 0, "area": 0.0, "liberty": 0.0, "signoff": 0.0}
+    for (kind, cell), entry in sorted(kinds.items(), key=lambda item: (item[0][1], item[0][0])):
+        area = entry["free"] * areas[cell]
+        each = leakage.get(cell, 0.0)
+        table_rows.append([kind, cell, entry["free"], entry["used"], f"{areas[cell]:.4f}", f"{area:.2f}",
+                           f"{each * 1e12:.1f}" if cell in leakage else "", f"{entry['free'] * each * 1e9:.3f}",
+                           f"{entry['signoff'] * 1e9:.3f}" if rows is not None else "no run"])
+        for key, value in (("free", entry["free"]), ("used", entry["used"]), ("area", area),
+                           ("liberty", entry["free"] * each), ("signoff", entry["signoff"])):
+            total[key] += value
+    table_rows.append([])
+    table_rows.append(["total", "", total["free"], total["used"], "", f"{total['area']:.2f}", "",
+                       f"{total['liberty'] * 1e9:.3f}",
+                       f"{total['signoff'] * 1e9:.3f}" if rows is not None else "no run"])
+    standard_area = sum(areas.get(cell, 0.0) for cell in cells.values() if not PHYSICAL_CELL.match(cell)
+                        and cell not in blocks)
+    lines += ["", f"Spare cells. A cell named {SPARE_PREFIX}* is free while its inputs sit on its cluster's tie",
+              "and its outputs are open. The free spares are a group and a unit of their own in the full report,",
+              "and a spare that a change wired in counts as used and goes by its type and name. The area is the LEF",
+              "size. The Liberty leakage holds every input low, with the two states of a flop's output taken as",
+              "equally likely, from the standard-cell Liberty files of the sign-off power run named above.", ""]
+    table(lines, ["kind", "cell", "free", "used", "um2 each", "um2", "pW each", "Liberty nW", "sign-off nW"],
+          table_rows)
+    lines += ["", f"The free spares hold {total['area']:.2f} um2, {share(total['area'], standard_area)} of the "
+              f"{standard_area:.1f} um2 of standard cells in {len(cells)} netlist instances, and leak "
+              f"{total['liberty'] * 1e9:.3f} nW by the Liberty files"
+              + (f" and {total['signoff'] * 1e9:.3f} nW at sign-off." if rows is not None
+                 else "; this netlist has no sign-off power run, so the sign-off column is empty.")]
+    return total
 
 
 # groups
 
-def group_of(name, cell, blocks):
+def group_of(name, cell, blocks, free=frozenset()):
     if cell in blocks:
         return "bank"
     if PHYSICAL_CELL.match(cell):
         return PHYSICAL
+    if name in free:
+        return SPARES
     if CLOCK_GATE_CELL.match(cell):
         return GATES
     if REGISTER_CELL.match(cell):
@@ -406,6 +560,12 @@ class Attribution:
         return {unit: weight / count for unit, weight in reached.items()}, way
 
 
+def standard_liberty(liberty, power_dir):
+    """The Liberty files of the list less the bank view that sign-off wrote into its own folder."""
+    own = Path(power_dir).resolve()
+    return [path for path in liberty if own not in Path(path).resolve().parents]
+
+
 # report
 
 def table(lines, header, rows):
@@ -430,19 +590,39 @@ def main():
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--limits", required=True, type=Path)
     parser.add_argument("--lef", required=True, nargs="+")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="only the spare cells of the netlist, with the Liberty files of the sign-off run's power")
     arguments = parser.parse_args()
 
     # Buffer chains are walked recursively, and hold chains can be long.
     sys.setrecursionlimit(20000)
     lines = [f"# generated by scripts/power_groups.py from {arguments.signoff}; do not edit"]
     try:
-        check(arguments, lines)
+        (spares_only if arguments.spares_only else check)(arguments, lines)
     except Refused as error:
         print("\n".join(lines))
         print(f"FAIL power_groups: {error}")
         return 1
     print("\n".join(lines))
     return 0
+
+
+def spares_only(arguments, lines):
+    """The spare table of a netlist that has no sign-off power run of its own yet."""
+    power_dir = arguments.signoff / "power"
+    report = read_report(arguments.signoff / "report.json")
+    liberty = standard_liberty(read_liberty_list(power_dir / "power.tcl"), power_dir)
+    directions, blocks, areas = read_directions(arguments.lef)
+    netlist = read_netlist(arguments.netlist, directions)
+    if not any(name.startswith(SPARE_PREFIX) for name in netlist["cells"]):
+        raise Refused(f"{arguments.netlist} has no cell named {SPARE_PREFIX}*")
+    free = free_spares(netlist)
+    lines += [f"Spare cells of {arguments.netlist}, which has no sign-off power run of its own", "",
+              f"Liberty       {len(liberty)} standard-cell files of the power run of {report['name']} "
+              f"(corner {report['corner']}), from {', '.join(sorted({str(Path(path).parent) for path in liberty}))}"]
+    total = spare_table(lines, netlist, free, (directions, blocks, areas), liberty, None)
+    lines += ["", f"PASS power_groups: {total['free']} free spares of {arguments.netlist}, {total['area']:.2f} um2, "
+              f"{total['liberty'] * 1e9:.3f} nW by the Liberty files at {report['corner']}"]
 
 
 def check(arguments, lines):
@@ -453,8 +633,9 @@ def check(arguments, lines):
     signoff_groups = read_signoff_groups(power_dir / "clocks.log")
     liberty = read_liberty_list(power_dir / "power.tcl")
     adders = read_adders(arguments.limits)
-    directions, blocks = read_directions(arguments.lef)
+    directions, blocks, areas = read_directions(arguments.lef)
     netlist = read_netlist(arguments.netlist, directions)
+    free = free_spares(netlist)
     figures = report["figures"]
 
     # rows against the netlist
@@ -472,14 +653,14 @@ def check(arguments, lines):
         elif total != 0.0:
             raise Refused(f"physical cell {name} ({cell}) draws {total} W")
 
-    groups = {name: group_of(name, row[0], blocks) for name, row in rows.items()}
+    groups = {name: group_of(name, row[0], blocks, free) for name, row in rows.items()}
     banks = [name for name, group in groups.items() if group == "bank"]
     missing_adders = sorted({rows[name][0] for name in banks} - adders.keys())
 
     # header
     simulated = ", ".join(f"{clock} at {period} ns" for clock, period in sorted(report["simulated"].items()))
     periods = ", ".join(f"{clock} {period} ns" for clock, period in sorted(report["periods"].items()))
-    standard = [path for path in liberty if not path.startswith(str(power_dir))]
+    standard = standard_liberty(liberty, power_dir)
     folders = sorted({str(Path(path).parent) for path in standard})
     lines += [
         f"Power of {report['name']} at sign-off (signoff {report['version']}, verdict {report['verdict']}, "
@@ -509,6 +690,7 @@ def check(arguments, lines):
         internal[group] += cell_internal
         switching[group] += cell_switching
     leakage = sum(row[3] for name, row in rows.items() if groups[name] != "bank")
+    spare_leakage = sum(rows[name][3] for name in free)
     bank_liberty = sum(rows[name][4] for name in banks)
     bank_adder = sum(adders.get(rows[name][0], 0.0) for name in banks)
     standard_cells = sum(counts[group] for group in GROUPS if group != PHYSICAL)
@@ -521,8 +703,14 @@ def check(arguments, lines):
         total_mw += group_mw
     for row in group_rows:
         row.append(share(float(row[4]), total_mw))
-    group_rows.append(["leakage of every standard cell", standard_cells, "", "", f"{mw(leakage):.2f}",
-                       share(mw(leakage), total_mw)])
+    if free:
+        group_rows.append(["leakage of the free spare cells", len(free), "", "", f"{mw(spare_leakage):.4f}",
+                           share(mw(spare_leakage), total_mw)])
+        group_rows.append(["leakage of every other standard cell", standard_cells - len(free), "", "",
+                           f"{mw(leakage - spare_leakage):.2f}", share(mw(leakage - spare_leakage), total_mw)])
+    else:
+        group_rows.append(["leakage of every standard cell", standard_cells, "", "", f"{mw(leakage):.2f}",
+                           share(mw(leakage), total_mw)])
     group_rows.append(["banks, own Liberty power", len(banks), f"{mw(internal['bank']):.2f}",
                        f"{mw(switching['bank']):.2f}", f"{mw(bank_liberty):.2f}", share(mw(bank_liberty), total_mw)])
     adder_text = " + ".join(f"{sum(1 for name in banks if rows[name][0] == cell)} x {adders.get(cell, 0.0)} mW"
@@ -546,12 +734,14 @@ def check(arguments, lines):
         "by repair, input*, output* and the scan port buffers are port buffers, scan_en_* is the scan",
         "enable tree, and RTL names and synthesis's _N_ cells are combinational logic. The registers'",
         "row holds the energy of their own clock pins, because the instance table gives one internal",
-        "figure per cell and no split by pin.",
+        "figure per cell and no split by pin. Free spare_* cells form a group of their own whatever their",
+        "type, and their flops count with the registers against sign-off's sequential list.",
     ]
 
     # reconciliation with report.json
     clock_set = {name for name, group in groups.items() if group in (TREE, GATES)}
-    register_set = {name for name, group in groups.items() if group == REGISTERS}
+    register_set = {name for name, group in groups.items()
+                    if group == REGISTERS or (group == SPARES and REGISTER_CELL.match(rows[name][0]))}
     signoff_clock = signoff_groups["clock"]
     signoff_registers = signoff_groups["sequential"] - set(banks)
 
@@ -603,7 +793,7 @@ def check(arguments, lines):
     units = {}
     for name, row in rows.items():
         if groups[name] not in (PHYSICAL, TREE):
-            units[name] = unit_of(name, row[0])
+            units[name] = "spare cells" if name in free else unit_of(name, row[0])
     attribution = Attribution(netlist, units, groups)
     own_count = Counter()
     own_power = Counter()
@@ -659,6 +849,9 @@ def check(arguments, lines):
               + ", ".join(f"{count} {group} by {way}" for (group, way), count in sorted(ways.items())) + "."]
     if abs(unit_total - total_mw) > TOLERANCE_MW:
         failed.append(f"the unit table sums to {unit_total:.3f} mW, the group table to {total_mw:.3f} mW")
+
+    if any(name.startswith(SPARE_PREFIX) for name in cells):
+        spare_table(lines, netlist, free, (directions, blocks, areas), standard, rows)
 
     lines.append("")
     if failed:

@@ -11,6 +11,7 @@ from gate_sim import SimulationError, simulate, write_models  # noqa: E402
 from netlist import SCAN_FLOP, Netlist, Unreadable  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+SPARE_PREFIX = "spare_"
 RESULT = re.compile(r"scan shift: chains (\d+) cycles (\d+) checked (\d+) mismatches (\d+)")
 
 
@@ -38,12 +39,43 @@ def trace(netlist):
         on_chains.update(flops)
         chains.append({"length": len(flops), "invert": inversions % 2, "lockups": lockups})
 
-    # every scan flop on a chain
+    # every scan flop on a chain, but for the free spares
     flops = {name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP.match(cell)}
-    missing = flops - on_chains
-    if missing:
-        faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
-    return chains, len(flops), faults
+    spares = set()
+    for name in sorted(flops - on_chains):
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        reason = spare_state(netlist, name)
+        if reason:
+            faults.append(f"spare flop {name} is on no chain, and {reason}")
+        else:
+            spares.add(name)
+    missing = flops - on_chains - spares
+    plain = sorted(name for name in missing if not name.startswith(SPARE_PREFIX))
+    if plain:
+        faults.append(f"{len(plain)} scan flops on no chain, such as {plain[0]}")
+    return chains, len(flops) - len(spares), spares, faults
+
+
+def tied_low(netlist, net):
+    if net == "1'b0":
+        return True
+    driver = netlist.driver.get(net)
+    return driver is not None and netlist.cells[driver[0]][0].startswith("TIELO") and driver[1] == "L"
+
+
+def spare_state(netlist, name):
+    """Why a spare flop off the chains is not free, or None when it is."""
+    _, pins = netlist.cells[name]
+    if not tied_low(netlist, pins.get("CLK")):
+        return f"its clock is {pins.get('CLK')}, not a tie; a clocked spare must join a chain"
+    for pin in ("D", "SE", "SI"):
+        if not tied_low(netlist, pins.get(pin)):
+            return f"its {pin} is on {pins.get(pin)}, not tied low"
+    for pin in ("QN", "Q"):
+        if pin in pins and netlist.loads.get(pins[pin]):
+            return f"its {pin} drives {pins[pin]}"
+    return None
 
 
 def write_table(folder, chains, seed, netlist_path):
@@ -67,11 +99,13 @@ def main():
 
     try:
         netlist = Netlist(args.netlist)
-        chains, flop_count, faults = trace(netlist)
+        chains, flop_count, spares, faults = trace(netlist)
     except Unreadable as error:
         fail(str(error))
     for fault in faults:
         print(f"trace: {fault}")
+    print(f"spare flops: {len(spares)} outside the chains, found by the prefix {SPARE_PREFIX}, with their inputs "
+          f"and clock tied low and their outputs open")
     if not os.path.isfile(args.bank_model):
         fail(f"no bank model at {args.bank_model}")
 
@@ -97,7 +131,8 @@ def main():
         fail(f"no result line in {folder}/scan_shift_tb.log (exit {status})")
     count, cycles, checked, mismatches = map(int, result.groups())
     expected = sum(cycles - length + 1 for length in lengths)
-    figures = (f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops ({sum(lengths)} of {flop_count}), "
+    figures = (f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops ({sum(lengths)} of {flop_count}, "
+               f"{len(spares)} free spares apart), "
                f"{lockups} lockup latch(es), {inverting} inverting, {checked} bits checked over {cycles} cycles, "
                f"{mismatches} mismatches, {seconds:.0f} s")
     if faults or mismatches or status != 0 or count != len(chains) or checked != expected:
