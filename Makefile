@@ -4,11 +4,16 @@
 FLOW_FINISH ?= 0
 HANDOFF_DATABASE ?= functional-ECO
 
+# Release 1.4's databases are built from release 1.5's RTL, read from history.
+FLOW_RTL ?= $(HISTORY_RTL)
+
 include tools/tools.mk
+include flow/history.mk
 include flow/flow.mk
 include flow/function_eco.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/spare_eco.mk
 include formal/formal.mk
 include formal/bound_enable.mk
 include formal/valid_gate.mk
@@ -25,7 +30,7 @@ place: flow-place
 cts: flow-cts
 route: flow-route
 final: flow-final
-handoff: flow-handoff eco-handoff handoff-compare grade-handoff
+handoff: flow-handoff eco-handoff handoff-compare grade-handoff grade-eco-handoff
 ci-flow: flow-ci
 equivalence: flow-equivalence
 early: flow-early
@@ -47,10 +52,16 @@ SIGNOFF_J ?= 8
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
+# The bench runs the design's RTL, which only the 1 GHz ECO carries.
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: test-model formal bench grade-ci
+# release 1.4's databases keep release 1.5's function and its bench
+.PHONY: bench-history
+bench-history: history
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench --out build/signoff/bench_history
+
+ci: test-model formal bench bench-history grade-ci
 
 # everything from a clean checkout to GDS: release 1.3's database rebuilt and
 # held to its record, the functional ECO on it, proved equal to the RTL, the
@@ -70,7 +81,7 @@ ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO
   SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SLVT_LAYOUT=$(ECO_FINAL)/$(DESIGN).def CLOCK_DB=$(ECO_BUILD)/6_final.odb \
   CLOCK_LIB_DIR=$(KIT_UPDATE)/lib CHECKS=$(ECO_BUILD)/checks
 
-signoff: flow-final eco grade-final
+signoff: history flow-final eco grade-final grade-eco
 	@status=0; \
 	$(MAKE) --no-print-directory base-record || status=1; \
 	$(MAKE) --no-print-directory equivalence-eco || status=1; \
@@ -84,6 +95,9 @@ signoff: flow-final eco grade-final
 	done; \
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory grade-eco-equivalence || status=1; \
+	$(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-eco-checks || status=1; \
 	for step in $(HANDOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
@@ -96,10 +110,11 @@ signoff: flow-final eco grade-final
 signoff-record:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
-# the release bars on the three databases, after make signoff
-release:
+# the release bars on the four databases, after make signoff
+release: history
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
+	$(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
 	exit $$status

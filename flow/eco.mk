@@ -137,3 +137,4 @@ handoff-release: $(BUILD)/handoff.tsv $(ECO_BUILD)/handoff.tsv
 	$(PYTHON) scripts/compare_handoff.py $(RELEASE_PINS) $(HANDOFF)
 	$(PYTHON) scripts/compare_handoff.py $(RELEASE_PINS) $(ECO_HANDOFF)
 	$(PYTHON) scripts/compare_handoff.py $(RELEASE_PINS) $(GRADE_BUILD)/handoff
+	$(PYTHON) scripts/compare_handoff.py $(RELEASE_PINS) $(GRADE_ECO_BUILD)/handoff

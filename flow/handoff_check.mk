@@ -11,6 +11,7 @@ HANDOFF_KNOWN = flow/handoff_view_differences.tsv
 HANDOFF_KIT_ARGS = --kit $(PLATFORM_DIR)/lib/NLDM
 ECO_HANDOFF_KIT_ARGS = --kit $(KIT_UPDATE)/lib --name $(DESIGN)_eco
 GRADE_HANDOFF_KIT_ARGS = --kit $(KIT_UPDATE)/lib --name $(DESIGN)_$(GRADE)
+GRADE_ECO_HANDOFF_KIT_ARGS = --kit $(KIT_UPDATE)/lib --name $(DESIGN)_$(GRADE)_eco
 
 .PHONY: handoff-timing handoff-views
 
@@ -24,6 +25,8 @@ handoff-timing:
 	  --signoff $(SIGNOFF_OUT)/$(DESIGN)_eco --work $(ECO_BUILD)/handoff_check || status=1; \
 	$(HANDOFF_CHECK) timing $(HANDOFF_TOOL_ARGS) $(GRADE_HANDOFF_KIT_ARGS) --handoff $(GRADE_BUILD)/handoff \
 	  --signoff $(SIGNOFF_OUT)/$(DESIGN)_$(GRADE) --work $(GRADE_BUILD)/handoff_check || status=1; \
+	$(HANDOFF_CHECK) timing $(HANDOFF_TOOL_ARGS) $(GRADE_ECO_HANDOFF_KIT_ARGS) --handoff $(GRADE_ECO_BUILD)/handoff \
+	  --signoff $(SIGNOFF_OUT)/$(DESIGN)_$(GRADE)_eco --work $(GRADE_ECO_BUILD)/handoff_check || status=1; \
 	exit $$status
 
 # Without the record of known causes, the same views must be refused, and so
@@ -45,4 +48,6 @@ handoff-views:
 	  --work $(ECO_BUILD)/handoff_views --table $(ECO_BUILD)/handoff_views.tsv --known $(HANDOFF_KNOWN) || status=1; \
 	$(HANDOFF_CHECK) views $(HANDOFF_TOOL_ARGS) $(GRADE_HANDOFF_KIT_ARGS) --handoff $(GRADE_BUILD)/handoff \
 	  --work $(GRADE_BUILD)/handoff_views --table $(GRADE_BUILD)/handoff_views.tsv --known $(HANDOFF_KNOWN) || status=1; \
+	$(HANDOFF_CHECK) views $(HANDOFF_TOOL_ARGS) $(GRADE_ECO_HANDOFF_KIT_ARGS) --handoff $(GRADE_ECO_BUILD)/handoff \
+	  --work $(GRADE_ECO_BUILD)/handoff_views --table $(GRADE_ECO_BUILD)/handoff_views.tsv --known $(HANDOFF_KNOWN) || status=1; \
 	exit $$status

@@ -34,7 +34,9 @@ power-causes:
 	  > $(POWER_CAUSES_OUT)/$(DESIGN)_eco.txt 2>&1 || status=1; \
 	$(POWER_CAUSES) --design $(DESIGN)_$(GRADE) --label grade --netlist $(GRADE_BUILD)/final/$(DESIGN).v \
 	  --liberty $(POWER_ECO_LIBERTY) > $(POWER_CAUSES_OUT)/$(DESIGN)_$(GRADE).txt 2>&1 || status=1; \
-	for name in $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(GRADE); do \
+	$(POWER_CAUSES) --design $(DESIGN)_$(GRADE)_eco --label "grade ECO" --netlist $(GRADE_ECO_BUILD)/final/$(DESIGN).v \
+	  --liberty $(POWER_ECO_LIBERTY) > $(POWER_CAUSES_OUT)/$(DESIGN)_$(GRADE)_eco.txt 2>&1 || status=1; \
+	for name in $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(GRADE) $(DESIGN)_$(GRADE)_eco; do \
 	  grep -e '^FAIL' -e '^  standard cells' $(POWER_CAUSES_OUT)/$$name.txt | sed "s/^/$$name: /"; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "power causes FAIL"; exit 1; fi; \

@@ -12,7 +12,8 @@ worst-paths:
 	  echo "the bad case worst_paths_bad was read"; exit 1; fi
 	@grep FAIL $(BUILD)/worst_paths_bad/out.txt | sed 's/^/bad case worst_paths_bad, must fail: /'
 	@status=0; \
-	for db in $(DESIGN):$(BUILD) $(DESIGN)_eco:$(ECO_BUILD) $(DESIGN)_$(GRADE):$(GRADE_BUILD); do \
+	for db in $(DESIGN):$(BUILD) $(DESIGN)_eco:$(ECO_BUILD) $(DESIGN)_$(GRADE):$(GRADE_BUILD) \
+	    $(DESIGN)_$(GRADE)_eco:$(GRADE_ECO_BUILD); do \
 	  $(WORST_PATHS) $(SIGNOFF_OUT)/$${db%%:*}/timing > $${db#*:}/worst_paths.txt 2>&1 || status=1; \
 	  echo "$${db%%:*}:"; grep -e '^[a-z]' -e '^  group ' $${db#*:}/worst_paths.txt; \
 	done; exit $$status
@@ -35,7 +36,9 @@ merge-loop:
 	    kit:$(ECO_BUILD):$(KIT_UPDATE)/lib:$(KIT_UPDATE)/rcx_patterns.rules::$(SDC_FUNC) \
 	    kit_signoff:$(ECO_BUILD):$(KIT_UPDATE)/lib::$(SIGNOFF_OUT)/$(DESIGN)_eco/parasitics/SS.spef:$(SDC_FUNC) \
 	    grade:$(GRADE_BUILD):$(KIT_UPDATE)/lib:$(KIT_UPDATE)/rcx_patterns.rules::$(GRADE_SDC_FUNC) \
-	    grade_signoff:$(GRADE_BUILD):$(KIT_UPDATE)/lib::$(GRADE_SIGNOFF)/parasitics/SS.spef:$(GRADE_SDC_FUNC); do \
+	    grade_signoff:$(GRADE_BUILD):$(KIT_UPDATE)/lib::$(GRADE_SIGNOFF)/parasitics/SS.spef:$(GRADE_SDC_FUNC) \
+	    grade_eco:$(GRADE_ECO_BUILD):$(KIT_UPDATE)/lib:$(KIT_UPDATE)/rcx_patterns.rules::$(GRADE_SDC_FUNC) \
+	    grade_eco_signoff:$(GRADE_ECO_BUILD):$(KIT_UPDATE)/lib::$(SIGNOFF_OUT)/$(DESIGN)_$(GRADE)_eco/parasitics/SS.spef:$(GRADE_SDC_FUNC); do \
 	  name=$$(echo $$run | cut -d: -f1); folder=$$(echo $$run | cut -d: -f2); libs=$$(echo $$run | cut -d: -f3); \
 	  rules=$$(echo $$run | cut -d: -f4); spef=$$(echo $$run | cut -d: -f5); sdc=$$(echo $$run | cut -d: -f6); \
 	  $(LOOP_ENV) SDC_FILE=$$sdc LOOP_NAME=$$name LOOP_DB=$$folder/6_final.odb LOOP_LIB_DIR=$$libs LOOP_RULES=$$rules LOOP_SPEF=$$spef \
