@@ -3,8 +3,9 @@
 # The grade differs from the 875 MHz functional mode in the raster clock
 # (period and setup uncertainty), the raster-side port budgets, which keep
 # their share of the raster period (45.1% in from the rasterizer, 40.3% out to
-# the depth stage), the reset wire bound and the crossing bound of the raster
-# clock. The fabric clock, the L2 budgets and the rest are unchanged.
+# the depth stage), the reset wire bound, the crossing bound of the raster
+# clock and a slew limit on both clock networks. The fabric clock, the L2
+# budgets and the rest are unchanged.
 
 # clocks
 create_clock -name clk -period 1000.0 [get_ports clk]
@@ -13,6 +14,7 @@ create_clock -name fab_clk -period 952.3 [get_ports fab_clk]
 set_clock_uncertainty -setup 30.0 [get_clocks clk]
 set_clock_uncertainty -setup 28.6 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks {clk fab_clk}]
+set_max_transition -clock_path 60.0 [get_clocks {clk fab_clk}]
 
 # Scan is off in functional mode, which holds every scan mux and clock gate
 # test enable on its functional input.

@@ -20,9 +20,39 @@ foreach inst [$block getInsts] {
 
 # trees
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx24_ASAP7_75t_L -max_skew 25
+set root_cells BUFx24_ASAP7_75t_L
+set tree_options {}
+
+# A clock slew limit (CLOCK_SLEW_LIMIT, ps) is met with 15% to spare for the
+# routed wires, which came out up to 7 ps slower than the estimate at SS.
+# Tree wires are then kept to 80 um, since a gated L2 root drove 183 um
+# across the bank row, and roots may be smaller, since a BUFx24 behind an
+# ICGx1 clock gate made 55 ps at the gate.
+set slew_limited [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""}]
+set slew_aim [expr {$slew_limited ? 0.85 * $::env(CLOCK_SLEW_LIMIT) : 1e9}]
+if {$slew_limited} {
+  set root_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  lappend tree_options -distance_between_buffers 80
+}
+clock_tree_synthesis -buf_list $tree_cells -root_buf $root_cells -max_skew 25 {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Under a slew limit, a clock port whose edge at the tree is slower than the
+# aim gets a buffer at its pin, since the SDC's weak driver sees the whole
+# wire to the root buffer: 28 um made 55 ps at SS.
+if {$slew_limited} {
+  foreach port [get_ports {clk fab_clk}] {
+    set net [get_nets -of_objects $port]
+    set slowest [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] { get_property $pin slew_max }]]
+    if {$slowest <= $slew_aim} continue
+    lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] ok x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_port_buffer -net_name clock_port
+    puts [format "clock port %s: %.1f ps at the tree, buffered at its pin" [get_full_name $port] $slowest]
+  }
+  estimate_parasitics -placement
+}
 
 # port budgets from the built tree
 set ::clock_tree_built 1
@@ -118,11 +148,15 @@ set bank_lead 50.0
 set bank_buffer_delay 25.0
 set nets [tree_nets]
 set bank_buffers {}
+
+# Under a clock slew limit the banks get a BUFx12f: the BUFx6f edge at a bank
+# clock pin was 57 ps at SS.
+set bank_buffer_cell [expr {$slew_limited ? "BUFx12f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
 foreach pin $bank_pins {
   set net [nearest_tree_net $nets $pin [expr {$register_mean - $bank_lead - $bank_buffer_delay}]]
   $pin connect $net
   lassign [$pin getAvgXY] ok x y
-  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins [pin_name $pin]] \
+  set buffer [insert_buffer -buffer_cell $bank_buffer_cell -load_pins [get_pins [pin_name $pin]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name bank_clock_buffer -net_name bank_clock]
   lappend bank_buffers [$block findInst [get_full_name $buffer]]
@@ -159,23 +193,38 @@ proc distance_to {net pin} {
   }
   return $distance
 }
+
+# Under a clock slew limit, a bank whose feed has a load slower than the aim
+# is fed again too, and a feed that leaves one so counts as short: the far
+# feeds that the floor picked for the middle banks reached 60 ps at SS.
+proc feed_slew_cost {net} {
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slowest [expr {max($slowest, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+    }
+  }
+  expr {$slowest > $::slew_aim ? 1000 : 0}
+}
+
 foreach round {1 2} {
   foreach pin $bank_pins buffer $bank_buffers {
     set lead [bank_lead $pin]
-    if {$lead >= $bank_lead_floor} continue
     set input [$buffer findITerm A]
+    set slew_cost [feed_slew_cost [$input getNet]]
+    if {$lead >= $bank_lead_floor && !$slew_cost} continue
     set latest [expr {[dict get $nets [$input getNet]] - ($bank_lead_floor - $lead)}]
     set early [dict keys [dict filter $nets script {net time} { expr {$time <= $latest} }]]
     set early [lrange [lsort -real -index 1 [lmap net $early { list $net [distance_to $net $pin] }]] 0 5]
     set best [$input getNet]
-    set best_cost [expr {abs($lead - $bank_lead)}]
+    set best_cost [expr {abs($lead - $bank_lead) + $slew_cost}]
     foreach candidate $early {
       set net [lindex $candidate 0]
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
       set trial [bank_lead $pin]
-      set cost [expr {abs($trial - $bank_lead) + ($trial < $bank_lead_floor ? 1000 : 0)}]
+      set cost [expr {abs($trial - $bank_lead) + ($trial < $bank_lead_floor ? 1000 : 0) + [feed_slew_cost $net]}]
       if {$cost < $best_cost} {
         set best $net
         set best_cost $cost

@@ -34,6 +34,14 @@ define refused
 	@grep FAIL $(CHECKS)/$(1) | tail -1 | sed 's/^/bad case $(1), must fail: /'; echo "bad case $(1) refused as it should be"
 endef
 
+# $(call refused_for,LOG,COMMAND,TEXT): the command must fail, and say TEXT
+define refused_for
+	@mkdir -p $(CHECKS)
+	@if $(2) > $(CHECKS)/$(1) 2>&1; then cat $(CHECKS)/$(1); echo "the bad case $(1) was not refused"; exit 1; fi
+	@if ! grep -qF "$(3)" $(CHECKS)/$(1); then cat $(CHECKS)/$(1); echo "the bad case $(1) was refused, but not for: $(3)"; exit 1; fi
+	@grep -F "$(3)" $(CHECKS)/$(1) | head -1 | sed 's/^/bad case $(1), must fail: /'; echo "bad case $(1) refused as it should be"
+endef
+
 # $(call judged,LOG,COMMAND)
 define judged
 	@mkdir -p $(CHECKS)
@@ -46,6 +54,10 @@ check-scan: | $(SCAN_NETLIST)
 	$(call refused,scan_swap.txt,$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/scan_swap.v --work $(CHECKS)/scan_swap)
 	@$(BAD_NETLIST) --netlist $(SCAN_NETLIST) --fault scan-gate --out $(CHECKS)/scan_gate.v
 	$(call refused,scan_gate.txt,$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/scan_gate.v --work $(CHECKS)/scan_gate)
+	@$(BAD_NETLIST) --netlist $(SCAN_NETLIST) --fault scan-skip --out $(CHECKS)/scan_skip.v
+	$(call refused_for,scan_skip.txt,$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/scan_skip.v --work $(CHECKS)/scan_skip,1 scan flops on no chain)
+	@$(BAD_NETLIST) --netlist $(SCAN_NETLIST) --fault spare-clock --out $(CHECKS)/spare_clock.v
+	$(call refused_for,spare_clock.txt,$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/spare_clock.v --work $(CHECKS)/spare_clock,a clocked spare must join a chain)
 	$(call judged,scan_shift.txt,$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(CHECKS)/scan --bank-model $(BANK_MODEL))
 
 check-reset-x: | $(RESET_NETLIST)
@@ -54,17 +66,29 @@ check-reset-x: | $(RESET_NETLIST)
 	$(call refused,reset_hold.txt,$(PYTHON) scripts/reset_xcheck.py --netlist $(CHECKS)/reset_hold.v --work $(CHECKS)/reset_hold)
 	$(call judged,reset_xcheck.txt,$(PYTHON) scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --work $(CHECKS)/reset --bank-model $(BANK_MODEL))
 
+# The bad case is refused for its share and for its SLVT spare.
 check-slvt:
-	$(call refused,slvt_bad.txt,$(PYTHON) scripts/slvt_share.py tests/cases/slvt_bad/placed.def)
+	$(call refused_for,slvt_bad.txt,$(PYTHON) scripts/slvt_share.py tests/cases/slvt_bad/placed.def,every spare must be LVT)
+	@grep '^slvt share FAIL: [0-9.]*% ' $(CHECKS)/slvt_bad.txt | sed 's/^/bad case slvt_bad.txt, must fail: /' \
+	  || { cat $(CHECKS)/slvt_bad.txt; echo "the bad case slvt_bad.txt was not refused for its share"; exit 1; }
 	$(call judged,slvt_share.txt,$(PYTHON) scripts/slvt_share.py $(SLVT_LAYOUT))
 
-# Each corner and mode has a session of its own, as sign-off times them.
+# Each corner and mode has a session of its own, as sign-off times them. The
+# bad case holds the slow functional session to a clock slew limit of 30 ps
+# in place of the SDC's, which no tree meets at SS.
+CLOCK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+  CLOCK_LIB_DIR=$(CLOCK_LIB_DIR) CLOCK_RC=$(CLOCK_RC) CLOCK_BANK_LEAD=$(CLOCK_BANK_LEAD)
+CLOCK_SLEW_BAD = 30
 check-clocks:
 	@mkdir -p $(CHECKS)
+	@$(CLOCK_ENV) CLOCK_SLEW_TRIAL=$(CLOCK_SLEW_BAD) CLOCK_CORNER=SS CLOCK_MODE=func CLOCK_SDC=$(SDC_FUNC) \
+	  $(PLACE) scripts/clock_report.tcl > $(CHECKS)/clocks_slew_bad.log 2>&1; status=$$?; \
+	  grep '^FAIL .*over the slew limit' $(CHECKS)/clocks_slew_bad.log | sed 's/^/bad case clocks_slew_bad, must fail: /'; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL .*over the slew limit of $(CLOCK_SLEW_BAD) ps' $(CHECKS)/clocks_slew_bad.log; then \
+	    tail -5 $(CHECKS)/clocks_slew_bad.log; echo "the bad case clocks_slew_bad was not refused"; exit 1; fi; \
+	  echo "bad case clocks_slew_bad refused as it should be"
 	@status=0; for corner in $(CLOCK_CORNERS); do for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_LIB_DIR=$(CLOCK_LIB_DIR) \
-	    CLOCK_RC=$(CLOCK_RC) CLOCK_BANK_LEAD=$(CLOCK_BANK_LEAD) CLOCK_CORNER=$$corner \
-	    CLOCK_MODE=$${mode%%:*} CLOCK_SDC=$${mode#*:} $(PLACE) scripts/clock_report.tcl \
+	  $(CLOCK_ENV) CLOCK_CORNER=$$corner CLOCK_MODE=$${mode%%:*} CLOCK_SDC=$${mode#*:} $(PLACE) scripts/clock_report.tcl \
 	    > $(CHECKS)/clocks_$${mode%%:*}_$$corner.log 2>&1 || status=1; \
 	  grep -e '^clock report' -e '^FAIL' -e '^  ' -e '^[a-z_]* [(t]' -e '^clock slew' -e '^bank inputs' \
 	    $(CHECKS)/clocks_$${mode%%:*}_$$corner.log || { tail -5 $(CHECKS)/clocks_$${mode%%:*}_$$corner.log; status=1; }; \

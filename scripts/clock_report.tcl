@@ -65,8 +65,10 @@ set_propagated_clock [all_clocks]
 puts "clock report: mode $mode, corner $corner, $wires"
 
 # clock network from each clock port, through buffers, inverters and gates
+# Spare cells are left out: their inputs are tied, so none is a sink.
 set block [ord::get_db_block]
-set tree_pins {}
+set network_pins {}
+set network_ports {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set buffers 0
@@ -74,22 +76,26 @@ foreach clock [all_clocks] {
   set widest 0
   set nets {}
   foreach port [get_property $clock sources] {
+    dict lappend network_pins $name [get_full_name $port]
+    lappend network_ports [get_full_name $port]
     lappend nets [[$block findBTerm [get_full_name $port]] getNet]
   }
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
     set widest [expr {max($widest, [llength $loads])}]
     incr wide_nets [expr {[llength $loads] > $tree_fanout}]
     foreach iterm $loads {
       set inst [$iterm getInst]
-      lappend tree_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      dict lappend network_pins $name "[$inst getName]/[[$iterm getMTerm] getName]"
       if {![regexp $tree_cells [[$inst getMaster] getName]]} continue
       incr buffers [regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend tree_pins "[$inst getName]/[[$output getMTerm] getName]"
+          dict lappend network_pins $name "[$inst getName]/[[$output getMTerm] getName]"
           lappend nets [$output getNet]
         }
       }
@@ -193,34 +199,66 @@ foreach clock [all_clocks] {
   }
 }
 
-# clock-path slew limit of the SDC, if it sets one
-set slew_limit ""
-foreach line [split [read [open $sdc]] "\n"] {
-  if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]} {
-    if {![regexp {\s(\d+(?:\.\d+)?)\s} $line -> slew_limit]} {
-      fail "unread clock slew limit: $line"
+# clock-path slew limits of the SDC as read
+# The limits come from the constraints that the timer holds, written back
+# out, so that a limit set through a variable or a list of clocks counts too.
+close [file tempfile written clock_report.sdc]
+write_sdc $written
+set channel [open $written]
+set slew_limits {}
+foreach line [split [read $channel] \n] {
+  if {![regexp {^set_max_transition((?:\s+-\S+)*)\s+([-0-9.eE]+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]} $line -> options value clocks]} continue
+  if {[string match *-data_path* $options] && ![string match *-clock_path* $options]} continue
+  foreach clock_name $clocks {
+    if {![dict exists $slew_limits $clock_name] || $value < [dict get $slew_limits $clock_name]} {
+      dict set slew_limits $clock_name $value
     }
   }
 }
-if {$slew_limit ne ""} {
-  set over 0
+close $channel
+file delete $written
+
+# A trial limit (CLOCK_SLEW_TRIAL, ps) replaces the SDC's on every clock, for
+# the bad case of the check.
+set trial ""
+if {[info exists ::env(CLOCK_SLEW_TRIAL)] && $::env(CLOCK_SLEW_TRIAL) ne ""} {
+  set trial $::env(CLOCK_SLEW_TRIAL)
+}
+
+# slew at every pin of each clock network
+dict for {name pins} $network_pins {
+  set pins [lsort -unique $pins]
+  set slews {}
   set worst 0.0
   set worst_pin ""
-  foreach pin_name [lsort -unique $tree_pins] {
-    set slew [get_property [get_pins $pin_name] slew_max]
+  foreach pin_name $pins {
+    set object [expr {$pin_name in $network_ports ? [get_ports $pin_name] : [get_pins $pin_name]}]
+    set slew [get_property $object slew_max]
+    if {![string is double -strict $slew]} {
+      fail "$name has no slew at $pin_name"
+      continue
+    }
     if {$slew > $worst} {
       set worst $slew
-      set worst_pin $pin_name
+      set worst_pin [get_full_name $object]
     }
-    incr over [expr {$slew > $slew_limit}]
+    lappend slews [list [get_full_name $object] $slew]
   }
-  puts [format "clock slew: %d tree pins, worst %.1f ps (%s), limit %s ps, %d over" \
-    [llength [lsort -unique $tree_pins]] $worst $worst_pin $slew_limit $over]
-  if {$over} {
-    fail "$over clock tree pins over the slew limit of $slew_limit ps"
+  set limit [expr {$trial ne "" ? $trial : ([dict exists $slew_limits $name] ? [dict get $slew_limits $name] : "")}]
+  if {$limit eq ""} {
+    puts [format "clock slew %s: %d network pins, worst %.1f ps (%s), the SDC sets no clock-path limit" \
+      $name [llength $pins] $worst $worst_pin]
+    continue
   }
-} else {
-  puts "clock slew: the SDC sets no clock-path limit"
+  set over [lsort -real -decreasing -index 1 [lmap entry $slews { expr {[lindex $entry 1] > $limit ? $entry : [continue]} }]]
+  puts [format "clock slew %s: %d network pins, worst %.1f ps (%s), limit %s ps%s, %d over" \
+    $name [llength $pins] $worst $worst_pin $limit [expr {$trial ne "" ? " (trial)" : " from the SDC"}] [llength $over]]
+  foreach entry $over {
+    puts [format "slew over the limit: %s %.1f ps" {*}$entry]
+  }
+  if {[llength $over]} {
+    fail "$name: [llength $over] clock network pins over the slew limit of $limit ps"
+  }
 }
 
 # buffers and delay cells that drive bank inputs

@@ -1,7 +1,9 @@
-# Apatite-HiZ, 1 GHz speed grade: release 1.4's RTL laid out anew at 1 GHz on
-# the late kit release, inside release 1.2's outline and pins
+# Apatite-HiZ, 1 GHz speed grade, base of release 1.6: release 1.5's RTL laid
+# out anew at 1 GHz on the late kit release with spare cells, inside release
+# 1.2's outline and pins
 include = "signoff/apatite_hiz_1ghz.limits.toml"
-design = "design.json"
+# release 1.5's RTL, testbench and bench cases, read from history
+design = "build/release_1_5/design.json"
 
 [vars]
 grade = "build/apatite_hiz_1ghz"
@@ -56,7 +58,7 @@ reason = "lockup latch where the one scan chain passes from fab_clk to clk flops
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
+model = ["build/release_1_5/tb/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"
@@ -64,7 +66,7 @@ sdc = ["constraints/apatite_hiz_1ghz_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/apatite_hiz_shift.sdc"]
+sdc = ["constraints/apatite_hiz_1ghz_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
