@@ -52,13 +52,13 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=same_tile",
+      "+test=same_tile,guard",
       "+test=bin_start",
       "+test=depth_func,writes_off,random_writes_off,fold_edges",
-      "+test=stride3",
+      "+test=stride3,guard_banks",
       "+test=rectangles",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random,random_guard +seed=1",
+      "+test=random,random_guard +seed=2",
       "+test=raster_reset",
       "+test=fabric_reset",
       "+test=both_resets",

@@ -4,6 +4,7 @@
 module apatite_hiz_tb;
 
   localparam int FOOTPRINTS = 768;
+  localparam int BIN_ROWS = 24;
   localparam int TILE_LANES = 4;
   localparam int CASE_LINES = 16384;
   localparam int LATENCY_LIMIT = 10;
@@ -400,6 +401,8 @@ module apatite_hiz_tb;
     int index;
     int tmin;
     int tmax;
+    if (int'(packet.y) >= BIN_ROWS)
+      return packet.coverage;
     result = '0;
     index = 32 * int'(packet.y) + int'(packet.x);
     for (int lane = 0; lane < TILE_LANES; lane++) begin
@@ -421,7 +424,10 @@ module apatite_hiz_tb;
   result_t expected[$];
   longint footprints_accepted;
   longint footprints_writes_off;
+  longint footprints_guard;
   longint footprints_lost;
+  int mismatches;
+  int mismatch_limit;
   longint results_checked;
   longint packets_accepted;
   int latency_max;
@@ -461,6 +467,7 @@ module apatite_hiz_tb;
 
   // depth writes state as the stimulus leaves it, for the test summaries
   bit stimulus_writes_off;
+  int stimulus_function;
   int built_footprints;
   int built_writes_off;
 
@@ -540,11 +547,13 @@ module apatite_hiz_tb;
 
   function void add_function(int func);
     add_config(KIND_DEPTH_FUNC, func & 7);
+    stimulus_function = func & 7;
     stimulus_writes_off = 0;
   endfunction
 
   function void add_depth_state(int func, bit writes_off);
     add_config(KIND_DEPTH_FUNC, (func & 7) | (writes_off ? 8 : 0));
+    stimulus_function = func & 7;
     stimulus_writes_off = writes_off;
   endfunction
 
@@ -1592,6 +1601,337 @@ module apatite_hiz_tb;
     $display("fold_edges: %0d footprints, %0d stated results", built_footprints, stated_results);
   endfunction
 
+  // guard band
+  localparam int GUARD_FIRST = 32 * BIN_ROWS;
+  localparam int ALIASED_TILES = 256;
+
+  int fresh_low_tile;
+
+  // Walks the 256 tiles of rows 0 to 7, which the guard band aliases, before it repeats one
+  function int next_low_tile();
+    fresh_low_tile = (fresh_low_tile + 97) % ALIASED_TILES;
+    return fresh_low_tile;
+  endfunction
+
+  // The guard footprint of row 24 + y at the column of tile (x, y), y below 8. Its index wraps onto
+  // the same bank and entry as the tile.
+  function int guard_of(int tile);
+    return GUARD_FIRST + tile % ALIASED_TILES;
+  endfunction
+
+  // A tile of rows 8 to 23, on the bank of tile or on one of the other two in turn
+  function int filler_tile(int tile, int k, bit same_bank);
+    int index;
+    int bank;
+    bank = same_bank ? tile % 3 : (tile + 1 + k % 2) % 3;
+    index = ALIASED_TILES + (61 * k + 7 * tile) % (FOOTPRINTS - ALIASED_TILES);
+    while (index % 3 != bank)
+      index = (index == FOOTPRINTS - 1) ? ALIASED_TILES : index + 1;
+    return index;
+  endfunction
+
+  // Argument order is left to the simulator, so these draw into locals first and send the same packets
+  // under every simulator.
+  function void add_drawn_level_footprint(int index);
+    int level;
+    logic [255:0] coverage;
+    level = random_level();
+    coverage = random_cover();
+    add_level_footprint(index, level, coverage);
+  endfunction
+
+  function void add_drawn_plane_footprint(int index);
+    logic [255:0] coverage;
+    logic [31:0] z0;
+    logic [31:0] dzdx;
+    coverage = random_bits256();
+    z0 = 32'(generate_random());
+    dzdx = 32'(generate_below(65536) - 32768);
+    add_footprint(index, coverage, z0, dzdx, 32'(generate_below(65536) - 32768));
+  endfunction
+
+  function void add_drawn_depth_state(int off_one_in);
+    int func;
+    func = generate_below(8);
+    add_depth_state(func, generate_below(off_one_in) == 0);
+  endfunction
+
+  // Packets between two footprints of one column: idle cycles, DEPTH_FUNC packets that repeat the state,
+  // footprints on the other banks or footprints on the same bank
+  function void add_guard_gap(int tile, int kind, int count);
+    for (int k = 0; k < count; k++)
+      case (kind)
+        0: add_idle(1);
+        1: add_depth_state(stimulus_function, stimulus_writes_off);
+        2: add_drawn_level_footprint(filler_tile(tile, k, 0));
+        default: add_drawn_level_footprint(filler_tile(tile, k, 1));
+      endcase
+  endfunction
+
+  function void add_guard_flat(int tile, real value);
+    add_footprint(guard_of(tile), '1, depth(value), 0, 0);
+    expect_all(1);
+  endfunction
+
+  // A guard footprint and footprints of the tile it aliases, gap packets apart, in four orders. Where the
+  // guard footprint took part in the cull, it would be culled or it would move the tile's record.
+  function void add_alias_orders(int first_kind, int last_kind);
+    int tile;
+    for (int distance = 1; distance <= 8; distance++)
+      for (int kind = first_kind; kind <= last_kind; kind++)
+        for (int order = 0; order < 4; order++) begin
+          tile = next_low_tile();
+          add_depth_state(FUNC_LESS, 0);
+          case (order)
+            0: begin
+              add_flat(tile, 0.3, 1);
+              add_guard_gap(tile, kind, distance - 1);
+              add_guard_flat(tile, 0.9);
+              add_guard_gap(tile, kind, distance - 1);
+              add_flat(tile, 0.25, 1);
+              add_flat(tile, 0.27, 0);
+            end
+            1: begin
+              add_guard_flat(tile, 0.3);
+              add_guard_gap(tile, kind, distance - 1);
+              add_flat(tile, 0.5, 1);
+              add_guard_gap(tile, kind, distance - 1);
+              add_flat(tile, 0.55, 0);
+              add_flat(tile, 0.45, 1);
+            end
+            2: begin
+              add_flat(tile, 0.5, 1);
+              add_guard_gap(tile, kind, distance - 1);
+              add_guard_flat(tile, 0.3);
+              add_guard_gap(tile, kind, distance - 1);
+              add_flat(tile, 0.4, 1);
+              add_flat(tile, 0.45, 0);
+            end
+            default: begin
+              add_guard_flat(tile, 0.3);
+              add_guard_gap(tile, kind, distance - 1);
+              add_guard_flat(tile, 0.9);
+              add_guard_gap(tile, kind, distance - 1);
+              add_flat(tile, 0.95, 1);
+              add_flat(tile, 0.97, 0);
+            end
+          endcase
+        end
+  endfunction
+
+  // Flat probes with depth writes off around a record or clear depth at value: LESS passes below it and
+  // GREATER above it
+  function void add_probes(int tile, real value);
+    add_depth_state(FUNC_LESS, 1);
+    add_flat(tile, value - 0.05, 1);
+    add_flat(tile, value + 0.05, 0);
+    add_depth_state(FUNC_GREATER, 1);
+    add_flat(tile, value - 0.05, 0);
+    add_flat(tile, value + 0.05, 1);
+  endfunction
+
+  function void build_guard();
+    int tiles[$];
+    int columns [8];
+    real guard_depth [8];
+    int tile;
+    sink_always_ready = 1;
+    ready_must_hold = 1;
+    latency_exact = 1;
+    fresh_low_tile = generate_below(ALIASED_TILES);
+    stated_results = 0;
+
+    // Every function with writes on and off. Even rows alias a tile with a record at 0.3, odd rows a clear
+    // tile whose bank still holds a record of the bin before. An in-bin footprint follows each guard
+    // footprint and must see the configured state.
+    columns = '{0, 1, 2, 31, 5, 16, 30, 17};
+    guard_depth = '{0.6, 0.9, 0.9, 0.9, 0.1, 0.2, 0.1, 0.2};
+    for (int func = 0; func < 8; func++)
+      for (int writes_off = 0; writes_off < 2; writes_off++) begin
+        tiles.delete();
+        for (int row = 0; row < 8; row++)
+          tiles.push_back(32 * row + columns[(row + func + 3 * writes_off) % 8]);
+        start_bin(16'hffff);
+        add_depth_state(FUNC_LESS, 0);
+        foreach (tiles[k])
+          if (k % 2 == 1)
+            add_flat(tiles[k], 0.1, 1);
+        add_idle(20);
+        start_bin(16'h8000);
+        foreach (tiles[k])
+          if (k % 2 == 0)
+            add_flat(tiles[k], 0.3, 1);
+        add_depth_state(func, writes_off);
+        foreach (tiles[k]) begin
+          add_guard_flat(tiles[k], guard_depth[func]);
+          add_flat(tiles[k] + ALIASED_TILES, guard_depth[func], func == FUNC_NOTEQUAL || func == FUNC_ALWAYS);
+        end
+        foreach (tiles[k])
+          add_probes(tiles[k], k % 2 == 0 ? 0.3 : 0.5);
+        add_depth_state(FUNC_LESS, 1);
+        foreach (tiles[k])
+          add_footprint(tiles[k] + ALIASED_TILES, '1, depth(0.45), 0, 0);
+      end
+
+    // first packet after a BIN_START, with the aliased tile written 0 to 3 idle cycles before it
+    for (int gap = 0; gap < 4; gap++)
+      for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+        tile = next_low_tile();
+        start_bin(16'hffff);
+        add_depth_state(FUNC_LESS, 0);
+        add_flat(tile, 0.3, 1);
+        add_idle(gap);
+        start_bin(16'h8000);
+        add_guard_flat(tile, 0.9);
+        if (repeat_count == 0) begin
+          add_flat(tile, 0.4, 1);
+          add_flat(tile, 0.45, 0);
+        end
+        else
+          add_probes(tile, 0.5);
+      end
+
+    // first packet after a raster reset, with writes off set before it and with results still in flight
+    for (int variant = 0; variant < 3; variant++) begin
+      tile = next_low_tile();
+      start_bin(16'hffff);
+      add_depth_state(FUNC_LESS, 0);
+      add_flat(tile, 0.3, 1);
+      add_depth_state(FUNC_GREATER, variant == 1);
+      if (variant != 2)
+        add_item(OP_DRAIN, 0);
+      else
+        add_near_tiles(tile);
+      // ras_valid stays low across F1 and F2, so the guard footprint waits for the first transfer after
+      // the reset
+      add_item(OP_RASTER_RESET, 0);
+      add_idle(3);
+      stimulus_function = FUNC_LESS;
+      stimulus_writes_off = 0;
+      add_footprint(guard_of(tile), '1, 32'(ONE), 0, 0);
+      expect_all(1);
+      add_flat(tile, 0.5, 1);
+      add_flat(tile, 0.55, 0);
+      add_item(OP_DRAIN, 0);
+    end
+
+    // one column in turn, 1 to 8 cycles apart, with idle cycles or DEPTH_FUNC packets between
+    start_bin(16'hffff);
+    add_alias_orders(0, 1);
+
+    // raster order over the bin and its guard band, twice
+    start_bin(16'hffff);
+    add_depth_state(FUNC_LESS, 0);
+    for (int pass = 0; pass < 2; pass++)
+      for (int index = 0; index < GUARD_FIRST + ALIASED_TILES; index++)
+        add_footprint(index, '1, depth(pass == 0 ? 0.3 : 0.6), slope(0.1 / 512.0), slope(0.1 / 384.0));
+
+    // rows y and 24 + y of columns 0 and 31 back to back, in both orders
+    start_bin(16'hffff);
+    for (int column = 0; column < 32; column += 31)
+      for (int k = 0; k < 16; k++) begin
+        tile = 32 * (k % 8) + column;
+        add_footprint(k < 8 ? tile : guard_of(tile), '1, depth(0.2 + 0.05 * (k % 3)), 0, 0);
+        add_footprint(k < 8 ? guard_of(tile) : tile, '1, depth(0.25), 0, 0);
+      end
+
+    $display("guard: %0d footprints, %0d stated results", built_footprints, stated_results);
+  endfunction
+
+  // The write-buffer path: footprints on the aliased bank keep the tile's record in the buffer, also across
+  // a BIN_START, and a small pool with its guard rows takes random planes and coverage
+  function void build_guard_banks();
+    int tile;
+    int pool[$];
+    sink_always_ready = 1;
+    fresh_low_tile = generate_below(ALIASED_TILES);
+    stated_results = 0;
+
+    start_bin(16'hffff);
+    add_alias_orders(2, 3);
+
+    for (int ahead = 0; ahead < 6; ahead++)
+      for (int behind = 0; behind < 3; behind++) begin
+        tile = next_low_tile();
+        start_bin(16'hffff);
+        add_depth_state(FUNC_LESS, 0);
+        add_idle(16);
+        add_guard_gap(tile, 3, ahead);
+        add_flat(tile, 0.2, 1);
+        add_guard_gap(tile, 3, behind);
+        start_bin(16'h8000);
+        add_guard_flat(tile, 0.9);
+        add_guard_gap(tile, 3, 4);
+        add_idle(20);
+        add_probes(tile, 0.5);
+      end
+
+    for (int round = 0; round < 6; round++) begin
+      pool.delete();
+      for (int k = 0; k < 3; k++)
+        pool.push_back(generate_below(ALIASED_TILES));
+      if (round % 2 == 0)
+        start_bin(generate_below(2) == 0 ? 16'hffff : 16'h8000);
+      if (round == 3)
+        add_item(OP_SINK, SINK_BURSTS);
+      for (int k = 0; k < 60; k++) begin
+        tile = pool[generate_below(pool.size())];
+        if (generate_below(6) == 0)
+          add_drawn_depth_state(3);
+        add_drawn_level_footprint(generate_below(2) == 0 ? guard_of(tile) : tile);
+        if (generate_below(4) == 0)
+          add_idle(generate_below(5));
+      end
+    end
+    $display("guard_banks: %0d footprints, %0d stated results", built_footprints, stated_results);
+  endfunction
+
+  // One packet of the random test, or about one time in nine a guard footprint, mostly on a pool tile's
+  // column and row
+  function void add_guard_mixed_packet(int pool[$], bit writes_off_mix);
+    int tile;
+    if (generate_below(9) == 0) begin
+      tile = (pool.size() > 0 && generate_below(4) != 0) ? pool[generate_below(pool.size())] : generate_below(FOOTPRINTS);
+      if (generate_below(10) == 0)
+        add_drawn_plane_footprint(guard_of(tile));
+      else
+        add_drawn_level_footprint(guard_of(tile));
+    end
+    else if (writes_off_mix)
+      add_mixed_packet(pool);
+    else
+      add_random_packet(pool);
+  endfunction
+
+  function void build_random_guard();
+    int pool[$];
+    int tile;
+    gap_percent = 30;
+    gap_max = 4;
+    add_item(OP_SINK, SINK_RANDOM);
+    for (int phase = 0; phase < 8; phase++) begin
+      pool.delete();
+      if (phase % 2 == 0)
+        for (int k = 0; k < 2 + phase; k++)
+          pool.push_back(generate_below(ALIASED_TILES));
+      if (phase == 3)
+        add_item(OP_SINK, SINK_BURSTS);
+      if (phase == 5) begin
+        add_item(OP_SINK, SINK_RANDOM);
+        tile = generate_below(ALIASED_TILES);
+        add_near_tiles(tile);
+        add_item(OP_RASTER_RESET, 0);
+        add_idle(3);
+        stimulus_function = FUNC_LESS;
+        stimulus_writes_off = 0;
+        add_level_footprint(guard_of(tile), random_level(), '1);
+        add_level_footprint(tile, random_level(), '1);
+      end
+      for (int k = 0; k < 300; k++)
+        add_guard_mixed_packet(pool, phase >= 4);
+    end
+  endfunction
+
   // Case files: packets and expected results from the model's generator
   logic [383:0] case_packets [0:CASE_LINES-1];
   logic [287:0] case_results [0:CASE_LINES-1];
@@ -1704,6 +2044,9 @@ module apatite_hiz_tb;
       "writes_off": build_writes_off();
       "random_writes_off": build_random_writes_off();
       "fold_edges": build_fold_edges();
+      "guard": build_guard();
+      "guard_banks": build_guard_banks();
+      "random_guard": build_random_guard();
       "cases": build_cases();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -1890,11 +2233,16 @@ module apatite_hiz_tb;
       if (expected.size() == 0)
         fail($sformatf("cycle %0d: result tag %0h x %0d y %0d without a footprint", cycle, res_tag, res_x, res_y));
       result = expected.pop_front();
+      // With +mismatches=N the run goes on to show the first N mismatching results.
       if (res_tag !== result.tag || res_x !== result.x || res_y !== result.y || res_cover !== result.coverage) begin
         $display("expected tag %h x %0d y %0d coverage %h", result.tag, result.x, result.y, result.coverage);
         $display("received tag %h x %0d y %0d coverage %h", res_tag, res_x, res_y, res_cover);
-        fail($sformatf("cycle %0d: result %0d mismatch (tag %0h accepted in cycle %0d)", cycle, results_checked,
-                       result.tag, result.accept_cycle));
+        mismatches++;
+        if (mismatches >= mismatch_limit)
+          fail($sformatf("cycle %0d: result %0d mismatch (tag %0h accepted in cycle %0d)", cycle, results_checked,
+                         result.tag, result.accept_cycle));
+        $display("cycle %0d: result %0d mismatch (tag %0h accepted in cycle %0d)", cycle, results_checked, result.tag,
+                 result.accept_cycle);
       end
       results_checked++;
       head_seen = 0;
@@ -1937,6 +2285,8 @@ module apatite_hiz_tb;
           footprints_accepted++;
           if (model_writes_off)
             footprints_writes_off++;
+          if (int'(current.packet.y) >= BIN_ROWS)
+            footprints_guard++;
           if (bin_open) begin
             if (bin_config_pending)
               bin_config_seen = 1;
@@ -2188,7 +2538,9 @@ module apatite_hiz_tb;
     gap_max = 1;
     footprints_accepted = 0;
     footprints_writes_off = 0;
+    footprints_guard = 0;
     footprints_lost = 0;
+    mismatches = 0;
     results_checked = 0;
     packets_accepted = 0;
     latency_max = 0;
@@ -2208,9 +2560,11 @@ module apatite_hiz_tb;
     gap_drawn = 0;
     next_tag = 0;
     stimulus_writes_off = 0;
+    stimulus_function = FUNC_LESS;
     built_footprints = 0;
     built_writes_off = 0;
     fresh_tile = 0;
+    fresh_low_tile = 0;
     stated_results = 0;
     start = 0;
     position = 0;
@@ -2252,6 +2606,10 @@ module apatite_hiz_tb;
       fail("no +test=NAME");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", case_list));
+    mismatch_limit = 1;
+    void'($value$plusargs("mismatches=%d", mismatch_limit));
+    if (mismatch_limit < 1)
+      fail("bad +mismatches");
     clk_period = 1.1428;
     void'($value$plusargs("period_ns=%f", clk_period));
     if (clk_period <= 0.0)
@@ -2284,6 +2642,7 @@ module apatite_hiz_tb;
         add_item(OP_SETTINGS, 0);
       end
       stimulus_writes_off = 0;
+      stimulus_function = FUNC_LESS;
       built_footprints = 0;
       built_writes_off = 0;
       build_test(test_names[k]);
@@ -2311,12 +2670,16 @@ module apatite_hiz_tb;
       @(negedge clk);
     close_bin();
 
+    if (mismatches > 0)
+      fail($sformatf("%0d results mismatched", mismatches));
     if (results_checked + footprints_lost != footprints_accepted)
       fail($sformatf("%0d footprints, %0d results, %0d lost in resets", footprints_accepted, results_checked, footprints_lost));
     $display("%0d packets, %0d footprints, %0d results checked, %0d lost in resets", packets_accepted, footprints_accepted,
              results_checked, footprints_lost);
     if (footprints_writes_off > 0)
       $display("%0d of %0d footprints with depth writes off", footprints_writes_off, footprints_accepted);
+    if (footprints_guard > 0)
+      $display("%0d of %0d footprints in the guard band", footprints_guard, footprints_accepted);
     $display("ras_ready low in %0d cycles outside resets", ready_low_cycles);
     $display("L2: %0d beats delivered, %0d dropped in fabric resets, %0d fabric resets", beats_delivered, beats_dropped,
              fabric_resets_done);

@@ -1,5 +1,6 @@
 """Tests of the functional model, the slot model and the committed case files."""
 
+import copy
 import os
 import random
 import re
@@ -332,6 +333,132 @@ def test_cycle_model_agrees_with_writes_off():
     assert slot_simulation().run(packets) == expected
     assert slot_simulation().run(packets, slots.random_pattern(generator, 0.7, 4),
                                  slots.random_pattern(generator, 0.5, 15)) == expected
+
+
+# Guard band
+
+GUARD_FIRST = 32 * 24
+
+
+def guard(tile, z0, cover=FULL, tag=0, dzdx=0, dzdy=0):
+    """Footprint of row 24 + y at the column of tile (x, y) of rows 0 to 7."""
+    return footprint(GUARD_FIRST + tile % 256, z0, cover, tag, dzdx, dzdy)
+
+
+def model_state(model):
+    return (copy.deepcopy(model.records), copy.deepcopy(model.valid), model.function, model.writes_off,
+            model.pending_clear_code, model.clear_code)
+
+
+def in_bin_results(packets):
+    return [result for result in run_packets(packets) if result.y < 24]
+
+
+def test_guard_rows_wrap_onto_rows_0_to_7_of_the_record_address():
+    # Bank i mod 3 and 8-bit entry i div 3, as the plan places a record
+    for index in range(GUARD_FIRST, 1024):
+        assert (index % 3, (index // 3) % 256) == ((index - GUARD_FIRST) % 3, (index - GUARD_FIRST) // 3)
+
+
+@pytest.mark.parametrize("function", range(8))
+@pytest.mark.parametrize("writes_off", (False, True))
+def test_guard_footprint_keeps_its_coverage_and_changes_no_state(function, writes_off):
+    generator = random.Random(function + 8 * writes_off)
+    model = HizModel()
+    model.packet(CLEAR_DEPTH, z0=gen_cases.code(0.5))
+    model.packet(BIN_START)
+    for row in range(8):
+        model.packet(*footprint(32 * row + 3 * row, gen_cases.depth(0.3), cover=LEFT | (RIGHT << 128)))
+    model.packet(*depth_func(function, writes_off))
+    model.packet(CLEAR_DEPTH, z0=gen_cases.code(0.7))
+    before = model_state(model)
+    for row in range(8):
+        for column in (0, 1, 2, 31, 3 * row):
+            for value in (-0.1, 0.1, 0.3, 0.5, 0.9, 1.2):
+                cover = generator.choice((FULL, 0, LEFT << 64, generator.getrandbits(256)))
+                slope = generator.choice((0, 1 << 14, -(1 << 14)))
+                packet = guard(32 * row + column, gen_cases.depth(value), cover, 0x5A5, slope, -slope)
+                assert model.packet(*packet) == (0x5A5, column, 24 + row, cover)
+    assert model_state(model) == before
+
+
+def test_guard_example_of_the_interface():
+    # Row 24, column 5 under NEVER keeps 0xFF in tile 0, and row 0, column 5 culls against its old record
+    packets = [footprint(5, gen_cases.depth(0.4)), depth_func(NEVER), guard(5, gen_cases.depth(0.9), cover=0xFF),
+               depth_func(LESS), footprint(5, gen_cases.depth(0.45)), footprint(5, gen_cases.depth(0.35))]
+    assert covers(packets) == [FULL, 0xFF, 0, FULL]
+
+
+@pytest.mark.parametrize("column", (0, 1, 2, 31))
+@pytest.mark.parametrize("row", range(8))
+def test_guard_footprint_next_to_its_aliased_tile(row, column):
+    tile = 32 * row + column
+    deep, shallow = gen_cases.depth(0.9), gen_cases.depth(0.3)
+
+    # bin footprint then guard footprint, guard then bin, bin-guard-bin and guard-guard-bin
+    orders = [
+        ([footprint(tile, shallow), guard(tile, deep), footprint(tile, gen_cases.depth(0.25)),
+          footprint(tile, gen_cases.depth(0.27))], [FULL, FULL, FULL, 0]),
+        ([guard(tile, shallow), footprint(tile, gen_cases.depth(0.5)), footprint(tile, gen_cases.depth(0.55))],
+         [FULL, FULL, 0]),
+        ([footprint(tile, gen_cases.depth(0.5)), guard(tile, shallow), footprint(tile, gen_cases.depth(0.4)),
+          footprint(tile, gen_cases.depth(0.45))], [FULL, FULL, FULL, 0]),
+        ([guard(tile, shallow), guard(tile, deep), footprint(tile, gen_cases.depth(0.95)),
+          footprint(tile, gen_cases.depth(0.97))], [FULL, FULL, FULL, 0]),
+    ]
+    for packets, expected in orders:
+        assert covers(packets) == expected
+        assert in_bin_results(packets) == in_bin_results([packet for packet in packets if packet[3] < 24])
+
+
+def test_guard_footprint_leaves_a_clear_tile_clear():
+    # The tile's last record is from the bin before, and the new bin clears to 0.5
+    packets = [footprint(70, gen_cases.depth(0.1)), (CLEAR_DEPTH, 0, 0, 0, 0, gen_cases.code(0.5), 0, 0),
+               (BIN_START, 0, 0, 0, 0, 0, 0, 0), guard(70, gen_cases.depth(0.3)), depth_func(LESS, True),
+               footprint(70, gen_cases.depth(0.45)), footprint(70, gen_cases.depth(0.55))]
+    assert covers(packets) == [FULL, FULL, FULL, 0]
+
+
+def test_guard_footprint_first_after_bin_start_and_reset():
+    model = HizModel()
+    model.packet(*footprint(9, gen_cases.depth(0.3)))
+    model.packet(CLEAR_DEPTH, z0=gen_cases.code(0.5))
+    model.packet(BIN_START)
+    assert model.packet(*guard(9, gen_cases.depth(0.9))).cover == FULL
+    assert model.packet(*footprint(9, gen_cases.depth(0.55))).cover == 0
+    assert model.packet(*footprint(9, gen_cases.depth(0.45))).cover == FULL
+
+    model.packet(*depth_func(GREATER, True))
+    model.reset()
+    assert model.packet(*guard(9, ONE)).cover == FULL
+    assert (model.function, model.writes_off, model.clear_code) == (LESS, False, CODE_MAX)
+    assert model.packet(*footprint(9, gen_cases.depth(0.5))).cover == FULL
+    assert model.packet(*footprint(9, gen_cases.depth(0.55))).cover == 0
+
+
+@pytest.mark.parametrize("seed", range(3))
+def test_guard_footprints_in_random_traffic_change_no_bin_result(seed):
+    generator = random.Random(seed)
+    traffic = gen_cases.writes_off_case(seed + 11, 1500)
+    mixed = []
+    for packet in traffic:
+        mixed.append(packet)
+        if packet[0] == FOOTPRINT and generator.random() < 0.2:
+            tile = packet[2] + 32 * packet[3] if generator.random() < 0.7 else generator.randrange(256)
+            mixed.append(guard(tile, generator.getrandbits(32), generator.getrandbits(256), generator.getrandbits(12),
+                               generator.randint(-(1 << 16), 1 << 16), generator.randint(-(1 << 16), 1 << 16)))
+    results = run_packets(mixed)
+    guards = [packet for packet in mixed if packet[0] == FOOTPRINT and packet[3] >= 24]
+    assert len(guards) > 150
+    assert [result for result in results if result.y >= 24] == [packet[1:5] for packet in guards]
+    assert [result for result in results if result.y < 24] == run_packets(traffic)
+
+
+def test_rows_below_the_guard_band_are_refused():
+    with pytest.raises(ValueError):
+        HizModel().packet(FOOTPRINT, 0, 0, 32, FULL, 0, 0, 0)
+    with pytest.raises(ValueError):
+        HizModel().packet(FOOTPRINT, 0, 32, 24, FULL, 0, 0, 0)
 
 
 # Review cases

@@ -1,0 +1,68 @@
+# Proof that the endpoint-order mutant of the merge changes no output
+
+FORMAL_BUILD ?= build/formal
+SBY ?= sby
+
+TIE_SBY_FILE = formal/merge_tie.sby
+TIE_PROVE_DIR = $(FORMAL_BUILD)/merge_tie
+TIE_BAD_DIR = $(FORMAL_BUILD)/merge_tie_bad
+TIE_SOURCES = TIE_PKG_SOURCE=$(abspath rtl/hiz_pkg.sv) TIE_MERGE_SOURCE=$(abspath rtl/hiz_merge.sv) \
+  TIE_HARNESS=$(abspath formal/merge_tie.sv)
+
+# Each changed merge is a copy renamed hiz_merge_changed whose layer 1 high
+# compare against the tile maximum (high_order[1][3]) sees s_tmax through a
+# mask, and the check wants exactly those two lines changed.
+TIE_RENAME = s/^module hiz_merge$$/module hiz_merge_changed/
+TIE_COMPARE = s/high_order\[i\]\[j\] = candidate_high\[i\] <= candidate_high\[j\];/high_order[i][j] = candidate_high[i] <= (candidate_high[j] \& ((i == 1 \&\& j == 3) ? MASK : 16'"'"'hffff));/
+TIE_CHANGED_CHECK = if [ "$$(diff rtl/hiz_merge.sv $$dir/hiz_merge_changed.sv | grep -c '^>')" != 2 ]; then \
+  echo "merge tie: the change did not apply to exactly one line"; exit 1; fi
+
+.PHONY: prove-merge-tie prove-merge-tie-bounded prove-merge-tie-bad
+
+# Mutant: bit 0 of s_tmax stuck at 0 in that compare, which then differs only
+# where the two values tie. The induction and the covers (the copies order a
+# tie differently, and a bypassed follower reads endpoints of different
+# provenance) must each end in PASS.
+prove-merge-tie:
+	@rm -rf $(TIE_PROVE_DIR) && mkdir -p $(TIE_PROVE_DIR)
+	@dir=$(TIE_PROVE_DIR); sed -e '$(TIE_RENAME)' -e "$$(echo '$(TIE_COMPARE)' | sed "s/MASK/16'hfffe/")" \
+	  rtl/hiz_merge.sv > $$dir/hiz_merge_changed.sv; \
+	$(TIE_CHANGED_CHECK)
+	@for task in prove cover; do \
+	  TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(TIE_PROVE_DIR))/hiz_merge_changed.sv \
+	    $(SBY) -f -d $(TIE_PROVE_DIR)/$$task $(TIE_SBY_FILE) $$task > $(TIE_PROVE_DIR)/$$task.log 2>&1; \
+	  rc=$$?; \
+	  status=$$(cut -d' ' -f1 $(TIE_PROVE_DIR)/$$task/status 2>/dev/null); \
+	  echo "merge tie, bit 0 of s_tmax stuck at 0, $$task: $${status:-no status} (sby exit $$rc)"; \
+	  if [ $$rc -ne 0 ] || [ "$$status" != PASS ]; then exit 1; fi; \
+	done
+
+# The same mutant, three cycles from a start of zeros
+prove-merge-tie-bounded:
+	@rm -rf $(TIE_PROVE_DIR)_bounded && mkdir -p $(TIE_PROVE_DIR)_bounded
+	@dir=$(TIE_PROVE_DIR)_bounded; sed -e '$(TIE_RENAME)' -e "$$(echo '$(TIE_COMPARE)' | sed "s/MASK/16'hfffe/")" \
+	  rtl/hiz_merge.sv > $$dir/hiz_merge_changed.sv; \
+	$(TIE_CHANGED_CHECK)
+	@TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(TIE_PROVE_DIR))_bounded/hiz_merge_changed.sv \
+	  $(SBY) -f -d $(TIE_PROVE_DIR)_bounded/bounded $(TIE_SBY_FILE) bounded > $(TIE_PROVE_DIR)_bounded/bounded.log 2>&1; \
+	rc=$$?; \
+	status=$$(cut -d' ' -f1 $(TIE_PROVE_DIR)_bounded/bounded/status 2>/dev/null); \
+	echo "merge tie, bit 0 of s_tmax stuck at 0, bounded: $${status:-no status} (sby exit $$rc)"; \
+	if [ $$rc -ne 0 ] || [ "$$status" != PASS ]; then exit 1; fi
+
+# Bad case: bit 1 stuck at 0 instead also changes the order where the values
+# differ by one, and a record or survivor output must differ.
+prove-merge-tie-bad:
+	@rm -rf $(TIE_BAD_DIR) && mkdir -p $(TIE_BAD_DIR)
+	@dir=$(TIE_BAD_DIR); sed -e '$(TIE_RENAME)' -e "$$(echo '$(TIE_COMPARE)' | sed "s/MASK/16'hfffd/")" \
+	  rtl/hiz_merge.sv > $$dir/hiz_merge_changed.sv; \
+	$(TIE_CHANGED_CHECK)
+	@TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(TIE_BAD_DIR))/hiz_merge_changed.sv \
+	  $(SBY) -f -d $(TIE_BAD_DIR)/bad $(TIE_SBY_FILE) bad > $(TIE_BAD_DIR)/bad.log 2>&1; \
+	rc=$$?; \
+	status=$$(cut -d' ' -f1 $(TIE_BAD_DIR)/bad/status 2>/dev/null); \
+	grep "failed assertion" $(TIE_BAD_DIR)/bad.log | sed 's/^/bad case, must fail: /'; \
+	echo "merge tie, bad case bit 1 of s_tmax stuck at 0: $${status:-no status} (sby exit $$rc)"; \
+	if [ $$rc -ne 2 ] || [ "$$status" != FAIL ]; then exit 1; fi; \
+	grep -q "failed assertion merge_tie.same_\(record\|survivors\)" $(TIE_BAD_DIR)/bad.log \
+	  || { echo "merge tie, bad case: no output assertion failed"; exit 1; }
