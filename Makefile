@@ -17,6 +17,8 @@ include flow/spare_eco.mk
 include formal/formal.mk
 include formal/bound_enable.mk
 include formal/valid_gate.mk
+include formal/credit_return.mk
+include formal/merge_tie.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/power.mk
@@ -37,10 +39,11 @@ early: flow-early
 check-floorplan: flow-check-floorplan
 clean: flow-clean
 
-# formal proofs: the write-buffer bound and the gate enables of the bound unit
-# and the lanes' valid bits, each with its bad cases
+# formal proofs: the write-buffer bound, the gate enables of the bound unit
+# and the lanes' valid bits, and the credit-return mutant's equivalence, each
+# with its bad cases
 .PHONY: formal
-formal: prove prove-bad prove-bound prove-bound-bad prove-valid-gate prove-valid-gate-bad
+formal: prove prove-bad prove-bound prove-bound-bad prove-valid-gate prove-valid-gate-bad prove-credit-return prove-credit-return-bad
 
 # model tests, formal proofs, bench with coverage and mutants, and the 1 GHz
 # grade's flow through placement, equivalence, early sign-off and the
