@@ -392,8 +392,11 @@ def check_chains(report, layout):
     if lengths:
         report.check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)}")
     report.check(latches == 1, f"{latches} lockup latch in the chains")
-    flops = sum(1 for c in components.values() if SCAN_FLOP.match(c["master"]))
-    report.check(sum(lengths) == flops, f"{sum(lengths)} of {flops} scan flops on the chains")
+    # Spare flops stay off the chains until a change uses them; check-scan
+    # holds each to its ties.
+    spares = sum(1 for name, c in components.items() if SCAN_FLOP.match(c["master"]) and name.startswith("spare_"))
+    flops = sum(1 for name, c in components.items() if SCAN_FLOP.match(c["master"]) and not name.startswith("spare_"))
+    report.check(sum(lengths) == flops, f"{sum(lengths)} of {flops} scan flops on the chains ({spares} spare flops apart)")
 
 
 def main():
