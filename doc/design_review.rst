@@ -14,8 +14,13 @@ cycle by cycle through the merge loop, the write buffer, the lane credits and
 the valid bits. Row 22 is the review of the 1 GHz speed grade's plan, read
 against the requirements and the plan before any RTL change, by cases worked
 through the merge loop, the port budgets, the bank paths and hold at FF, and
-checked against the grade's first routed trial. Every fix of rows 1 to 21 is
-in the specification (Apatite-HiZ), row 22's fixes are in the plan's speed-grade section,
+checked against the grade's first routed trial. Row 23 is the review of
+release 1.6's spare cells, clock-path slew limit, metal-only ECO method and
+guard band, read against the requirements and the plan before the change's
+RTL was written, by cases worked through the change's gates on the nearest
+spares, hold at FF, a spare flop in a scan chain and the aliasing rows. Every
+fix of rows 1 to 21 is in the specification (Apatite-HiZ), the fixes of rows
+22 and 23 are in the plan's speed-grade section and its Guard band section,
 and where the design later departed from a first fix the row gives the rule
 that answers it now.
 
@@ -356,3 +361,125 @@ that answers it now.
      - In the plan (1 GHz speed grade): one sentence on the grade's hold margin.
      - sign-off hold at FF, func and shift, of the grade's run; flat timing
        at the top is not covered
+   * - 23a
+     - Spare cells and "every cell serves the function". The 896 spares
+       (98.8 um2) serve no function until a change wires them in, and the
+       plan did not say so.
+     - serious
+     - The plan names the spares as the only cells without a function, asked
+       for by release 1.6 so that a later change costs metal masks only,
+       found by their prefix and counted apart by the checks.
+     - ``make check-scan`` (spare flops outside the chains, any other flop
+       there fails) and ``make check-slvt`` (share with and without spares)
+   * - 23b
+     - Guard band and the 875 MHz part. The interface promised rows 24 to 31
+       with no word on the release. On release 1.5's RTL, a footprint at row
+       24, column 5 under LESS with writes on writes its record into bank 2,
+       entry 1, the record of row 0, column 5, and a later footprint there at
+       depth 0x8000 is culled although the depth buffer still holds 1.0.
+     - serious
+     - The interface (Guard-band footprints) and the integration notes say
+       that only the 1 GHz part of release 1.6 takes the guard band and that
+       the 875 MHz part must never be sent rows 24 and up.
+     - the guard-band runs of the testbench fail on release 1.5's RTL (run
+       record of release 1.6); release 1.4's databases keep release 1.5's
+       bench
+   * - 23c
+     - Guard change on shared spares. One OR2x2 per function bit reaching all
+       four lanes drives about 390 um and 76 fF, with 740 to 770 ps of slew at
+       the far lane against the 320 ps limit, though setup passes (about 680
+       ps against 890 ps). The input stage's one cluster has too few gates
+       for the change.
+     - moderate
+     - The ECO method buffers a patch net that reaches more than 80 um from
+       its driver with the nearest free spare buffers, by groups of nearby
+       loads, and hangs new loads on a base net behind a spare buffer at its
+       driver. Gates come from any cluster, nearest first.
+     - sign-off electrical and slack of the ECO's database
+   * - 23d
+     - Capacity. Release 1.4's change needed 508 AO22 gates, 127 a lane,
+       against 11 a lane in the spares, and a spare in the merge loop costs
+       about 60 to 75 ps at SS against +53.5 ps of slack.
+     - moderate
+     - The plan states the spares' capacity per lane and unit and that
+       merge-loop changes and changes of that size need new base layers.
+     - none (a statement of scope)
+   * - 23e
+     - Hold with spares only. A spare BUFx2, BUFx4 or inverter pair gives 14
+       to 18 ps at FF, about 50 ps a cluster; a moved register input also
+       loses any hold buffers in front of it.
+     - moderate
+     - The plan states the hold capacity. The ECO keeps every hold buffer of
+       the base in place and moves a register input only to a spare's
+       output.
+     - sign-off hold at FF, func and shift, of the ECO's database
+   * - 23f
+     - A spare flop in a chain. Fourteen chains hold 1,024 flops, so a spare
+       stitched next to its nearest flop makes 1,025 against 1,023 in most
+       places; the order by clock arrival breaks shift hold when its clock
+       is more than about 9 ps late; its clock pin tied low must move to a
+       gate's leaf, which the frozen clock tree sees; an L2 spare in a
+       raster chain crosses domains without a lockup latch; SE and SI must
+       leave the tie.
+     - moderate
+     - The plan's rule: a used spare flop's clock goes to the leaf of the gate
+       that its function needs, the frozen configuration then leaves the
+       clock tree out with that reason, and the flop joins the shortest chain
+       of its own domain between the two flops whose arrival at FF brackets
+       its own, with SE on the scan enable tree and SI on its predecessor.
+     - ``make check-scan`` fails a clocked spare flop outside a chain (bad
+       case ``spare_clock``); release 1.6's change uses no spare flop
+   * - 23g
+     - Clock slew estimate against extraction. The late release's
+       ``set_wire_rc -clock`` keeps 0.1445 fF/um where M1 to M4 read 0.169 to
+       0.208 fF/um, so a leaf built to 60 ps extracts at 66 to 76 ps.
+     - moderate
+     - The tree step aims at 85% of the limit, with buffers at most 80 um
+       apart, BUFx12f bank feeds and feeds chosen by slew (plan, Clock-path
+       slew).
+     - ``make check-clocks`` at each corner and mode with sign-off's
+       extraction on the base and the ECO
+   * - 23h
+     - Shift SDC. The plan kept the 875 MHz shift SDC for the grade and also
+       put the limit in the grade's SDC of each mode, which cannot both hold.
+     - minor
+     - The grade has its own shift SDC, the 875 MHz one with the limit on
+       ``scan_clk``, which both clock ports carry in shift mode.
+     - sign-off sdc and electrical in shift mode; ``make check-clocks`` in
+       shift mode
+   * - 23i
+     - Tied spare clock pins in the clock figures. Read as clock pins, the
+       56 spare flops would pass at a tie or move the register mean by about
+       1.2 ps.
+     - minor
+     - ``make check-clocks`` walks the network from the clock ports and skips
+       cells named ``spare_``.
+     - ``make check-clocks`` on the base and the ECO
+   * - 23j
+     - Patch cells against the spare mix. Synthesis maps the patch freely
+       (AOI, OAI, NAND3), while the spares offer 11 functions.
+     - minor
+     - The mapping takes a spare that computes the gate's function with its
+       inputs in any order and unused inputs tied low, or its inverse and a
+       spare inverter, and fails the stage when neither exists, which is
+       then a finding for the spare plan.
+     - the ECO's patch and mapping log (run record of release 1.6)
+   * - 23k
+     - "None of them stalls the port". Column x, rows 0, 3, ... 21, 24, 27
+       and 30 repeated read one bank only, so no write drains and
+       ``ras_ready`` falls in cycles 10 to 13, as for footprints of the bin.
+     - minor
+     - The interface says that a guard-band footprint takes no buffer entry
+       and lowers ``ras_ready`` no more often than a footprint of the bin on
+       the same bank.
+     - none beyond the Collisions rules already tested
+   * - 23l
+     - Guard-band texts and tests. No run sent rows 24 to 31, the valid-bit
+       row did not exclude them, the Bound unit section still gave SY at
+       most 383, and the cluster counts did not show how they follow the
+       units' cells.
+     - moderate
+     - Directed and random guard-band runs in the testbench; the texts fixed
+       (valid bits, SY up to 511, clusters by the cells after the first
+       placement, one per unit first).
+     - the testbench's guard-band runs in the bench, CI and sign-off

@@ -214,7 +214,13 @@ survivors are its coverage unchanged, whatever the depth function, the
 clear depth and the plane. It changes no tile record, no valid bit and no
 configuration state, so every later footprint sees the tiles as if it had
 never been sent. Footprints of the bin and of the guard band may follow each
-other back to back on the same column, and none of them stalls the port.
+other back to back on the same column. A guard-band footprint takes no
+write-buffer entry, so it lowers ``ras_ready`` no more often than a footprint
+of the bin on the same bank would (see Collisions).
+
+Only the 1 GHz part of release 1.6 takes the guard band. The 875 MHz part
+(release 1.4's databases) keeps release 1.5's function, and the rasterizer
+must never send it a footprint with ``ras_y`` of 24 or more.
 
 For example, a footprint at row 24, column 5 with ``ras_cover`` 0xFF in tile
 0 returns ``res_cover`` 0xFF in tile 0, even under NEVER, and a following
@@ -286,8 +292,8 @@ configuration is the state that packets set.
    * - tile valid bits
      - 4 x 768
      - all clear
-     - set by a FOOTPRINT with coverage in the tile and depth writes on,
-       cleared all at once by BIN_START
+     - set by a FOOTPRINT of the bin with coverage in the tile and depth
+       writes on, cleared all at once by BIN_START
 
 The depth function and depth writes off take effect in packet order. Each
 footprint uses both values of the last DEPTH_FUNC before it, or the reset

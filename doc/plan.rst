@@ -94,8 +94,9 @@ The rasterizer sends the plane of each triangle as ``ras_z0``, ``ras_dzdx`` and
 
   z(SX, SY) = z0 + dzdx*SX + dzdy*SY.
 
-This is computed exactly. SX is at most 511 and SY at most 383, so each
-product fits 42 bits signed and the sum 43 bits. We carry 44.
+This is computed exactly. SX is at most 511, and so is SY (383 inside the
+bin, 511 in the guard band below it), so each product fits 42 bits signed and
+the sum 43 bits. We carry 44.
 
 The bound covers the whole tile (all 64 positions, whatever the coverage).
 Because the plane is linear, the minimum lies at the near corner and the
@@ -381,6 +382,30 @@ lands before a new-bin write of the same tile. No epoch is needed, so any
 number of BIN_STARTs in any spacing, back to back included, cannot wrap.
 Old and stale footprints still produce their results, culled against their
 own bin. A BIN_START leaves the function and depth writes off as they are.
+
+Guard band
+==========
+
+The rasterizer also sends the footprints of the guard band below the bin,
+rows 24 to 31, and each one gets its coverage back unchanged with no change of
+state (Apatite-HiZ interface, Guard-band footprints). At D the input stage
+marks a footprint whose registered ``ras_y`` is 24 or more, and the lanes take
+it along with the function ALWAYS and depth writes off in place of the
+configured ones. ALWAYS culls no sample, and writes off passes the selected
+record on unchanged and takes no buffer entry and no valid bit, so nothing
+else in the lanes needs to know about the guard band.
+
+Such a footprint still reads a record. Its index 32y + x runs from 768 to
+1023, and the 8-bit entry wraps, so row 24 reads the record of row 0 at the
+same column and row 31 that of row 7. The read changes nothing. A later
+footprint of the aliased tile may take the guard footprint's record through
+the M or W bypass, but that record is the one that the guard footprint
+selected by the same rules and passed on unchanged, so it is what the later
+footprint would have selected itself. The bound unit evaluates the plane for
+such rows too, and its result is not used.
+
+Release 1.4's 875 MHz databases keep release 1.5's function and must not be
+sent these rows.
 
 Pipeline
 ========
@@ -1134,6 +1159,114 @@ check-slvt``). The grade uses 10.4%: 8.0 to 9.1% of each lane's cells,
 output queue and the L2 stages, and 22.6% of the flow's repair and port
 cells, which sit on the critical paths. No unit comes near 35% on its own,
 so no unit needs a share of its own.
+
+Spare cells
+-----------
+
+Release 1.6 builds the grade's base again with spare cells, so that a change
+that comes after the base layers are fixed costs metal masks only. The mix
+follows the changes that this block has needed so far:
+
+- Release 1.4's functional ECO selected a new next state into 568 registers
+  with AO22 gates (508, with 4 inverters), AND2 (40) and OR2 (16) gates, and
+  added 13 registers with 10 gates of logic.
+- Release 1.4's kit ECO only swapped drives and added repair and hold
+  buffers.
+- Other fixes that a block of this kind needs are a missed enable or compare
+  term (NAND2, NOR2, AO21, OA21), a polarity or parity error (XOR2, XNOR2) and
+  a constant.
+
+A cluster therefore holds one each of NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1,
+OA21x2, AO22x1, XOR2x1, XNOR2x1, INVx1, INVx3, BUFx2, BUFx4, SDFHx1 and
+TIEHIx1, all LVT, with a TIELOx1 that holds the cluster's inputs low. ASAP7
+has no MUX2, so the AO22 and an inverter make one. XOR2x1 and XNOR2x1 are the
+smallest drives that the late release allows, and no cell of the mix is
+banned. LVT is the threshold that the grade's repair uses most on paths that
+need speed, and a spare never makes a path SLVT.
+
+There are 56 clusters of 16 cells, 896 cells in all, about 1.15% of the
+base's placed cells and 99 um2 of cell area. Each unit gets one cluster, and
+the other 48 go to the units in proportion to their cells after the first
+placement (largest remainder): 11 in each lane, 5 in the bound unit, 4 in the
+output queue, 2 in the L2 stages and 1 in the input stage. Within a unit the
+clusters sit at the centres of a k-means split of its cells, so each lane's
+clusters lie among its logic on both sides of its banks and in their pin
+channels, and the L2 stages' two lie among their cells along the bank row.
+The spares are placed after the scan stitch and legalized with the rest
+(``flow/spares.tcl``). They are dont_touch, so repair never sizes, buffers or
+removes them, and their outputs stay open. Their names start with
+``spare_``, and the checks and the layout picture find them by that prefix.
+
+The spares are the only cells of the block that serve no function until a
+change wires them in. The checks count them apart: ``make check-scan`` lists
+the spare flops outside the chains and fails on any other flop there, and
+``make check-slvt`` gives the share with and without them.
+
+A spare flop joins no scan chain in the base, since its clock is tied low. A
+change that uses one also connects its clock to the leaf of the gate that its
+function needs, which sign-off's frozen check then sees in the clock tree,
+and stitches it by metal into the shortest chain, between the two flops whose
+clock arrival at FF brackets its own, so that the chains stay within one flop
+of each other and in falling order of arrival. A flop of the L2 stages joins
+a chain of the fabric domain.
+
+The spares give a metal-only change room for about 11 gates of each kind, 22
+buffers and 11 flops in each lane, and 5 of each in the bound unit. Release
+1.4's functional ECO, with 508 selecting gates in the merge loop, would not
+fit, and neither would a change in the merge loop itself, whose slack at 1
+GHz (+53 ps at sign-off in run g1) does not pay for the way to a cluster and
+back (about 60 to 75 ps at SS). Such changes need new base layers. Hold
+delay from spares comes in steps of 15 to 18 ps at FF (a BUFx2, a BUFx4 or an
+inverter pair), so a metal-only change can mend a hold miss of about one
+cluster's worth, 50 ps, in one place.
+
+Clock-path slew
+---------------
+
+The grade's SDC of each mode limits the slew on the clock paths of ``clk``
+and ``fab_clk`` to 60 ps (``set_max_transition -clock_path``), the bar that
+sign-off holds the clock pins to at TT. The grade therefore has a shift SDC of
+its own, the 875 MHz one with the limit added. The 875 MHz SDCs have no such
+limit.
+
+The tree builder reads the limit, but on the grade's first layout that alone
+left 37 pins over it at SS after routing, up to 74.6 ps. Three kinds of net
+were slow: a root net of the fabric tree that reached both ends of the bank
+row (about 200 um), a leaf net of the raster tree over 230 um, and the far
+tree net from which four banks were fed to reach their lead. So the tree step
+aims at 85% of the limit, since routed wires read about 7 ps slower than the
+placement estimate. It places tree buffers at most 80 um apart, puts a
+buffer at a clock port whose tree input is slow, drives each bank's clock pin
+from a BUFx12f, and feeds a bank only from a tree net whose loads all stay
+under the aim. The clock gates' outputs are then the slowest pins of the
+raster tree (53.5 ps at SS on that layout).
+The tree is built to meet it at SS, and ``make check-clocks`` reads the slew
+at every pin of both trees, buffers, clock gates, the lockup latch and the
+clock pins of registers and banks, at each corner and mode with sign-off's
+extraction, and fails where one is over.
+
+Metal-only ECO
+--------------
+
+A change that arrives after the base is signed off is taken into its routed
+database as a metal-only ECO (``make grade-eco``). The new RTL is
+synthesized, and its netlist is simulated against the base's to find the
+registers whose next state changed and the gates that compute it, as for
+release 1.4's functional ECO (``scripts/eco_patch.py``). Each gate of that
+patch is mapped onto the nearest free spare that computes its function, with
+its inputs in any order and unused inputs left tied low, or onto one that
+computes the inverse followed by a spare inverter (an OAI21 becomes an OA21
+and an INV). Synthesis may share one gate among registers far apart, so a
+patch net that reaches more than 80 um from its driver is split into groups
+of nearby loads, each behind the nearest free spare buffer, as repair would
+buffer it, and new loads on a net of the base hang on a spare buffer beside
+its driver (``scripts/spare_map.py``). The spares' ties are then cut and their
+pins connected, the changed register inputs are moved to the new nets, and
+only the touched nets are routed again (``flow/eco_spares.tcl``). No cell is
+added, removed, moved or resized, fill included. Setup and hold are closed
+with spares and wiring only. Sign-off's frozen check holds the base layers, ports,
+pins, pin order, outline and clock tree, and the equivalence target proves
+the ECO's netlist equal to the RTL.
 
 Verification
 ============

@@ -43,7 +43,8 @@ change; no RTL change was needed.
   tree nets (33.4 to 65.7 ps). `runs/g1_grade_trials.rst` gives the worst
   paths by class and both trials' figures.
 - The worst path of the grade is a port path, `ras_y` into the I stage's
-  bank select, not the merge loop (+42.9 ps with sign-off's SPEF).
+  bank select, at +13.0 ps at SS. The merge loop, the plan's critical path,
+  has +42.9 ps there with sign-off's SPEF.
 - Run g3 is the grade in the clean run below. Its final DEF is the same file
   as run g2's.
 
