@@ -88,8 +88,8 @@ module hiz_lane_bound
     .d_z0             (d_z0),
     .d_dzdx           (d_dzdx),
     .d_dzdy           (d_dzdy),
-    .d_func           (d_func),
-    .d_write_off      (d_write_off),
+    .d_lane_func      (d_func),
+    .d_lane_write_off (d_write_off),
     .d_clear          (d_clear)
   );
 

@@ -72,8 +72,8 @@ module apatite_hiz #(
   logic [31:0]        d_z0;
   logic [31:0]        d_dzdx;
   logic [31:0]        d_dzdy;
-  logic [2:0]         d_func;
-  logic               d_write_off;
+  logic [2:0]         d_lane_func;
+  logic               d_lane_write_off;
   logic [15:0]        d_clear;
 
   hiz_input #(
@@ -106,8 +106,8 @@ module apatite_hiz #(
     .d_z0             (d_z0),
     .d_dzdx           (d_dzdx),
     .d_dzdy           (d_dzdy),
-    .d_func           (d_func),
-    .d_write_off      (d_write_off),
+    .d_lane_func      (d_lane_func),
+    .d_lane_write_off (d_lane_write_off),
     .d_clear          (d_clear)
   );
 
@@ -143,8 +143,8 @@ module apatite_hiz #(
       .d_bank           (d_bank),
       .d_entry          (d_entry),
       .d_cover          (d_cover[64*l +: 64]),
-      .d_func           (d_func),
-      .d_write_off      (d_write_off),
+      .d_func           (d_lane_func),
+      .d_write_off      (d_lane_write_off),
       .d_clear          (d_clear),
       .s_tmin           (s_tmin[l]),
       .s_tmax           (s_tmax[l]),

@@ -2,8 +2,10 @@
 // gated input register, together with its footprint's bank (i mod 3) and entry
 // (i div 3), which we compute from the port so that the D stage starts with
 // them. At D the packet kind selects the footprint and bin-start flags and the
-// loads of the configuration registers. ras_ready is registered from the
-// credit checks of the lanes and the output, and held low during reset.
+// loads of the configuration registers, and a footprint of the guard band
+// below the bin takes ALWAYS with depth writes off into the lanes. ras_ready
+// is registered from the credit checks of the lanes and the output, and held
+// low during reset.
 module hiz_input
   import hiz_pkg::*;
 #(
@@ -39,8 +41,8 @@ module hiz_input
   output logic [31:0]      d_z0,
   output logic [31:0]      d_dzdx,
   output logic [31:0]      d_dzdy,
-  output logic [2:0]       d_func,
-  output logic             d_write_off,
+  output logic [2:0]       d_lane_func,
+  output logic             d_lane_write_off,
   output logic [15:0]      d_clear
 );
 
@@ -110,6 +112,8 @@ module hiz_input
   logic       func_clk;
   logic       pending_clk;
   logic       bin_clear_clk;
+  logic [2:0] d_func;
+  logic       d_write_off;
   logic [15:0] pending_clear;
 
   hiz_clock_gate u_func_gate (
@@ -145,6 +149,16 @@ module hiz_input
   always_ff @(posedge bin_clear_clk) begin
     d_clear <= reset ? 16'hFFFF : pending_clear;
   end
+
+  // guard band
+  // Rows 24 to 31 lie below the bin and have no records. The lanes take
+  // their footprints with ALWAYS and depth writes off, so every sample passes
+  // and nothing is written. The configuration registers keep their values.
+  logic d_guard;
+
+  assign d_guard          = d_y[4] && d_y[3];
+  assign d_lane_func      = d_guard ? FUNC_ALWAYS : d_func;
+  assign d_lane_write_off = d_guard || d_write_off;
 
   // ready
   // The register lags the reset by one edge, so the port is also gated by the
