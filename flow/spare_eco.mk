@@ -70,7 +70,7 @@ $(FINAL)/$(DESIGN).def: $(STAMPS)/eco_spares.sum
 	@echo "stage eco_spares"
 	@$(SPARE_ECO_ENV) $(PLACE) flow/eco_spares.tcl > $(LOGS)/eco_spares.log 2>&1 || { tail -20 $(LOGS)/eco_spares.log; exit 1; }
 	@grep -e '^eco' -e '^after ' $(LOGS)/eco_spares.log
-$(BUILD)/6_final.odb $(FINAL)/$(DESIGN).v: $(FINAL)/$(DESIGN).def ;
+$(FINAL)/$(DESIGN).v: $(FINAL)/$(DESIGN).def ;
 $(SPARE_BASE)/6_final.odb: ;
 
 # equivalence of the ECO's netlist with the design's RTL

@@ -153,6 +153,13 @@ def main():
         functions = read_functions(args.liberty)
         new = Netlist(args.new)
         layout = Netlist(args.layout)
+        # A free spare cell (named spare_, no output connected) is no part of
+        # the database's function, and a spare flop is no register of it.
+        free = [name for name, (cell, pins) in layout.cells.items()
+                if database_name(name).startswith("spare_") and not outputs(pins)]
+        for name in free:
+            del layout.cells[name]
+        layout._index()
         new_value = simulate(new, functions)
         layout_value = simulate(layout, functions)
     except Unreadable as error:
