@@ -17,11 +17,13 @@ GRADE_ECO_SETTINGS = BUILD=$(GRADE_ECO_BUILD) SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHI
   HANDOFF_DATABASE=grade-$(GRADE)-eco SIGNOFF_NAME=$(DESIGN)_$(GRADE)_eco RUN=$(GRADE_ECO_RUN)
 GRADE_ECO_MAKE = $(MAKE) --no-print-directory $(GRADE_ECO_SETTINGS)
 
-.PHONY: grade-eco grade-eco-handoff grade-eco-equivalence
+.PHONY: grade-eco grade-eco-handoff grade-eco-equivalence grade-eco-masks
 grade-eco: grade-final
 	@$(GRADE_ECO_MAKE) flow-final
 grade-eco-equivalence: grade-eco
 	@$(GRADE_ECO_MAKE) equivalence-spares
+grade-eco-masks: grade-eco
+	@$(GRADE_ECO_MAKE) mask-diff
 grade-eco-handoff: grade-eco
 	@$(GRADE_ECO_MAKE) flow-handoff
 
@@ -97,6 +99,17 @@ equivalence-spares: $(FINAL)/$(DESIGN).def
 	@EQ_DIR=$(SPARE_EQ_DIR) NETLIST=$(FINAL)/$(DESIGN).v $(SPARE_EQ_ENV) bash $(EQUIVALENCE_SCRIPT)
 	@$(PYTHON) -c 'import json,sys; r=json.load(open(sys.argv[1])); print("equivalence verdict:", r["verdict"]); sys.exit(r["verdict"] != "EQUIVALENT")' \
 	  $(SPARE_EQ_DIR)/report.json
+
+# masks that change: the base's and the ECO's GDS compared layer by layer,
+# after a bad case with one cell of the ECO's layout moved by a site
+MASK_DIFF = $(KLAYOUT_PYTHON) scripts/mask_diff.py --base $(SPARE_BASE_FINAL)/$(DESIGN).gds --changed $(FINAL)/$(DESIGN).gds \
+  --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp
+.PHONY: mask-diff
+mask-diff: $(FINAL)/$(DESIGN).gds
+	@if $(MASK_DIFF) --move-one-cell --out $(BUILD)/mask_diff_bad.tsv > $(BUILD)/mask_diff_bad.txt 2>&1; then \
+	  cat $(BUILD)/mask_diff_bad.txt; echo "the bad case mask_diff_moved_cell was accepted"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/mask_diff_bad.txt | sed 's/^/bad case mask_diff_moved_cell, must fail: /'
+	@$(MASK_DIFF) --out $(BUILD)/mask_diff.tsv
 
 # The base's pin order stands for the ECO's layout.
 $(BUILD)/l2_pin_order.tsv: $(SPARE_BASE_FINAL)/$(DESIGN).def
