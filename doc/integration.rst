@@ -179,6 +179,78 @@ at 1 ns (standard cells 24.3 mW, banks 34.1 mW of their own Liberty power,
 which follows the clock, and the 36 mW that sign-off adds), against 88.2 mW
 for release 1.4's kit ECO at 875 MHz.
 
+The 1 GHz part in release 1.6
+=============================
+
+Release 1.6 replaces the grade with two databases. The base is release 1.5's
+function laid out again at 1 GHz with 896 spare cells in 56 clusters and
+clock trees held to a 60 ps slew limit (run b1, views in
+``build/apatite_hiz_1ghz/handoff/``). The metal-only ECO takes the guard
+band into the base's spares (Apatite-HiZ interface, Guard-band footprints)
+and changes the masks M2 to M7 and the vias V1 to V6 only (run m1, views in
+``build/apatite_hiz_1ghz_eco/handoff/``). The ECO is the 1 GHz part of
+release 1.6; the base's views serve a top that needs the base layers before
+the change. Die, abstract, pins and L2 pin order are release 1.2's in both.
+
+For the top, these things differ from release 1.5's grade.
+
+- The rasterizer may send rows 24 to 31 to the ECO's database, and only to
+  it.
+- The trees are built again, so the top balances to the figures below. The
+  ECO keeps every cell of the base in place, so its trees are the base's.
+- The scan chains are stitched anew in the base, 16 chains of 1,024 or 1,025
+  flops with one lockup latch. The 56 spare flops (``spare_*_flop``) are in
+  no chain, with clock, data, scan enable and scan input tied low, and the
+  ECO uses none, so test patterns made from the base's netlist serve both.
+- Cells named ``spare_*`` have their inputs tied low and their outputs open.
+  A later change may wire them in by metal only.
+
+.. list-table:: The base's mean insertion delay, register skew and worst port-register offset (ps), run b1
+   :header-rows: 1
+   :widths: 16 12 18 18 18
+
+   * - Clock
+     - Corner
+     - Mean
+     - Skew
+     - Port registers
+   * - ``clk``
+     - SS
+     - 341.9
+     - 35.2
+     - 18.2 (limit 50)
+   * - ``clk``
+     - TT
+     - 256.8
+     - 30.1
+     - 10.7
+   * - ``clk``
+     - FF
+     - 209.0
+     - 28.6
+     - 9.6
+   * - ``fab_clk``
+     - SS
+     - 339.6
+     - 19.5
+     - 10.3 (limit 47.6)
+   * - ``fab_clk``
+     - TT
+     - 254.2
+     - 17.5
+     - 8.8
+   * - ``fab_clk``
+     - FF
+     - 206.1
+     - 17.0
+     - 8.5
+
+The figures come from ``make check-clocks`` on the base's final layout with
+sign-off's parasitics. The worst clock-network pin is 53.0 ps at SS (limit
+60 ps), and the banks lead the register mean by 27.6 to 72.8 ps at SS.
+Sign-off gives the base 95.08 mW at TT on the workload at 1 ns (standard
+cells 25.03 mW).
+
 Outline and pins
 ================
 

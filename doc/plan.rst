@@ -1160,6 +1160,23 @@ output queue and the L2 stages, and 22.6% of the flow's repair and port
 cells, which sit on the critical paths. No unit comes near 35% on its own,
 so no unit needs a share of its own.
 
+Worst path
+----------
+
+The grade's worst path runs from ``ras_y`` into the input register's bank
+select (``u_input.d_bank[0]``), at +13.0 ps at SS on release 1.5's layout
+(run g3) and +22.7 ps on release 1.6's base (run b1, sign-off's report). On
+the base it passes two hold buffers, one behind the port's input buffer and
+one at the D pin, which take 71.8 ps of it at SS. At FF the same register's
+shortest path, from ``ras_x[0]``, holds by +33.2 ps through four hold buffers
+(49.4 ps at FF, the one at the D pin shared with the setup path). Without
+them it would miss hold by about 16 ps, so hold at FF does need some of that
+delay, though less than the setup path pays for at SS. Figures from
+``scripts/port_path.tcl`` on the base with sign-off's parasitics and resolved
+constraints. Computing the bank select behind the register instead would free
+the path, but it moves a stage boundary, which is an architecture change for
+a later release.
+
 Spare cells
 -----------
 
