@@ -101,6 +101,7 @@ signoff: history flow-final eco grade-final grade-eco
 	$(MAKE) --no-print-directory grade-eco-equivalence || status=1; \
 	$(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-eco-checks || status=1; \
+	$(MAKE) --no-print-directory grade-eco-masks || status=1; \
 	for step in $(HANDOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
