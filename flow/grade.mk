@@ -21,7 +21,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
 # The grade's own make sees the settings above and builds the flow's targets;
 # the kit release is written first.
-.PHONY: grade-place grade-route grade-final grade-handoff grade-early
+.PHONY: grade-place grade-route grade-final grade-handoff grade-early grade-picture
 grade-place: $(KIT_UPDATE)/summary.txt $(GRADE_HISTORY)
 	@$(GRADE_MAKE) flow-ci
 grade-route: $(KIT_UPDATE)/summary.txt $(GRADE_HISTORY)
@@ -30,6 +30,8 @@ grade-final: $(KIT_UPDATE)/summary.txt $(GRADE_HISTORY)
 	@$(GRADE_MAKE) flow-final
 grade-handoff: $(KIT_UPDATE)/summary.txt $(GRADE_HISTORY)
 	@$(GRADE_MAKE) flow-handoff
+grade-picture: grade-final
+	@$(GRADE_MAKE) floorplan-picture
 grade-early: grade-place
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/3_3_place.def
 

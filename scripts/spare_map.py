@@ -73,7 +73,7 @@ def main():
     parser.add_argument("--layout", required=True, help="the base's final netlist")
     parser.add_argument("--liberty", required=True, nargs="+", help="Liberty files (globs) with the cell functions")
     parser.add_argument("--leave-out", type=int, default=-1, help="connection number to leave out (a bad case)")
-    parser.add_argument("--reach", type=float, default=80000, help="longest Manhattan distance from a driver to a load, in database units")
+    parser.add_argument("--reach", type=float, default=80000, help="widest span (half perimeter) of a patch net, in database units")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -235,10 +235,9 @@ def main():
         count[cell] = count.get(cell, 0) + 1
 
     # buffering
-    # A net of the patch that reaches further than REACH from its driver is
-    # split into groups of nearby loads, and each far group hangs on the
-    # nearest free spare buffer, recursively, as repair would buffer it. New
-    # loads on a database net hang on a spare buffer beside its driver.
+    # A patch net that spans more than REACH gets spare buffers, as repair
+    # would buffer it, and new loads on a database net that reach further
+    # than REACH hang on a spare buffer beside its driver.
     buffers = {spare for spare, cell in spares.items() if re.match(r"^BUF", cell) and spare not in taken}
     load_pins = {}
     drivers = {}
@@ -263,31 +262,22 @@ def main():
     def far(point, loads):
         return max((abs(l[3][0] - point[0]) + abs(l[3][1] - point[1]) for l in loads), default=0)
 
-    def hang(net, point, loads):
-        # a spare buffer for these loads, nearest to where they are
-        if not loads:
-            return
-        centre = (sum(l[3][0] for l in loads) / len(loads), sum(l[3][1] for l in loads) / len(loads))
-        if far(point, loads) <= args.reach:
-            return
-        if len(loads) > 1 and far(centre, loads) > args.reach:
-            groups = split(loads)
-            for group in groups:
-                hang(net, point, group)
-            return
+    def span(point, loads):
+        xs = [point[0]] + [l[3][0] for l in loads]
+        ys = [point[1]] + [l[3][1] for l in loads]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    def insert_buffer(net, where, loads):
+        """The nearest free spare buffer to a point, driving the loads from the net."""
         best = None
         for buffer in buffers - taken:
             x, y = places[buffer][1], places[buffer][2]
-            distance = abs(x - centre[0]) + abs(y - centre[1]) + (10000 if weak(spares[buffer]) else 0)
+            distance = abs(x - where[0]) + abs(y - where[1]) + (10000 if weak(spares[buffer]) else 0)
             if best is None or distance < best[0]:
                 best = (distance, buffer)
         if best is None:
             raise Unreadable(f"no free spare buffer left for net {net}")
-        # a buffer no nearer to the loads than the driver would only add delay
         buffer = best[1]
-        where = (places[buffer][1], places[buffer][2])
-        if far(where, loads) > far(point, loads) - args.reach / 2:
-            return
         taken.add(buffer)
         cell = spares[buffer]
         buffer_output, (buffer_input,) = input_pins(functions, cell)
@@ -296,7 +286,35 @@ def main():
         count[cell] = count.get(cell, 0) + 1
         for load in loads:
             retarget(load, branch)
-        hang(branch, where, loads)
+        return branch, (places[buffer][1], places[buffer][2])
+
+    def hang(net, point, loads, strong):
+        # A net that spans more than REACH is first driven by a spare buffer
+        # beside its weak driver. Its loads are then split in two, and the
+        # half further from the driver gets a buffer at its centre, until
+        # every net spans REACH or less.
+        if not loads or span(point, loads) <= args.reach:
+            return
+        if not strong:
+            branch, where = insert_buffer(net, point, loads)
+            hang(branch, where, loads, True)
+            return
+        if len(loads) == 1:
+            return
+        near, distant = split(loads)
+
+        def centre(group):
+            return (sum(l[3][0] for l in group) / len(group), sum(l[3][1] for l in group) / len(group))
+
+        def distance(group):
+            x, y = centre(group)
+            return abs(x - point[0]) + abs(y - point[1])
+
+        if distance(near) > distance(distant):
+            near, distant = distant, near
+        branch, where = insert_buffer(net, centre(distant), distant)
+        hang(branch, where, distant, True)
+        hang(net, point, near, True)
 
     def split(loads):
         xs = [l[3][0] for l in loads]
@@ -311,26 +329,15 @@ def main():
         for net in sorted(load_pins):
             loads = load_pins[net]
             if net in drivers:
-                hang(net, drivers[net], loads)
+                hang(net, drivers[net], loads, False)
                 continue
             driver = database_drivers.get(net)
             point = place(database_name(driver[0])) if driver else None
             if point is None or far(point, loads) <= args.reach:
                 continue
             # isolate the database net: its new loads go behind a buffer beside its driver
-            best = min(((abs(places[b][1] - point[0]) + abs(places[b][2] - point[1]), b) for b in buffers - taken), default=None)
-            if best is None:
-                raise Unreadable(f"no free spare buffer left for net {net}")
-            buffer = best[1]
-            taken.add(buffer)
-            cell = spares[buffer]
-            buffer_output, (buffer_input,) = input_pins(functions, cell)
-            branch = f"eco_spare_buffered_{len(uses)}"
-            uses.append((buffer, cell, f"buffer of {net}", {buffer_input: net, buffer_output: branch}))
-            count[cell] = count.get(cell, 0) + 1
-            for load in loads:
-                retarget(load, branch)
-            hang(branch, (places[buffer][1], places[buffer][2]), loads)
+            branch, where = insert_buffer(net, point, loads)
+            hang(branch, where, loads, True)
     except Unreadable as error:
         print(f"FAIL {error}")
         return 1
