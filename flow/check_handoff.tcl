@@ -197,8 +197,7 @@ if {$part eq "abstract"} {
   # parasitics
   # A SPEF for another design or cut short must not pass. Nets that a later
   # file lacks keep the earlier file's values, so only the first read shows
-  # unannotated drivers (a few unconnected adder outputs are normal), and
-  # each file must hold as many nets as the first.
+  # unannotated drivers, and each file must hold as many nets as the first.
   set first_nets ""
   set unannotated ?
   foreach corner $corners {
@@ -216,14 +215,34 @@ if {$part eq "abstract"} {
       set first_nets $nets
     }
     read_spef $handoff/$name
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 10} {
-      fail "$name leaves drivers without parasitics: [string trim $annotation]"
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+      fail "$name: no parasitic annotation report"
+    }
+    # An output that drives nothing (an adder's unused carry, a spare cell's
+    # output) needs no parasitics; every other unannotated driver fails.
+    set missing {}
+    foreach line [split $annotation \n] {
+      if {![regexp {^\s+(\S+)\s*$} $line -> pin_name]} continue
+      if {[string first / $pin_name] >= 0} {
+        set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+      } else {
+        set net [get_nets -quiet -of_objects [get_ports $pin_name]]
+      }
+      if {$net eq ""} continue
+      set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                   [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      if {[llength $loads]} {
+        lappend missing $pin_name
+      }
+    }
+    if {[llength $missing]} {
+      fail "$name leaves [llength $missing] loaded drivers without parasitics, such as [lrange $missing 0 2]"
     }
     if {!$nets || $nets != $first_nets} {
       fail "$name has $nets nets, the first corner's $first_nets"
     }
-    puts "$name: $nets nets, $unannotated unannotated drivers"
+    puts "$name: $nets nets, $unannotated unannotated drivers, none of them loaded"
   }
 }
 

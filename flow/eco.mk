@@ -119,6 +119,17 @@ handoff-compare: $(BUILD)/handoff.tsv $(ECO_BUILD)/handoff.tsv
 	  cat $(HANDOFF_BAD)/sdc.txt; echo "the unresolved variable was not refused"; exit 1; fi
 	@grep -q 'load is not set above' $(HANDOFF_BAD)/sdc.txt || { cat $(HANDOFF_BAD)/sdc.txt; echo "the unresolved variable was not named"; exit 1; }
 	@echo "bad case unresolved.sdc refused as it should be"
+	@rm -rf $(HANDOFF_BAD)/spef && mkdir -p $(HANDOFF_BAD)/spef && cp -l $(HANDOFF)/* $(HANDOFF_BAD)/spef/
+	@rm $(HANDOFF_BAD)/spef/$(DESIGN)_SS.spef
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  block = next(m for m in re.finditer(r"\*D_NET (\S+).*?\*END\n", text, re.S) if re.search(r"^\*I \S+ O", m.group(0), re.M)); \
+	  open(sys.argv[3], "w").write(block.group(1)); open(sys.argv[2], "w").write(text[:block.start()] + text[block.end():])' \
+	  $(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF_BAD)/spef/$(DESIGN)_SS.spef $(HANDOFF_BAD)/spef_net.txt
+	@if env $(HANDOFF_ENV) HANDOFF_DIR=$(HANDOFF_BAD)/spef HANDOFF_CHECK=netlist $(PLACE) flow/check_handoff.tcl \
+	    > $(HANDOFF_BAD)/spef.txt 2>&1; then tail -3 $(HANDOFF_BAD)/spef.txt; echo "the SPEF without a net was read"; exit 1; fi
+	@grep -q 'loaded drivers without parasitics' $(HANDOFF_BAD)/spef.txt || { tail -5 $(HANDOFF_BAD)/spef.txt; echo "the SPEF without a net was refused, but not for that net"; exit 1; }
+	@grep 'loaded drivers without parasitics' $(HANDOFF_BAD)/spef.txt | head -1 | sed "s/^/bad case spef_net_cut (net $$(cat $(HANDOFF_BAD)/spef_net.txt)), must fail: /"
+	@echo "bad case spef_net_cut refused as it should be"
 	$(PYTHON) scripts/compare_handoff.py $(HANDOFF) $(ECO_HANDOFF)
 
 # The released outline, pins and L2 pin order, against which both sets are
