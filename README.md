@@ -7,20 +7,54 @@ certainly hidden before they reach the depth test. Four merge lanes take one
 footprint of 2x2 tiles per cycle at 875 MHz, each with three 256x128 SRAM
 banks. A DEPTH_FUNC packet sets the depth function and, from release 1.4,
 depth writes off (bit 3), under which footprints are culled but leave the
-records alone, as a transparent pass after the opaque geometry needs. The
-texture unit's 552-bit L2 return crosses the block in two stages on its own
-1.05 GHz clock. It is one flat ASAP7 block. From release 1.5 it also comes as
-a 1 GHz speed grade for the GPU's faster part (256 Gsamples/s a slice): the
-same RTL, laid out from the start at 1 GHz on the foundry's late kit release,
-in the same outline and pins.
+records alone. The texture unit's 552-bit L2 return crosses the block in two
+stages on its own 1.05 GHz clock. It is one flat ASAP7 block. The GPU's
+faster part runs it at 1 GHz on the foundry's late kit release, in the same
+outline and pins. From release 1.6 that part keeps spare cells in its base
+layers, and it takes the footprints of the guard band below the bin (rows 24
+to 31), which pass with all their coverage, through a metal-only ECO of
+those spares.
 
-![floorplan of the 1 GHz grade, run g3: banks, pin groups and cells coloured by unit](runs/g3_floorplan.png)
+![floorplan of the 1 GHz base, run b1: banks, pin groups, cells coloured by unit and the 56 spare clusters framed](runs/b1_floorplan.png)
 
-The picture is drawn by `make floorplan-picture` (in the grade's folder) from
-the final DEF of the 1 GHz grade, whose run g3 file is the same as run g2's.
-Release 1.4's functional-ECO database is in `runs/r11_floorplan.png`, release
-1.3's in `runs/r9_floorplan.png`, and the routed layout of an earlier run in
-`runs/r2_routed.png`.
+The picture is drawn by `make grade-picture` from the final DEF of the 1 GHz
+base (run b1). Release 1.5's grade is in `runs/g3_floorplan.png`, release
+1.4's functional-ECO database in `runs/r11_floorplan.png`, and the routed
+layout of an earlier run in `runs/r2_routed.png`.
+
+## Release 1.6: spare cells and a metal-only ECO in the 1 GHz part
+
+Release 1.6 builds the 1 GHz part's base again from release 1.5's RTL, read
+from the repository's history (commit d973008), with spare cells and with
+its clock trees held to a clock-path slew limit, and then takes one change of
+the specification into that base's routed database as a metal-only ECO.
+Release 1.4's two 875 MHz databases stay as they are, built and signed off
+from release 1.5's RTL, testbench and cases read from history, and must
+still not be sent rows 24 and up.
+
+- The change: a FOOTPRINT with `ras_y` of 24 to 31 gets one result, in
+  order, with its coverage unchanged, and changes no record, valid bit or
+  configuration (interface specification, Guard-band footprints). The
+  testbench's guard-band runs failed on release 1.5's RTL at their first
+  guard footprint (run t1, `runs/t1_guard_tests.rst`). In the RTL the lanes
+  take such a footprint with ALWAYS and depth writes off.
+- The spares: 56 clusters of 16 LVT cells (NAND2, NOR2, AND2, OR2, AO21,
+  OA21, AO22, XOR2, XNOR2, two inverters, two buffers, a scan flop, a tie
+  high and the cluster's tie low), 896 cells and 98.8 um2, spread over the
+  units in proportion to their cells (plan, Spare cells). They are
+  dont_touch, outside the scan chains and shown in the picture.
+- The slew limit: 60 ps on the clock paths of both clocks in the grade's SDC
+  of each mode, met at every corner and mode (worst 53.0 ps at SS, run b1),
+  which `make check-clocks` reads at every pin of both trees.
+- The ECO: the patch of the new synthesis is 5 NAND2s for 16 changed
+  registers. They went onto 5 spare NAND2s, with 9 spare buffers for the
+  nets that cross the lanes; 0 cells added, removed, moved or resized; 36
+  nets routed again; masks M2 to M7 and V1 to V6 changed. The ECO's netlist
+  is proved equal to the RTL, and the patch less one connection is refused
+  (`runs/m1_metal_eco.rst`).
+- Design review row 23 worked the spare plan, the slew limit and the ECO
+  method through twelve cases before the RTL changed; each is answered in
+  the plan, the flow or a check.
 
 ## Release 1.5: the 1 GHz speed grade
 
@@ -241,100 +275,66 @@ standard-cell part to its causes.
 
 ## Status
 
-Figures in this README come from the clean run of release 1.5 (runs r12,
-e9 and g3, commit a7827f1, with the two steps rerun at commit 9531a89 as
-`runs/r12_release.rst` says) and the release run in the same clone at commit
-d973008 (run rel6), unless a row names another run. Runs r12 and e9 equal release 1.4's runs r11 and e8.
+Figures in this README for the 1 GHz part come from the development runs of
+release 1.6 (run b1, the base, and run m1, its ECO, at commits 5cd43c2 to
+17b4456), and for the 875 MHz part from the clean run of release 1.5 (runs
+r12 and e9, equal to release 1.4's r11 and e8), unless a row names another
+run. The clean run of release 1.6 is described under Release 1.6 above.
 
 Closed:
 
-- Release 1.5: the 1 GHz grade, on the late kit release, in release 1.2's
-  outline and pins, with no banned cell, signed off (run g3) with every own
-  check passing on its final layout: floorplan, scan shift through all 16
-  chains, four-state reset, SLVT share (10.42%), clock figures (bank lead
-  33.4 ps or more at SS with sign-off's SPEF) and the banned-cell check. Its
-  budgets are derived once in the plan and were worked through by design
-  review row 22 (six findings, each answered in the plan or the flow). No
-  RTL change was needed, so release 1.4's databases stay proved equal to the
-  checkout's RTL. Its hand-off reads alone and agrees with the block
-  (`make handoff-timing`, `make handoff-views`).
-
-- Release 1.4: depth writes off, specified (interface specification),
-  reviewed against the plan before the RTL (design review row 21: three
-  findings, each fixed), modelled, tested (directed `writes_off` test, which
-  failed on release 1.3's RTL at its first case, `random_writes_off` with
-  23.5% of footprints under writes off, and a case set with 27%), proved
-  (the buffer bound and the valid-bit gate proofs take the new input, with a
-  bad case that a writes-off footprint opening a gate must fail), and taken
-  into release 1.3's layout as a functional ECO proved equal to the RTL.
-- Release 1.4's databases are signed off (runs r11 and e8, again as r12 and e9), and the project's own
-  checks pass on both final layouts: floorplan, scan shift through every
-  chain, four-state reset, SLVT share and clock figures, and on the kit ECO
-  layout also the banned-cell check. Outline, pins and L2 pin order equal
-  release 1.2's record (`make handoff-release`).
-- `make formal` proves that no lane ever has more than eight write-buffer
-  entries busy, so every allocation finds a free entry, and that the clock
-  gate enables of the bound unit and of the lanes' valid bits follow the
-  plan's gating rule, a writes-off footprint opening none. Each proof has
-  bad cases that must fail.
-- The mutant check catches 30 of 30. Draws with two other seeds left two
-  mutants of the fold and endpoint compares alive; the `fold_edges` test
-  now catches both.
-- `make handoff` writes the views of the three databases; they read alone
-  (`make handoff-timing`, within 1 ps of sign-off) and agree with the block
-  within 2 ps or a recorded cause (`make handoff-views`). `doc/integration.rst`
-  tells the top what changed.
-- `make signoff` compares each run with the committed run record, and only
-  `make signoff-record` rewrites it.
+- Release 1.6's change, the guard band: specified (interface specification,
+  Guard-band footprints), modelled, tested first on release 1.5's RTL, where
+  every guard-band run failed (run t1), and written in the RTL after the
+  base was signed off. Coverage, mutants (30 of 30, 19 of 20 control) and
+  the gate-level runs pass on the new RTL.
+- The 1 GHz base (run b1): spare cells, the clock-path slew limit, release
+  1.2's outline, pins and L2 pin order. Its sign-off passed every check but
+  the record, which still held release 1.5's grade (cell area 2.8% over).
+  Every own check passes on its final layout: floorplan, scan shift through
+  all 16 chains with the 56 spare flops counted apart, four-state reset,
+  SLVT share (8.58%), clock figures (bank lead 27.6 ps or more, port skew,
+  clock slew 53.0 ps of 60 at SS) and the banned-cell check.
+- The metal-only ECO (run m1): 0 cells added, removed, moved or resized, the
+  base layers, edges and clock trees kept (sign-off's `frozen`), the netlist
+  proved equal to the RTL with its bad case refused, the masks that change
+  listed. Its sign-off and own checks are given under Release 1.6.
+- Design review row 23: twelve cases on the spares, the slew limit, the ECO
+  method and the guard band, each answered.
+- The credit-return mutant of another seed's draw (`hiz_lane.sv:405`) is
+  proved equivalent (`make formal`, with a bad case that fails at step 11).
+- The grade's worst path (`ras_y` into the input register's bank select):
+  +22.7 ps at SS on the base. Hold at FF needs about 16 ps of the four hold
+  buffers on its shortest path; the setup path pays 72 ps at SS for the two
+  on it. Moving the bank select is left to a later release (plan, Worst path).
 
 Open (also in `signoff/pending`):
 
-- Sign-off times the kit ECO and the grade with the late release's Liberty
-  and rules, but it does not read `dont_use`, so it cannot judge the ban.
-  Read again with 1.6d on 2026-12-25: no key or check for a banned list.
-  `make check-banned` (netlist and DEF) stands in on both, and it refuses a
-  bad case first.
-- Control mutant 105 in this draw (the bound unit's R-stage footprint flag
-  stuck at 1, 101 in release 1.3's) survives in the sign-off count, because
-  no port shows it and the testbench may not reach inside the design. The
-  formal proof of the enables catches it (19 of 20, 70% needed).
-- In draws with other seeds, three mutants outside the changed logic
-  survive: an endpoint min/max choice at a tie (`hiz_merge.sv:136`, the
-  same value either way), `return_two` in the credit count
-  (`hiz_lane.sv:405`, reached only at a count that `ras_ready` never
-  allows, which the buffer proof's invariant states) and a valid-bit gate
-  enable (`hiz_lane.sv:74`, covered by its proof). Neither of the first two
-  was proved equivalent: a miter proof did not end in 15 minutes.
-- Sign-off counts each bank at its own Liberty power (2.50 mW on the
-  workload) and adds the limits' 3 mW, so the banks count 66.0 mW where the
-  requirements take 3 mW per SRAM. The limit is locked, so this stays open;
-  the table under Power gives the split.
-- The Liberty views differ from the block beyond 2 ps where a timing model
-  cannot follow it: the lumped pin capacitance on inputs (up to 6.7 ps on
-  single `ras_cover` ports in release 1.3), the scan chains that start in the
-  L2 stages and the L2 ports in shift mode (pessimistic by the fabric tree's
-  gap, which the check measures on each hand-off: 25.8 ps at SS on release
-  1.4, 34.5 ps on the grade), and the `res_ready`
-  hold arc, 5.5 to 9.1 ps pessimistic, whose cause was not found and which
-  the record waives. The integration notes ask a top to keep the margins.
-- The banks are clocked 21 to 44 ps ahead of the register mean at SS in
-  release 1.3 (run v2), one of them 3.8 ps short of the plan's 25 ps; hold
-  repair completes the bank inputs' hold. Release 1.4 keeps release 1.3's
-  trees. The grade meets the lead.
-- No SDC sets a clock-path slew limit, so the clock check has none to hold
-  the trees to. Sign-off's clock-pin bar (60 ps at TT) is met by all three
-  (37.5 ps on the grade), but inside the grade's fabric tree one leaf buffer
-  input behind a long wire reaches 74.6 ps at SS.
-- The grade's worst path is a port path (`ras_y[3]` into the I stage's bank
-  select, +13.0 ps, 1.3% of the period), because a port path has no common
-  clock path to credit and carries the hold buffers that FF needs. It met,
-  so the bank select was not recoded.
-- A writes-off footprint that set a valid bit while writing the clear record
-  would not show at the ports; the valid-bit gate proof's assertion covers
+- Sign-off does not read the late release's `dont_use` marks, so it cannot
+  judge the ban; `make check-banned` stands in on the kit ECO, the base and
+  the ECO, and refuses a bad case first.
+- Control mutant 105 (the bound unit's R-stage footprint flag stuck at 1)
+  survives in the sign-off count; the formal proof of the enables catches
   it.
-- The IR drop is fed at the block's own top straps, as a block is fed from
-  the level above. The drop of that level adds to it.
-- Flat timing across a hierarchy does not apply: the block is one flat level.
+- The merge's tie-order mutant of another seed's draw (`hiz_merge.sv:136`)
+  changes which of two equal candidates a compare names, and no value. Its
+  proof is undecided (induction 25 minutes, abc pdr 50 minutes).
+- Sign-off counts each bank at its own Liberty power and adds the limits'
+  3 mW, where the requirements take 3 mW per SRAM. The limit is locked.
+- The Liberty views differ from the block where a timing model cannot follow
+  it (lumped pin capacitance, the fabric tree's gap in shift mode, the
+  `res_ready` hold arc); the check bounds each by its cause.
+- Release 1.4's databases keep release 1.3's trees: the banks lead by 21 to
+  44 ps at SS, one 3.8 ps short of the plan's 25 ps, and the 875 MHz SDCs set
+  no clock-path limit (worst clock pin 75.3 ps at SS in the functional ECO,
+  placement estimate). The 1 GHz databases meet both.
+- One clock-tree leaf buffer of the L2 stages drives nothing, left by the
+  tree step (`clkbuf_leaf_4_u_l2_pipe__0556_` in the base, and
+  `clkbuf_leaf_2_u_l2_pipe__0555_` in release 1.4's functional ECO). It was
+  found by the hand-off check's annotation list; it costs one cell and serves
+  no function, and a metal-only ECO cannot remove it.
+- The IR drop is fed at the block's own top straps; the level above adds
+  its own drop. Flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
@@ -343,40 +343,44 @@ The test command, run by CI:
     make ci
 
 It runs the model tests, the formal proofs, the sign-off command's lock,
-design, bench, coverage and mutant checks, and the 1 GHz grade's database
-through placement: the late kit release, synthesis and the flow with its
-checks, the equivalence of the placed netlist with the RTL, the early
-sign-off of the placed layout and the floorplan check. CI passed in a fresh
-clone of commit 9531a89 with an empty HOME in 10.6 minutes; the build folder
-is a link to an empty folder outside the checkout, since the kit release may
-not be written inside it.
+design, bench, coverage and mutant checks on the design's RTL, the bench of
+release 1.5 (read from history) that release 1.4's databases keep, and the
+design's RTL through placement at the 1 GHz settings with spare cells, as a
+next base would be built: the late kit release, synthesis and the flow with
+its checks, the equivalence of the placed netlist with the RTL, the early
+sign-off of the placed layout and the floorplan check. The build folder is a
+link to an empty folder outside the checkout, since the kit release may not
+be written inside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS: release
 1.3's database from the repository's history (held to its record), the
-functional ECO on it (proved equal to the RTL), the kit update's ECO on
-that and the 1 GHz grade from synthesis, and runs the whole sign-off and the
-project's own checks on each of the three. It then writes the hand-off of
-all three, checks that it reads
-alone and that its views agree with the block, and writes the power by group
-and cause, the worst paths and the merge loop's worst path before and after
-each ECO and in the grade. Its record check compares the run with
+functional ECO on it with release 1.5's RTL (proved equal to it), the kit
+update's ECO on that, the 1 GHz base from release 1.5's RTL with its spare
+cells, and the metal-only ECO of the design's RTL on the base (proved equal
+to it, with the masks that change listed). It runs the whole sign-off and
+the project's own checks on each of the four, then writes the hand-off of
+all four, checks that it reads alone and that its views agree with the
+block, and writes the power by group and cause, the worst paths and the
+merge loop's worst path. Its record check compares the run with
 `runs/signoff.csv`; `make signoff-record` runs the same and rewrites the
-file, for a change that moves the figures on purpose. `make release` then
-runs the release bars on all three. They run outside CI. `RUN=`, `ECO_RUN=`
-and `GRADE_RUN=` name the runs in the hand-off files. `make grade-final`
-builds the grade alone, and `make grade-checks` runs the own checks on it.
+file. `make release` then runs the release bars on all four. They run outside
+CI. `RUN=`, `ECO_RUN=`, `GRADE_RUN=` and `GRADE_ECO_RUN=` name the runs in
+the hand-off files. `make grade-final` builds the base alone and `make
+grade-checks` runs the own checks on it; `make grade-eco`, `make
+grade-eco-equivalence`, `make grade-eco-masks` and `make grade-eco-checks`
+do the same for the ECO, and `make grade-picture` draws the base.
 
 `make handoff` writes the views for the top into `build/apatite_hiz/handoff/`
-(functional ECO), `build/apatite_hiz_eco/handoff/` (kit ECO) and
-`build/apatite_hiz_1ghz/handoff/` (1 GHz grade), after the sign-off of
+(functional ECO), `build/apatite_hiz_eco/handoff/` (kit ECO),
+`build/apatite_hiz_1ghz/handoff/` (1 GHz base) and
+`build/apatite_hiz_1ghz_eco/handoff/` (1 GHz ECO), after the sign-off of
 each database, since each port budget counts from the register that
-sign-off counted it from: GDS, abstract LEF,
-netlist, sign-off's SPEF, and for each mode (functional and scan shift) and
-corner (SS, TT, FF) an SDC that reads alone and a Liberty view, with the
-reference pins of the port budgets in `arrivals.tsv` and the L2 pin order.
-The kit ECO's and the grade's views are timed with the update's Liberty and
-extraction rules.
-`make kit-update` writes the update itself into `build/kit_update/`.
+sign-off counted it from: GDS, abstract LEF, netlist, sign-off's SPEF, and
+for each mode (functional and scan shift) and corner (SS, TT, FF) an SDC
+that reads alone and a Liberty view, with the reference pins of the port
+budgets and the L2 pin order. The kit ECO's and the 1 GHz views are timed
+with the update's Liberty and extraction rules. `make kit-update` writes the
+update itself into `build/kit_update/`.
 
 Required tools: the installed `signoff` command (the project's sign-off,
 1.6d), the synthesis, layout, simulation and equivalence tools listed with
@@ -393,8 +397,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `model/` | the bit-exact reference model and the slot simulation |
 | `tests/` | model tests, the generated case files and the checks' bad cases |
 | `formal/` | the proof harnesses and their jobs |
-| `constraints/` | one SDC per mode, and the 1 GHz grade's functional SDC |
-| `flow/` | the stage scripts, the functional and kit ECO stages, the grade's settings and their make rules |
+| `constraints/` | one SDC per mode, and the 1 GHz part's SDC of each mode |
+| `flow/` | the stage scripts, the spare cells, the functional, kit and metal-only ECO stages, the 1 GHz settings and their make rules |
 | `scripts/` | the kit update, the project's own netlist and layout checks and reports |
 | `tools/` | tool commands, the synthesis script and tool notes |
 | `signoff/` | the sign-off configurations, the specification's limits, open items |
