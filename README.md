@@ -166,42 +166,45 @@ and each stays buildable from its commit.
 
 ## Targets and results
 
-Three databases are signed off. The functional-ECO database is release 1.3's
-routed layout with depth writes off taken in (`make final`). The kit ECO
-database is that layout taken through the foundry's late kit update
-(`make eco`), timed with the update's Liberty and extraction rules. The
-1 GHz grade is release 1.4's RTL laid out from the start at 1 GHz on the late
-kit release (`make grade-final`), with the same Liberty and rules at
-sign-off. All three come from the clean run of release 1.5 (runs r12, e9 and
-g3), each SIGNOFF PASS, their figures now the record in `runs/signoff.csv`;
-runs r12 and e9 equal release 1.4's runs r11 and e8 in every recorded figure.
-Timing is at SS 0.63 V 100 C with extracted parasitics, 5% OCV, 10% on the
-typical-only SRAM views (so every path that touches a bank is an estimate),
-and hold also at TT and FF.
+Four databases are signed off. The functional-ECO database is release 1.3's
+routed layout with depth writes off taken in (`make final`), and the kit ECO
+database is that layout taken through the foundry's late kit update (`make
+eco`); both carry release 1.5's function, and their figures come from the
+clean run of release 1.5 (runs r12 and e9, equal to release 1.4's r11 and
+e8). The 1 GHz base is release 1.5's RTL laid out from the start at 1 GHz on
+the late kit release with spare cells (`make grade-final`, run b1), and the
+1 GHz ECO is the guard band wired into its spares (`make grade-eco`, run m1),
+both with the late release's Liberty and rules at sign-off; their figures
+come from the development runs b1 and m1. Timing is at SS 0.63 V 100 C with
+extracted parasitics, 5% OCV, 10% on the typical-only SRAM views (so every
+path that touches a bank is an estimate), and hold also at TT and FF.
 
-| target | specification | functional ECO, runs r11 and r12 | kit ECO, runs e8 and e9 | 1 GHz grade, run g3 | source |
-|---|---|---|---|---|---|
-| raster clock `clk` | 875 MHz (1.1428 ns) | met, worst setup +38.4 ps over both clocks at SS (release 1.3: +53.8) | met, +30.7 ps (+32.9) | 1 GHz (1.000 ns): met, +13.0 ps at SS (`ras_y[3]` to the I stage's bank select) | sign-off `slack` |
-| fabric clock `fab_clk` | 1.05 GHz (0.9523 ns), asynchronous | met (in the worst above) | met | met, +69.3 ps | sign-off `slack` |
-| scan shift | 100 MHz | met, +4.41 ns at SS | met, +4.40 ns | met, +4.36 ns | sign-off `slack` |
-| hold | at least 0 at every corner, 8 ps uncertainty | +30.4 SS, +19.8 TT, +13.0 FF (ps, worst of both modes) | +30.7, +20.1, +13.0 | +27.9, +16.9, +7.9 | sign-off `slack` |
-| setup uncertainty | 3% of each period | in the SDC, checked | same | 30 ps and 8 ps in the grade's SDC, checked | sign-off `sdc` |
-| port budgets | 515 ps `ras_*`, 460 ps `res_*`, 475 ps `l2_*` | constrained from the mean clock arrival, met | met | 451 ps `ras_*`, 403 ps `res_*`, 475 ps `l2_*`: met | sign-off `sdc`, `slack` |
-| port registers | within 5% of the period of the mean arrival | port skew 17.5 ps (clk limit 57 ps) | 17.9 ps | 22.3 ps (limit 50 ps) | sign-off `clocks` |
-| throughput | 256 samples per cycle on raster order | 256 | 256 | 256 | bench workload run |
-| latency | at most 10 cycles | 6 | 6 | 6 | bench, every always-ready test |
-| SLVT share | at most 35% of cells | 5.67% | 5.69% | 10.42% | `make check-slvt` on each final layout |
-| outline | 3:2, long side east-west, 50% at the floorplan, die at most 54,900 um2 | 282.7 x 188.5 um die (53,276 um2, 1.50), release 1.2's, 55.1% routed | same die, 55.3% | same die, release 1.2's, cell area 11,162 um2 (kit ECO: 11,269) | flow, sign-off `placement`, `goals` |
-| routing layers | signals M1 to M7, supply M8 and M9 | met | met | met | sign-off `routing` |
-| static IR drop | 2.5% per rail, 3 mW per SRAM | 0.95% (6.6 mV), fed at the block's top straps | 0.96% (6.8 mV) | 0.98% (6.8 mV) | sign-off `ir` |
-| power | (no target) | 87.8 mW on the workload: standard cells 21.8 mW, banks 30.0 mW of Liberty power and 36.0 mW that sign-off adds (see Power) | 88.2 mW: 22.2, 30.0 and 36.0 | 94.3 mW at 1 ns: 24.3, 34.1 and 36.0 | sign-off `power`, `make power-groups` |
-| scan | 16 balanced chains, one lockup latch | 16 chains of 1,024 or 1,025 flops, all 16,395 flops, one lockup latch | same | same counts, chains stitched anew | `make check-scan` on each final netlist |
-| size | about 50,000 cells planned, ceiling 100,000 | 63,802 cells synthesized, 76,258 placed | 76,298 placed | 63,484 synthesized, 76,969 placed | sign-off `size`, `placement` |
-| DRC and LVS | clean | clean | clean | clean | sign-off `drc`, `lvs` |
-| coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 99.4% branches, 30 of 30 and 19 of 20 | same | same | sign-off `coverage`, `mutants` |
-| banned cells | none after the kit update | 1,764 (before the update) | 0 | 0 (never used) | `make check-banned` |
-| functional ECO size | at most 1,500 cells added, from the patch's 599 | 1,140 added, 0 removed, 226 resized, 2 moved, 5,871 nets rerouted; ports, pins, pin order, outline and clock trees kept, the 13 new registers excepted | - | - | sign-off `frozen`, `goals` |
-| kit ECO size | at most 4,000 cells added (about 5%) | - | 40 added, 0 removed, 1,952 resized, 1,115 moved, 6,410 nets rerouted; clock trees, pins and logic unchanged | - (ports, pins, pin order and outline kept against the functional ECO's layout: sign-off `frozen`) | sign-off `frozen`, `goals` |
+| target | specification | functional ECO, r12 | kit ECO, e9 | 1 GHz base, b1 | 1 GHz ECO, m1 | source |
+|---|---|---|---|---|---|---|
+| raster clock `clk` | 875 MHz (1.1428 ns) | met, +38.4 ps at SS | met, +30.7 ps | 1 GHz (1.000 ns): met, +22.7 ps at SS (`ras_y[0]` to the input register's bank select) | 1 GHz: met, +22.8 ps | sign-off `slack` |
+| fabric clock `fab_clk` | 1.05 GHz (0.9523 ns), asynchronous | met (in the worst above) | met | met, +68.1 ps | met, +68.1 ps | sign-off `slack` |
+| scan shift | 100 MHz | met, +4.41 ns at SS | met, +4.40 ns | met, +4.39 ns | met, +4.39 ns | sign-off `slack` |
+| hold | at least 0 at every corner, 8 ps uncertainty | +30.4 SS, +19.8 TT, +13.0 FF (ps, worst of both modes) | +30.7, +20.1, +13.0 | +20.5, +14.6, +8.2 | +20.5, +14.9, +8.2 | sign-off `slack` |
+| setup uncertainty | 3% of each period | in the SDC, checked | same | 30 ps and 8 ps in the 1 GHz SDC, checked | same | sign-off `sdc` |
+| port budgets | 515 ps `ras_*`, 460 ps `res_*`, 475 ps `l2_*` | constrained from the mean clock arrival, met | met | 451 ps `ras_*`, 403 ps `res_*`, 475 ps `l2_*`: met | met | sign-off `sdc`, `slack` |
+| port registers | within 5% of the period of the mean arrival | port skew 17.5 ps (limit 57 ps) | 17.9 ps | 18.6 ps (limit 50 ps) | 18.6 ps | sign-off `clocks` |
+| clock-path slew | 60 ps in the 1 GHz SDC of each mode | no limit in the SDC (worst 75.3 ps at SS, placement estimate) | no limit | 53.0 ps at SS, 0 pins over | 53.0 ps | `make check-clocks` with sign-off's SPEF |
+| guard band | rows 24 to 31 pass unchanged (1 GHz part of release 1.6) | not taken: must not be sent | not taken | not taken (release 1.5's function) | taken; guard-band runs pass | bench |
+| throughput | 256 samples per cycle on raster order | 256 | 256 | 256 | 256 | bench workload run |
+| latency | at most 10 cycles | 6 | 6 | 6 | 6 | bench, every always-ready test |
+| SLVT share | at most 35% of cells | 5.67% | 5.69% | 8.58% | 8.58% | `make check-slvt` on each final layout |
+| outline | 3:2, long side east-west, 50% at the floorplan, die at most 54,900 um2 | 282.7 x 188.5 um die (53,276 um2, 1.50), release 1.2's, 55.1% routed | same die, 55.3% | same die, release 1.2's, cell area 11,476 um2, 55.7% | same | flow, sign-off `placement`, `goals` |
+| routing layers | signals M1 to M7, supply M8 and M9 | met | met | met | met | sign-off `routing` |
+| static IR drop | 2.5% per rail, 3 mW per SRAM | 0.95% (6.6 mV), fed at the block's top straps | 0.96% (6.8 mV) | 1.04% (7.3 mV) | 1.04% (7.3 mV) | sign-off `ir` |
+| power | (no target) | 87.8 mW on the workload: standard cells 21.8 mW, banks 30.0 mW of Liberty power and 36.0 mW that sign-off adds (see Power) | 88.2 mW: 22.2, 30.0 and 36.0 | 95.1 mW at 1 ns: 25.0, 34.1 and 36.0 | 95.1 mW: 25.0, 34.1 and 36.0 | sign-off `power`, `scripts/power_groups.py` |
+| scan | 16 balanced chains, one lockup latch | 16 chains of 1,024 or 1,025 flops, all 16,395 flops, one lockup latch | same | same counts, stitched anew, 56 spare flops apart | the base's | `make check-scan` on each final netlist |
+| size | about 50,000 cells planned, ceiling 100,000 | 63,802 cells synthesized, 76,258 placed | 76,298 placed | 63,484 synthesized, 80,261 placed (896 spares) | 63,424 synthesized, 80,261 placed | sign-off `size`, `placement` |
+| DRC and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
+| coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 99.4% branches, 30 of 30 and 19 of 20 | same | same (release 1.5's bench) | 100%, 99.4%, 30 of 30 and 19 of 20 on the new RTL | sign-off `coverage`, `mutants` |
+| banned cells | none after the kit update | 1,764 (before the update) | 0 | 0 (never used) | 0 | `make check-banned` |
+| functional ECO size | at most 1,500 cells added, from the patch's 599 | 1,140 added, 0 removed, 226 resized, 2 moved, 5,871 nets rerouted; edges and clock trees kept, the 13 new registers excepted | - | - | - | sign-off `frozen`, `goals` |
+| kit ECO size | at most 4,000 cells added (about 5%) | - | 40 added, 0 removed, 1,952 resized, 1,115 moved, 6,410 nets rerouted; clock trees, pins and logic unchanged | - | - | sign-off `frozen`, `goals` |
+| metal-only ECO | no cell added, removed, moved or resized, fill included | - | - | - | 0, 0, 0 and 0; base layers, edges and clock trees kept; 43 nets rerouted; 14 spares used | sign-off `frozen`, `goals` |
 
 The merge loop is the plan's critical path. `make merge-loop` times its W
 registers' worst setup path at SS: 48.9 ps on the base, 20.6 ps after the
@@ -211,36 +214,42 @@ selecting gate sits after the old cone, and the worst path of the block is
 now in the loop (`g_lane[2].u_lane.u_merge.w_record[96]` to `w_record[25]`,
 +38.4 ps).
 
-## The grade against release 1.4
+## The 1 GHz base and its ECO against release 1.5's grade
 
-Release 1.4's kit ECO at 875 MHz (run e9, equal to e8) against the 1 GHz
-grade (run g3), both on the late kit release and sign-off's extraction:
+Release 1.5's grade (run g3, clean run) against release 1.6's base (run b1)
+and its metal-only ECO (run m1), all on the late kit release with sign-off's
+extraction:
 
-| figure | kit ECO, 875 MHz | 1 GHz grade |
-|---|---|---|
-| cells synthesized, placed | 63,802, 76,298 | 63,484, 76,969 |
-| standard-cell area (um2) | 11,269 | 11,162 |
-| SLVT share | 5.69% | 10.42% |
-| hold buffers | 3,579 | 3,061 |
-| setup at SS, TT, FF, functional (ps) | +30.7, +159.2, +203.8 | +13.0, +150.8, +217.2 |
-| hold at SS, TT, FF, worst of both modes (ps) | +30.7, +20.1, +13.0 | +27.9, +16.9, +7.9 |
-| merge loop, worst W path at SS (ps) | +33.9 | +42.9 |
-| worst path | merge loop | `ras_y[3]` to `u_input.d_bank[0]`, +13.0 |
-| port-register skew (ps, sign-off) | 17.9 of 57 | 22.3 of 50 |
-| bank clock lead at SS (ps) | 21.2 to 43.6 (release 1.3's trees, run v2) | 33.4 to 65.7 |
-| mean clock insertion at SS, `clk` (ps) | 313.5 | 342.6 |
-| standard cells, internal and switching (mW) | 22.14 at 875 MHz | 24.17 at 1 GHz |
-| standard cells, leakage (mW) | 0.05 | 0.08 |
-| sign-off's power (mW) | 88.19 at 875 MHz | 94.30 at 1 GHz |
-| static IR drop | 0.96% (6.8 mV) | 0.98% (6.8 mV) |
+| figure | grade, g3 | base, b1 | ECO, m1 |
+|---|---|---|---|
+| RTL | release 1.4 | release 1.5 (the same function) | the guard band |
+| cells synthesized, placed | 63,484, 76,969 | 63,484, 80,261 | 63,424, 80,261 (0 added, removed, moved or resized) |
+| spare cells | none | 896 in 56 clusters, 98.79 um2: 56 each of NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1, OA21x2, AO22x1, XOR2x1, XNOR2x1, INVx1, INVx3, BUFx2, BUFx4, SDFHx1, TIEHIx1 and TIELOx1 (4.90, 4.90, 4.90, 4.90, 4.90, 5.72, 7.35, 9.80, 9.80, 2.45, 4.08, 4.08, 5.72, 20.41, 2.45 and 2.45 um2 a kind) | 882 free, 97.47 um2; 14 used: 5 NAND2x1, 8 BUFx4, 1 BUFx2 |
+| standard-cell area (um2) | 11,162 | 11,476 | 11,476 |
+| SLVT share | 10.42% | 8.58% | 8.58% |
+| hold buffers | 3,061 | 4,156 | 4,156 |
+| setup at SS, TT, FF, functional (ps) | +13.0, +150.8, +217.2 | +22.7, +169.9, +222.1 | +22.8, +169.1, +222.1 |
+| hold at SS, TT, FF, worst of both modes (ps) | +27.9, +16.9, +7.9 | +20.5, +14.6, +8.2 | +20.5, +14.9, +8.2 |
+| worst clock pin at SS, TT, FF, functional, `clk` / `fab_clk` (ps) | 73.9 / 74.6, 66.0 / 67.4, 64.2 / 65.4 (no limit) | 53.0 / 50.0, 46.2 / 44.1, 44.1 / 42.5 (limit 60) | the base's |
+| worst clock pin at SS, TT, FF, shift (ps) | 74.6, 67.4, 65.4 | 53.0, 46.2, 44.1 | the base's |
+| mean insertion at SS, `clk` (ps) | 342.6 | 341.9 | 341.9 |
+| port-register skew (ps, sign-off) | 22.3 | 18.6 | 18.6 |
+| bank lead at SS (ps) | 33.4 to 65.7 | 27.6 to 72.8 | 27.5 to 72.9 |
+| standard cells, power at TT (mW) | 24.25 | 25.03 | 25.03 |
+| spares' leakage at TT (mW) | - | 0.0011 | 0.0011 (free spares) |
+| sign-off's power (mW) | 94.30 | 95.08 | 95.08 |
+| static IR drop | 0.98% (6.8 mV) | 1.04% (7.3 mV) | 1.04% (7.3 mV) |
+| nets routed again | - | - | 43 (sign-off's count) |
+| masks changed | - | - | M2 to M7, V1 to V6 |
+| equivalence with the RTL | - | - | EQUIVALENT (patch less one connection: NOT-EQUIVALENT) |
 
-Power is at TT on the workload at each database's own period, as sign-off
-takes it. The kit ECO's standard cells scaled to 1 GHz would draw about
-25.3 mW, an estimate from its dynamic part times 1,000/875 that no run
-measured, so the grade's repair and higher SLVT share cost little power. The
-hold and setup figures come from sign-off's reports of the clean run,
-`make merge-loop` gives the loop, `make power-groups` the power rows and
-hold buffers, and `make check-clocks` the bank lead.
+The base's clock step aims at 85% of the slew limit, and its trees take
+1,095 more hold buffers than g3's. Its setup slack at SS is 9.7 ps better
+on the same worst path, `ras_y` into the input register's bank select; the
+cause was not analysed. The figures of g3 come from its clean
+run, those of b1 and m1 from their sign-off runs, `make grade-checks` and
+`make grade-eco-checks` (clock figures) and `scripts/power_groups.py` on
+each sign-off's power (power rows, spares, hold buffers).
 
 ## Power
 
