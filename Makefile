@@ -84,24 +84,33 @@ ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO
   SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SLVT_LAYOUT=$(ECO_FINAL)/$(DESIGN).def CLOCK_DB=$(ECO_BUILD)/6_final.odb \
   CLOCK_LIB_DIR=$(KIT_UPDATE)/lib CHECKS=$(ECO_BUILD)/checks
 
+# The 875 MHz pair and the 1 GHz pair share no build folder, so they are
+# signed off side by side, each pair in order, and their logs follow.
+SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 signoff: history flow-final eco grade-final grade-eco
-	@status=0; \
-	$(MAKE) --no-print-directory base-record || status=1; \
-	$(MAKE) --no-print-directory equivalence-eco || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS) || { echo "$$check failed"; status=1; }; \
-	done; \
-	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS) check-banned; do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check failed on the ECO layout"; status=1; }; \
-	done; \
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
-	$(MAKE) --no-print-directory grade-eco-equivalence || status=1; \
-	$(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory grade-eco-checks || status=1; \
-	$(MAKE) --no-print-directory grade-eco-masks || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	{ result=0; \
+	  $(MAKE) --no-print-directory base-record || result=1; \
+	  $(MAKE) --no-print-directory equivalence-eco || result=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || result=1; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS) || { echo "$$check failed"; result=1; }; \
+	  done; \
+	  $(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || result=1; \
+	  for check in $(SIGNOFF_CHECKS) check-banned; do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check failed on the ECO layout"; result=1; }; \
+	  done; \
+	  exit $$result; } > $(SIGNOFF_LOGS)/875mhz.log 2>&1 & first=$$!; \
+	{ result=0; \
+	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || result=1; \
+	  $(MAKE) --no-print-directory grade-checks || result=1; \
+	  $(MAKE) --no-print-directory grade-eco-equivalence || result=1; \
+	  $(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || result=1; \
+	  $(MAKE) --no-print-directory grade-eco-checks || result=1; \
+	  $(MAKE) --no-print-directory grade-eco-masks || result=1; \
+	  exit $$result; } > $(SIGNOFF_LOGS)/1ghz.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat $(SIGNOFF_LOGS)/875mhz.log $(SIGNOFF_LOGS)/1ghz.log; \
 	for step in $(HANDOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
