@@ -990,10 +990,14 @@ capacitance +10% in the layer RC and the extraction rules), inside release
 1.2's outline with its pins and L2 pin order, so that it drops into the top's
 existing floorplan. It changes no cycle of the function: latency stays 6
 cycles and same-tile footprints never stall. It is a setting of the one flow
-(``make grade-final``): the grade's functional SDC
-(``constraints/apatite_hiz_1ghz_func.sdc``), the shift SDC as it is, and the
-kit release's Liberty, layer RC and banned cells in synthesis and every layout
-stage, repair, clock tree and hold repair included.
+(``make grade-final``): the grade's own SDC of each mode
+(``constraints/apatite_hiz_1ghz_func.sdc`` and
+``constraints/apatite_hiz_1ghz_shift.sdc``, which differ from the 875 MHz
+ones in the clock-path slew limit and, in functional mode, the budgets) and
+the kit release's Liberty, layer RC and banned cells in synthesis and every
+layout stage, repair, clock tree and hold repair included. From release 1.6
+the grade's base is built from release 1.5's RTL with spare cells, and later
+changes reach it as metal-only ECOs (Spare cells, Metal-only ECO).
 
 Budgets
 -------

@@ -47,3 +47,7 @@ r12,a7827f1,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make signoff-record in a clea
 e9,a7827f1,signoff,30.7,97.8,0.0,13.0,-,0,11269.4,kit ECO of r12: SIGNOFF PASS; figures equal to e8; banned-cell check passes
 g3,a7827f1,signoff,13.0,69.3,0.0,7.9,0,0,11162.2,1 GHz grade in the clean run: SIGNOFF PASS; own checks pass; same final DEF as g2; handoff-views and power-groups failed on the grade and passed after cefc570 and dcd45c4 in the same clone
 rel6,d973008,release,13.0,69.3,0.0,7.9,0,0,11162.2,signoff --release on the three configurations after make signoff-record (r12 e9 g3) and the rerun of handoff-views and power-groups: SIGNOFF PASS for all three with release true; release 1.5
+t1,55b775c,bench,-,-,-,-,-,-,-,guard-band runs on release 1.5's RTL: guard guard_banks random_guard fail at their first guard footprint under the simulator and in sign-off's bench (12 of 16); pass on a scratch copy with the plan's guard band
+s1,4db8672,signoff,-,-,-,-,-,0,11416.1,spare trial in a scratch folder: tie cell and tie net shared a name (netlist reader stopped); scan enable leaf 408 ps at L2 clock-gate enables (electrical); after the leaf split electrical passes; first ECO trial wires 12 spares with frozen base_layers passing
+b1,5cd43c2,signoff,22.7,68.1,0.0,8.2,0,0,11476.0,1 GHz base with 896 spares and the 60 ps clock slew limit: sign-off 29 passed and record failed on release 1.5's area (11476 against 11162); grade-checks pass; worst clock pin 53.0 ps at SS
+m1,17b4456,signoff,22.8,68.1,0.0,8.2,0,0,11476.0,metal-only ECO of the guard band on b1: first map failed slew 330 ps at SS on r_write_off across the lanes; second map 14 spares; sign-off 29 passed and record had no row; equivalence EQUIVALENT; masks M2-M7 and V1-V6; 0 cells changed
