@@ -391,11 +391,15 @@ that answers it now.
        ps against 890 ps). The input stage's one cluster has too few gates
        for the change.
      - moderate
-     - The ECO method buffers a patch net that reaches more than 80 um from
-       its driver with the nearest free spare buffers, by groups of nearby
-       loads, and hangs new loads on a base net behind a spare buffer at its
-       driver. Gates come from any cluster, nearest first.
-     - sign-off electrical and slack of the ECO's database
+     - The ECO method buffers a patch net that spans more than 80 um: a spare
+       buffer beside its spare gate drives it, and its loads are split, the
+       far half behind a spare buffer at its centre, until every net spans
+       80 um or less. New loads on a base net hang behind a spare buffer at
+       its driver. Gates come from any cluster, nearest first. A first rule
+       that looked only at the farthest load missed the writes-off net (330
+       ps at SS in run m1).
+     - sign-off electrical and slack of the ECO's database (run m1: failed
+       with the first rule, passed with this one)
    * - 23d
      - Capacity. Release 1.4's change needed 508 AO22 gates, 127 a lane,
        against 11 a lane in the spares, and a spare in the merge loop costs
