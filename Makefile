@@ -55,8 +55,9 @@ SIGNOFF_J ?= 8
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
-# The bench runs the design's RTL, which only the 1 GHz ECO carries.
-bench:
+# The bench runs the design's RTL, which only the 1 GHz ECO carries, and
+# that configuration names the late kit release's views at every corner.
+bench: $(KIT_UPDATE)/summary.txt
 	$(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # release 1.4's databases keep release 1.5's function and its bench
