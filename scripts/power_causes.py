@@ -234,7 +234,8 @@ def read_netlist(path):
         cell = netlist.cells[instance]
         if cell.startswith(PASSIVE_CELLS):
             continue
-        if connections and not OUTPUT_PINS & set(connections):
+        # A free spare cell's outputs are open; it only leaks.
+        if connections and not OUTPUT_PINS & set(connections) and not instance.startswith("spare_"):
             refuse(f"{path}: no known output pin on {instance} ({cell})")
         for pin, nets in connections.items():
             for bit, name in enumerate(nets):
@@ -518,7 +519,9 @@ def analyse(args):
     registers = {name: sinks[name] for name in sinks if is_register(netlist.cells[name])}
     if not registers:
         refuse("no registers on the clock trees")
-    unclocked = [name for name, cell in netlist.cells.items() if is_register(cell) and name not in registers]
+    # Free spare flops have their clock tied low; any other flop must be clocked.
+    unclocked = [name for name, cell in netlist.cells.items()
+                 if is_register(cell) and name not in registers and not name.startswith("spare_")]
     if unclocked:
         refuse(f"{len(unclocked)} registers are not reached from a clock port, first {unclocked[0]}")
 
