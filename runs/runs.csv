@@ -51,3 +51,7 @@ t1,55b775c,bench,-,-,-,-,-,-,-,guard-band runs on release 1.5's RTL: guard guard
 s1,4db8672,signoff,-,-,-,-,-,0,11416.1,spare trial in a scratch folder: tie cell and tie net shared a name (netlist reader stopped); scan enable leaf 408 ps at L2 clock-gate enables (electrical); after the leaf split electrical passes; first ECO trial wires 12 spares with frozen base_layers passing
 b1,5cd43c2,signoff,22.7,68.1,0.0,8.2,0,0,11476.0,1 GHz base with 896 spares and the 60 ps clock slew limit: sign-off 29 passed and record failed on release 1.5's area (11476 against 11162); grade-checks pass; worst clock pin 53.0 ps at SS
 m1,17b4456,signoff,22.8,68.1,0.0,8.2,0,0,11476.0,metal-only ECO of the guard band on b1: first map failed slew 330 ps at SS on r_write_off across the lanes; second map 14 spares; sign-off 29 passed and record had no row; equivalence EQUIVALENT; masks M2-M7 and V1-V6; 0 cells changed
+r13,c6a6dc6,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make signoff-record in a clean clone (release 1.6) with release 1.5's RTL from history: SIGNOFF PASS; record unchanged (equal to r11 and r12)
+e10,c6a6dc6,signoff,30.7,97.8,0.0,13.0,-,0,11269.4,kit ECO of r13: SIGNOFF PASS; record unchanged; banned-cell check passes
+b2,c6a6dc6,signoff,22.7,68.1,0.0,8.2,0,0,11476.0,1 GHz base in the clean run: SIGNOFF PASS with the record renewed; own checks pass; final DEF the same file as b1's
+m2,c6a6dc6,signoff,22.8,68.1,0.0,8.2,0,0,11476.0,metal-only ECO in the clean run: SIGNOFF PASS with a new record row; equivalence EQUIVALENT and its bad case refused; masks M2-M7 and V1-V6; final DEF the same file as m1's

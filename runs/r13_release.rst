@@ -1,0 +1,42 @@
+Runs r13, e10, b2 and m2: the clean run of release 1.6
+=====================================================
+
+``make signoff-record RUN=r13 ECO_RUN=e10 GRADE_RUN=b2 GRADE_ECO_RUN=m2``
+ran in a fresh clone of commit c6a6dc6 with an empty build folder. It built
+all four databases: release 1.3's base from history, the functional ECO and
+the kit ECO with release 1.5's RTL from history, the 1 GHz base from release
+1.5's RTL with its spares, and the metal-only ECO of the checkout's RTL on
+it. It then signed off the 875 MHz pair and the 1 GHz pair side by side, each
+pair in order::
+
+    base: the flow's figures equal release 1.3's record (runs/release_1_3_final.tsv)
+    equivalence verdict: EQUIVALENT                                 (functional ECO, release 1.5's RTL)
+    SIGNOFF PASS apatite_hiz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS apatite_hiz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS apatite_hiz_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    bad case eco_map_partial, must fail: ... Verdict: NOT-EQUIVALENT (exit 1)
+    equivalence verdict: EQUIVALENT                                 (metal-only ECO, the checkout's RTL)
+    SIGNOFF PASS apatite_hiz_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    masks changed: M2_drawing(20/0), M3_drawing(30/0), ..., M7_drawing(70/0), VIA_VIA12, ..., VIA_VIA67
+
+Every own check passed on each of the four final layouts (floorplan, scan
+shift, four-state reset, SLVT share, clock figures, and the banned-cell check
+on the three databases of the late release); none of the eight check loops
+printed a failure. The record rows of the functional ECO and the kit ECO are
+unchanged, so runs r13 and e10 equal release 1.4's r11 and e8. The 1 GHz
+base's rows replace release 1.5's grade, and the ECO's rows are new. The
+final DEFs of b2 and m2 are the same files as those of the development runs
+b1 and m1 (sha256 635c41ecdb9818ac... and 726a6e888e568042...).
+
+The hand-off steps
+------------------
+
+The run had started writing the hand-off of the functional ECO when it was
+stopped, 1 hour 31 minutes in, to keep within the session. Two faults that
+the hand-off steps would have met on the 1 GHz databases had been found and
+mended meanwhile in development: the functional-mode ``scan_in`` setup
+difference of the views (+293.0 ps against a bound of 290 ps for its known
+cause; commit 3a2c784) and the power by cause, which stopped on the spares'
+open outputs and tied-off flops (same commit). The clone was fast-forwarded
+to commit 167459a, which changes no stage's input, and the hand-off steps
+were run there, the 875 MHz pair's views and the 1 GHz pair's side by side.

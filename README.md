@@ -56,6 +56,26 @@ still not be sent rows 24 and up.
   method through twelve cases before the RTL changed; each is answered in
   the plan, the flow or a check.
 
+From a fresh clone of commit c6a6dc6 and an empty build folder, `make
+signoff-record RUN=r13 ECO_RUN=e10 GRADE_RUN=b2 GRADE_ECO_RUN=m2` built all
+four databases and gave
+
+    SIGNOFF PASS apatite_hiz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS apatite_hiz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS apatite_hiz_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS apatite_hiz_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the base record, both equivalences (and the ECO's bad case refused)
+and every own check passing on all four final layouts, and the masks listed.
+Release 1.4's two databases equal their record (runs r11 and e8), and the
+base's and the ECO's final DEFs are the same files as runs b1's and m1's. The
+run was stopped at its hand-off steps to keep within the session, after two
+faults of those steps on the 1 GHz databases had been mended (commit
+3a2c784); the hand-off steps then ran in the same clone at commit 167459a
+(`runs/r13_release.rst`). The record was committed from that run. `make
+release` has not been run for release 1.6, so release 1.6 is not yet
+released; release 1.5 (commit d973008) stays buildable from its commit.
+
 ## Release 1.5: the 1 GHz speed grade
 
 Release 1.5 adds a third database for the GPU's faster part. It takes
@@ -286,9 +306,11 @@ standard-cell part to its causes.
 
 Figures in this README for the 1 GHz part come from the development runs of
 release 1.6 (run b1, the base, and run m1, its ECO, at commits 5cd43c2 to
-17b4456), and for the 875 MHz part from the clean run of release 1.5 (runs
-r12 and e9, equal to release 1.4's r11 and e8), unless a row names another
-run. The clean run of release 1.6 is described under Release 1.6 above.
+17b4456), whose final layouts the clean run of commit c6a6dc6 (runs b2 and
+m2) rebuilt byte for byte and signed off with the same figures, and for the
+875 MHz part from the clean runs of releases 1.5 and 1.6 (runs r12 and e9,
+r13 and e10, all equal to release 1.4's r11 and e8), unless a row names
+another run.
 
 Closed:
 
@@ -297,17 +319,21 @@ Closed:
   every guard-band run failed (run t1), and written in the RTL after the
   base was signed off. Coverage, mutants (30 of 30, 19 of 20 control) and
   the gate-level runs pass on the new RTL.
-- The 1 GHz base (run b1): spare cells, the clock-path slew limit, release
-  1.2's outline, pins and L2 pin order. Its sign-off passed every check but
-  the record, which still held release 1.5's grade (cell area 2.8% over).
+- The 1 GHz base (runs b1 and b2): spare cells, the clock-path slew limit,
+  release 1.2's outline, pins and L2 pin order, SIGNOFF PASS in the clean
+  run (its first sign-off, b1, failed only the record, which still held
+  release 1.5's grade).
   Every own check passes on its final layout: floorplan, scan shift through
   all 16 chains with the 56 spare flops counted apart, four-state reset,
   SLVT share (8.58%), clock figures (bank lead 27.6 ps or more, port skew,
   clock slew 53.0 ps of 60 at SS) and the banned-cell check.
-- The metal-only ECO (run m1): 0 cells added, removed, moved or resized, the
-  base layers, edges and clock trees kept (sign-off's `frozen`), the netlist
-  proved equal to the RTL with its bad case refused, the masks that change
-  listed. Its sign-off and own checks are given under Release 1.6.
+- The metal-only ECO (runs m1 and m2): 0 cells added, removed, moved or
+  resized, the base layers, edges and clock trees kept (sign-off's
+  `frozen`), the netlist proved equal to the RTL with its bad case refused,
+  the masks that change listed, SIGNOFF PASS in the clean run with every own
+  check passing.
+- All four databases SIGNOFF PASS in one clean run (r13, e10, b2, m2), with
+  the record renewed for the 1 GHz pair.
 - Design review row 23: twelve cases on the spares, the slew limit, the ECO
   method and the guard band, each answered.
 - The credit-return mutant of another seed's draw (`hiz_lane.sv:405`) is
@@ -317,8 +343,12 @@ Closed:
   buffers on its shortest path; the setup path pays 72 ps at SS for the two
   on it. Moving the bank select is left to a later release (plan, Worst path).
 
-Open (also in `signoff/pending`):
+Open (also in `signoff/pending` where sign-off or an own check is concerned):
 
+- Release 1.6 is not released: `make release` (the release bars on the four
+  configurations) has not been run after the clean run, and the hand-off
+  steps of that run ran after a fast-forward, as `runs/r13_release.rst`
+  says.
 - Sign-off does not read the late release's `dont_use` marks, so it cannot
   judge the ban; `make check-banned` stands in on the kit ECO, the base and
   the ECO, and refuses a bad case first.
