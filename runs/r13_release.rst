@@ -40,3 +40,23 @@ cause; commit 3a2c784) and the power by cause, which stopped on the spares'
 open outputs and tied-off flops (same commit). The clone was fast-forwarded
 to commit 167459a, which changes no stage's input, and the hand-off steps
 were run there, the 875 MHz pair's views and the 1 GHz pair's side by side.
+
+Every hand-off step passed there::
+
+    make handoff            views of the four databases; bad cases handoff_bad, unresolved.sdc and spef_net_cut refused
+    make handoff-release    hand-off views PASS: outline 282.69 x 188.46 um, 1801 signal pins, 553 L2 pin order rows compared (each database)
+    make handoff-timing     apatite_hiz, apatite_hiz_eco, apatite_hiz_1ghz, apatite_hiz_1ghz_eco: PASS, every figure within 1.0 ps of sign-off
+    make handoff-views      PASS for all four (60, 63, 57 and 57 differences within the bounds of a known cause); bad cases refused
+    make power-groups       87.80, 88.19, 95.08 and 95.08 mW, each equal to sign-off's within 0.05 mW
+    make power-causes       standard cells 21.804, 22.192, 25.029 and 25.029 mW
+    make worst-paths        written for all four
+    make merge-loop         W registers' worst setup at SS with sign-off's SPEF: 38.3 ps (functional ECO),
+                            33.9 ps (kit ECO), 40.3 ps (1 GHz base), 37.3 ps (1 GHz ECO)
+
+The merge loop lost 3.0 ps in the metal-only ECO, though no patch net enters
+it. The router moved 7 nets that the stage had not touched, and the loop's
+worst path in lane 1 now reads a little more coupling; this was not traced
+further.
+
+``runs/signoff.csv`` is committed from this run. ``make release`` was not
+run.

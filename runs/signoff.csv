@@ -16,19 +16,34 @@ apatite_hiz,timed_endpoints,70962
 apatite_hiz,wire_length_um,875287
 apatite_hiz_1ghz,bench_latency_cycles,6
 apatite_hiz_1ghz,bench_samples_per_cycle,256
-apatite_hiz_1ghz,cell_area_um2,11162.2
+apatite_hiz_1ghz,cell_area_um2,11476
 apatite_hiz_1ghz,core_area_um2,51259.1
 apatite_hiz_1ghz,die_area_um2,53275.8
 apatite_hiz_1ghz,excepted_endpoints,70
 apatite_hiz_1ghz,exceptions,10
-apatite_hiz_1ghz,hold_slack_ns,0.00791
+apatite_hiz_1ghz,hold_slack_ns,0.008174
 apatite_hiz_1ghz,max_delays_ns,2.6023
 apatite_hiz_1ghz,period_ns,1
-apatite_hiz_1ghz,power_mw,94.3039
-apatite_hiz_1ghz,setup_slack_ns,0.013043
+apatite_hiz_1ghz,power_mw,95.0804
+apatite_hiz_1ghz,setup_slack_ns,0.022687
 apatite_hiz_1ghz,synth_cells,63484
 apatite_hiz_1ghz,timed_endpoints,70962
-apatite_hiz_1ghz,wire_length_um,871408
+apatite_hiz_1ghz,wire_length_um,876229
+apatite_hiz_1ghz_eco,bench_latency_cycles,6
+apatite_hiz_1ghz_eco,bench_samples_per_cycle,256
+apatite_hiz_1ghz_eco,cell_area_um2,11476
+apatite_hiz_1ghz_eco,core_area_um2,51259.1
+apatite_hiz_1ghz_eco,die_area_um2,53275.8
+apatite_hiz_1ghz_eco,excepted_endpoints,70
+apatite_hiz_1ghz_eco,exceptions,10
+apatite_hiz_1ghz_eco,hold_slack_ns,0.008168
+apatite_hiz_1ghz_eco,max_delays_ns,2.6023
+apatite_hiz_1ghz_eco,period_ns,1
+apatite_hiz_1ghz_eco,power_mw,95.0807
+apatite_hiz_1ghz_eco,setup_slack_ns,0.022757
+apatite_hiz_1ghz_eco,synth_cells,63412
+apatite_hiz_1ghz_eco,timed_endpoints,70962
+apatite_hiz_1ghz_eco,wire_length_um,876595
 apatite_hiz_eco,bench_latency_cycles,6
 apatite_hiz_eco,bench_samples_per_cycle,256
 apatite_hiz_eco,cell_area_um2,11269.4
