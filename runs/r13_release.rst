@@ -54,9 +54,8 @@ Every hand-off step passed there::
                             33.9 ps (kit ECO), 40.3 ps (1 GHz base), 37.3 ps (1 GHz ECO)
 
 The merge loop lost 3.0 ps in the metal-only ECO, though no patch net enters
-it. The router moved 7 nets that the stage had not touched, and the loop's
-worst path in lane 1 now reads a little more coupling; this was not traced
-further.
+it. The router also moved 7 nets that the stage had not touched; why the
+loop's worst path in lane 1 is slower was not traced.
 
 ``runs/signoff.csv`` is committed from this run. ``make release`` was not
 run.

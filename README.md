@@ -72,6 +72,9 @@ base's and the ECO's final DEFs are the same files as runs b1's and m1's. The
 run was stopped at its hand-off steps to keep within the session, after two
 faults of those steps on the 1 GHz databases had been mended (commit
 3a2c784); the hand-off steps then ran in the same clone at commit 167459a
+and all passed: the views of all four, their release pins, their timing
+against sign-off (within 1 ps) and against the block (`make handoff-views`),
+the power by group and cause, the worst paths and the merge loop
 (`runs/r13_release.rst`). The record was committed from that run. `make
 release` has not been run for release 1.6, so release 1.6 is not yet
 released; release 1.5 (commit d973008) stays buildable from its commit.
