@@ -59,8 +59,7 @@ Equivalence and masks
 checkout's RTL::
 
     bad case eco_map_partial: left out: pin spare_input_0_nand2 A u_output._1904_ eco_cell_0
-    bad case eco_map_partial, must fail: ... Verdict: NOT-EQUIVALENT (exit 1)
-    ... Verdict: EQUIVALENT (exit 0) ...
+    bad case eco_map_partial, must fail: equivalence: not proved (exit 1)
     equivalence verdict: EQUIVALENT
 
 ``make grade-eco-masks`` compared the base's and the ECO's GDS. Every cell

@@ -30,7 +30,7 @@ Sign-off
 ::
 
     base: the flow's figures equal release 1.3's record (runs/release_1_3_final.tsv)
-    bad case eco_patch_partial, must fail: ... Verdict: NOT-EQUIVALENT (exit 1)
+    bad case eco_patch_partial, must fail: equivalence: not proved (exit 1)
     equivalence verdict: EQUIVALENT
     SIGNOFF PASS apatite_hiz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS apatite_hiz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

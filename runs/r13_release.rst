@@ -14,7 +14,7 @@ pair in order::
     SIGNOFF PASS apatite_hiz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS apatite_hiz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS apatite_hiz_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    bad case eco_map_partial, must fail: ... Verdict: NOT-EQUIVALENT (exit 1)
+    bad case eco_map_partial, must fail: equivalence: not proved (exit 1)
     equivalence verdict: EQUIVALENT                                 (metal-only ECO, the checkout's RTL)
     SIGNOFF PASS apatite_hiz_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     masks changed: M2_drawing(20/0), M3_drawing(30/0), ..., M7_drawing(70/0), VIA_VIA12, ..., VIA_VIA67

@@ -15,7 +15,7 @@ scan reorder had moved the first cell on the path from a chain's last flop to
 its ``scan_out`` port, and in two chains placement's repair had made that
 cell drive merge logic of lane 2 as well. The reorder now moves only the tail
 that leads to the port alone, and refuses to finish when any other pin has
-changed its net. The earlier version fails that check. The eqcheck run on the
+changed its net. The earlier version fails that check. The equivalence run on the
 fixed final netlist then found the netlist equal to the RTL.
 
 Sign-off lines
