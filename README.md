@@ -235,7 +235,9 @@ functional ECO and 13.6 ps after the kit ECO with the flow's extraction, and
 38.3 ps (functional ECO) and 33.9 ps (kit ECO) with sign-off's SPEF. The
 selecting gate sits after the old cone, and the worst path of the block is
 now in the loop (`g_lane[2].u_lane.u_merge.w_record[96]` to `w_record[25]`,
-+38.4 ps).
++38.4 ps). On the 1 GHz base the loop keeps 40.3 ps with sign-off's SPEF, and
+37.3 ps after the metal-only ECO, which touches none of its nets (clean run
+of release 1.6).
 
 ## The 1 GHz base and its ECO against release 1.5's grade
 
