@@ -32,7 +32,7 @@ The hand-off steps
 ------------------
 
 The run had started writing the hand-off of the functional ECO when it was
-stopped, 1 hour 31 minutes in, to keep within the session. Two faults that
+stopped, 1 hour 31 minutes in, to save time. Two faults that
 the hand-off steps would have met on the 1 GHz databases had been found and
 mended meanwhile in development: the functional-mode ``scan_in`` setup
 difference of the views (+293.0 ps against a bound of 290 ps for its known

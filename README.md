@@ -47,9 +47,10 @@ still not be sent rows 24 and up.
   of each mode, met at every corner and mode (worst 53.0 ps at SS, run b1),
   which `make check-clocks` reads at every pin of both trees.
 - The ECO: the patch of the new synthesis is 5 NAND2s for 16 changed
-  registers. They went onto 5 spare NAND2s, with 9 spare buffers for the
-  nets that cross the lanes; 0 cells added, removed, moved or resized; 36
-  nets routed again; masks M2 to M7 and V1 to V6 changed. The ECO's netlist
+  registers. They went onto 5 spare NAND2x1s, with 9 spare buffers (8 BUFx4,
+  1 BUFx2) for the nets that cross the lanes; 0 cells added, removed, moved
+  or resized; 43 nets routed again (sign-off's count); masks M2 to M7 and V1
+  to V6 changed. The ECO's netlist
   is proved equal to the RTL, and the patch less one connection is refused
   (`runs/m1_metal_eco.rst`).
 - Design review row 23 worked the spare plan, the slew limit and the ECO
@@ -69,7 +70,7 @@ with the base record, both equivalences (and the ECO's bad case refused)
 and every own check passing on all four final layouts, and the masks listed.
 Release 1.4's two databases equal their record (runs r11 and e8), and the
 base's and the ECO's final DEFs are the same files as runs b1's and m1's. The
-run was stopped at its hand-off steps to keep within the session, after two
+run was stopped at its hand-off steps, to save time, after two
 faults of those steps on the 1 GHz databases had been mended (commit
 3a2c784); the hand-off steps then ran in the same clone at commit 167459a
 and all passed: the views of all four, their release pins, their timing
