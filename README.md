@@ -395,9 +395,8 @@ next base would be built: the late kit release, synthesis and the flow with
 its checks, the equivalence of the placed netlist with the RTL, the early
 sign-off of the placed layout and the floorplan check. The build folder is a
 link to an empty folder outside the checkout, since the kit release may not
-be written inside it. CI passed in a fresh clone of commit 0eb3f7d with an
-empty HOME in 1,303 s, while the clean run's two sign-offs ran beside it on
-the same machine.
+be written inside it. CI passed in a fresh clone of commit 777affd with an
+empty HOME in 996 s (16.6 minutes).
 
 `make signoff` rebuilds everything from a clean checkout to GDS: release
 1.3's database from the repository's history (held to its record), the
