@@ -124,11 +124,18 @@ signoff: history flow-final eco grade-final grade-eco
 signoff-record:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
-# the release bars on the four databases, after make signoff
+# The release bars on the four databases, after make signoff: the 875 MHz
+# pair and the 1 GHz pair side by side, each pair in order, as in make signoff.
 release: history
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
-	$(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	{ result=0; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || result=1; \
+	  $(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) --release || result=1; \
+	  exit $$result; } > $(SIGNOFF_LOGS)/release_875mhz.log 2>&1 & first=$$!; \
+	{ result=0; \
+	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || result=1; \
+	  $(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || result=1; \
+	  exit $$result; } > $(SIGNOFF_LOGS)/release_1ghz.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat $(SIGNOFF_LOGS)/release_875mhz.log $(SIGNOFF_LOGS)/release_1ghz.log; \
 	exit $$status
