@@ -85,8 +85,10 @@ ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO
   SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SLVT_LAYOUT=$(ECO_FINAL)/$(DESIGN).def CLOCK_DB=$(ECO_BUILD)/6_final.odb \
   CLOCK_LIB_DIR=$(KIT_UPDATE)/lib CHECKS=$(ECO_BUILD)/checks
 
-# The 875 MHz pair and the 1 GHz pair share no build folder, so they are
-# signed off side by side, each pair in order, and their logs follow.
+# The 875 MHz pair and then the 1 GHz pair, each pair in order, one sign-off
+# at a time, and their logs follow. Two sign-offs side by side need more than
+# the 47 GB of the build machine at their peak: in one clean run the kernel
+# stopped one of them for want of memory.
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 signoff: history flow-final eco grade-final grade-eco
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
@@ -101,7 +103,7 @@ signoff: history flow-final eco grade-final grade-eco
 	  for check in $(SIGNOFF_CHECKS) check-banned; do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check failed on the ECO layout"; result=1; }; \
 	  done; \
-	  exit $$result; } > $(SIGNOFF_LOGS)/875mhz.log 2>&1 & first=$$!; \
+	  exit $$result; } > $(SIGNOFF_LOGS)/875mhz.log 2>&1 || status=1; \
 	{ result=0; \
 	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || result=1; \
 	  $(MAKE) --no-print-directory grade-checks || result=1; \
@@ -109,8 +111,7 @@ signoff: history flow-final eco grade-final grade-eco
 	  $(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || result=1; \
 	  $(MAKE) --no-print-directory grade-eco-checks || result=1; \
 	  $(MAKE) --no-print-directory grade-eco-masks || result=1; \
-	  exit $$result; } > $(SIGNOFF_LOGS)/1ghz.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
+	  exit $$result; } > $(SIGNOFF_LOGS)/1ghz.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/875mhz.log $(SIGNOFF_LOGS)/1ghz.log; \
 	for step in $(HANDOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
@@ -124,18 +125,12 @@ signoff: history flow-final eco grade-final grade-eco
 signoff-record:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
-# The release bars on the four databases, after make signoff: the 875 MHz
-# pair and the 1 GHz pair side by side, each pair in order, as in make signoff.
+# the release bars on the four databases, after make signoff, one at a time
+# for the same reason
 release: history
-	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	{ result=0; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || result=1; \
-	  $(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) --release || result=1; \
-	  exit $$result; } > $(SIGNOFF_LOGS)/release_875mhz.log 2>&1 & first=$$!; \
-	{ result=0; \
-	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || result=1; \
-	  $(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || result=1; \
-	  exit $$result; } > $(SIGNOFF_LOGS)/release_1ghz.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	cat $(SIGNOFF_LOGS)/release_875mhz.log $(SIGNOFF_LOGS)/release_1ghz.log; \
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
+	$(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
 	exit $$status

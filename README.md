@@ -409,8 +409,9 @@ all four, checks that it reads alone and that its views agree with the
 block, and writes the power by group and cause, the worst paths and the
 merge loop's worst path. Its record check compares the run with
 `runs/signoff.csv`; `make signoff-record` runs the same and rewrites the
-file. `make release` then runs the release bars on all four, the two pairs
-side by side as in `make signoff`. They run outside CI. `RUN=`, `ECO_RUN=`, `GRADE_RUN=` and `GRADE_ECO_RUN=` name the runs in
+file. `make release` then runs the release bars on all four. Sign-off runs
+one configuration at a time, since two side by side can need more than the
+build machine's 47 GB. They run outside CI. `RUN=`, `ECO_RUN=`, `GRADE_RUN=` and `GRADE_ECO_RUN=` name the runs in
 the hand-off files. `make grade-final` builds the base alone and `make
 grade-checks` runs the own checks on it; `make grade-eco`, `make
 grade-eco-equivalence`, `make grade-eco-masks` and `make grade-eco-checks`
