@@ -43,7 +43,8 @@ clean: flow-clean
 # and the lanes' valid bits, and the credit-return mutant's equivalence, each
 # with its bad cases
 .PHONY: formal
-formal: prove prove-bad prove-bound prove-bound-bad prove-valid-gate prove-valid-gate-bad prove-credit-return prove-credit-return-bad
+formal: prove prove-bad prove-bound prove-bound-bad prove-valid-gate prove-valid-gate-bad prove-credit-return prove-credit-return-bad \
+  prove-merge-tie prove-merge-tie-bad
 
 # model tests, formal proofs, bench with coverage and mutants, and the 1 GHz
 # grade's flow through placement, equivalence, early sign-off and the

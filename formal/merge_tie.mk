@@ -2,12 +2,13 @@
 
 FORMAL_BUILD ?= build/formal
 SBY ?= sby
+TIE_TIMEOUT ?= 1800
 
 TIE_SBY_FILE = formal/merge_tie.sby
 TIE_PROVE_DIR = $(FORMAL_BUILD)/merge_tie
 TIE_BAD_DIR = $(FORMAL_BUILD)/merge_tie_bad
 TIE_SOURCES = TIE_PKG_SOURCE=$(abspath rtl/hiz_pkg.sv) TIE_MERGE_SOURCE=$(abspath rtl/hiz_merge.sv) \
-  TIE_HARNESS=$(abspath formal/merge_tie.sv)
+  TIE_REFERENCE=$(abspath formal/merge_tie_reference.sv) TIE_HARNESS=$(abspath formal/merge_tie.sv)
 
 # Each changed merge is a copy renamed hiz_merge_changed whose layer 1 high
 # compare against the tile maximum (high_order[1][3]) sees s_tmax through a
@@ -20,22 +21,36 @@ TIE_CHANGED_CHECK = if [ "$$(diff rtl/hiz_merge.sv $$dir/hiz_merge_changed.sv | 
 .PHONY: prove-merge-tie prove-merge-tie-bounded prove-merge-tie-bad
 
 # Mutant: bit 0 of s_tmax stuck at 0 in that compare, which then differs only
-# where the two values tie. The induction and the covers (the copies order a
-# tie differently, and a bypassed follower reads endpoints of different
-# provenance) must each end in PASS.
+# where the two values tie. The invariants of the reference alone come first,
+# then the lemmas at M and the induction of the pair. Each task assumes only
+# what the tasks before it in TIE_TASKS prove, so the proof stands only when
+# every task ends in PASS; they run side by side to save time. The covers run
+# under every assumption of the induction. In an active footprint the copies
+# order a tie differently and a bypassed follower reads endpoints of different
+# provenance. In a footprint that a reset left idle with a bypass flag they
+# choose endpoints of different value, which the outputs never show.
+TIE_TASKS = reference shape values widths choice pair cover
+
 prove-merge-tie:
 	@rm -rf $(TIE_PROVE_DIR) && mkdir -p $(TIE_PROVE_DIR)
 	@dir=$(TIE_PROVE_DIR); sed -e '$(TIE_RENAME)' -e "$$(echo '$(TIE_COMPARE)' | sed "s/MASK/16'hfffe/")" \
 	  rtl/hiz_merge.sv > $$dir/hiz_merge_changed.sv; \
 	$(TIE_CHANGED_CHECK)
-	@for task in prove cover; do \
-	  TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(TIE_PROVE_DIR))/hiz_merge_changed.sv \
-	    $(SBY) -f -d $(TIE_PROVE_DIR)/$$task $(TIE_SBY_FILE) $$task > $(TIE_PROVE_DIR)/$$task.log 2>&1; \
-	  rc=$$?; \
+	@for task in $(TIE_TASKS); do \
+	  { TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(TIE_PROVE_DIR))/hiz_merge_changed.sv \
+	      timeout $(TIE_TIMEOUT) $(SBY) -f -d $(TIE_PROVE_DIR)/$$task $(TIE_SBY_FILE) $$task \
+	      > $(TIE_PROVE_DIR)/$$task.log 2>&1; \
+	    echo $$? > $(TIE_PROVE_DIR)/$$task.rc; } & \
+	done; \
+	wait; \
+	result=0; \
+	for task in $(TIE_TASKS); do \
+	  rc=$$(cat $(TIE_PROVE_DIR)/$$task.rc 2>/dev/null); \
 	  status=$$(cut -d' ' -f1 $(TIE_PROVE_DIR)/$$task/status 2>/dev/null); \
-	  echo "merge tie, bit 0 of s_tmax stuck at 0, $$task: $${status:-no status} (sby exit $$rc)"; \
-	  if [ $$rc -ne 0 ] || [ "$$status" != PASS ]; then exit 1; fi; \
-	done
+	  echo "merge tie, bit 0 of s_tmax stuck at 0, $$task: $${status:-no status} (sby exit $${rc:-none})"; \
+	  if [ "$$rc" != 0 ] || [ "$$status" != PASS ]; then result=1; fi; \
+	done; \
+	exit $$result
 
 # The same mutant, three cycles from a start of zeros
 prove-merge-tie-bounded:
@@ -44,7 +59,7 @@ prove-merge-tie-bounded:
 	  rtl/hiz_merge.sv > $$dir/hiz_merge_changed.sv; \
 	$(TIE_CHANGED_CHECK)
 	@TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(TIE_PROVE_DIR))_bounded/hiz_merge_changed.sv \
-	  $(SBY) -f -d $(TIE_PROVE_DIR)_bounded/bounded $(TIE_SBY_FILE) bounded > $(TIE_PROVE_DIR)_bounded/bounded.log 2>&1; \
+	  timeout $(TIE_TIMEOUT) $(SBY) -f -d $(TIE_PROVE_DIR)_bounded/bounded $(TIE_SBY_FILE) bounded > $(TIE_PROVE_DIR)_bounded/bounded.log 2>&1; \
 	rc=$$?; \
 	status=$$(cut -d' ' -f1 $(TIE_PROVE_DIR)_bounded/bounded/status 2>/dev/null); \
 	echo "merge tie, bit 0 of s_tmax stuck at 0, bounded: $${status:-no status} (sby exit $$rc)"; \
@@ -58,7 +73,7 @@ prove-merge-tie-bad:
 	  rtl/hiz_merge.sv > $$dir/hiz_merge_changed.sv; \
 	$(TIE_CHANGED_CHECK)
 	@TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(TIE_BAD_DIR))/hiz_merge_changed.sv \
-	  $(SBY) -f -d $(TIE_BAD_DIR)/bad $(TIE_SBY_FILE) bad > $(TIE_BAD_DIR)/bad.log 2>&1; \
+	  timeout $(TIE_TIMEOUT) $(SBY) -f -d $(TIE_BAD_DIR)/bad $(TIE_SBY_FILE) bad > $(TIE_BAD_DIR)/bad.log 2>&1; \
 	rc=$$?; \
 	status=$$(cut -d' ' -f1 $(TIE_BAD_DIR)/bad/status 2>/dev/null); \
 	grep "failed assertion" $(TIE_BAD_DIR)/bad.log | sed 's/^/bad case, must fail: /'; \

@@ -344,6 +344,13 @@ Closed:
   method and the guard band, each answered.
 - The credit-return mutant of another seed's draw (`hiz_lane.sv:405`) is
   proved equivalent (`make formal`, with a bad case that fails at step 11).
+- The merge's tie-order mutant of another seed's draw (`hiz_merge.sv:136`)
+  is proved equivalent at the merge's outputs under exactly what the lane
+  guarantees of the bypass flag, which a reset leaves as it was (`make
+  prove-merge-tie` in `make formal`, seven tasks, each assuming only what the
+  ones before it prove, about a minute side by side). Inside an idle
+  footprint after a reset the two copies do choose different values, and the
+  outputs never show it. The bad case (bit 1 stuck) fails at step 2.
 - The grade's worst path (`ras_y` into the input register's bank select):
   +22.7 ps at SS on the base. Hold at FF needs about 16 ps of the four hold
   buffers on its shortest path; the setup path pays 72 ps at SS for the two
@@ -361,9 +368,6 @@ Open (also in `signoff/pending` where sign-off or an own check is concerned):
 - Control mutant 105 (the bound unit's R-stage footprint flag stuck at 1)
   survives in the sign-off count; the formal proof of the enables catches
   it.
-- The merge's tie-order mutant of another seed's draw (`hiz_merge.sv:136`)
-  changes which of two equal candidates a compare names, and no value. Its
-  proof is undecided (induction 25 minutes, abc pdr 50 minutes).
 - Sign-off counts each bank at its own Liberty power and adds the limits'
   3 mW, where the requirements take 3 mW per SRAM. The limit is locked.
 - The Liberty views differ from the block where a timing model cannot follow
