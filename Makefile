@@ -89,11 +89,12 @@ ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO
 # The 875 MHz pair and then the 1 GHz pair, each pair in order, one sign-off
 # at a time, and their logs follow. Two sign-offs side by side need more than
 # the 47 GB of the build machine at their peak: in one clean run the kernel
-# stopped one of them for want of memory.
+# stopped one of them for want of memory. Each pair runs in a subshell, since
+# its exit would otherwise end the recipe.
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 signoff: history flow-final eco grade-final grade-eco
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	{ result=0; \
+	( result=0; \
 	  $(MAKE) --no-print-directory base-record || result=1; \
 	  $(MAKE) --no-print-directory equivalence-eco || result=1; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || result=1; \
@@ -104,15 +105,15 @@ signoff: history flow-final eco grade-final grade-eco
 	  for check in $(SIGNOFF_CHECKS) check-banned; do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check failed on the ECO layout"; result=1; }; \
 	  done; \
-	  exit $$result; } > $(SIGNOFF_LOGS)/875mhz.log 2>&1 || status=1; \
-	{ result=0; \
+	  exit $$result ) > $(SIGNOFF_LOGS)/875mhz.log 2>&1 || status=1; \
+	( result=0; \
 	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || result=1; \
 	  $(MAKE) --no-print-directory grade-checks || result=1; \
 	  $(MAKE) --no-print-directory grade-eco-equivalence || result=1; \
 	  $(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || result=1; \
 	  $(MAKE) --no-print-directory grade-eco-checks || result=1; \
 	  $(MAKE) --no-print-directory grade-eco-masks || result=1; \
-	  exit $$result; } > $(SIGNOFF_LOGS)/1ghz.log 2>&1 || status=1; \
+	  exit $$result ) > $(SIGNOFF_LOGS)/1ghz.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/875mhz.log $(SIGNOFF_LOGS)/1ghz.log; \
 	for step in $(HANDOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
