@@ -54,8 +54,10 @@ Every hand-off step passed there::
                             33.9 ps (kit ECO), 40.3 ps (1 GHz base), 37.3 ps (1 GHz ECO)
 
 The merge loop lost 3.0 ps in the metal-only ECO, though no patch net enters
-it. The router also moved 7 nets that the stage had not touched; why the
-loop's worst path in lane 1 is slower was not traced.
+it. The router also moved 7 nets that the stage had not touched. Why the
+loop's worst path in lane 1 is slower was not traced in this run. The
+release record (``runs/rel7_release.rst``) traces it to coupling with the
+patch's nets.
 
 ``runs/signoff.csv`` is committed from this run. ``make release`` was not
 run.

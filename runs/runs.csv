@@ -12,7 +12,7 @@ r2,463e801,6_final,35.0,70.6,0.0,3.5,-,0,12342.1,flow figures on extracted wires
 r3,96ce22d,signoff,36.5,70.6,0.0,3.8,-,0,12342.1,whole sign-off run: SIGNOFF PASS; figures recorded
 h1,17eac7b,6_final,37.6,73.9,0.0,11.1,-,0,12175.5,placement of 96ce22d; chains ordered by clock arrival after the tree; fabric tree aligned; hold margin 10 ps; 3774 hold buffers
 h1b,17eac7b,6_final,35.2,49.2,0.0,5.8,-,0,12187.0,as h1 without the fabric root delay; 4082 hold buffers (1095 at L2 outputs); not kept
-f1,3570a48,formal,-,-,-,-,-,-,-,write-buffer bound proved: at most 8 of 10 entries busy; second round: entries 8 and 9 never busy, 8-entry copy never runs out (depth-3 induction)
+f1,3570a48,formal,-,-,-,-,-,-,-,"write-buffer bound proved: at most 8 of 10 entries busy; second round: entries 8 and 9 never busy, 8-entry copy never runs out (depth-3 induction)"
 r4,0afe170,6_final,51.7,74.7,0.0,10.3,-,0,12180.7,re-frozen database in a clean clone; flow figures on extracted wires; 3852 hold buffers
 r4,0afe170,signoff,56.1,-,0.0,7.5,-,0,12180.7,whole sign-off run of make signoff: SIGNOFF PASS; figures recorded
 e1,0afe170,eco,19.8,-,0.0,12.6,-,0,12353.4,kit update ECO: 1962 banned cells swapped; 598 added; 2149 resized; ECO stage's own extraction
@@ -55,3 +55,6 @@ r13,c6a6dc6,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make signoff-record in a clea
 e10,c6a6dc6,signoff,30.7,97.8,0.0,13.0,-,0,11269.4,kit ECO of r13: SIGNOFF PASS; record unchanged; banned-cell check passes
 b2,c6a6dc6,signoff,22.7,68.1,0.0,8.2,0,0,11476.0,1 GHz base in the clean run: SIGNOFF PASS with the record renewed; own checks pass; final DEF the same file as b1's
 m2,c6a6dc6,signoff,22.8,68.1,0.0,8.2,0,0,11476.0,metal-only ECO in the clean run: SIGNOFF PASS with a new record row; equivalence EQUIVALENT and its bad case refused; masks M2-M7 and V1-V6; final DEF the same file as m1's
+r14,406f0ee,signoff,-,-,-,-,-,-,-,make signoff-record in a clean clone stopped: two sign-offs side by side ran out of the machine's memory and the kernel killed the 1 GHz base's sign-off; one sign-off at a time from 0327136
+r15,f543217,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make signoff-record in a clean clone exited 0 after the 875 MHz pair only: a brace group's exit ended the recipe (fixed in 275ded9); that pair SIGNOFF PASS with the record unchanged and the four final DEFs equal to r13's; 1 GHz pair and hand-off steps not run
+rel7,275ded9,release,22.8,68.1,0.0,8.2,0,0,11476.0,signoff --release on the four configurations in the clone of r13 e10 b2 m2: SIGNOFF PASS for all four with release true and the record equal; release 1.6

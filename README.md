@@ -76,9 +76,22 @@ faults of those steps on the 1 GHz databases had been mended (commit
 and all passed: the views of all four, their release pins, their timing
 against sign-off (within 1 ps) and against the block (`make handoff-views`),
 the power by group and cause, the worst paths and the merge loop
-(`runs/r13_release.rst`). The record was committed from that run. `make
-release` has not been run for release 1.6, so release 1.6 is not yet
-released; release 1.5 (commit d973008) stays buildable from its commit.
+(`runs/r13_release.rst`). The record was committed from that run. In the
+same clone, fast forwarded to commit 275ded9, which changes no stage's
+input, `make release` gave
+
+    SIGNOFF PASS apatite_hiz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS apatite_hiz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS apatite_hiz_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS apatite_hiz_1ghz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with release: true in all four report files and the record compared equal
+to runs r13, e10, b2 and m2. Release 1.6 is commit 275ded9
+(`runs/rel7_release.rst`). Two later attempts at one uninterrupted clean
+run stopped on faults of the Makefile, since mended: two sign-offs side by
+side ran out of memory (run r14), and the recipe ended after the 875 MHz
+pair (run r15). Release 1.5 (commit d973008) stays buildable from its
+commit.
 
 ## Release 1.5: the 1 GHz speed grade
 
@@ -237,8 +250,10 @@ functional ECO and 13.6 ps after the kit ECO with the flow's extraction, and
 selecting gate sits after the old cone, and the worst path of the block is
 now in the loop (`g_lane[2].u_lane.u_merge.w_record[96]` to `w_record[25]`,
 +38.4 ps). On the 1 GHz base the loop keeps 40.3 ps with sign-off's SPEF, and
-37.3 ps after the metal-only ECO, which touches none of its nets (clean run
-of release 1.6).
+37.3 ps after the metal-only ECO (clean run of release 1.6). The ECO touches
+none of the loop's nets, but its buffered writes-off nets were routed on the
+M4 tracks next to two of them in lane 1, and that coupling costs the 3.0 ps
+(`runs/rel7_release.rst`).
 
 ## The 1 GHz base and its ECO against release 1.5's grade
 
@@ -316,7 +331,8 @@ release 1.6 (run b1, the base, and run m1, its ECO, at commits 5cd43c2 to
 m2) rebuilt byte for byte and signed off with the same figures, and for the
 875 MHz part from the clean runs of releases 1.5 and 1.6 (runs r12 and e9,
 r13 and e10, all equal to release 1.4's r11 and e8), unless a row names
-another run.
+another run. Release 1.6's release bars ran on those databases at commit
+275ded9 (run rel7).
 
 Closed:
 
@@ -339,7 +355,8 @@ Closed:
   the masks that change listed, SIGNOFF PASS in the clean run with every own
   check passing.
 - All four databases SIGNOFF PASS in one clean run (r13, e10, b2, m2), with
-  the record renewed for the 1 GHz pair.
+  the record renewed for the 1 GHz pair, and the release bars passed on all
+  four in the same clone (release 1.6, commit 275ded9).
 - Design review row 23: twelve cases on the spares, the slew limit, the ECO
   method and the guard band, each answered.
 - The credit-return mutant of another seed's draw (`hiz_lane.sv:405`) is
@@ -358,10 +375,11 @@ Closed:
 
 Open (also in `signoff/pending` where sign-off or an own check is concerned):
 
-- Release 1.6 is not released: `make release` (the release bars on the four
-  configurations) has not been run after the clean run, and the hand-off
-  steps of that run ran after a fast-forward, as `runs/r13_release.rst`
-  says.
+- Release 1.6's clean run was not one uninterrupted `make signoff-record`
+  with nothing rerun. Its hand-off steps ran after a fast-forward
+  (`runs/r13_release.rst`), and the two later attempts stopped on faults of
+  the Makefile (runs r14 and r15, `runs/rel7_release.rst`). No clean run
+  has been made since those fixes.
 - Sign-off does not read the late release's `dont_use` marks, so it cannot
   judge the ban; `make check-banned` stands in on the kit ECO, the base and
   the ECO, and refuses a bad case first.
@@ -399,8 +417,8 @@ next base would be built: the late kit release, synthesis and the flow with
 its checks, the equivalence of the placed netlist with the RTL, the early
 sign-off of the placed layout and the floorplan check. The build folder is a
 link to an empty folder outside the checkout, since the kit release may not
-be written inside it. CI passed in a fresh clone of commit 777affd with an
-empty HOME in 996 s (16.6 minutes).
+be written inside it. CI passed in a fresh clone of commit 275ded9 with an
+empty HOME in 1004 s (16.7 minutes), the merge's tie proof included.
 
 `make signoff` rebuilds everything from a clean checkout to GDS: release
 1.3's database from the repository's history (held to its record), the
