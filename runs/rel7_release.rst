@@ -69,7 +69,8 @@ before ``make release`` emptied their folders. ``make release`` then gave::
 in 1 hour 45 minutes, one configuration after the other, exit 0. Every
 report file says release: true, and the record check passed on each (17 of
 17 items), so the four databases equal runs r13, e10, b2 and m2. Release 1.6
-is commit 275ded9.
+is commit 275ded9. ``runs/rel7_release_checks.txt`` holds each check's line
+of the run.
 
 The clean run behind the release is not one uninterrupted ``make
 signoff-record``. Its hand-off steps ran after a fast-forward, and the two
