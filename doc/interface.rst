@@ -564,3 +564,84 @@ In functional mode ``scan_en`` is held at 0. In shift mode ``scan_en`` is 1
 and one 100 MHz scan clock drives both ``clk`` and ``fab_clk``. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and the 16 chain lengths differ by at
 most one flop. ``scan_en`` is also the test enable of every clock gate.
+
+Two-lane derivative
+===================
+
+The entry part's block is built with two merge lanes (Apatite-HiZ, Two-lane
+derivative). Its ports, widths, packets, fields, configuration state, guard
+band, depth writes off, results, L2 return, resets and scan are those given
+above. It accepts at most one FOOTPRINT every two cycles, and its results
+come one cycle later. This section gives every difference, and where it
+says nothing the rules above hold unchanged.
+
+Rasterizer handshake
+--------------------
+
+``ras_ready`` is low in the cycle after every FOOTPRINT transfer, whatever
+the credits, and high in the cycle after that when the credits allow it. A
+configuration packet or a BIN_START takes no credit and leaves ``ras_ready``
+as it is, so it can transfer in any cycle in which ``ras_ready`` is high,
+between two footprints included.
+
+.. list-table:: ``ras_ready`` around transfers into an always-ready sink
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Transfer at edge n
+     - ``ras_ready`` in the cycle that ends at edge
+   * - FOOTPRINT
+     - n+1 low, n+2 high
+   * - DEPTH_FUNC, CLEAR_DEPTH or BIN_START
+     - n+1 high
+   * - FOOTPRINT at n, BIN_START at n+2, FOOTPRINT at n+3
+     - n+1 low, n+2 high, n+3 high, n+4 low
+
+Raster-order footprints offered back to back, over a whole bin or over a
+rectangle of any width, into an always-ready sink transfer at every second
+edge, 128 samples per cycle, and a configuration packet or BIN_START
+between them costs one cycle and no more. At most OUTPUT_SLOTS = 4 footprints
+are accepted whose results have not yet transferred.
+
+After a raster reset, ``ras_ready`` rises and the first transfer can take
+place at the edges given in Raster reset, and a FOOTPRINT may transfer at R4.
+The first cycle after a BIN_START is like any other: a FOOTPRINT can
+transfer at the next edge.
+
+Latency
+-------
+
+A footprint that transfers at rising edge n has its result offered in the
+cycle that ends at edge n+7 when no earlier result is waiting, so with
+``res_ready`` high it transfers at edge n+7. The delay is 7 cycles against
+the specification's limit of 10.
+
+Collisions
+----------
+
+Every outcome in Collisions holds at two lanes, with these timings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - footprints on the same tile at the full rate, two cycles apart
+     - the second merges against the record that the first left, with no
+       stall beyond the rate
+   * - footprints whose records fall on one bank of a lane in every read
+       (index stride 3 reads one bank pair of each lane)
+     - ``ras_ready`` may fall for more than the one cycle after a FOOTPRINT.
+       It rises again without further input once the write buffer drains,
+       and the results are correct and in order.
+   * - a configuration packet or BIN_START between two footprints at the
+       full rate
+     - it transfers at the first edge after the first FOOTPRINT at which
+       ``ras_ready`` is high, and the second FOOTPRINT one edge later, so
+       the footprints are three cycles apart instead of two. Footprints
+       ahead of the packet use the old state and footprints behind it the
+       new.
+   * - ``res_ready`` low while footprints arrive
+     - results wait in order. ``ras_ready`` falls when four footprints are
+       accepted and not yet transferred.

@@ -1289,6 +1289,257 @@ with spares and wiring only. Sign-off's frozen check holds the base layers, port
 pins, pin order, outline and clock tree, and the equivalence target proves
 the ECO's netlist equal to the RTL.
 
+Two-lane derivative
+===================
+
+The GPU's entry part runs its raster slices at half the rate, 112 Gsamples/s.
+The specification allows two to four merge lanes of 64 samples per cycle, so
+the entry part's block is the same unit with ``LANES`` = 2 at the same 875
+MHz raster clock: 128 samples per cycle. It keeps the ports, packets,
+results and the twelve ``fakeram_256x128`` banks, and it is laid out on the
+late kit release in an outline of its own (``make lanes2-final``). The
+interface document gives what changes at the ports (Apatite-HiZ interface,
+Two-lane derivative).
+
+Lanes and records
+-----------------
+
+Lane l serves tile column tx = l, so it owns tile positions l and l + 2 of
+every footprint. A footprint passes the lanes as two halves in consecutive
+cycles. Half 0 carries the upper tiles (ty = 0, positions 0 and 1) and half
+1 the lower ones (ty = 1, positions 2 and 3). The input register holds the
+footprint for both D cycles, because ``ras_ready`` is low in the cycle after
+every FOOTPRINT transfer.
+
+A lane holds 2 x 768 = 1,536 records in six banks of 256 entries. The record
+of footprint i and half h is number r = 2i + h of the lane, in bank r mod 6
+and entry r div 6. Since r mod 6 = 2 (i mod 3) + h and r div 6 = i div 3, the
+I stage computes the same bank and entry as the four-lane block and the half
+becomes the low bit of the bank number.
+
+.. list-table:: Records of lane l
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Definition
+   * - record of footprint i, half h
+     - bank 2 (i mod 3) + h, entry i div 3
+   * - tile of that record
+     - position 2h + l of footprint i
+   * - valid bits
+     - 1,536, gated in groups of 32 entries (48 gates a lane)
+
+Raster order issues records r, r + 1, r + 2 and so on, one each cycle, so a
+lane reads its six banks in turn. For example, footprints 0, 1 and 2 of a
+bin read banks 0, 1, 2, 3, 4 and 5 of each lane in cycles 1 to 6, and
+footprint 3 reads bank 0 again in cycle 7. A write that leaves W five cycles
+after its read meets a read of record r + 5 or of a record that lies an odd
+number away across row ends, since the half bit alternates every cycle. An
+odd difference is never a multiple of 6, so raster-order writes of a whole
+bin or of a rectangle of any width never wait for their bank while
+footprints arrive at full rate. Down a column the index steps by 32, so the
+bank pair steps by 2 (i mod 3 steps by 2) and a column walk visits banks 0
+and 1, 4 and 5, 2 and 3, and then 0 and 1 again. Stride-3 traffic reads only
+the two banks of one pair, as in the four-lane block it reads one bank, and
+``ras_ready`` then falls until the buffer drains.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Stage
+     - Cycle (half 0, half 1)
+     - Work
+   * - I
+     - 0
+     - transfer, bank and entry of the footprint into the input register. The
+       accept takes two credits from each lane and one output credit, and
+       the ready register falls for one cycle.
+   * - D
+     - 1, 2
+     - decode and configuration in cycle 1 only. Each cycle, the half's bank
+       is 2 (i mod 3) + h, and each lane reads its valid bit and bank for its
+       tile 2h + l. The bound unit takes the footprint in cycle 1.
+   * - R
+     - 2, 3
+     - bank data registered. The bound unit's four tile ranges are
+       registered at the end of cycle 2 and hold through cycle 4, since the
+       next footprint reaches the bound unit's R stage in cycle 4 at the
+       earliest.
+   * - S
+     - 3, 4
+     - record select. Lane l takes the range of tile l in half 0 and of tile
+       l + 2 in half 1.
+   * - M
+     - 4, 5
+     - cull, merge and fold
+   * - W
+     - 5, 6
+     - write buffer and valid bit. The output stage holds the 128 survivor
+       bits of half 0 for one cycle and joins them with those of half 1 at
+       the end of cycle 6.
+   * - Q
+     - 7
+     - ``res_valid`` high with the result
+
+The latency is 7 cycles with an always-ready sink, three under the
+specification's limit. The configuration registers change only when a packet
+is in D, and no packet is in D in a footprint's second D cycle, so both
+halves use the same function, depth writes off and clear depth. A footprint
+in the guard band takes ALWAYS and writes off in both halves.
+
+Merge loop and forwarding
+-------------------------
+
+A tile comes back to its lane two cycles after it left at the earliest,
+when two footprints on the same tile are accepted back to back at the full
+rate. The footprint ahead is then at W when the second one is at S, so the
+second takes the W record. The halves of one footprint, and the second half
+of one footprint and the first half of the next, are always different records
+(their bank numbers differ in the low bit), so no tile is ever one stage
+ahead of itself. The lane therefore has no M bypass. Its select is tied off
+at two lanes, and the merge loop loses the bypass mux and the provenance
+choice of the compares. For a same-tile footprint accepted k cycles later,
+the record is found at W (k = 2), in a buffer entry (k = 4, dirty or in its
+visible cycle) or in the bank (k of 6 and more, or in the entry if its write
+waited), by the same rules as in Record select.
+
+Credits and slots
+-----------------
+
+A lane credit covers one record's write from the accept to the freeing of
+its entry, so a FOOTPRINT takes two from each lane. ``ras_ready`` for the next
+cycle is high when no FOOTPRINT transfers in this cycle, the unit is not in
+reset, every lane has at least two credits after this cycle's returns and the
+output has at least one.
+
+Half 0 allocates at the end of cycle 5 and half 1 at the end of cycle 6.
+Their entries are written in cycles 6 and 7 at the earliest, visible in 7
+and 8, and free in cycles 8 and 9, and through the ready register the second
+credit can be taken again in cycle 10. A footprint every two cycles holds
+five footprints' credits at once, 10 a lane. The output slot of a footprint
+is taken in cycle 0, the result transfers in cycle 7, and the slot is usable
+in cycle 8, so four slots cover a footprint every two cycles. The slot
+simulation at two lanes (``python3 model/slots.py --lanes 2``) replays the
+timing and gives the sizes below. The write-buffer bound at two lanes is
+proved on the RTL by ``make prove`` at both sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Size
+     - Four lanes
+     - Two lanes
+   * - LANE_CREDITS
+     - 10
+     - from the slot simulation, 10 expected
+   * - WBUF_ENTRIES
+     - 8
+     - from the proof
+   * - OUTPUT_SLOTS
+     - 7
+     - from the slot simulation, 4 expected
+
+Size
+----
+
+Each lane of the four-lane block had about 15,000 cells at its first
+synthesis. A two-lane lane has twice the valid bits (1,536) and six bank
+write-data muxes instead of three, and the output stage has fewer slots and
+a 128-bit half register. The estimate below is corrected at the first
+synthesis (First synthesis of the derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells, estimate
+     - Area (um2), estimate
+   * - each lane, with its six banks' logic
+     - 17,000
+     - 6,600 with its banks' 8,427
+   * - bound unit
+     - 4,400
+     - 520
+   * - output stage
+     - 2,500
+     - 500
+   * - L2 stages
+     - 1,700
+     - 350
+   * - input stage, top level and synchronizers
+     - 1,800
+     - 190
+   * - total
+     - about 44,000
+     - about 8,100 of cells and 16,854 of banks
+
+Floorplan
+---------
+
+The derivative keeps the block's arrangement, with the lanes twice as wide.
+The twelve banks stand in one row across the middle of the core as six
+facing pairs with an 8 um pin channel, MY on the west and R0 on the east.
+Lane 0 takes pairs 0 to 2 (its banks 0 to 5 from west to east) and lane 1
+pairs 3 to 5, so each lane's D-stage logic, valid bits and write buffer sit
+north of its own banks and its read registers, select and merge loop south
+of them. The input register and the bound unit sit at the centre of the
+north band under the ``ras_*`` pins, and the output stage at the centre of
+the south band over the ``res_*`` pins. The cover bits of tile t enter above
+lane t mod 2 and leave below it, since lane l handles tiles l and l + 2. The
+L2 return enters on the west edge and leaves on the east edge in release
+1.2's pin order, on every other M6 track beside the bank row, with stage 1 at
+the row's west end and stage 2 at its east end.
+
+The core is sized for 50% utilization at the floorplan, with the
+synthesized cells and the twelve banks, and is 3:2 with its long side
+east-west: width = sqrt(1.5 x area / 0.5), height = width / 1.5. With about
+8,100 um2 of cells the core is about 273 x 182 um, and the bank row takes
+12 x 16.72 + 6 x 8 = 249 um of its width. The die adds the block's 2.2 um
+margin on each side. The first synthesis fixes the figures
+(First synthesis of the derivative), and ``make check-floorplan`` measures the
+utilization at the floorplan on each layout.
+
+The power grid, layers and IR share (2.5% static drop, the block's whole
+share, with 3 mW for each SRAM) are the block's. Sixteen scan chains are
+stitched and ordered as in the block. Clock gating is as in the block, with
+48 valid-bit gates a lane.
+
+Clock trees and slew
+--------------------
+
+The derivative's SDC of each mode (``constraints/apatite_hiz_2lane_func.sdc``
+and ``constraints/apatite_hiz_2lane_shift.sdc``) limits the clock-path slew
+to 60 ps, and the tree step builds to 85% of it at SS with the 1 GHz grade's
+rules (Clock-path slew). The bank lead is kept at 25 ps or more at SS for
+the hold of the bank inputs (Clock tree), and the port registers stay within
+5% of the period of the mean arrival. The tree step must leave no buffer
+that drives nothing.
+
+Spare cells
+-----------
+
+The derivative carries spare cells by the rule of the 1 GHz base (Spare
+cells): at least 1% of the placed cells in clusters of 16, one cluster for
+each unit and the rest by the units' cells, largest remainder. With about
+48,000 placed cells that is 32 clusters, 512 cells.
+
+Timing budgets
+--------------
+
+The period, uncertainties, port budgets and the fabric side are the block's
+at 875 MHz (Timing budgets), on the late kit release's Liberty and extraction
+at every stage. The merge loop has the budget of the block, about 920 ps of
+logic, and loses the bypass mux. The new paths are the half select of the
+bank number and tile range (one 2:1 mux each, at D and at S) and the output
+stage's join (a 128-bit register, then the same result path).
+
 Verification
 ============
 
