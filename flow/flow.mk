@@ -41,28 +41,31 @@ STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(BU
 define run_stage
 	@mkdir -p $(LOGS)
 	@echo "stage $(1)"
-	@$(STAGE_ENV) $(PLACE) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@$(STAGE_ENV) $(PLACE) $(or $(2),flow/$(1).tcl) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
 STAGE_SCRIPTS = flow/setup.tcl $(SDC_FUNC) $(FLOW_KIT_INPUTS)
 
 # synthesis
+# SYNTH_DEFINES (NAME=VALUE ...) sets the RTL's defines, such as the lane count.
+SYNTH_DEFINES ?=
 $(STAMPS)/synth.sum: $(FLOW_RTL) tools/synth.tcl $(SDC_FUNC) $(FLOW_KIT_INPUTS) FORCE
-	$(call stamp,$(TOP) $(FLOW_RTL) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR) $(FLOW_KIT))
+	$(call stamp,$(TOP) $(FLOW_RTL) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR) $(FLOW_KIT) $(SYNTH_DEFINES))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	@echo "stage synth"
 	@rm -rf $(BUILD)/stages
-	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(FLOW_RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_KIT=$(FLOW_KIT) \
+	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(FLOW_RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_KIT=$(FLOW_KIT) SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	  SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 
 # floorplan and grid
-$(STAMPS)/floorplan.sum: $(BUILD)/synth.v flow/floorplan.tcl $(STAGE_SCRIPTS) FORCE
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+$(STAMPS)/floorplan.sum: $(BUILD)/synth.v $(FLOORPLAN_SCRIPT) $(STAGE_SCRIPTS) FORCE
 	$(call stamp,$(PLACE) $(PLATFORM_DIR))
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
-	$(call run_stage,floorplan)
+	$(call run_stage,floorplan,$(FLOORPLAN_SCRIPT))
 
 $(STAMPS)/pdn.sum: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS) FORCE
 	$(call stamp,$(PLACE))

@@ -38,7 +38,15 @@ set holding_tie TIELOx1_ASAP7_75t_L
 set clusters [expr {int($::env(SPARE_CLUSTERS))}]
 
 # units and their cells
-set units {u_input u_bound {g_lane[0].u_lane} {g_lane[1].u_lane} {g_lane[2].u_lane} {g_lane[3].u_lane} u_output u_l2_pipe}
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\[(\d+)\]\.u_lane\.} [string map {\\ {}} [$inst getName]] -> lane]} {
+    if {$lane ni $lanes} { lappend lanes $lane }
+  }
+}
+set units {u_input u_bound}
+foreach lane [lsort -integer $lanes] { lappend units "g_lane\[$lane\].u_lane" }
+lappend units u_output u_l2_pipe
 set unit_cells {}
 foreach unit $units { dict set unit_cells $unit {} }
 foreach inst [$block getInsts] {

@@ -181,8 +181,9 @@ def check_banks(report, layout, sizes):
     spans = defaultdict(list)
     turned, swapped, bare, order, channels = [], [], [], [], []
     previous_x = None
+    per_lane = len(found) // max(1, len({lane for lane, *_ in found}))
     for lane, bank, name, component in found:
-        index = 3 * lane + bank
+        index = per_lane * lane + bank
         orient = component["orient"]
         if orient not in ("N", "FN"):
             turned.append(f"{name} ({orient})")
@@ -196,7 +197,7 @@ def check_banks(report, layout, sizes):
         previous_x = x
         spans[lane].append((x, x + width))
         if index % 2 == 1:
-            west = [c for l, b, n, c in found if 3 * l + b == index - 1][0]
+            west = [c for l, b, n, c in found if per_lane * l + b == index - 1][0]
             gap = x - (west["at"][0] + width)
             if abs(gap - 8.0) >= 0.01:
                 channels.append(f"{gap:.2f} um beside {name}")
@@ -260,7 +261,7 @@ def check_pins(report, layout, lanes, row_y, bank_height, pin_order):
             if name not in pins:
                 astray.append(f"{name} missing")
                 continue
-            west, east = lanes[bit // 64]
+            west, east = lanes[(bit // 64) % len(lanes)]
             if not west - 0.5 <= pins[name]["at"][0] <= east + 0.5:
                 astray.append(name)
     report.check(not astray, f"coverage pins over their lanes ({len(astray)} astray{': ' + ', '.join(astray[:4]) if astray else ''})")
