@@ -76,15 +76,16 @@ ci: test-model formal bench bench-history grade-ci
 .PHONY: signoff release
 SIGNOFF_ECO_CONFIG = signoff/apatite_hiz_eco.toml
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = check-floorplan check-scan check-reset-x check-slvt check-clocks
+SIGNOFF_CHECKS = check-floorplan check-scan check-reset-x check-slvt check-clocks check-drives
 # the hand-off of both databases, read alone and against sign-off, and the reports
 HANDOFF_STEPS = handoff handoff-release handoff-timing handoff-views power-groups power-causes worst-paths merge-loop
 FINAL_CHECK_VARS = FLOORPLAN_DEF=$(FINAL)/$(DESIGN).def FLOORPLAN_INPUTS=$(FINAL)/$(DESIGN).def FLOORPLAN_START=$(BASE_BUILD) \
-  SCAN_NETLIST=$(FINAL)/$(DESIGN).v SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb
+  SCAN_NETLIST=$(FINAL)/$(DESIGN).v SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb \
+  DRIVES_LAYOUT=$(FINAL) DRIVES_DATABASE=$(DESIGN)
 ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO_BUILD)/checks/check_floorplan.txt \
   FLOORPLAN_INPUTS=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_START=$(BASE_BUILD) \
   SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SLVT_LAYOUT=$(ECO_FINAL)/$(DESIGN).def CLOCK_DB=$(ECO_BUILD)/6_final.odb \
-  CLOCK_LIB_DIR=$(KIT_UPDATE)/lib CHECKS=$(ECO_BUILD)/checks
+  CLOCK_LIB_DIR=$(KIT_UPDATE)/lib CHECKS=$(ECO_BUILD)/checks DRIVES_LAYOUT=$(ECO_FINAL) DRIVES_DATABASE=$(DESIGN)_eco
 
 # The 875 MHz pair and then the 1 GHz pair, each pair in order, one sign-off
 # at a time, and their logs follow. Two sign-offs side by side need more than

@@ -1,4 +1,4 @@
-# Own sign-off checks: scan shift, reset from X, SLVT share and clock tree
+# Own sign-off checks: scan shift, reset from X, SLVT share, clock tree and cells that drive nothing
 
 BUILD ?= build/apatite_hiz
 PYTHON ?= python3
@@ -18,7 +18,7 @@ BANK_MODEL = tb/fakeram_256x128.sv
 BAD_NETLIST = $(PYTHON) tests/cases/netlist_bad/make_case.py
 export SIMULATE_NETLIST
 
-.PHONY: check-scan check-reset-x check-slvt check-clocks
+.PHONY: check-scan check-reset-x check-slvt check-clocks check-drives check-drives-bad
 
 # The checks take the layout as it stands and never start the flow's stages.
 # Only a missing placed netlist is written, from the placed layout.
@@ -94,3 +94,30 @@ check-clocks:
 	    $(CHECKS)/clocks_$${mode%%:*}_$$corner.log || { tail -5 $(CHECKS)/clocks_$${mode%%:*}_$$corner.log; status=1; }; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "clocks FAIL"; exit 1; fi; echo "clocks PASS"
+
+# cells that drive nothing
+# Each database has its own known list in DRIVES_KNOWN, so a database that
+# is not keyed there must be clean. The bad case is a copy of the same final
+# layout with one added buffer, and it is deleted once judged.
+DRIVES_LAYOUT ?= $(BUILD)/final
+DRIVES_CHECKS ?= $(CHECKS)
+DRIVES_DATABASE ?= $(SIGNOFF_NAME)
+DRIVES_KNOWN = scripts/drive_nothing_known.tsv
+DRIVES_BAD = $(DRIVES_CHECKS)/drives_bad
+CHECK_DRIVES = $(PYTHON) scripts/check_drives.py --lef-dir $(PLATFORM_DIR)/lef --known $(DRIVES_KNOWN) --database $(DRIVES_DATABASE)
+
+check-drives-bad:
+	@rm -rf $(DRIVES_BAD) && mkdir -p $(DRIVES_BAD)
+	@$(PYTHON) tests/cases/drives_bad/make_case.py --layout $(DRIVES_LAYOUT) --design $(DESIGN) --out $(DRIVES_BAD)
+	@if $(CHECK_DRIVES) $(DRIVES_BAD)/$(DESIGN).v $(DRIVES_BAD)/$(DESIGN).def > $(DRIVES_CHECKS)/drives_bad.txt 2>&1; then \
+	  cat $(DRIVES_CHECKS)/drives_bad.txt; rm -rf $(DRIVES_BAD); echo "the bad case drives_bad was not refused"; exit 1; fi
+	@rm -rf $(DRIVES_BAD)
+	@for fault in "drives_bad_buffer (BUFx2_ASAP7_75t_R) drives nothing: Y on no net" \
+	    "drives_bad_buffer (BUFx2_ASAP7_75t_R) drives nothing: Y on drives_bad_open, which has no other pin"; do \
+	  grep -qF "$$fault" $(DRIVES_CHECKS)/drives_bad.txt || { cat $(DRIVES_CHECKS)/drives_bad.txt; echo "the bad case passed: $$fault"; exit 1; }; done
+	@grep '^FAIL.*drives_bad_buffer' $(DRIVES_CHECKS)/drives_bad.txt | sed 's/^/bad case drives_bad, must fail: /'
+	@echo "bad case drives_bad refused as it should be"
+
+check-drives: check-drives-bad
+	@$(CHECK_DRIVES) $(DRIVES_LAYOUT)/$(DESIGN).v $(DRIVES_LAYOUT)/$(DESIGN).def > $(DRIVES_CHECKS)/drives.txt 2>&1; \
+	  status=$$?; cat $(DRIVES_CHECKS)/drives.txt; exit $$status

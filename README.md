@@ -396,10 +396,14 @@ Open (also in `signoff/pending` where sign-off or an own check is concerned):
   no clock-path limit (worst clock pin 75.3 ps at SS in the functional ECO,
   placement estimate). The 1 GHz databases meet both.
 - One clock-tree leaf buffer of the L2 stages drives nothing, left by the
-  tree step (`clkbuf_leaf_4_u_l2_pipe__0556_` in the base, and
-  `clkbuf_leaf_2_u_l2_pipe__0555_` in release 1.4's functional ECO). It was
-  found by the hand-off check's annotation list; it costs one cell and serves
-  no function, and a metal-only ECO cannot remove it.
+  tree step (`clkbuf_leaf_4_u_l2_pipe__0556_` in the 1 GHz base and its ECO,
+  and `clkbuf_leaf_10_u_l2_pipe__0565_` in release 1.4's two databases, from
+  release 1.3's base). It was found by the hand-off check's annotation list;
+  it costs one cell and serves no function, and a metal-only ECO cannot
+  remove it. The 1 GHz ECO also keeps the seven cells of the base that drove
+  its 16 changed registers. `make check-drives` lists these from
+  `scripts/drive_nothing_known.tsv` and fails on any other standard cell
+  whose output drives nothing, on each final layout.
 - The IR drop is fed at the block's own top straps; the level above adds
   its own drop. Flat timing across a hierarchy does not apply.
 
