@@ -474,8 +474,11 @@ Items that concern sign-off or an own check are also rows of
   ECO, placement estimate). The 1 GHz databases meet both.
 - One clock-tree leaf buffer of the L2 stages drives nothing, left by the
   tree step (``clkbuf_leaf_4_u_l2_pipe__0556_`` in the base, and
-  ``clkbuf_leaf_2_u_l2_pipe__0555_`` in release 1.4's functional ECO). It
-  was found by the hand-off check's annotation list. It costs one cell and
+  ``clkbuf_leaf_10_u_l2_pipe__0565_`` in release 1.4's two databases, from
+  release 1.3's base). It was found by the hand-off check's annotation list.
+  These notes first named ``clkbuf_leaf_2_u_l2_pipe__0555_`` for the 875 MHz
+  databases, but that buffer drives stage-2 flops; ``make check-drives``
+  found the right one. It costs one cell and
   serves no function, and a metal-only ECO cannot remove it.
 - The IR drop is fed at the block's own top straps, and the level above adds
   its own drop. Flat timing across a hierarchy does not apply.

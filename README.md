@@ -86,7 +86,7 @@ Open (each in full in Apatite-HiZ releases, Open items, and in
 - Sign-off counts each bank at its Liberty power plus 3 mW, where the requirements take 3 mW per SRAM. The limit is locked.
 - The Liberty views differ from the block where a timing model cannot follow it, each bounded by its cause.
 - Release 1.4's databases keep release 1.3's trees, with one bank lead 3.8 ps short of 25 ps and no clock-path limit.
-- One clock-tree leaf buffer of the L2 stages drives nothing in the 1 GHz base and in the functional ECO.
+- One clock-tree leaf buffer of the L2 stages drives nothing in each released database (`clkbuf_leaf_4_u_l2_pipe__0556_` at 1 GHz, `clkbuf_leaf_10_u_l2_pipe__0565_` at 875 MHz), and the 1 GHz ECO keeps the seven cells that drove its changed registers; `make check-drives` lists them (pending row `drive_nothing`) and fails on any other.
 - The IR drop is fed at the block's own top straps, and flat timing across a hierarchy does not apply.
 
 ## Using the repository
