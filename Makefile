@@ -80,11 +80,13 @@ SIGNOFF_CHECKS = check-floorplan check-scan check-reset-x check-slvt check-clock
 # the hand-off of both databases, read alone and against sign-off, and the reports
 HANDOFF_STEPS = handoff handoff-release handoff-timing handoff-views power-groups power-causes worst-paths merge-loop
 FINAL_CHECK_VARS = FLOORPLAN_DEF=$(FINAL)/$(DESIGN).def FLOORPLAN_INPUTS=$(FINAL)/$(DESIGN).def FLOORPLAN_START=$(BASE_BUILD) \
-  SCAN_NETLIST=$(FINAL)/$(DESIGN).v SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb
+  SCAN_NETLIST=$(FINAL)/$(DESIGN).v SLVT_LAYOUT=$(FINAL)/$(DESIGN).def CLOCK_DB=$(BUILD)/6_final.odb \
+  CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/$(DESIGN)/parasitics
 ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO_BUILD)/checks/check_floorplan.txt \
   FLOORPLAN_INPUTS=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_START=$(BASE_BUILD) \
   SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SLVT_LAYOUT=$(ECO_FINAL)/$(DESIGN).def CLOCK_DB=$(ECO_BUILD)/6_final.odb \
-  CLOCK_LIB_DIR=$(KIT_UPDATE)/lib CHECKS=$(ECO_BUILD)/checks
+  CLOCK_LIB_DIR=$(KIT_UPDATE)/lib CLOCK_RC=$(KIT_UPDATE)/setRC.tcl CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/$(DESIGN)_eco/parasitics \
+  CHECKS=$(ECO_BUILD)/checks
 
 # The 875 MHz pair and then the 1 GHz pair, each pair in order, one sign-off
 # at a time, and their logs follow. Two sign-offs side by side need more than

@@ -46,3 +46,27 @@ merge-loop:
 	    || { tail -3 $(BUILD)/merge_loop/$$name.log; status=1; continue; }; \
 	  grep '^merge loop' $(BUILD)/merge_loop/$$name.log | tee -a $(BUILD)/merge_loop/summary.txt; \
 	done; exit $$status
+
+# Hold buffers of a hand-off by class, counted as in run h1, and the setup
+# path into the input register's bank select. A layout without a hand-off
+# gives HOLD_HANDOFF a folder with its netlist and SPEF and sets
+# HOLD_COMMITTED_SDC=1, so that the committed SDC of each mode is read.
+HOLD_HANDOFF ?= $(GRADE_BUILD)/handoff
+HOLD_NAME ?= $(DESIGN)_$(GRADE)
+HOLD_ROWS ?= build/hold
+HOLD_COMMITTED_SDC ?=
+HOLD_SETUP_TO ?= u_input.d_bank[0]$$_DFF_P_/D
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(HOLD_ROWS)
+	@for scene in func:SS:$(GRADE_SDC_FUNC) func:FF:$(GRADE_SDC_FUNC) shift:SS:$(GRADE_SDC_SHIFT) shift:FF:$(GRADE_SDC_SHIFT); do \
+	  mode=$$(echo $$scene | cut -d: -f1); corner=$$(echo $$scene | cut -d: -f2); sdc=$$(echo $$scene | cut -d: -f3); \
+	  to=; if [ $$mode$$corner = funcSS ]; then to='$(HOLD_SETUP_TO)'; fi; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HOLD_LIB_DIR=$(KIT_UPDATE)/lib HOLD_HANDOFF=$(HOLD_HANDOFF) HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+	    HOLD_SDC=$(if $(HOLD_COMMITTED_SDC),$$sdc) HOLD_SETUP_TO="$$to" \
+	    HOLD_REPORT=$(HOLD_ROWS)/$(HOLD_NAME)_$${mode}_$$corner.tsv $(PLACE) scripts/handoff_hold.tcl \
+	    > $(HOLD_ROWS)/$(HOLD_NAME)_$${mode}_$$corner.log 2>&1 || { tail -5 $(HOLD_ROWS)/$(HOLD_NAME)_$${mode}_$$corner.log; exit 1; }; \
+	  grep -H '^worst setup' $(HOLD_ROWS)/$(HOLD_NAME)_$${mode}_$$corner.log; \
+	done
+	@$(PYTHON) scripts/hold_classes.py --rows $(HOLD_ROWS)/$(HOLD_NAME) --detail $(HOLD_ROWS)/$(HOLD_NAME)_endpoints.tsv \
+	  --buffers $$(grep -cE '^ *[A-Za-z0-9_]+ hold[0-9]+ \(' $(HOLD_HANDOFF)/$(DESIGN).v)

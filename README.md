@@ -286,8 +286,11 @@ extraction:
 
 The base's clock step aims at 85% of the slew limit, and its trees take
 1,095 more hold buffers than g3's. Its setup slack at SS is 9.7 ps better
-on the same worst path, `ras_y` into the input register's bank select; the
-cause was not analysed. The figures of g3 come from its clean
+on the same worst path, `ras_y` into the input register's bank select. The
+buffers come from the slew-aimed tree and not from the spares, and that tree
+also clocks the input register 9.4 ps later at SS, which with a faster data
+path outweighs the extra hold delay on it (`runs/b1_base.rst`, Causes of the
+hold buffers and setup slack). The figures of g3 come from its clean
 run, those of b1 and m1 from their sign-off runs, `make grade-checks` and
 `make grade-eco-checks` (clock figures) and `scripts/power_groups.py` on
 each sign-off's power (power rows, spares, hold buffers).
