@@ -34,7 +34,7 @@ SRAM views, and hold is also given at TT and FF.
 | setup uncertainty | 3% of each period | in the SDC | same | 30 ps | same | - | sign-off `sdc` |
 | port budgets | 515 ps `ras_*`, 460 ps `res_*`, 475 ps `l2_*` (1 GHz: 451, 403, 475 ps) | met | met | met | met | - | sign-off `sdc`, `slack` |
 | port-register skew | 5% of the period (57 ps, 50 ps at 1 GHz) | 17.5 ps | 17.9 ps | 18.6 ps | 18.6 ps | - | sign-off `clocks` |
-| clock-path slew | 60 ps in the 1 GHz SDC | no limit (75.3 ps, placement estimate) | no limit | 53.0 ps | 53.0 ps | - | `make check-clocks` |
+| clock-path slew | 60 ps in the 1 GHz SDC | no limit (72.5 ps, sign-off SPEF, r13) | no limit (71.6 ps, e10) | 53.0 ps | 53.0 ps | - | `make check-clocks` |
 | guard band | rows 24 to 31 pass unchanged (1 GHz part) | must not be sent | must not be sent | not taken | taken, runs pass | - | bench |
 | throughput (samples per cycle) | 256 on raster order | 256 | 256 | 256 | 256 | - | bench |
 | latency (cycles) | at most 10 | 6 | 6 | 6 | 6 | - | bench |
