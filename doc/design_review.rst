@@ -18,9 +18,17 @@ checked against the grade's first routed trial. Row 23 is the review of
 release 1.6's spare cells, clock-path slew limit, metal-only ECO method and
 guard band, read against the requirements and the plan before the change's
 RTL was written, by cases worked through the change's gates on the nearest
-spares, hold at FF, a spare flop in a scan chain and the aliasing rows. Every
+spares, hold at FF, a spare flop in a scan chain and the aliasing rows. Row
+24 is the review of the two-lane derivative (release 1.7), read against the
+requirements and the plan alone before the derivative's RTL was integrated,
+by cases worked cycle by cycle through the ready pattern, same-tile
+footprints, bank conflicts, credits, latency, the floorplan, the budgets and
+the clock and power plans, with a small cycle model of the plan's rules
+written for the review and kept outside the repository. Every
 fix of rows 1 to 21 is in the specification (Apatite-HiZ), the fixes of rows
 22 and 23 are in the plan's speed-grade section and its Guard band section,
+those of row 24 in the plan's and the interface's sections on the two-lane
+derivative,
 and where the design later departed from a first fix the row gives the rule
 that answers it now.
 
@@ -487,3 +495,109 @@ that answers it now.
        (valid bits, SY up to 511, clusters by the cells after the first
        placement, one per unit first).
      - the testbench's guard-band runs in the bench, CI and sign-off
+   * - 24a
+     - Stride 3 at two lanes. Consecutive reads of a lane differ in the low
+       bank bit, so no bank is read two cycles in a row, and at the full
+       rate a write never meets a read of its bank. The plan said that
+       stride-3 traffic lowers ``ras_ready`` until the buffer drains, which
+       cannot happen.
+     - moderate
+     - The plan states the general rule (a bank is read at most every second
+       cycle, a write waits one cycle only after an odd accept gap), and the
+       interface gives ``ras_ready`` exactly: low in the cycle after each
+       FOOTPRINT, in reset and while four results are outstanding.
+     - the testbench checks ``ras_ready`` cycle by cycle at two lanes on
+       stride 3, with and without odd gaps
+   * - 24b
+     - Write buffer size at two lanes. An entry is busy two cycles (three
+       when its write waits) and the busy entries come from at most two
+       footprints, so at most three or four are ever busy; eight would leave
+       entries that serve no function, as row 19 found for four lanes.
+     - moderate
+     - WBUF_ENTRIES at two lanes comes from the write-buffer proof at two
+       lanes.
+     - ``make prove`` and its bad case at two lanes
+   * - 24c
+     - Lane credits at two lanes. With 10 credits and two a footprint the
+       check can never fail before an accept, so the counters would serve no
+       function.
+     - moderate
+     - At two lanes the lanes have no credits. ``ras_ready`` follows the
+       rate, the reset and the output slots, and the proof shows that an
+       allocating write always finds a free entry without a credit check.
+     - ``make prove`` at two lanes with the credit check absent; the
+       testbench's ready-pattern runs
+   * - 24d
+     - Size table and outline. The area column did not add up (8,100 um2
+       against rows of 14,760 um2, with the banks counted in a lane's cells),
+       and at the four-lane block's 0.12 um2 a cell the cells come to about
+       5,760 um2, so the 273 x 182 um outline would start at 45%.
+     - moderate
+     - Table corrected (lanes about 2,100 um2 without their banks), outline
+       derived from the synthesized area by the floorplan script, corrected
+       again at the first synthesis.
+     - ``make check-floorplan`` (utilization at the floorplan within 48 to
+       52%) on the derivative's layouts
+   * - 24e
+     - Bank row fit. At about 260 um of core width the 249 um row leaves
+       about 5.7 um at each end for an L2 stage of 553 flops.
+     - moderate
+     - The plan states the row budget: pairs' backs abutted, the L2 stages
+       at the row ends spilling into the band corners, and the floorplan
+       stops when the core is narrower than the row and 4 um at each end.
+     - the derivative's first placement and its layout picture
+   * - 24f
+     - Missing path. At D the lane selects its half's 64 coverage bits and
+       ORs them into the read enable, which drives the valid-bit read, the
+       write-drain choice and six banks' address and enable muxes over
+       about 124 um.
+     - moderate
+     - The path is in the derivative's budgets, with the fix ready (each
+       tile's coverage OR registered at I) if placed timing shows it short.
+     - the derivative's placed and routed timing by class
+   * - 24g
+     - Clock checks on the derivative. The 60 ps clock-path limit and the
+       bank-feed retry were tied only to the 1 GHz grade.
+     - moderate
+     - ``make check-clocks`` and ``make check-drives`` run on the
+       derivative's final layout in ``make signoff``, and the tree step
+       feeds a bank again under 30 ps of lead.
+     - ``make lanes2-checks`` in ``make signoff``
+   * - 24h
+     - Same-tile spacings of 3 and 5 cycles occur after a gap and were not
+       in the table.
+     - minor
+     - The plan's table gives every spacing, with the waited write at 5.
+     - the testbench's same-tile runs with gaps
+   * - 24i
+     - A write waits one cycle after an odd accept gap, which the plan did
+       not say.
+     - minor
+     - Stated with its example (width 4 with a DEPTH_FUNC at each row end).
+     - the rectangle runs with configuration packets at row ends
+   * - 24j
+     - The spare count of 32 clusters followed from neither reading of the
+       rule.
+     - minor
+     - Derived: 1% of about 48,000 placed cells is 30 clusters, and 32 keep
+       the share if the count grows by 6%; one per unit of six first.
+     - ``make check-scan`` and the spare placement log
+   * - 24k
+     - Texts that contradicted the derivative: the guard band at 875 MHz, the
+       elaboration stop for any count but 4, "4 x 768" valid bits, the 256
+       samples per cycle goal and sizes left as expected.
+     - minor
+     - Each text now names the derivative.
+     - none beyond reading
+   * - 24l
+     - "Release 1.2's pin order" could mean the heights too, which a die of
+       another height cannot keep.
+     - minor
+     - Bit order and track pattern kept, heights from the derivative's
+       outline, written to its pin-order file.
+     - ``make check-floorplan`` (L2 twins at equal heights)
+   * - 24m
+     - A reference to a section that did not exist.
+     - minor
+     - The first synthesis's figures stand in the derivative's run record.
+     - none beyond reading

@@ -218,7 +218,8 @@ other back to back on the same column. A guard-band footprint takes no
 write-buffer entry, so it lowers ``ras_ready`` no more often than a footprint
 of the bin on the same bank would (see Collisions).
 
-Only the 1 GHz part of release 1.6 takes the guard band. The 875 MHz part
+Only the 1 GHz part of release 1.6 and the two-lane derivative take the
+guard band. The 875 MHz part
 (release 1.4's databases) keeps release 1.5's function, and the rasterizer
 must never send it a footprint with ``ras_y`` of 24 or more.
 
@@ -290,7 +291,7 @@ configuration is the state that packets set.
      - 0xFFFF
      - BIN_START, from the pending clear depth
    * - tile valid bits
-     - 4 x 768
+     - 4 x 768 (2 x 1,536 at two lanes)
      - all clear
      - set by a FOOTPRINT of the bin with coverage in the tile and depth
        writes on, cleared all at once by BIN_START
@@ -578,11 +579,13 @@ says nothing the rules above hold unchanged.
 Rasterizer handshake
 --------------------
 
-``ras_ready`` is low in the cycle after every FOOTPRINT transfer, whatever
-the credits, and high in the cycle after that when the credits allow it. A
-configuration packet or a BIN_START takes no credit and leaves ``ras_ready``
-as it is, so it can transfer in any cycle in which ``ras_ready`` is high,
-between two footprints included.
+``ras_ready`` is low in the cycle after every FOOTPRINT transfer, in reset
+(as in Resets) and while OUTPUT_SLOTS = 4 footprints are accepted whose
+results have not yet transferred, and high in every other cycle. No traffic
+pattern lowers it otherwise, because at two lanes the write buffer never
+runs short (Apatite-HiZ, Two-lane derivative). A configuration packet or a
+BIN_START leaves ``ras_ready`` as it is, so it can transfer in any cycle in
+which ``ras_ready`` is high, between two footprints included.
 
 .. list-table:: ``ras_ready`` around transfers into an always-ready sink
    :header-rows: 1
@@ -597,11 +600,9 @@ between two footprints included.
    * - FOOTPRINT at n, BIN_START at n+2, FOOTPRINT at n+3
      - n+1 low, n+2 high, n+3 high, n+4 low
 
-Raster-order footprints offered back to back, over a whole bin or over a
-rectangle of any width, into an always-ready sink transfer at every second
-edge, 128 samples per cycle, and a configuration packet or BIN_START
-between them costs one cycle and no more. At most OUTPUT_SLOTS = 4 footprints
-are accepted whose results have not yet transferred.
+Footprints offered back to back into an always-ready sink, in raster order
+or any other, transfer at every second edge, 128 samples per cycle, and a
+configuration packet or BIN_START between them costs one cycle and no more.
 
 After a raster reset, ``ras_ready`` rises and the first transfer can take
 place at the edges given in Raster reset, and a FOOTPRINT may transfer at R4.
@@ -630,11 +631,11 @@ Every outcome in Collisions holds at two lanes, with these timings.
    * - footprints on the same tile at the full rate, two cycles apart
      - the second merges against the record that the first left, with no
        stall beyond the rate
-   * - footprints whose records fall on one bank of a lane in every read
-       (index stride 3 reads one bank pair of each lane)
-     - ``ras_ready`` may fall for more than the one cycle after a FOOTPRINT.
-       It rises again without further input once the write buffer drains,
-       and the results are correct and in order.
+   * - footprints whose records fall on one bank pair of a lane (index
+       stride 3), with or without gaps between them
+     - no stall beyond the rate. A write may wait one cycle for its bank
+       after an odd gap between accepts, which is not visible at the ports.
+       The results are correct and in order.
    * - a configuration packet or BIN_START between two footprints at the
        full rate
      - it transfers at the first edge after the first FOOTPRINT at which

@@ -64,11 +64,11 @@ entries.
 
 Four lanes at one tile per cycle give 256 samples per cycle. The slice's
 raster rate of 224 Gsamples/s over 256 samples gives the 875 MHz clock
-(period 1,142.8 ps). The top parameter ``LANES`` is 4. The specification's
-range is 2 to 4, but with fewer lanes each lane would need 12/LANES banks and
-a footprint would take 4/LANES cycles, so that is a derivative and not this
-block. The RTL stops at elaboration for any other value by instantiating a
-module that does not exist.
+(period 1,142.8 ps). The top parameter ``LANES`` is 4 for this block and 2
+for the entry part's derivative, in which each lane owns 12/LANES = 6 banks
+and a footprint takes 4/LANES = 2 cycles (Two-lane derivative). The RTL
+stops at elaboration for any other value by instantiating a module that does
+not exist.
 
 Depth code
 ==========
@@ -1340,9 +1340,17 @@ odd difference is never a multiple of 6, so raster-order writes of a whole
 bin or of a rectangle of any width never wait for their bank while
 footprints arrive at full rate. Down a column the index steps by 32, so the
 bank pair steps by 2 (i mod 3 steps by 2) and a column walk visits banks 0
-and 1, 4 and 5, 2 and 3, and then 0 and 1 again. Stride-3 traffic reads only
-the two banks of one pair, as in the four-lane block it reads one bank, and
-``ras_ready`` then falls until the buffer drains.
+and 1, 4 and 5, 2 and 3, and then 0 and 1 again.
+
+More generally, consecutive reads of a lane differ in the low bank bit, so a
+bank is read at most every second cycle, and at the full rate a write never
+meets a read of its own bank whatever the indexes, stride-3 traffic
+included. A write waits only after an odd gap between two accepts (a
+configuration packet or an idle cycle), when the footprint five cycles behind
+the writer reads the same bank, and then for one cycle, since the next read
+of that bank comes three cycles later at the earliest. For example, a
+rectangle of width 4 with a DEPTH_FUNC at each row end makes 92 writes a bin
+wait one cycle each. The wait is not visible at the ports.
 
 Pipeline
 --------
@@ -1404,29 +1412,58 @@ of one footprint and the first half of the next, are always different records
 ahead of itself. The lane therefore has no M bypass. Its select is tied off
 at two lanes, and the merge loop loses the bypass mux and the provenance
 choice of the compares. For a same-tile footprint accepted k cycles later,
-the record is found at W (k = 2), in a buffer entry (k = 4, dirty or in its
-visible cycle) or in the bank (k of 6 and more, or in the entry if its write
-waited), by the same rules as in Record select.
+the record is found by the same rules as in Record select:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - k
+     - Where the later footprint finds the record at S, in each half
+   * - 2
+     - W stage
+   * - 3
+     - buffer entry, dirty
+   * - 4
+     - buffer entry, in its visible cycle after the bank write
+   * - 5
+     - buffer entry, visible one cycle later, because the later footprint's
+       own read holds the bank and the write waits
+   * - 6 and more
+     - bank, or the entry if its write waited
+
+The M stage keeps each half's tile range in the lane's own S-to-M register,
+since the bound unit's registers take the next footprint's ranges at the
+end of cycle 4.
 
 Credits and slots
 -----------------
 
-A lane credit covers one record's write from the accept to the freeing of
-its entry, so a FOOTPRINT takes two from each lane. ``ras_ready`` for the next
-cycle is high when no FOOTPRINT transfers in this cycle, the unit is not in
-reset, every lane has at least two credits after this cycle's returns and the
-output has at least one.
-
 Half 0 allocates at the end of cycle 5 and half 1 at the end of cycle 6.
-Their entries are written in cycles 6 and 7 at the earliest, visible in 7
-and 8, and free in cycles 8 and 9, and through the ready register the second
-credit can be taken again in cycle 10. A footprint every two cycles holds
-five footprints' credits at once, 10 a lane. The output slot of a footprint
-is taken in cycle 0, the result transfers in cycle 7, and the slot is usable
-in cycle 8, so four slots cover a footprint every two cycles. The slot
-simulation at two lanes (``python3 model/slots.py --lanes 2``) replays the
-timing and gives the sizes below. The write-buffer bound at two lanes is
-proved on the RTL by ``make prove`` at both sizes.
+Their entries are written in cycles 6 and 7 at the earliest (one cycle later
+if the write waits), visible in 7 and 8, and free in cycles 8 and 9. An
+entry is therefore busy for two cycles, three when its write waits, and the
+entries busy in one cycle come from the accepts of the last nine cycles, at
+most two footprints a lane since accepts are two cycles apart. At most
+three or four entries of a lane are ever busy, so the write buffer needs no
+credit to guard it.
+
+Counted as in the four-lane block, with two credits a footprint, a lane
+would need 10 credits for the full rate, but with 10 the credit check can
+never fail, because the fifth footprint's credits are back before the next
+accept unless its write waited, and a wait rules out the accepts that would
+fill the count. A counter that never stops the port serves no function, so
+at two lanes the lanes have no credits and ``ras_ready`` for the next cycle
+is high when no FOOTPRINT transfers in this cycle, the unit is not in reset
+and the output has a free slot. ``make prove`` proves at two lanes that an
+allocating write always finds a free entry without any credit check, and it
+gives WBUF_ENTRIES.
+
+The output slot of a footprint is taken in cycle 0, the result transfers in
+cycle 7, and the slot is usable in cycle 8, so four slots cover a footprint
+every two cycles. With three, a bin of raster order stalls in 510 cycles.
+The slot simulation at two lanes (``python3 model/slots.py --lanes 2``)
+replays the timing and gives OUTPUT_SLOTS.
 
 .. list-table::
    :header-rows: 1
@@ -1437,22 +1474,23 @@ proved on the RTL by ``make prove`` at both sizes.
      - Two lanes
    * - LANE_CREDITS
      - 10
-     - from the slot simulation, 10 expected
+     - none
    * - WBUF_ENTRIES
      - 8
-     - from the proof
+     - from the proof, 3 or 4
    * - OUTPUT_SLOTS
      - 7
-     - from the slot simulation, 4 expected
+     - 4
 
 Size
 ----
 
-Each lane of the four-lane block had about 15,000 cells at its first
-synthesis. A two-lane lane has twice the valid bits (1,536) and six bank
-write-data muxes instead of three, and the output stage has fewer slots and
-a 128-bit half register. The estimate below is corrected at the first
-synthesis (First synthesis of the derivative).
+Each lane of the four-lane block had about 15,000 cells and 1,844 um2 of
+cells at its first synthesis (about 0.12 um2 a cell). A two-lane lane has
+twice the valid bits (1,536), six bank write-data muxes instead of three but
+fewer buffer entries, and no credits, and the output stage has fewer slots
+and a 128-bit half register. The estimate below is corrected at the first
+synthesis, whose figures stand in the derivative's run record.
 
 .. list-table::
    :header-rows: 1
@@ -1461,9 +1499,9 @@ synthesis (First synthesis of the derivative).
    * - Unit
      - Cells, estimate
      - Area (um2), estimate
-   * - each lane, with its six banks' logic
+   * - each lane, without its six banks (8,427 um2)
      - 17,000
-     - 6,600 with its banks' 8,427
+     - 2,100
    * - bound unit
      - 4,400
      - 520
@@ -1478,7 +1516,7 @@ synthesis (First synthesis of the derivative).
      - 190
    * - total
      - about 44,000
-     - about 8,100 of cells and 16,854 of banks
+     - about 5,760 of cells and 16,854 of banks
 
 Floorplan
 ---------
@@ -1498,13 +1536,22 @@ L2 return enters on the west edge and leaves on the east edge in release
 the row's west end and stage 2 at its east end.
 
 The core is sized for 50% utilization at the floorplan, with the
-synthesized cells and the twelve banks, and is 3:2 with its long side
-east-west: width = sqrt(1.5 x area / 0.5), height = width / 1.5. With about
-8,100 um2 of cells the core is about 273 x 182 um, and the bank row takes
-12 x 16.72 + 6 x 8 = 249 um of its width. The die adds the block's 2.2 um
-margin on each side. The first synthesis fixes the figures
-(First synthesis of the derivative), and ``make check-floorplan`` measures the
-utilization at the floorplan on each layout.
+synthesized cells and the twelve banks, and the die, which adds the block's
+2.16 um margin on each side, is 3:2 with its long side east-west. With about
+5,760 um2 of cells the core area is (5,760 + 16,854) / 0.5 = 45,228 um2,
+about 260 x 174 um. The bank row takes 12 x 16.72 + 6 x 8 = 249 um of that
+width with the backs of the pairs abutted (1 um halo each), so each row end
+keeps about 5.7 um beside the 84 um row for its L2 stage, and the stages
+spill into the corners of the bands above and below the row ends. The
+floorplan script stops when the core is narrower than the row and 4 um at
+each end. ``make check-floorplan`` measures the utilization at the floorplan
+(50% within 2 points) on each layout.
+
+The L2 pins keep release 1.2's order: bit by bit, ``l2_in_valid`` and then
+``l2_in_data[0]`` to ``[551]`` from south to north on every other M6 track
+centred on the bank row, with each ``l2_out`` pin at the height of its
+``l2_in`` twin. The heights themselves follow the derivative's outline, and
+the floorplan writes them to its pin-order file for the top.
 
 The power grid, layers and IR share (2.5% static drop, the block's whole
 share, with 3 mW for each SRAM) are the block's. Sixteen scan chains are
@@ -1518,17 +1565,30 @@ The derivative's SDC of each mode (``constraints/apatite_hiz_2lane_func.sdc``
 and ``constraints/apatite_hiz_2lane_shift.sdc``) limits the clock-path slew
 to 60 ps, and the tree step builds to 85% of it at SS with the 1 GHz grade's
 rules (Clock-path slew). The bank lead is kept at 25 ps or more at SS for
-the hold of the bank inputs (Clock tree), and the port registers stay within
-5% of the period of the mean arrival. The tree step must leave no buffer
-that drives nothing.
+the hold of the bank inputs (Clock tree), with the 1 GHz grade's rule that
+feeds a bank again from the nearest early tree nets when its lead is under
+30 ps (1 GHz speed grade, Budgets), and the port registers stay within 5% of
+the period of the mean arrival. ``make check-clocks`` reads the slew at
+every tree pin at each corner and mode with sign-off's extraction on the
+derivative's final layout, and ``make signoff`` runs it there. The tree step
+must leave no buffer that drives nothing, which ``make check-drives`` holds.
+
+Aiming the tree at 85% of the limit cost the 1 GHz base about 1,050 hold
+buffers more than its first trial, from more levels of smaller buffers and a
+later clock at the input stage (the base's run record gives the classes).
+For the derivative we therefore compare the port registers' arrival with
+the register mean, and the bank lead at FF, on the first routed layout before
+hold repair is judged, and count the hold buffers by class.
 
 Spare cells
 -----------
 
 The derivative carries spare cells by the rule of the 1 GHz base (Spare
 cells): at least 1% of the placed cells in clusters of 16, one cluster for
-each unit and the rest by the units' cells, largest remainder. With about
-48,000 placed cells that is 32 clusters, 512 cells.
+each of the six units (input, bound, two lanes, output and L2 stages) and
+the rest by the units' cells after the first placement, largest remainder.
+With about 48,000 placed cells 1% is 480 cells, 30 clusters, and we take 32
+(512 cells) so that the share stays at 1% if the placed count grows by 6%.
 
 Timing budgets
 --------------
@@ -1536,9 +1596,16 @@ Timing budgets
 The period, uncertainties, port budgets and the fabric side are the block's
 at 875 MHz (Timing budgets), on the late kit release's Liberty and extraction
 at every stage. The merge loop has the budget of the block, about 920 ps of
-logic, and loses the bypass mux. The new paths are the half select of the
-bank number and tile range (one 2:1 mux each, at D and at S) and the output
-stage's join (a 128-bit register, then the same result path).
+logic, and loses the bypass mux. The new paths are the half's coverage
+select at D (a 64-bit 2:1 mux ahead of the OR that gives the lane's read
+enable), the tile-range select at S (a 32-bit 2:1 mux from registers, off the
+loop) and the output stage's join (a 128-bit register, then the same result
+path). The low bank bit is the half flag itself. The read enable drives the
+valid-bit read, the write-drain choice and the address and enable muxes of
+six banks over about 124 um, twice the four-lane span, on the path from the
+input register to the bank inputs, which had +110 ps at SS in the four-lane
+layout. If placed timing shows it short, the input stage registers each
+tile's coverage OR at I, inside the ``ras_*`` budget.
 
 Verification
 ============
@@ -1684,7 +1751,8 @@ It has these runs.
 
 ``FIGURE latency_cycles`` is the largest accept-to-result delay and is
 printed only by runs whose sink is always ready. The specification's goals
-are at least 256 samples per cycle and at most 10 cycles of latency.
+are at least 256 samples per cycle (128 for the two-lane derivative) and at
+most 10 cycles of latency.
 
 Sign-off
 --------
