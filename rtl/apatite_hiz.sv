@@ -1,6 +1,12 @@
 // Apatite-HiZ hierarchical-Z cull unit, top level
+
+// A design file selects the two-lane derivative with HIZ_LANES=2.
+`ifndef HIZ_LANES
+`define HIZ_LANES 4
+`endif
+
 module apatite_hiz #(
-  parameter int LANES = 4
+  parameter int LANES = `HIZ_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,9 +41,10 @@ module apatite_hiz #(
   output logic [15:0]  scan_out
 );
 
-  // Only four lanes build: the banks and the clock assume them. Any other
-  // value instantiates a module that does not exist, so elaboration stops.
-  if (LANES != 4) begin : g_lanes_must_be_4
+  // Only four lanes and the two-lane derivative build: the banks and the
+  // clock assume them. Any other value instantiates a module that does not
+  // exist, so elaboration stops.
+  if (LANES != 4 && LANES != 2) begin : g_lanes_must_be_2_or_4
     hiz_unsupported_lane_count u_stop ();
   end
 
@@ -129,10 +136,26 @@ module apatite_hiz #(
   );
 
   // lanes
-  logic [255:0] w_survivors;
+  // Lane l takes tile l + LANES*h in half h, and at four lanes there is
+  // only half 0.
+  localparam int TILES = 4 / LANES;
+
+  logic [64*LANES-1:0] w_survivors;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    hiz_lane u_lane (
+    logic [TILES-1:0][63:0] lane_cover;
+    logic [TILES-1:0][15:0] lane_tmin;
+    logic [TILES-1:0][15:0] lane_tmax;
+
+    for (genvar h = 0; h < TILES; h++) begin : g_half
+      assign lane_cover[h] = d_cover[64*(l + LANES*h) +: 64];
+      assign lane_tmin[h]  = s_tmin[l + LANES*h];
+      assign lane_tmax[h]  = s_tmax[l + LANES*h];
+    end
+
+    hiz_lane #(
+      .LANES (LANES)
+    ) u_lane (
       .clk              (clk),
       .reset            (reset),
       .scan_en          (scan_en),
@@ -142,18 +165,20 @@ module apatite_hiz #(
       .d_bin_start      (d_bin_start),
       .d_bank           (d_bank),
       .d_entry          (d_entry),
-      .d_cover          (d_cover[64*l +: 64]),
+      .d_cover          (lane_cover),
       .d_func           (d_lane_func),
       .d_write_off      (d_lane_write_off),
       .d_clear          (d_clear),
-      .s_tmin           (s_tmin[l]),
-      .s_tmax           (s_tmax[l]),
+      .s_tmin           (lane_tmin),
+      .s_tmax           (lane_tmax),
       .w_survivors      (w_survivors[64*l +: 64])
     );
   end
 
   // results
-  hiz_output u_output (
+  hiz_output #(
+    .LANES (LANES)
+  ) u_output (
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),

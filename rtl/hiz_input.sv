@@ -165,8 +165,16 @@ module hiz_input
   // reset itself: no transfer is taken while the logic behind it is cleared.
   logic ready_register;
 
-  always_ff @(posedge clk) begin
-    ready_register <= !reset && (&lane_credit_ok) && output_credit_ok;
+  if (LANES == 2) begin : g_ready_halves
+    // A footprint holds the input register for its two D cycles, so the port
+    // rests in the cycle after its transfer.
+    always_ff @(posedge clk) begin
+      ready_register <= !reset && !accept_footprint && (&lane_credit_ok) && output_credit_ok;
+    end
+  end else begin : g_ready
+    always_ff @(posedge clk) begin
+      ready_register <= !reset && (&lane_credit_ok) && output_credit_ok;
+    end
   end
 
   assign ras_ready = ready_register && !reset;

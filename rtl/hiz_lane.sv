@@ -4,44 +4,77 @@
 // record at S (M bypass, W record, buffer entry, bank data or clear record) and
 // leaves the merged record in the write buffer at W. The S pick is decided at
 // R and registered as one-hot selects, so that S is a flat AND-OR mux.
+// At two lanes the lane owns tile positions l and l + 2 in six banks, and a
+// footprint passes it as two records in consecutive cycles, with no M bypass.
 module hiz_lane
   import hiz_pkg::*;
 #(
-  parameter int CREDITS = LANE_CREDITS
+  parameter int LANES   = 4,
+  parameter int CREDITS = lane_credits(LANES),
+  localparam int TILES  = 4 / LANES
 ) (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        scan_en,
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
 
-  input  logic        accept_footprint,
-  output logic        credit_ok,
+  input  logic                   accept_footprint,
+  output logic                   credit_ok,
 
-  input  logic        d_footprint,
-  input  logic        d_bin_start,
-  input  logic [1:0]  d_bank,
-  input  logic [7:0]  d_entry,
-  input  logic [63:0] d_cover,
-  input  logic [2:0]  d_func,
-  input  logic        d_write_off,
-  input  logic [15:0] d_clear,
+  input  logic                   d_footprint,
+  input  logic                   d_bin_start,
+  input  logic [1:0]             d_bank,
+  input  logic [7:0]             d_entry,
+  input  logic [TILES-1:0][63:0] d_cover,
+  input  logic [2:0]             d_func,
+  input  logic                   d_write_off,
+  input  logic [15:0]            d_clear,
 
-  input  logic [15:0] s_tmin,
-  input  logic [15:0] s_tmax,
+  input  logic [TILES-1:0][15:0] s_tmin,
+  input  logic [TILES-1:0][15:0] s_tmax,
 
-  output logic [63:0] w_survivors
+  output logic [63:0]            w_survivors
 );
 
-  localparam int ENTRIES = WBUF_ENTRIES;
+  localparam int ENTRIES   = wbuf_entries(LANES);
+  localparam int BANKS     = lane_banks(LANES);
+  localparam int BANK_BITS = bank_bits(LANES);
+
+  // record of the D stage
+  logic                 d_lane_footprint;
+  logic [BANK_BITS-1:0] d_lane_bank;
+  logic [63:0]          d_lane_cover;
+
+  if (LANES == 2) begin : g_halves
+    // The input register holds the footprint for both halves. The half is
+    // the low bit of the bank number, so the six banks take records 2i + h.
+    logic d_half;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        d_half <= 1'b0;
+      end else begin
+        d_half <= d_footprint;
+      end
+    end
+
+    assign d_lane_footprint = d_footprint || d_half;
+    assign d_lane_bank      = {d_bank, d_half};
+    assign d_lane_cover     = d_half ? d_cover[1] : d_cover[0];
+  end else begin : g_tile
+    assign d_lane_footprint = d_footprint;
+    assign d_lane_bank      = d_bank;
+    assign d_lane_cover     = d_cover;
+  end
 
   // D stage
-  logic       d_active;
-  logic [2:0] bank_read;
+  logic             d_active;
+  logic [BANKS-1:0] bank_read;
 
-  assign d_active = d_footprint && |d_cover;
+  assign d_active = d_lane_footprint && |d_lane_cover;
 
   always_comb begin
-    for (int b = 0; b < 3; b++) begin
-      bank_read[b] = d_active && d_bank == 2'(b);
+    for (int b = 0; b < BANKS; b++) begin
+      bank_read[b] = d_active && d_lane_bank == BANK_BITS'(b);
     end
   end
 
@@ -49,25 +82,26 @@ module hiz_lane
   // A bin start at D clears every bit at the end of the cycle and wins over
   // the set of a footprint at W in the same cycle.
   // The array is gated per bank and group of 32 entries, so that a set clocks
-  // 32 flops instead of 768 and a lane needs only 24 gates. Bits are set in
-  // about one cycle in a thousand.
-  logic [2:0][255:0] valid_bits;
-  logic              d_valid_bit;
-  logic              valid_set;
-  logic              w_active;
-  logic              w_old;
-  logic [1:0]        w_bank;
-  logic [7:0]        w_entry;
+  // 32 flops instead of 768 and a lane needs only 24 gates (48 for the 1,536
+  // bits of a lane at two lanes). Bits are set in about one cycle in a
+  // thousand.
+  logic [BANKS-1:0][255:0] valid_bits;
+  logic                    d_valid_bit;
+  logic                    valid_set;
+  logic                    w_active;
+  logic                    w_old;
+  logic [BANK_BITS-1:0]    w_bank;
+  logic [7:0]              w_entry;
 
   assign valid_set = w_active && !w_old;
 
-  for (genvar b = 0; b < 3; b++) begin : g_valid_bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_valid_bank
     for (genvar g = 0; g < 8; g++) begin : g_valid_group
       logic        valid_clk;
       logic        group_set;
       logic [31:0] group_bits;
 
-      assign group_set = valid_set && w_bank == 2'(b) && w_entry[7:5] == 3'(g);
+      assign group_set = valid_set && w_bank == BANK_BITS'(b) && w_entry[7:5] == 3'(g);
 
       hiz_clock_gate u_valid_gate (
         .clk         (clk),
@@ -90,8 +124,8 @@ module hiz_lane
 
   always_comb begin
     d_valid_bit = 1'b0;
-    for (int b = 0; b < 3; b++) begin
-      d_valid_bit = d_valid_bit || (d_bank == 2'(b) && valid_bits[b][d_entry]);
+    for (int b = 0; b < BANKS; b++) begin
+      d_valid_bit = d_valid_bit || (d_lane_bank == BANK_BITS'(b) && valid_bits[b][d_entry]);
     end
   end
 
@@ -120,7 +154,7 @@ module hiz_lane
       w_write           <= 1'b0;
       w_survivor_enable <= 1'b0;
     end else begin
-      r_footprint       <= d_footprint;
+      r_footprint       <= d_lane_footprint;
       r_active          <= d_active;
       r_bin_start       <= d_bin_start;
       s_footprint       <= r_footprint;
@@ -151,14 +185,14 @@ module hiz_lane
   end
 
   // R stage registers
-  logic        r_clk;
-  logic [1:0]  r_bank;
-  logic [7:0]  r_entry;
-  logic [63:0] r_cover;
-  logic [2:0]  r_func;
-  logic        r_write_off;
-  logic [15:0] r_clear;
-  logic        r_valid_bit;
+  logic                 r_clk;
+  logic [BANK_BITS-1:0] r_bank;
+  logic [7:0]           r_entry;
+  logic [63:0]          r_cover;
+  logic [2:0]           r_func;
+  logic                 r_write_off;
+  logic [15:0]          r_clear;
+  logic                 r_valid_bit;
 
   hiz_clock_gate u_r_gate (
     .clk         (clk),
@@ -168,9 +202,9 @@ module hiz_lane
   );
 
   always_ff @(posedge r_clk) begin
-    r_bank      <= d_bank;
+    r_bank      <= d_lane_bank;
     r_entry     <= d_entry;
-    r_cover     <= d_cover;
+    r_cover     <= d_lane_cover;
     r_func      <= d_func;
     r_write_off <= d_write_off;
     r_clear     <= d_clear;
@@ -178,18 +212,18 @@ module hiz_lane
   end
 
   // banks and read registers
-  logic [2:0]        read_last;
-  logic [2:0]        bank_write;
-  logic [2:0][7:0]   bank_write_address;
-  logic [2:0][127:0] bank_write_data;
-  logic [2:0][127:0] bank_read_data;
-  logic [2:0][127:0] read_data_q;
+  logic [BANKS-1:0]        read_last;
+  logic [BANKS-1:0]        bank_write;
+  logic [BANKS-1:0][7:0]   bank_write_address;
+  logic [BANKS-1:0][127:0] bank_write_data;
+  logic [BANKS-1:0][127:0] bank_read_data;
+  logic [BANKS-1:0][127:0] read_data_q;
 
   always_ff @(posedge clk) begin
     read_last <= bank_read;
   end
 
-  for (genvar b = 0; b < 3; b++) begin : g_bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic         read_clk;
     logic [127:0] read_data;
 
@@ -217,9 +251,9 @@ module hiz_lane
   end
 
   // write buffer
-  logic [1:0]                    s_bank;
+  logic [BANK_BITS-1:0]          s_bank;
   logic [7:0]                    s_entry;
-  logic [1:0]                    m_bank;
+  logic [BANK_BITS-1:0]          m_bank;
   logic [7:0]                    m_entry;
   logic                          write_allocates;
   logic [ENTRIES-1:0]            lookup_hit;
@@ -227,7 +261,10 @@ module hiz_lane
   logic [ENTRIES-1:0]            entry_freed;
   logic [127:0]                  w_record;
 
-  hiz_write_buffer u_write_buffer (
+  hiz_write_buffer #(
+    .ENTRIES (ENTRIES),
+    .BANKS   (BANKS)
+  ) u_write_buffer (
     .clk                (clk),
     .reset              (reset),
     .scan_en            (scan_en),
@@ -259,17 +296,25 @@ module hiz_lane
   logic               in_buffer;
   logic               pick_w;
   logic [ENTRIES-1:0] pick_entry;
-  logic [2:0]         pick_bank;
+  logic [BANKS-1:0]   pick_bank;
   logic               pick_clear;
 
+  if (LANES == 2) begin : g_no_same_as_m
+    // The halves of a footprint differ in the bank's low bit, and the next
+    // footprint comes two cycles later, so no tile is ever one stage ahead of
+    // itself.
+    assign same_as_m = 1'b0;
+  end else begin : g_same_as_m
+    assign same_as_m = r_active && s_active && r_bank == s_bank && r_entry == s_entry;
+  end
+
   always_comb begin
-    same_as_m  = r_active && s_active && r_bank == s_bank && r_entry == s_entry;
     same_as_w  = r_active && m_active && !s_bin_start && r_bank == m_bank && r_entry == m_entry;
     in_buffer  = |lookup_hit;
     pick_w     = same_as_w && !same_as_m;
     pick_entry = lookup_hit & {ENTRIES{!same_as_m && !same_as_w}};
-    for (int b = 0; b < 3; b++) begin
-      pick_bank[b] = r_valid_bit && r_bank == 2'(b) && !same_as_m && !same_as_w && !in_buffer;
+    for (int b = 0; b < BANKS; b++) begin
+      pick_bank[b] = r_valid_bit && r_bank == BANK_BITS'(b) && !same_as_m && !same_as_w && !in_buffer;
     end
     pick_clear = !r_valid_bit && !same_as_m && !same_as_w && !in_buffer;
   end
@@ -282,7 +327,7 @@ module hiz_lane
   logic               s_bypass;
   logic               s_pick_w;
   logic [ENTRIES-1:0] s_pick_entry;
-  logic [2:0]         s_pick_bank;
+  logic [BANKS-1:0]   s_pick_bank;
   logic [15:0]        s_clear_code;
 
   hiz_clock_gate u_s_gate (
@@ -304,8 +349,15 @@ module hiz_lane
     s_clear_code <= r_clear & {16{pick_clear}};
   end
 
+  if (LANES == 2) begin : g_no_bypass
+    assign s_bypass = 1'b0;
+  end else begin : g_bypass
+    always_ff @(posedge clk) begin
+      s_bypass <= same_as_m;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    s_bypass    <= same_as_m;
     m_write_off <= s_write_off;
   end
 
@@ -315,7 +367,7 @@ module hiz_lane
   always_comb begin
     s_record = {s_clear_code, s_clear_code, s_clear_code, s_clear_code, 64'b0};
     s_record = s_record | ({128{s_pick_w}} & w_record);
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       s_record = s_record | ({128{s_pick_bank[b]}} & read_data_q[b]);
     end
     for (int e = 0; e < ENTRIES; e++) begin
@@ -323,18 +375,33 @@ module hiz_lane
     end
   end
 
+  // tile range
+  logic [15:0] s_tile_min;
+  logic [15:0] s_tile_max;
+
+  if (LANES == 2) begin : g_half_range
+    // the half is the low bit of the bank number
+    assign s_tile_min = s_bank[0] ? s_tmin[1] : s_tmin[0];
+    assign s_tile_max = s_bank[0] ? s_tmax[1] : s_tmax[0];
+  end else begin : g_range
+    assign s_tile_min = s_tmin;
+    assign s_tile_max = s_tmax;
+  end
+
   // cull and merge
   logic [63:0] merge_survivors;
 
-  hiz_merge u_merge (
+  hiz_merge #(
+    .BYPASS (LANES != 2)
+  ) u_merge (
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
     .s_active    (s_active),
     .s_bypass    (s_bypass),
     .s_record    (s_record),
-    .s_tmin      (s_tmin),
-    .s_tmax      (s_tmax),
+    .s_tmin      (s_tile_min),
+    .s_tmax      (s_tile_max),
     .s_cover     (s_cover),
     .s_func      (s_func),
     .m_write_off (m_write_off),
@@ -405,20 +472,38 @@ module hiz_lane
     return_two = (leave_return && freed_any) || freed_two;
   end
 
-  always_comb begin
-    if (accept_footprint) begin
+  if (LANES == 2) begin : g_two_credits
+    // A footprint takes one credit for each half. The port rests in the
+    // cycle after a transfer, so the check needs two credits and leaves the
+    // accept out.
+    always_comb begin
       credit_ok = credit_count > CREDIT_BITS'(1)
                || (credit_count == CREDIT_BITS'(1) && return_one) || return_two;
-    end else begin
-      credit_ok = credit_count != '0 || return_one;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      credit_count <= CREDIT_BITS'(CREDITS);
-    end else begin
-      credit_count <= credit_sum - CREDIT_BITS'(accept_footprint);
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credit_count <= CREDIT_BITS'(CREDITS);
+      end else begin
+        credit_count <= credit_sum - CREDIT_BITS'({accept_footprint, 1'b0});
+      end
+    end
+  end else begin : g_one_credit
+    always_comb begin
+      if (accept_footprint) begin
+        credit_ok = credit_count > CREDIT_BITS'(1)
+                 || (credit_count == CREDIT_BITS'(1) && return_one) || return_two;
+      end else begin
+        credit_ok = credit_count != '0 || return_one;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credit_count <= CREDIT_BITS'(CREDITS);
+      end else begin
+        credit_count <= credit_sum - CREDIT_BITS'(accept_footprint);
+      end
     end
   end
 

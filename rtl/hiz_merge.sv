@@ -6,7 +6,9 @@
 // those compare bits while the spans are subtracted beside them, and the record mux comes last.
 module hiz_merge
   import hiz_pkg::*;
-(
+#(
+  parameter bit BYPASS = 1'b1
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
@@ -187,9 +189,19 @@ module hiz_merge
     end
   end
 
+  // Without the bypass the flags are constants, and the provenance choice and
+  // the candidates of the footprint at M fall away in synthesis.
+  if (BYPASS) begin : g_bypass
+    always_ff @(posedge clk) begin
+      m_bypass        <= s_bypass & s_active;
+      m_bypass_record <= s_bypass & s_active;
+    end
+  end else begin : g_no_bypass
+    assign m_bypass        = 1'b0;
+    assign m_bypass_record = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    m_bypass               <= s_bypass & s_active;
-    m_bypass_record        <= s_bypass & s_active;
     m_record               <= s_record;
     m_tmin                 <= s_tmin;
     m_tmax                 <= s_tmax;

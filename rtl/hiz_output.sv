@@ -2,47 +2,54 @@
 // D to W here, where they join the four lane survivor masks. The result goes to
 // the output register that drives res_* when it is free and nothing waits, and
 // to a queue behind it otherwise. The credit count covers the register and the
-// queue, so a result always finds a place.
+// queue, so a result always finds a place. At two lanes the survivors of the
+// upper tiles are held for a cycle and joined with those of the lower ones.
 module hiz_output
   import hiz_pkg::*;
-(
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         scan_en,
+#(
+  parameter int LANES = 4
+) (
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
 
-  input  logic         accept_footprint,
-  output logic         credit_ok,
+  input  logic                accept_footprint,
+  output logic                credit_ok,
 
-  input  logic         d_footprint,
-  input  logic [11:0]  d_tag,
-  input  logic [4:0]   d_x,
-  input  logic [4:0]   d_y,
-  input  logic [255:0] w_survivors,
+  input  logic                d_footprint,
+  input  logic [11:0]         d_tag,
+  input  logic [4:0]          d_x,
+  input  logic [4:0]          d_y,
+  input  logic [64*LANES-1:0] w_survivors,
 
-  output logic         res_valid,
-  input  logic         res_ready,
-  output logic [11:0]  res_tag,
-  output logic [4:0]   res_x,
-  output logic [4:0]   res_y,
-  output logic [255:0] res_cover
+  output logic                res_valid,
+  input  logic                res_ready,
+  output logic [11:0]         res_tag,
+  output logic [4:0]          res_x,
+  output logic [4:0]          res_y,
+  output logic [255:0]        res_cover
 );
 
+  localparam int SLOTS         = output_slots(LANES);
   localparam int RESULT_BITS   = 12 + 5 + 5 + 256;
-  localparam int QUEUE_ENTRIES = OUTPUT_SLOTS - 1;
+  localparam int QUEUE_ENTRIES = SLOTS - 1;
   localparam int POINTER_BITS  = QUEUE_ENTRIES > 1 ? $clog2(QUEUE_ENTRIES) : 1;
-  localparam int COUNT_BITS    = $clog2(OUTPUT_SLOTS + 1);
+  localparam int COUNT_BITS    = $clog2(SLOTS + 1);
+  localparam int VALID_STAGES  = LANES == 2 ? 5 : 4;
 
   // footprint pipeline D to W
-  // Stage 0 is R, 1 is S, 2 is M and 3 is W.
-  logic [3:0]       stage_valid;
-  logic [3:0][21:0] stage_info;
-  logic [3:0]       stage_enable;
+  // Stage 0 is R, 1 is S, 2 is M and 3 is W. At two lanes the valid flag
+  // takes one more stage for the second half's W cycle, while the W info
+  // holds, since the next footprint reaches W two cycles later.
+  logic [VALID_STAGES-1:0] stage_valid;
+  logic [3:0][21:0]        stage_info;
+  logic [3:0]              stage_enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], d_footprint};
+      stage_valid <= {stage_valid[VALID_STAGES-2:0], d_footprint};
     end
   end
 
@@ -77,8 +84,27 @@ module hiz_output
   logic                   w_valid;
   logic [RESULT_BITS-1:0] w_result;
 
-  assign w_valid  = stage_valid[3];
-  assign w_result = {stage_info[3], w_survivors};
+  assign w_valid = stage_valid[VALID_STAGES-1];
+
+  if (LANES == 2) begin : g_join_halves
+    logic         upper_clk;
+    logic [127:0] upper_survivors;
+
+    hiz_clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (stage_valid[3]),
+      .test_enable (scan_en),
+      .gated_clk   (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+      upper_survivors <= w_survivors;
+    end
+
+    assign w_result = {stage_info[3], w_survivors, upper_survivors};
+  end else begin : g_survivors
+    assign w_result = {stage_info[3], w_survivors};
+  end
 
   // handshake and queue state
   logic                    transfer;
@@ -187,7 +213,7 @@ module hiz_output
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credits <= COUNT_BITS'(OUTPUT_SLOTS);
+      credits <= COUNT_BITS'(SLOTS);
     end else begin
       credits <= credits_next;
     end

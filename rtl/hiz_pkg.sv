@@ -9,6 +9,35 @@ package hiz_pkg;
   localparam int LANE_CREDITS = 10;
   localparam int OUTPUT_SLOTS = 7;
 
+  // Two lanes take a footprint every second cycle and two credits a lane for
+  // it. The write buffer keeps eight entries until a proof at two lanes
+  // bounds it.
+  localparam int TWO_LANE_WBUF_ENTRIES = 8;
+  localparam int TWO_LANE_CREDITS      = 10;
+  localparam int TWO_LANE_OUTPUT_SLOTS = 4;
+
+  // sizes by lane count
+  function automatic int wbuf_entries(input int lanes);
+    return lanes == 2 ? TWO_LANE_WBUF_ENTRIES : WBUF_ENTRIES;
+  endfunction
+
+  function automatic int lane_credits(input int lanes);
+    return lanes == 2 ? TWO_LANE_CREDITS : LANE_CREDITS;
+  endfunction
+
+  function automatic int output_slots(input int lanes);
+    return lanes == 2 ? TWO_LANE_OUTPUT_SLOTS : OUTPUT_SLOTS;
+  endfunction
+
+  // banks of a lane and the width of a bank number
+  function automatic int lane_banks(input int lanes);
+    return 12 / lanes;
+  endfunction
+
+  function automatic int bank_bits(input int lanes);
+    return lanes == 2 ? 3 : 2;
+  endfunction
+
   // packet kinds
   localparam logic [1:0] KIND_FOOTPRINT   = 2'd0;
   localparam logic [1:0] KIND_DEPTH_FUNC  = 2'd1;

@@ -9,38 +9,41 @@
 // that S, W and the bank ports start from registers.
 module hiz_write_buffer
   import hiz_pkg::*;
-(
-  input  logic                            clk,
-  input  logic                            reset,
-  input  logic                            scan_en,
+#(
+  parameter int ENTRIES    = WBUF_ENTRIES,
+  parameter int BANKS      = 3,
+  localparam int BANK_BITS = $clog2(BANKS)
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+  input  logic                       scan_en,
 
-  input  logic                            write,
-  input  logic                            write_stale,
-  input  logic [1:0]                      write_bank,
-  input  logic [7:0]                      write_entry,
-  input  logic [127:0]                    write_record,
-  output logic                            write_allocates,
+  input  logic                       write,
+  input  logic                       write_stale,
+  input  logic [BANK_BITS-1:0]       write_bank,
+  input  logic [7:0]                 write_entry,
+  input  logic [127:0]               write_record,
+  output logic                       write_allocates,
 
-  input  logic                            bin_start,
+  input  logic                       bin_start,
 
-  input  logic [1:0]                      next_write_bank,
-  input  logic [7:0]                      next_write_entry,
+  input  logic [BANK_BITS-1:0]       next_write_bank,
+  input  logic [7:0]                 next_write_entry,
 
-  input  logic [1:0]                      lookup_bank,
-  input  logic [7:0]                      lookup_entry,
-  output logic [WBUF_ENTRIES-1:0]         lookup_hit,
-  output logic [WBUF_ENTRIES-1:0][127:0]  entry_record,
+  input  logic [BANK_BITS-1:0]       lookup_bank,
+  input  logic [7:0]                 lookup_entry,
+  output logic [ENTRIES-1:0]         lookup_hit,
+  output logic [ENTRIES-1:0][127:0]  entry_record,
 
-  input  logic [2:0]                      bank_read,
-  output logic [2:0]                      bank_write,
-  output logic [2:0][7:0]                 bank_write_address,
-  output logic [2:0][127:0]               bank_write_data,
+  input  logic [BANKS-1:0]           bank_read,
+  output logic [BANKS-1:0]           bank_write,
+  output logic [BANKS-1:0][7:0]      bank_write_address,
+  output logic [BANKS-1:0][127:0]    bank_write_data,
 
-  output logic [WBUF_ENTRIES-1:0]         entry_freed
+  output logic [ENTRIES-1:0]         entry_freed
 );
 
-  localparam int ENTRIES = WBUF_ENTRIES;
-  localparam int PAIRS   = ENTRIES * (ENTRIES - 1) / 2;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
   // Position of the pair (first, second), first < second, in the age triangle.
   function automatic int pair(input int first, input int second);
@@ -51,7 +54,7 @@ module hiz_write_buffer
   logic [ENTRIES-1:0] dirty;
   logic [ENTRIES-1:0] written;
   logic [ENTRIES-1:0] stale;
-  logic [1:0]         bank_q [ENTRIES];
+  logic [BANK_BITS-1:0] bank_q [ENTRIES];
   logic [7:0]         address_q [ENTRIES];
 
   // age[pair(i, j)] set: entry i is older than entry j
@@ -93,13 +96,13 @@ module hiz_write_buffer
   // Next cycle's oldest is the oldest of the dirty entries after this cycle's
   // take, either with or without the entry that the bank writes now, and the
   // bank's read decides between the two at the end of the cycle.
-  logic [2:0][ENTRIES-1:0]         oldest;
-  logic [2:0][ENTRIES-1:0]         oldest_select;
+  logic [BANKS-1:0][ENTRIES-1:0]   oldest;
+  logic [BANKS-1:0][ENTRIES-1:0]   oldest_select;
   logic [ENTRIES-1:0][ENTRIES-1:0] older_next;
-  logic [2:0][ENTRIES-1:0]         candidate_next;
-  logic [2:0][ENTRIES-1:0]         candidate_drained;
-  logic [2:0][ENTRIES-1:0]         oldest_next;
-  logic [2:0][ENTRIES-1:0]         oldest_drained;
+  logic [BANKS-1:0][ENTRIES-1:0]   candidate_next;
+  logic [BANKS-1:0][ENTRIES-1:0]   candidate_drained;
+  logic [BANKS-1:0][ENTRIES-1:0]   oldest_next;
+  logic [BANKS-1:0][ENTRIES-1:0]   oldest_drained;
   logic [ENTRIES-1:0]              drain;
 
   always_comb begin
@@ -109,14 +112,14 @@ module hiz_write_buffer
       end
     end
 
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        candidate_next[b][e]    = take[e] ? write_bank == 2'(b) : dirty[e] && bank_q[e] == 2'(b);
+        candidate_next[b][e]    = take[e] ? write_bank == BANK_BITS'(b) : dirty[e] && bank_q[e] == BANK_BITS'(b);
         candidate_drained[b][e] = candidate_next[b][e] && !(oldest[b][e] && !take[e]);
       end
     end
 
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         oldest_next[b][e]    = candidate_next[b][e];
         oldest_drained[b][e] = candidate_drained[b][e];
@@ -138,7 +141,7 @@ module hiz_write_buffer
       oldest        <= '0;
       oldest_select <= '0;
     end else begin
-      for (int b = 0; b < 3; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         oldest[b]        <= bank_write[b] ? oldest_drained[b] : oldest_next[b];
         oldest_select[b] <= bank_write[b] ? oldest_drained[b] : oldest_next[b];
       end
@@ -150,7 +153,7 @@ module hiz_write_buffer
     bank_write_address = '0;
     bank_write_data    = '0;
     drain              = '0;
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       bank_write[b] = |oldest[b] && !bank_read[b] && !reset;
       for (int e = 0; e < ENTRIES; e++) begin
         bank_write_address[b] = bank_write_address[b] | ({8{oldest_select[b][e]}} & address_q[e]);
@@ -198,9 +201,9 @@ module hiz_write_buffer
   // entry contents
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic         entry_clk;
-    logic [1:0]   bank;
-    logic [7:0]   address;
-    logic [127:0] record;
+    logic [BANK_BITS-1:0] bank;
+    logic [7:0]           address;
+    logic [127:0]         record;
 
     hiz_clock_gate u_entry_gate (
       .clk         (clk),
