@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
-# Equivalence of the stitched, placed netlist against the RTL (gatesyn ref, eqcheck)
+# Equivalence of a netlist against the RTL (gatesyn ref, eqcheck)
+# Exit 0 when proved, 1 when eqcheck finds a difference, 2 for anything else
+# (no answer, time-out, a refused input or a failed step).
 set -euo pipefail
+trap 'exit 2' ERR
 
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the real folder with each input one folder below.
@@ -21,10 +24,16 @@ for lib in "${libraries[@]}"; do
   lib_flags+=(--lib "$lib")
 done
 
+# macros of the RTL, such as HIZ_LANES=4
+define_flags=()
+for define in ${RTL_DEFINES:-}; do
+  define_flags+=(-D "$define")
+done
+
 # reference without the scan outputs, which only the netlist drives
-$REFERENCE --top "$TOP" "${lib_flags[@]}" --remove-port scan_out \
+$REFERENCE --top "$TOP" "${lib_flags[@]}" "${define_flags[@]}" --remove-port scan_out \
   --findings "$work/reference/findings.txt" -o "$work/reference/reference.v" $RTL \
-  > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
+  > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 2; }
 
 # the netlist with scan_out turned into an inner wire
 python3 - "$NETLIST" "$work/netlist/netlist.v" <<'PY'
@@ -73,8 +82,27 @@ cd "$work"
 status=0
 $EQUIVALENCE --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
-if [ "$status" -ne 0 ]; then
-  echo "equivalence: not proved (exit $status), see $work/run.log"
+
+# A proof must compare every point; a difference is told apart from no answer.
+summary=$(python3 - report.json <<'PY'
+import json, sys
+try:
+    report = json.load(open(sys.argv[1]))
+    comparison = report["comparison"]
+    print(report["verdict"], comparison["compare_points_compared"], comparison["compare_points_comparable"])
+except (OSError, ValueError, KeyError, TypeError):
+    print("NO-REPORT 0 0")
+PY
+)
+read -r verdict compared comparable <<< "$summary"
+echo "equivalence: verdict $verdict, $compared of $comparable compare points compared (exit $status)"
+if [ "$status" -eq 0 ] && [ "$verdict" = EQUIVALENT ] && [ "$comparable" -gt 0 ] && [ "$compared" -eq "$comparable" ]; then
+  echo "equivalence: proved"
+  exit 0
+fi
+if [ "$status" -eq 1 ] && [ "$verdict" = NOT-EQUIVALENT ]; then
+  echo "equivalence: not equivalent, see $work/run.log"
   exit 1
 fi
-echo "equivalence: proved"
+echo "equivalence: not proved, see $work/run.log"
+exit 2

@@ -48,8 +48,13 @@ set_dont_use {
 }
 if {$banned ne {}} { set_dont_use $banned }
 
-# sources
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# sources, with the macros of the design file (HIZ_LANES=2 for the two-lane
+# derivative)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_FILES)
 
 # Modules are grouped for the unit counts only, and logic is optimised over
 # their borders.
