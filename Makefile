@@ -14,6 +14,7 @@ include flow/function_eco.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/spare_eco.mk
+include flow/release_equivalence.mk
 include formal/formal.mk
 include formal/bound_enable.mk
 include formal/valid_gate.mk

@@ -13,6 +13,8 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 # The RTL that the flow synthesizes: the design's own, or another release's
 # for the database that an ECO starts from.
 FLOW_RTL ?= $(RTL)
+# Macros for the RTL, as NAME=VALUE, such as a design file's defines.
+FLOW_DEFINES ?=
 SDC_FUNC = constraints/apatite_hiz_func.sdc
 SDC_SHIFT = constraints/apatite_hiz_shift.sdc
 
@@ -48,13 +50,13 @@ STAGE_SCRIPTS = flow/setup.tcl $(SDC_FUNC) $(FLOW_KIT_INPUTS)
 
 # synthesis
 $(STAMPS)/synth.sum: $(FLOW_RTL) tools/synth.tcl $(SDC_FUNC) $(FLOW_KIT_INPUTS) FORCE
-	$(call stamp,$(TOP) $(FLOW_RTL) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR) $(FLOW_KIT))
+	$(call stamp,$(TOP) $(FLOW_RTL) $(FLOW_DEFINES) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR) $(FLOW_KIT))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	@echo "stage synth"
 	@rm -rf $(BUILD)/stages
-	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(FLOW_RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_KIT=$(FLOW_KIT) \
+	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(FLOW_RTL)" SYNTH_DEFINES="$(FLOW_DEFINES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_KIT=$(FLOW_KIT) \
 	  SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 
