@@ -15,6 +15,7 @@ include flow/eco.mk
 include flow/grade.mk
 include flow/spare_eco.mk
 include flow/lanes2.mk
+include flow/release_equivalence.mk
 include formal/formal.mk
 include formal/bound_enable.mk
 include formal/valid_gate.mk

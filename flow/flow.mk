@@ -13,6 +13,8 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 # The RTL that the flow synthesizes: the design's own, or another release's
 # for the database that an ECO starts from.
 FLOW_RTL ?= $(RTL)
+# Macros for the RTL, as NAME=VALUE, such as a design file's defines.
+FLOW_DEFINES ?=
 SDC_FUNC = constraints/apatite_hiz_func.sdc
 SDC_SHIFT = constraints/apatite_hiz_shift.sdc
 
@@ -47,16 +49,14 @@ endef
 STAGE_SCRIPTS = flow/setup.tcl $(SDC_FUNC) $(FLOW_KIT_INPUTS)
 
 # synthesis
-# SYNTH_DEFINES (NAME=VALUE ...) sets the RTL's defines, such as the lane count.
-SYNTH_DEFINES ?=
 $(STAMPS)/synth.sum: $(FLOW_RTL) tools/synth.tcl $(SDC_FUNC) $(FLOW_KIT_INPUTS) FORCE
-	$(call stamp,$(TOP) $(FLOW_RTL) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR) $(FLOW_KIT) $(SYNTH_DEFINES))
+	$(call stamp,$(TOP) $(FLOW_RTL) $(FLOW_DEFINES) $(SYNTHESIZE) $(SYNTH_THREADS) $(PLATFORM_DIR) $(FLOW_KIT))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	@echo "stage synth"
 	@rm -rf $(BUILD)/stages
-	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(FLOW_RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_KIT=$(FLOW_KIT) SYNTH_DEFINES="$(SYNTH_DEFINES)" \
+	@SYNTH_DIR=$(BUILD) SYNTH_TOP=$(TOP) SYNTH_FILES="$(FLOW_RTL)" SYNTH_DEFINES="$(FLOW_DEFINES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_KIT=$(FLOW_KIT) \
 	  SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 
@@ -135,7 +135,7 @@ $(EQ_DIR)/pass: $(STAMPS)/equivalence.sum
 	@rm -f $@
 	@$(STAGE_ENV) NETLIST_STAGE=3_3_place NETLIST_OUT=$(BUILD)/3_3_place.v $(PLACE) flow/write_netlist.tcl > $(LOGS)/write_netlist.log 2>&1 \
 	  || { tail -20 $(LOGS)/write_netlist.log; exit 1; }
-	@EQ_DIR=$(EQ_DIR) TOP=$(TOP) RTL="$(FLOW_RTL)" NETLIST=$(BUILD)/3_3_place.v STAGES=$(BUILD)/stages \
+	@EQ_DIR=$(EQ_DIR) TOP=$(TOP) RTL="$(FLOW_RTL)" RTL_DEFINES="$(FLOW_DEFINES)" NETLIST=$(BUILD)/3_3_place.v STAGES=$(BUILD)/stages \
 	  PLATFORM_DIR=$(PLATFORM_DIR) REFERENCE="$(REFERENCE)" EQUIVALENCE="$(EQUIVALENCE)" \
 	  BUDGET_S=$(EQUIVALENCE_BUDGET_S) bash $(EQUIVALENCE_SCRIPT)
 	@touch $@
