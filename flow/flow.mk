@@ -130,7 +130,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 # equivalence of the stitched, placed netlist against the RTL that was synthesized
 EQ_DIR = $(BUILD)/equivalence
 $(STAMPS)/equivalence.sum: $(BUILD)/3_3_place.odb $(BUILD)/synth.v $(FLOW_RTL) flow/write_netlist.tcl $(EQUIVALENCE_SCRIPT) FORCE
-	$(call stamp,$(EQUIVALENCE) $(EQUIVALENCE_BUDGET_S))
+	$(call stamp,$(EQUIVALENCE) $(EQUIVALENCE_BUDGET_S) $(FLOW_DEFINES))
 $(EQ_DIR)/pass: $(STAMPS)/equivalence.sum
 	@rm -f $@
 	@$(STAGE_ENV) NETLIST_STAGE=3_3_place NETLIST_OUT=$(BUILD)/3_3_place.v $(PLACE) flow/write_netlist.tcl > $(LOGS)/write_netlist.log 2>&1 \
