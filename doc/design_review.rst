@@ -579,8 +579,9 @@ that answers it now.
      - The spare count of 32 clusters followed from neither reading of the
        rule.
      - minor
-     - Derived: 1% of about 48,000 placed cells is 30 clusters, and 32 keep
-       the share if the count grows by 6%; one per unit of six first.
+     - Derived from the placed count: the first placement held 53,299
+       cells, 0.96% of them spares with 32 clusters, so the derivative takes
+       40 clusters, 1% up to 64,000 placed cells; one per unit of six first.
      - ``make check-scan`` and the spare placement log
    * - 24k
      - Texts that contradicted the derivative: the guard band at 875 MHz, the

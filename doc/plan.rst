@@ -1587,8 +1587,9 @@ The derivative carries spare cells by the rule of the 1 GHz base (Spare
 cells): at least 1% of the placed cells in clusters of 16, one cluster for
 each of the six units (input, bound, two lanes, output and L2 stages) and
 the rest by the units' cells after the first placement, largest remainder.
-With about 48,000 placed cells 1% is 480 cells, 30 clusters, and we take 32
-(512 cells) so that the share stays at 1% if the placed count grows by 6%.
+The first placement held 53,299 cells with 32 clusters (0.96%), and the
+tree and hold repair add about a fifth more, as in the 1 GHz base, so we
+take 40 clusters (640 cells), which keep 1% up to 64,000 placed cells.
 
 Timing budgets
 --------------
