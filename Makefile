@@ -34,7 +34,7 @@ place: flow-place
 cts: flow-cts
 route: flow-route
 final: flow-final
-handoff: flow-handoff eco-handoff handoff-compare grade-handoff grade-eco-handoff
+handoff: flow-handoff eco-handoff handoff-compare grade-handoff grade-eco-handoff lanes2-handoff
 ci-flow: flow-ci
 equivalence: flow-equivalence
 early: flow-early
@@ -68,7 +68,12 @@ bench: $(KIT_UPDATE)/summary.txt
 bench-history: history
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench --out build/signoff/bench_history
 
-ci: test-model formal bench bench-history grade-ci
+# the two-lane derivative's bench, coverage and mutants
+.PHONY: bench-2lane
+bench-2lane: $(KIT_UPDATE)/summary.txt
+	$(SIGNOFF) run $(LANES2_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out build/signoff/bench_2lane
+
+ci: test-model formal bench bench-2lane bench-history grade-ci lanes2-ci
 
 # everything from a clean checkout to GDS: release 1.3's database rebuilt and
 # held to its record, the functional ECO on it, proved equal to the RTL, the
@@ -96,7 +101,7 @@ ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_FINAL)/$(DESIGN).def FLOORPLAN_REPORT=$(ECO
 # stopped one of them for want of memory. Each pair runs in a subshell, since
 # its exit would otherwise end the recipe.
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
-signoff: history flow-final eco grade-final grade-eco
+signoff: history flow-final eco grade-final grade-eco lanes2-final
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	( result=0; \
 	  $(MAKE) --no-print-directory base-record || result=1; \
@@ -118,7 +123,11 @@ signoff: history flow-final eco grade-final grade-eco
 	  $(MAKE) --no-print-directory grade-eco-checks || result=1; \
 	  $(MAKE) --no-print-directory grade-eco-masks || result=1; \
 	  exit $$result ) > $(SIGNOFF_LOGS)/1ghz.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/875mhz.log $(SIGNOFF_LOGS)/1ghz.log; \
+	( result=0; \
+	  $(SIGNOFF) run $(LANES2_SIGNOFF_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || result=1; \
+	  $(MAKE) --no-print-directory lanes2-checks || result=1; \
+	  exit $$result ) > $(SIGNOFF_LOGS)/2lane.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/875mhz.log $(SIGNOFF_LOGS)/1ghz.log $(SIGNOFF_LOGS)/2lane.log; \
 	for step in $(HANDOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
@@ -139,4 +148,5 @@ release: history
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
 	$(SIGNOFF) run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
+	$(SIGNOFF) run $(LANES2_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --release || status=1; \
 	exit $$status

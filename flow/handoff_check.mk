@@ -12,6 +12,7 @@ HANDOFF_KIT_ARGS = --kit $(PLATFORM_DIR)/lib/NLDM
 ECO_HANDOFF_KIT_ARGS = --kit $(KIT_UPDATE)/lib --name $(DESIGN)_eco
 GRADE_HANDOFF_KIT_ARGS = --kit $(KIT_UPDATE)/lib --name $(DESIGN)_$(GRADE)
 GRADE_ECO_HANDOFF_KIT_ARGS = --kit $(KIT_UPDATE)/lib --name $(DESIGN)_$(GRADE)_eco
+LANES2_HANDOFF_KIT_ARGS = --kit $(KIT_UPDATE)/lib --name $(DESIGN)_2lane
 
 .PHONY: handoff-timing handoff-views
 
@@ -27,6 +28,8 @@ handoff-timing:
 	  --signoff $(SIGNOFF_OUT)/$(DESIGN)_$(GRADE) --work $(GRADE_BUILD)/handoff_check || status=1; \
 	$(HANDOFF_CHECK) timing $(HANDOFF_TOOL_ARGS) $(GRADE_ECO_HANDOFF_KIT_ARGS) --handoff $(GRADE_ECO_BUILD)/handoff \
 	  --signoff $(SIGNOFF_OUT)/$(DESIGN)_$(GRADE)_eco --work $(GRADE_ECO_BUILD)/handoff_check || status=1; \
+	$(HANDOFF_CHECK) timing $(HANDOFF_TOOL_ARGS) $(LANES2_HANDOFF_KIT_ARGS) --handoff $(LANES2_BUILD)/handoff \
+	  --signoff $(SIGNOFF_OUT)/$(DESIGN)_2lane --work $(LANES2_BUILD)/handoff_check || status=1; \
 	exit $$status
 
 # Without the record of known causes, the same views must be refused, and so
@@ -50,4 +53,6 @@ handoff-views:
 	  --work $(GRADE_BUILD)/handoff_views --table $(GRADE_BUILD)/handoff_views.tsv --known $(HANDOFF_KNOWN) || status=1; \
 	$(HANDOFF_CHECK) views $(HANDOFF_TOOL_ARGS) $(GRADE_ECO_HANDOFF_KIT_ARGS) --handoff $(GRADE_ECO_BUILD)/handoff \
 	  --work $(GRADE_ECO_BUILD)/handoff_views --table $(GRADE_ECO_BUILD)/handoff_views.tsv --known $(HANDOFF_KNOWN) || status=1; \
+	$(HANDOFF_CHECK) views $(HANDOFF_TOOL_ARGS) $(LANES2_HANDOFF_KIT_ARGS) --handoff $(LANES2_BUILD)/handoff \
+	  --work $(LANES2_BUILD)/handoff_views --table $(LANES2_BUILD)/handoff_views.tsv --known $(HANDOFF_KNOWN) || status=1; \
 	exit $$status
