@@ -42,10 +42,12 @@ proc next_scan {net port} {
 }
 
 # Takes a scan input off its net, and the buffers that then drive nothing
-proc disconnect_scan {iterm} {
+# The net that the pin is about to join again is kept: where a flop keeps its
+# place at the head of a chain, its old link is the new one.
+proc disconnect_scan {iterm {keep NULL}} {
   set net [$iterm getNet]
   $iterm disconnect
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  while {$net ne "NULL" && $net ne $keep && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set driver [lindex [$net getITerms] 0]
     set inst [$driver getInst]
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$driver getMTerm] getName] ne "Y"} break
@@ -230,7 +232,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       set previous [lindex $order 0 end]
       lassign [inst_centre $previous] x y
       $lockup setLocation $x $y
-      disconnect_scan [$lockup findITerm D]
+      disconnect_scan [$lockup findITerm D] $link
       [$lockup findITerm D] connect $link
       [$lockup findITerm CLK] disconnect
       [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
@@ -238,7 +240,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     foreach inst $segment {
       set scan_input [$inst findITerm SI]
-      disconnect_scan $scan_input
+      disconnect_scan $scan_input $link
       $scan_input connect $link
       set link [[$inst findITerm QN] getNet]
     }
@@ -246,7 +248,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set last [lindex $order end end]
   lassign [inst_centre $last] x y
   [$chain_output getInst] setLocation $x $y
-  disconnect_scan $chain_output
+  disconnect_scan $chain_output $link
   $chain_output connect $link
   lappend reorder_moved "[[$chain_output getInst] getName]/A"
 
