@@ -242,6 +242,135 @@ foreach pin $bank_pins {
     [expr {[arrival [pin_name $pin] slow] - $register_mean}]]
 }
 
+# port registers skewed for hold
+# A port path has no common clock path, so at FF sign-off takes the budget's
+# reference register early and the port register late, about 19 ps of OCV on
+# 200 ps of insertion, and with the uncertainty and the margin each port bit
+# of the first two-lane layout took two to five hold buffers, 3,900 in all.
+# With PORT_SKEW set (ps), the clock gates of 8 or more registers that
+# capture from input ports are fed from the tree net that puts their mean
+# arrival at the fast corner that much ahead of the clock's mean, and the
+# gates of registers that launch to output ports get delay buffers that put
+# theirs that much behind it. Both stay well inside the port skew limit.
+proc clock_arrival {pin_name scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin_name]
+  if {![regexp {\((\w+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no clock arrival at $pin_name in scene $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![string match BUF* $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc clock_tree_nets {clock scene} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![dict exists $found $net] && ![string match bank_clock* [$net getName]]} {
+        dict set found $net [clock_arrival [pin_name $iterm] $scene]
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    }
+  }
+  return $found
+}
+
+# clock gates and the clock pins of their port registers
+proc port_gates {pins} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach pin $pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set gate [gate_of $clock_pin]
+    if {$gate eq ""} continue
+    dict lappend gates [$gate getName] [pin_name $clock_pin]
+  }
+  dict map {gate registers} $gates { lsort -unique $registers }
+}
+
+proc gate_offset {registers clock} {
+  set sum [tcl::mathop::+ {*}[lmap register $registers { clock_arrival $register fast }]]
+  expr {$sum / [llength $registers] - [mean_clock_arrival $clock fast]}
+}
+
+if {[info exists ::env(PORT_SKEW)] && $::env(PORT_SKEW) ne ""} {
+  set skew $::env(PORT_SKEW)
+  set inputs [get_ports {ras_* res_ready l2_in_*} -filter "direction == input"]
+  set outputs [get_ports {ras_* res_* l2_out_*} -filter "direction == output"]
+  set capture [port_gates [get_fanout -from $inputs -endpoints_only -flat]]
+  set launch [port_gates [get_fanin -to $outputs -startpoints_only -flat]]
+  set tree {}
+  foreach clock {clk fab_clk} { dict set tree $clock [clock_tree_nets $clock fast] }
+
+  dict for {gate_name registers} $capture {
+    if {[llength $registers] < 8 || [dict exists $launch $gate_name]} continue
+    set gate [$block findInst $gate_name]
+    set input [$gate findITerm CLK]
+    set clock [expr {[string match u_l2_pipe* $gate_name] ? "fab_clk" : "clk"}]
+    set offset [gate_offset $registers $clock]
+    set before [$input getNet]
+    set aim [expr {[clock_arrival [pin_name $input] fast] - $offset - $skew}]
+    set net [nearest_tree_net [dict get $tree $clock] $input $aim]
+    if {$net ne "" && $net ne $before} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set now [gate_offset $registers $clock]
+      if {abs($now + $skew) >= abs($offset + $skew) || [feed_slew_cost $net]} {
+        $input disconnect
+        $input connect $before
+        estimate_parasitics -placement
+      }
+    }
+    puts [format "port gate %s: %d capturing registers, %+.1f ps from the %s mean at the fast corner, now %+.1f ps" \
+      $gate_name [llength $registers] $offset $clock [gate_offset $registers $clock]]
+  }
+
+  dict for {gate_name registers} $launch {
+    if {[llength $registers] < 8 || [dict exists $capture $gate_name]} continue
+    set gate [$block findInst $gate_name]
+    set input [$gate findITerm CLK]
+    set clock [expr {[string match u_l2_pipe* $gate_name] ? "fab_clk" : "clk"}]
+    set offset [gate_offset $registers $clock]
+    set delays 0
+    while {[gate_offset $registers $clock] < $skew - 5.0 && $delays < 3} {
+      lassign [$input getAvgXY] ok x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [pin_name $input]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+      incr delays
+      estimate_parasitics -placement
+    }
+    puts [format "port gate %s: %d launching registers, %+.1f ps from the %s mean at the fast corner, now %+.1f ps with %d delay buffers" \
+      $gate_name [llength $registers] $offset $clock [gate_offset $registers $clock] $delays]
+  }
+}
+
 # scan chains in falling order of clock arrival
 source flow/scan_reorder.tcl
 estimate_parasitics -placement

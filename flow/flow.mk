@@ -187,8 +187,11 @@ STAGE_ENV += BANK_LEAD_FLOOR=$(BANK_LEAD_FLOOR)
 # CLOCK_SLEW_LIMIT (ps): the clock network's slew limit that the bank feeds keep to
 CLOCK_SLEW_LIMIT ?=
 STAGE_ENV += CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT)
+# PORT_SKEW (ps): port capture registers clocked that much ahead of the mean, launch registers behind it
+PORT_SKEW ?=
+STAGE_ENV += PORT_SKEW=$(PORT_SKEW)
 $(STAMPS)/cts.sum: $(BUILD)/3_3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(SCENE_SCRIPTS) FORCE
-	$(call stamp,$(PLACE) $(BANK_LEAD_FLOOR) $(CLOCK_SLEW_LIMIT))
+	$(call stamp,$(PLACE) $(BANK_LEAD_FLOOR) $(CLOCK_SLEW_LIMIT) $(PORT_SKEW))
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts)
 
