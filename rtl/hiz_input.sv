@@ -4,8 +4,8 @@
 // them. At D the packet kind selects the footprint and bin-start flags and the
 // loads of the configuration registers, and a footprint of the guard band
 // below the bin takes ALWAYS with depth writes off into the lanes. ras_ready
-// is registered from the credit checks of the lanes and the output, and held
-// low during reset.
+// is registered from the credit checks of the lanes and the output (of the
+// output alone at two lanes), and held low during reset.
 module hiz_input
   import hiz_pkg::*;
 #(
@@ -167,9 +167,9 @@ module hiz_input
 
   if (LANES == 2) begin : g_ready_halves
     // A footprint holds the input register for its two D cycles, so the port
-    // rests in the cycle after its transfer.
+    // rests in the cycle after its transfer. The lanes have no credits here.
     always_ff @(posedge clk) begin
-      ready_register <= !reset && !accept_footprint && (&lane_credit_ok) && output_credit_ok;
+      ready_register <= !reset && !accept_footprint && output_credit_ok;
     end
   end else begin : g_ready
     always_ff @(posedge clk) begin

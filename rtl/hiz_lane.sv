@@ -5,12 +5,13 @@
 // leaves the merged record in the write buffer at W. The S pick is decided at
 // R and registered as one-hot selects, so that S is a flat AND-OR mux.
 // At two lanes the lane owns tile positions l and l + 2 in six banks, and a
-// footprint passes it as two records in consecutive cycles, with no M bypass.
+// footprint passes it as two records in consecutive cycles, with no M bypass
+// and no credits.
 module hiz_lane
   import hiz_pkg::*;
 #(
   parameter int LANES   = 4,
-  parameter int CREDITS = lane_credits(LANES),
+  parameter int CREDITS = LANE_CREDITS,
   localparam int TILES  = 4 / LANES
 ) (
   input  logic                   clk,
@@ -444,7 +445,9 @@ module hiz_lane
   // A footprint holds its credit from the accept until it leaves W, and then
   // hands it to the entry it allocated, which returns it when it is free.
   // credit_ok compares the count and the returns without the adder, because
-  // the accept from the port comes late.
+  // the accept from the port comes late. The counter exists at four lanes
+  // only, and its signals are declared outside the branch so that the
+  // four-lane netlist keeps its register names.
   localparam int CREDIT_BITS = $clog2(CREDITS + 1) + 1;
 
   logic [CREDIT_BITS-1:0] credit_count;
@@ -455,40 +458,29 @@ module hiz_lane
   logic                   freed_any;
   logic                   freed_two;
 
-  always_comb begin
-    leave_return = w_footprint && !write_allocates;
-    credit_sum   = credit_count + CREDIT_BITS'(leave_return);
-    for (int e = 0; e < ENTRIES; e++) begin
-      credit_sum = credit_sum + CREDIT_BITS'(entry_freed[e]);
-    end
-
-    freed_any = 1'b0;
-    freed_two = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      freed_two = freed_two || (freed_any && entry_freed[e]);
-      freed_any = freed_any || entry_freed[e];
-    end
-    return_one = leave_return || freed_any;
-    return_two = (leave_return && freed_any) || freed_two;
-  end
-
-  if (LANES == 2) begin : g_two_credits
-    // A footprint takes one credit for each half. The port rests in the
-    // cycle after a transfer, so the check needs two credits and leaves the
-    // accept out.
-    always_comb begin
-      credit_ok = credit_count > CREDIT_BITS'(1)
-               || (credit_count == CREDIT_BITS'(1) && return_one) || return_two;
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        credit_count <= CREDIT_BITS'(CREDITS);
-      end else begin
-        credit_count <= credit_sum - CREDIT_BITS'({accept_footprint, 1'b0});
-      end
-    end
+  if (LANES == 2) begin : g_no_credits
+    // The port rests in the cycle after every footprint, and at that rate
+    // the write buffer always has a free entry (make prove), so the lane
+    // never holds the port.
+    assign credit_ok = 1'b1;
   end else begin : g_one_credit
+    always_comb begin
+      leave_return = w_footprint && !write_allocates;
+      credit_sum   = credit_count + CREDIT_BITS'(leave_return);
+      for (int e = 0; e < ENTRIES; e++) begin
+        credit_sum = credit_sum + CREDIT_BITS'(entry_freed[e]);
+      end
+
+      freed_any = 1'b0;
+      freed_two = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        freed_two = freed_two || (freed_any && entry_freed[e]);
+        freed_any = freed_any || entry_freed[e];
+      end
+      return_one = leave_return || freed_any;
+      return_two = (leave_return && freed_any) || freed_two;
+    end
+
     always_comb begin
       if (accept_footprint) begin
         credit_ok = credit_count > CREDIT_BITS'(1)

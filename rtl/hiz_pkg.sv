@@ -9,20 +9,15 @@ package hiz_pkg;
   localparam int LANE_CREDITS = 10;
   localparam int OUTPUT_SLOTS = 7;
 
-  // Two lanes take a footprint every second cycle and two credits a lane for
-  // it. The write buffer keeps eight entries until a proof at two lanes
-  // bounds it.
-  localparam int TWO_LANE_WBUF_ENTRIES = 8;
-  localparam int TWO_LANE_CREDITS      = 10;
+  // Two lanes take a footprint every second cycle and keep no lane credits.
+  // At most three entries are busy there, and a write that allocates beside
+  // three busy entries takes a fourth (make prove).
+  localparam int TWO_LANE_WBUF_ENTRIES = 4;
   localparam int TWO_LANE_OUTPUT_SLOTS = 4;
 
   // sizes by lane count
   function automatic int wbuf_entries(input int lanes);
     return lanes == 2 ? TWO_LANE_WBUF_ENTRIES : WBUF_ENTRIES;
-  endfunction
-
-  function automatic int lane_credits(input int lanes);
-    return lanes == 2 ? TWO_LANE_CREDITS : LANE_CREDITS;
   endfunction
 
   function automatic int output_slots(input int lanes);
