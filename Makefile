@@ -42,11 +42,13 @@ check-floorplan: flow-check-floorplan
 clean: flow-clean
 
 # formal proofs: the write-buffer bound, the gate enables of the bound unit
-# and the lanes' valid bits, and the credit-return mutant's equivalence, each
-# with its bad cases
+# and the lanes' valid bits, and the credit-return and merge tie-order
+# mutants' equivalence, each with its bad cases, and at two lanes those whose
+# unit differs there
 .PHONY: formal
 formal: prove prove-bad prove-bound prove-bound-bad prove-valid-gate prove-valid-gate-bad prove-credit-return prove-credit-return-bad \
-  prove-merge-tie prove-merge-tie-bad
+  prove-merge-tie prove-merge-tie-bad prove-valid-gate-lanes2 prove-valid-gate-lanes2-bad prove-merge-tie-lanes2 \
+  prove-merge-tie-lanes2-bad
 
 # model tests, formal proofs, bench with coverage and mutants, and the 1 GHz
 # grade's flow through placement, equivalence, early sign-off and the

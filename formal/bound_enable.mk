@@ -1,4 +1,7 @@
 # Proof of the bound unit's clock-gate enables
+#
+# The bound unit takes no lane count and is the same module at two lanes, so
+# this proof covers both.
 
 FORMAL_BUILD ?= build/formal
 SBY ?= sby

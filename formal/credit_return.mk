@@ -1,4 +1,7 @@
 # Proof that the credit-return mutant of the lane changes no output
+#
+# Four lanes only. At two lanes the lane keeps no credit count, so the mutated
+# line does not exist there.
 
 FORMAL_BUILD ?= build/formal
 SBY ?= sby

@@ -1,8 +1,8 @@
-# Formal bound on the lane write buffer
+# Formal bound on the lane write buffer, at four lanes and at two
 
 FORMAL_BUILD ?= build/formal
 FORMAL_JOB    = formal/wbuf_bound.sby
-FORMAL_TASKS  = prove cover
+FORMAL_TASKS  = prove cover prove_lanes2 cover_lanes2
 SBY          ?= sby
 
 # Each task must end in PASS, so an undecided proof or a time-out fails.
@@ -18,8 +18,9 @@ prove:
 	exit $$status
 
 # The same harness with a busy limit of 7, and with one lane credit more than
-# the package gives, must each find a counterexample.
-FORMAL_BAD_TASKS = bad credits
+# the package gives, must each find a counterexample. At two lanes a buffer of
+# three entries must overflow.
+FORMAL_BAD_TASKS = bad credits bad_lanes2
 prove-bad:
 	@status=0; \
 	for task in $(FORMAL_BAD_TASKS); do \

@@ -2,9 +2,11 @@
 module hiz_lane_bound
   import hiz_pkg::*;
 #(
-  parameter int BUSY_LIMIT    = WBUF_ENTRIES,
-  parameter int USED_ENTRIES  = WBUF_ENTRIES,
-  parameter int EXTRA_CREDITS = 0
+  parameter int LANES         = 4,
+  parameter int BUSY_LIMIT    = wbuf_entries(LANES),
+  parameter int USED_ENTRIES  = wbuf_entries(LANES),
+  parameter int EXTRA_CREDITS = 0,
+  localparam int TILES        = 4 / LANES
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -19,28 +21,31 @@ module hiz_lane_bound
   input  logic [31:0]  ras_dzdx,
   input  logic [31:0]  ras_dzdy,
 
-  input  logic [2:0]   other_lane_credit_ok,
-  input  logic         output_credit_ok,
+  input  logic [LANES-2:0]       other_lane_credit_ok,
+  input  logic                   output_credit_ok,
 
-  input  logic [15:0]  s_tmin,
-  input  logic [15:0]  s_tmax,
+  input  logic [TILES-1:0][15:0] s_tmin,
+  input  logic [TILES-1:0][15:0] s_tmax,
 
-  input  logic [63:0]  lane_cover
+  input  logic [TILES-1:0][63:0] lane_cover
 );
 
-  localparam int ENTRIES = WBUF_ENTRIES;
-  localparam int CREDITS = LANE_CREDITS + EXTRA_CREDITS;
+  localparam int ENTRIES   = wbuf_entries(LANES);
+  localparam int BANKS     = lane_banks(LANES);
+  localparam int BANK_BITS = bank_bits(LANES);
+  localparam int CREDITS   = LANE_CREDITS + EXTRA_CREDITS;
 
   // block under test
   // The lane takes its coverage from a free input instead of the input
   // register. Only its OR reaches the entry state, and the register holds the
   // port value in the cycle that d_footprint is high, so this adds behaviour
   // and removes none.
-  // The other three lanes and the output stage only ever lower ras_ready
-  // through the AND in the input stage, so their credit checks are left free.
-  // scan_en is tied low because the bound is a property of functional mode.
-  logic         ras_ready;
-  logic [3:0]   lane_credit_ok;
+  // The other lanes and the output stage only ever lower ras_ready through
+  // the AND in the input stage, so their credit checks are left free. At two
+  // lanes the input stage takes only the output's. scan_en is tied low
+  // because the bound is a property of functional mode.
+  logic             ras_ready;
+  logic [LANES-1:0] lane_credit_ok;
   logic         accept_footprint;
   logic         d_footprint;
   logic         d_bin_start;
@@ -58,9 +63,11 @@ module hiz_lane_bound
   logic [15:0]  d_clear;
   logic [63:0]  w_survivors;
 
-  assign lane_credit_ok[3:1] = other_lane_credit_ok;
+  assign lane_credit_ok[LANES-1:1] = other_lane_credit_ok;
 
-  hiz_input u_input (
+  hiz_input #(
+    .LANES (LANES)
+  ) u_input (
     .clk              (clk),
     .reset            (reset),
     .scan_en          (1'b0),
@@ -94,6 +101,7 @@ module hiz_lane_bound
   );
 
   hiz_lane #(
+    .LANES   (LANES),
     .CREDITS (CREDITS)
   ) u_lane (
     .clk              (clk),
@@ -156,14 +164,12 @@ module hiz_lane_bound
   logic [ENTRIES-1:0]              entry_freed;
   logic [ENTRIES-1:0]              stale;
   logic [ENTRIES-1:0]              write_match;
-  logic [2:0][ENTRIES-1:0]         oldest;
+  logic [BANKS-1:0][ENTRIES-1:0]   oldest;
   logic [ENTRIES-1:0][ENTRIES-1:0] older;
-  logic [1:0]                      entry_bank [ENTRIES];
+  logic [BANK_BITS-1:0]            entry_bank [ENTRIES];
   logic [7:0]                      entry_address [ENTRIES];
-  logic [2:0][ENTRIES-1:0]         oldest_expected;
+  logic [BANKS-1:0][ENTRIES-1:0]   oldest_expected;
   logic [ENTRIES-1:0]              match_expected;
-  int                              in_flight;
-  int                              credits_held;
 
   assign entry_freed   = u_lane.u_write_buffer.entry_freed;
   assign stale         = u_lane.u_write_buffer.stale;
@@ -173,19 +179,65 @@ module hiz_lane_bound
   assign entry_bank    = u_lane.u_write_buffer.bank_q;
   assign entry_address = u_lane.u_write_buffer.address_q;
 
-  // Every lane credit is in exactly one place: the counter, a footprint
-  // between D and W, a busy entry, or an entry in its first free cycle, whose
-  // return the counter adds at the end of that cycle.
-  assign in_flight = int'(d_footprint) + int'(u_lane.r_footprint) + int'(u_lane.s_footprint)
-                   + int'(u_lane.m_footprint) + int'(u_lane.w_footprint);
-  assign credits_held = int'(u_lane.credit_count) + in_flight + busy_count + $countones(entry_freed);
+  // credits, or the halves at two lanes
+  // At four lanes every lane credit is in exactly one place: the counter, a
+  // footprint between D and W, a busy entry, or an entry in its first free
+  // cycle, whose return the counter adds at the end of that cycle. Two lanes
+  // have no credits, and there a footprint transfer is never followed by
+  // another in the next cycle, so its two halves pass the lane back to back
+  // and never overlap the next footprint's.
+  logic lane_helpers_ok;
+
+  if (LANES == 2) begin : g_halves
+    logic             d_half;
+    logic             one_dirty;
+    logic             halves_alternate;
+    logic [BANKS-1:0] bank_dirty;
+
+    assign d_half = u_lane.g_halves.d_half;
+
+    // Two records of one bank reach W at least two cycles apart, and a bank is
+    // never read in two cycles in a row, so a bank holds at most one dirty
+    // entry. Records in neighbouring stages are the two halves of a
+    // footprint or the second half and the next first half.
+    always_comb begin
+      one_dirty = 1'b1;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_dirty[b] = 1'b0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (dirty[e] && entry_bank[e] == BANK_BITS'(b)) begin
+            if (bank_dirty[b]) begin
+              one_dirty = 1'b0;
+            end
+            bank_dirty[b] = 1'b1;
+          end
+        end
+      end
+    end
+
+    assign halves_alternate = (!u_lane.d_active || !u_lane.r_active || d_half != u_lane.r_bank[0])
+                           && (!u_lane.r_active || !u_lane.s_active || u_lane.r_bank[0] != u_lane.s_bank[0])
+                           && (!u_lane.s_active || !u_lane.m_active || u_lane.s_bank[0] != u_lane.m_bank[0])
+                           && (!u_lane.m_active || !u_lane.w_write || u_lane.m_bank[0] != u_lane.w_bank[0]);
+
+    assign lane_helpers_ok = !(d_footprint && (d_half || u_input.ready_register)) && one_dirty && halves_alternate;
+  end else begin : g_credits
+    int in_flight;
+    int credits_held;
+
+    assign in_flight    = int'(d_footprint) + int'(u_lane.r_footprint) + int'(u_lane.s_footprint)
+                        + int'(u_lane.m_footprint) + int'(u_lane.w_footprint);
+    assign credits_held = int'(u_lane.credit_count) + in_flight + busy_count + $countones(entry_freed);
+    assign lane_helpers_ok = credits_held == CREDITS
+                          && (!u_input.ready_register || u_lane.credit_count != '0);
+  end
 
   // The oldest pointer of each bank is the dirty entry of that bank that is
   // older than every other one.
   always_comb begin
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        oldest_expected[b][e] = dirty[e] && entry_bank[e] == 2'(b);
+        oldest_expected[b][e] = dirty[e] && entry_bank[e] == BANK_BITS'(b);
         for (int j = 0; j < ENTRIES; j++) begin
           if (j != e && dirty[j] && entry_bank[j] == 2'(b) && !older[e][j]) begin
             oldest_expected[b][e] = 1'b0;
@@ -230,21 +282,20 @@ module hiz_lane_bound
 
   // helper invariants
   always_comb begin
-    helpers_ok = credits_held == CREDITS
-              && (!u_input.ready_register || u_lane.credit_count != '0)
+    helpers_ok = lane_helpers_ok
               && free_slot == lowest_free
               && (dirty & written) == '0
               && (entry_freed & busy) == '0
               && oldest == oldest_expected
               && (!u_lane.w_write || write_match == match_expected)
               && (!d_footprint || d_bank != 2'd3)
-              && (!u_lane.r_active || (u_lane.r_footprint && u_lane.r_bank != 2'd3))
-              && (!u_lane.s_active || (u_lane.s_footprint && u_lane.s_bank != 2'd3))
-              && (!u_lane.m_active || (u_lane.m_footprint && u_lane.m_bank != 2'd3))
-              && (!u_lane.w_write || (u_lane.w_footprint && u_lane.w_bank != 2'd3));
+              && (!u_lane.r_active || (u_lane.r_footprint && u_lane.r_bank < BANKS))
+              && (!u_lane.s_active || (u_lane.s_footprint && u_lane.s_bank < BANKS))
+              && (!u_lane.m_active || (u_lane.m_footprint && u_lane.m_bank < BANKS))
+              && (!u_lane.w_write || (u_lane.w_footprint && u_lane.w_bank < BANKS));
 
     for (int i = 0; i < ENTRIES; i++) begin
-      if (busy[i] && entry_bank[i] == 2'd3) begin
+      if (busy[i] && entry_bank[i] >= BANKS) begin
         helpers_ok = 1'b0;
       end
       for (int j = i + 1; j < ENTRIES; j++) begin

@@ -3,6 +3,7 @@
 FORMAL_BUILD ?= build/formal
 SBY ?= sby
 TIE_TIMEOUT ?= 1800
+TIE_JOBS ?= 4
 
 TIE_SBY_FILE = formal/merge_tie.sby
 TIE_PROVE_DIR = $(FORMAL_BUILD)/merge_tie
@@ -18,13 +19,43 @@ TIE_COMPARE = s/high_order\[i\]\[j\] = candidate_high\[i\] <= candidate_high\[j\
 TIE_CHANGED_CHECK = if [ "$$(diff rtl/hiz_merge.sv $$dir/hiz_merge_changed.sv | grep -c '^>')" != 2 ]; then \
   echo "merge tie: the change did not apply to exactly one line"; exit 1; fi
 
-.PHONY: prove-merge-tie prove-merge-tie-bounded prove-merge-tie-bad
+.PHONY: prove-merge-tie prove-merge-tie-bounded prove-merge-tie-bad prove-merge-tie-lanes2 prove-merge-tie-lanes2-bad
+
+# Runs the tasks $(2) of the job with the changed copy in folder $(1), at most
+# TIE_JOBS at a time, and passes only when every one ends in PASS.
+define tie_tasks
+printf '%s\n' $(2) | xargs -P $(TIE_JOBS) -I TASK sh -c \
+  'TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(1))/hiz_merge_changed.sv \
+   timeout $(TIE_TIMEOUT) $(SBY) -f -d $(1)/TASK $(TIE_SBY_FILE) TASK > $(1)/TASK.log 2>&1; echo $$? > $(1)/TASK.rc'; \
+result=0; \
+for task in $(2); do \
+  rc=$$(cat $(1)/$$task.rc 2>/dev/null); \
+  status=$$(cut -d' ' -f1 $(1)/$$task/status 2>/dev/null); \
+  echo "merge tie, bit 0 of s_tmax stuck at 0, $$task: $${status:-no status} (sby exit $${rc:-none})"; \
+  if [ "$$rc" != 0 ] || [ "$$status" != PASS ]; then result=1; fi; \
+done; \
+exit $$result
+endef
+
+# Runs the bad task $(2) with the changed copy in folder $(1), which must fail
+# on an output.
+define tie_bad
+TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(1))/hiz_merge_changed.sv \
+  timeout $(TIE_TIMEOUT) $(SBY) -f -d $(1)/$(2) $(TIE_SBY_FILE) $(2) > $(1)/$(2).log 2>&1; \
+rc=$$?; \
+status=$$(cut -d' ' -f1 $(1)/$(2)/status 2>/dev/null); \
+grep "failed assertion" $(1)/$(2).log | sed 's/^/bad case, must fail: /'; \
+echo "merge tie, bad case bit 1 of s_tmax stuck at 0, $(2): $${status:-no status} (sby exit $$rc)"; \
+if [ $$rc -ne 2 ] || [ "$$status" != FAIL ]; then exit 1; fi; \
+grep -q "failed assertion merge_tie.same_\(record\|survivors\)" $(1)/$(2).log \
+  || { echo "merge tie, bad case $(2): no output assertion failed"; exit 1; }
+endef
 
 # Mutant: bit 0 of s_tmax stuck at 0 in that compare, which then differs only
 # where the two values tie. The invariants of the reference alone come first,
 # then the lemmas at M and the induction of the pair. Each task assumes only
 # what the tasks before it in TIE_TASKS prove, so the proof stands only when
-# every task ends in PASS; they run side by side to save time. The covers run
+# every task ends in PASS, and they run side by side to save time. The covers run
 # under every assumption of the induction. In an active footprint the copies
 # order a tie differently and a bypassed follower reads endpoints of different
 # provenance. In a footprint that a reset left idle with a bypass flag they
@@ -36,21 +67,23 @@ prove-merge-tie:
 	@dir=$(TIE_PROVE_DIR); sed -e '$(TIE_RENAME)' -e "$$(echo '$(TIE_COMPARE)' | sed "s/MASK/16'hfffe/")" \
 	  rtl/hiz_merge.sv > $$dir/hiz_merge_changed.sv; \
 	$(TIE_CHANGED_CHECK)
-	@for task in $(TIE_TASKS); do \
-	  { TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(TIE_PROVE_DIR))/hiz_merge_changed.sv \
-	      timeout $(TIE_TIMEOUT) $(SBY) -f -d $(TIE_PROVE_DIR)/$$task $(TIE_SBY_FILE) $$task \
-	      > $(TIE_PROVE_DIR)/$$task.log 2>&1; \
-	    echo $$? > $(TIE_PROVE_DIR)/$$task.rc; } & \
-	done; \
-	wait; \
-	result=0; \
-	for task in $(TIE_TASKS); do \
-	  rc=$$(cat $(TIE_PROVE_DIR)/$$task.rc 2>/dev/null); \
-	  status=$$(cut -d' ' -f1 $(TIE_PROVE_DIR)/$$task/status 2>/dev/null); \
-	  echo "merge tie, bit 0 of s_tmax stuck at 0, $$task: $${status:-no status} (sby exit $${rc:-none})"; \
-	  if [ "$$rc" != 0 ] || [ "$$status" != PASS ]; then result=1; fi; \
-	done; \
-	exit $$result
+	@$(call tie_tasks,$(TIE_PROVE_DIR),$(TIE_TASKS))
+
+# At two lanes the lane has no M bypass (BYPASS = 0, s_bypass tied low). The
+# mutant's compare still orders the layer 1 high against the tile maximum,
+# now always the record's own endpoint, so the same proof applies, and the
+# covers become a changed order at M and a provenance that differs at W with
+# nothing reading it.
+TIE_LANES2_DIR = $(FORMAL_BUILD)/merge_tie_lanes2
+TIE_LANES2_BAD_DIR = $(FORMAL_BUILD)/merge_tie_lanes2_bad
+TIE_LANES2_TASKS = $(addsuffix _lanes2,$(TIE_TASKS))
+
+prove-merge-tie-lanes2:
+	@rm -rf $(TIE_LANES2_DIR) && mkdir -p $(TIE_LANES2_DIR)
+	@dir=$(TIE_LANES2_DIR); sed -e '$(TIE_RENAME)' -e "$$(echo '$(TIE_COMPARE)' | sed "s/MASK/16'hfffe/")" \
+	  rtl/hiz_merge.sv > $$dir/hiz_merge_changed.sv; \
+	$(TIE_CHANGED_CHECK)
+	@$(call tie_tasks,$(TIE_LANES2_DIR),$(TIE_LANES2_TASKS))
 
 # The same mutant, three cycles from a start of zeros
 prove-merge-tie-bounded:
@@ -72,12 +105,11 @@ prove-merge-tie-bad:
 	@dir=$(TIE_BAD_DIR); sed -e '$(TIE_RENAME)' -e "$$(echo '$(TIE_COMPARE)' | sed "s/MASK/16'hfffd/")" \
 	  rtl/hiz_merge.sv > $$dir/hiz_merge_changed.sv; \
 	$(TIE_CHANGED_CHECK)
-	@TMPDIR=/tmp $(TIE_SOURCES) TIE_CHANGED_SOURCE=$(abspath $(TIE_BAD_DIR))/hiz_merge_changed.sv \
-	  timeout $(TIE_TIMEOUT) $(SBY) -f -d $(TIE_BAD_DIR)/bad $(TIE_SBY_FILE) bad > $(TIE_BAD_DIR)/bad.log 2>&1; \
-	rc=$$?; \
-	status=$$(cut -d' ' -f1 $(TIE_BAD_DIR)/bad/status 2>/dev/null); \
-	grep "failed assertion" $(TIE_BAD_DIR)/bad.log | sed 's/^/bad case, must fail: /'; \
-	echo "merge tie, bad case bit 1 of s_tmax stuck at 0: $${status:-no status} (sby exit $$rc)"; \
-	if [ $$rc -ne 2 ] || [ "$$status" != FAIL ]; then exit 1; fi; \
-	grep -q "failed assertion merge_tie.same_\(record\|survivors\)" $(TIE_BAD_DIR)/bad.log \
-	  || { echo "merge tie, bad case: no output assertion failed"; exit 1; }
+	@$(call tie_bad,$(TIE_BAD_DIR),bad)
+
+prove-merge-tie-lanes2-bad:
+	@rm -rf $(TIE_LANES2_BAD_DIR) && mkdir -p $(TIE_LANES2_BAD_DIR)
+	@dir=$(TIE_LANES2_BAD_DIR); sed -e '$(TIE_RENAME)' -e "$$(echo '$(TIE_COMPARE)' | sed "s/MASK/16'hfffd/")" \
+	  rtl/hiz_merge.sv > $$dir/hiz_merge_changed.sv; \
+	$(TIE_CHANGED_CHECK)
+	@$(call tie_bad,$(TIE_LANES2_BAD_DIR),bad_lanes2)

@@ -7,7 +7,9 @@ module merge_tie
   parameter logic [15:0] CHANGED_MASK = 16'hfffe,
   // Proof step: 0 checks the pair with nothing proven assumed (bounded and
   // bad runs), 1 to 4 prove the lemmas below in turn, 5 is the induction.
-  parameter int          STAGE = 0
+  parameter int          STAGE = 0,
+  // 0 for the lane at two lanes, which has no M bypass
+  parameter bit          BYPASS = 1'b1
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -35,7 +37,8 @@ module merge_tie
   // The reference sits in its own harness, which holds the ghost registers,
   // the bypass restriction and the invariants of the reference alone.
   merge_tie_reference #(
-    .ASSUME_FACTS (STAGE != 0)
+    .ASSUME_FACTS (STAGE != 0),
+    .BYPASS       (BYPASS)
   ) u_facts (
     .clk         (clk),
     .reset       (reset),
@@ -53,7 +56,9 @@ module merge_tie
     .w_survivors (reference_survivors)
   );
 
-  hiz_merge_changed u_changed (
+  hiz_merge_changed #(
+    .BYPASS (BYPASS)
+  ) u_changed (
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
@@ -368,15 +373,24 @@ module merge_tie
 
   // The change is reached in an active footprint: the copies order a tie
   // differently, and a bypassed follower then reads endpoints of different
-  // provenance. The last cover is a footprint that was idle at S with a
+  // provenance. The third cover is a footprint that was idle at S with a
   // bypass flag, for which the copies choose endpoints of different value.
+  // Without the bypass neither can happen, and the copies' provenance
+  // differs at W with nothing reading it.
+  logic provenance_differs;
+
+  assign provenance_differs = {u_changed.w_from_high0, u_changed.w_from_high1}
+                              != {u_facts.u_reference.w_from_high0, u_facts.u_reference.w_from_high1};
+
   always_comb begin
     if (started) begin
       cover (u_changed.m_active && u_changed.m_high_pairs != u_facts.u_reference.m_high_pairs);
-      cover (u_changed.m_active && u_changed.m_bypass
-             && {u_changed.w_from_high0, u_changed.w_from_high1}
-                != {u_facts.u_reference.w_from_high0, u_facts.u_reference.w_from_high1});
-      cover (!u_facts.ghost_active && !(&same_new_high));
+      if (BYPASS) begin
+        cover (u_changed.m_active && u_changed.m_bypass && provenance_differs);
+        cover (!u_facts.ghost_active && !(&same_new_high));
+      end else begin
+        cover (changed_active && provenance_differs);
+      end
     end
   end
 

@@ -5,7 +5,9 @@ module merge_tie_reference
 #(
   // The pair harness sets this, once the task "reference" has proven the
   // invariants below on this module by itself.
-  parameter bit ASSUME_FACTS = 1'b0
+  parameter bit ASSUME_FACTS = 1'b0,
+  // 0 as at two lanes, where the lane ties s_bypass low
+  parameter bit BYPASS       = 1'b1
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -23,7 +25,9 @@ module merge_tie_reference
   output logic [63:0]  w_survivors
 );
 
-  hiz_merge u_reference (
+  hiz_merge #(
+    .BYPASS (BYPASS)
+  ) u_reference (
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
@@ -56,7 +60,7 @@ module merge_tie_reference
   // pair harness takes it from here.
   always_comb begin
     if (s_bypass) begin
-      assume (s_active == u_reference.m_active);
+      assume (BYPASS && s_active == u_reference.m_active);
     end
   end
 
