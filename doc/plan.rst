@@ -617,6 +617,14 @@ same harness with a bound of seven and with eleven credits, and each must
 find a counterexample. With eleven credits the counterexample is 14 cycles
 long.
 
+At two lanes the same harness holds the lane without its credit counter,
+and the input stage's ready register then follows only the rest after each
+footprint and the output's check. The induction there needs two other
+helpers: a bank holds at most one dirty entry, and records in neighbouring
+stages differ in the low bank bit (they are the two halves of a footprint,
+or a second half and the next first half). The bound, its cover and its bad
+case are given in Two-lane derivative (Credits and slots).
+
 The write buffer also asserts that an allocating write finds a free entry, so
 every simulation checks the bound. With seven entries, four of the sixteen
 testbench runs stop on that assertion.
@@ -1445,8 +1453,10 @@ if the write waits), visible in 7 and 8, and free in cycles 8 and 9. An
 entry is therefore busy for two cycles, three when its write waits, and the
 entries busy in one cycle come from the accepts of the last nine cycles, at
 most two footprints a lane since accepts are two cycles apart. At most
-three or four entries of a lane are ever busy, so the write buffer needs no
-credit to guard it.
+three entries of a lane are ever busy. A write that allocates in a cycle
+with three busy entries still needs a fourth, because the entry in its
+visible cycle is free only from the next cycle, so WBUF_ENTRIES is 4 at two
+lanes and no credit has to guard the buffer.
 
 Counted as in the four-lane block, with two credits a footprint, a lane
 would need 10 credits for the full rate, but with 10 the credit check can
@@ -1455,9 +1465,12 @@ accept unless its write waited, and a wait rules out the accepts that would
 fill the count. A counter that never stops the port serves no function, so
 at two lanes the lanes have no credits and ``ras_ready`` for the next cycle
 is high when no FOOTPRINT transfers in this cycle, the unit is not in reset
-and the output has a free slot. ``make prove`` proves at two lanes that an
-allocating write always finds a free entry without any credit check, and it
-gives WBUF_ENTRIES.
+and the output has a free slot. ``make prove`` proves at two lanes, without
+any credit check, that no more than three entries are busy and that an
+allocating write always finds a free entry. The induction needs three
+cycles and takes about a second, a cover reaches three busy entries in 10
+cycles, and with three entries ``make prove-bad`` finds an overflow in 9
+cycles (a write that waited for its bank after an odd gap between accepts).
 
 The output slot of a footprint is taken in cycle 0, the result transfers in
 cycle 7, and the slot is usable in cycle 8, so four slots cover a footprint
@@ -1477,7 +1490,7 @@ replays the timing and gives OUTPUT_SLOTS.
      - none
    * - WBUF_ENTRIES
      - 8
-     - from the proof, 3 or 4
+     - 4, from the proof
    * - OUTPUT_SLOTS
      - 7
      - 4
