@@ -10,6 +10,8 @@ FOOTPRINTS_Y = 24
 GUARD_ROWS = 8
 FOOTPRINTS = FOOTPRINTS_X * FOOTPRINTS_Y
 LANES = 4
+LANE_OPTIONS = (2, 4)
+ENTRIES = 256
 TILE_SIZE = 8
 FOOTPRINT_SIZE = 2 * TILE_SIZE
 TILE_MASK = (1 << 64) - 1
@@ -67,6 +69,33 @@ def signed32(value):
 
 def footprint_index(x, y):
     return FOOTPRINTS_X * y + x
+
+
+def record_address(index, tile, lanes=LANES):
+    """Lane, bank and entry that hold the record of tile position `tile` of footprint `index`.
+
+    At two lanes the record number r = 2i + h of half h (the tile row) falls in bank r mod 6 and entry
+    r div 6 of lane tx. Guard rows have indices from 768 and wrap onto the entries of rows 0 to 7.
+    """
+    if lanes == 4:
+        return tile, index % 3, (index // 3) % ENTRIES
+    if lanes == 2:
+        return tile & 1, 2 * (index % 3) + (tile >> 1), (index // 3) % ENTRIES
+    raise ValueError(f"no block with {lanes} lanes")
+
+
+def record_tile(lane, bank, entry, lanes=LANES):
+    """Footprint index and tile position of the bin record at a lane, bank and entry."""
+    if lanes == 4:
+        return 3 * entry + bank, lane
+    if lanes == 2:
+        return 3 * entry + bank // 2, 2 * (bank & 1) + lane
+    raise ValueError(f"no block with {lanes} lanes")
+
+
+def lane_tiles(lane, lanes=LANES):
+    """Tile positions that a lane serves, in the order of the halves."""
+    return [lane] if lanes == 4 else [lane, lane + 2]
 
 
 def plane_depth(z0, dzdx, dzdy, sample_x, sample_y):
@@ -179,9 +208,16 @@ def merge_tile(record, tmin, tmax, cover, function):
 
 
 class HizModel:
-    """Takes packets in order and returns one Result per FOOTPRINT (None for other packets)."""
+    """Takes packets in order and returns one Result per FOOTPRINT (None for other packets).
 
-    def __init__(self):
+    Results depend on the packet order alone, so they are the same at every lane count. The lane count
+    only decides where a record is held (stored()).
+    """
+
+    def __init__(self, lanes=LANES):
+        if lanes not in LANE_OPTIONS:
+            raise ValueError(f"no block with {lanes} lanes")
+        self.lanes = lanes
         self.records = [[Record.clear(CODE_MAX)] * FOOTPRINTS for _ in range(LANES)]
         self.reset()
 
@@ -243,6 +279,11 @@ class HizModel:
             return self.records[lane][index]
         return Record.clear(self.clear_code)
 
+    def stored(self, lane, bank, entry):
+        """The record and valid bit held at a lane, bank and entry of the block."""
+        index, tile = record_tile(lane, bank, entry, self.lanes)
+        return self.records[tile][index], self.valid[tile][index]
+
 
 def run_packets(packets, model=None):
     model = model or HizModel()
@@ -260,9 +301,11 @@ def main():
     parser = argparse.ArgumentParser(description="Run a packet case file through the model.")
     parser.add_argument("packets", help="<name>_packets.hex")
     parser.add_argument("--check", metavar="RESULTS", help="compare with a <name>_results.hex file")
+    parser.add_argument("--lanes", type=int, choices=LANE_OPTIONS, default=LANES,
+                        help="merge lanes of the block (the results are the same)")
     arguments = parser.parse_args()
 
-    results = run_packets(read_packets(arguments.packets))
+    results = run_packets(read_packets(arguments.packets), HizModel(arguments.lanes))
     if arguments.check is None:
         for result in results:
             print(f"{result.tag:03x} {result.x:2d} {result.y:2d} {result.cover:064x}")

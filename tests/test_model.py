@@ -18,8 +18,8 @@ import slots  # noqa: E402
 from case_format import read_accepts, read_header, read_packets, read_results  # noqa: E402
 from hiz_model import (ALWAYS, BIN_START, CLEAR_DEPTH, CODE_MAX, DEPTH_FUNC, EQUAL, FOOTPRINT,  # noqa: E402
                        GEQUAL, GREATER, LEQUAL, LESS, NEVER, NOTEQUAL, ONE, WRITES_OFF, HizModel, Record,
-                       layer_culled, merge_tile, quantize_ceil, quantize_floor, run_packets,
-                       survivor_range, tile_bound)
+                       lane_tiles, layer_culled, merge_tile, quantize_ceil, quantize_floor, record_address,
+                       record_tile, run_packets, survivor_range, tile_bound)
 
 FULL = (1 << 256) - 1
 TILE = (1 << 64) - 1
@@ -698,3 +698,159 @@ def test_seven_entries_run_out_with_ten_credits():
     with pytest.raises(slots.BufferFull):
         simulation.run(slots.stride3_traffic())
     assert slots.first_overflow(7, 10, slots.OUTPUT_SLOTS, seeds=0)[0] == "stride 3"
+
+
+# Two lanes
+
+TWO_LANE_CASES = os.path.join(ROOT, "tests", "cases_2lane")
+
+
+def two_lane_simulation(track_data=True, wbuf_entries=None, lane_credits=None, output_slots=None):
+    sizes = slots.SIZES[2]
+    return slots.SlotSimulation(wbuf_entries or sizes[0], lane_credits or sizes[1], output_slots or sizes[2],
+                                track_data, lanes=2)
+
+
+@pytest.mark.parametrize("lanes", (2, 4))
+def test_every_record_has_its_own_address(lanes):
+    addresses = {record_address(index, tile, lanes) for index in range(768) for tile in range(4)}
+    assert len(addresses) == 4 * 768
+    assert {lane for lane, _, _ in addresses} == set(range(lanes))
+    assert {bank for _, bank, _ in addresses} == set(range(12 // lanes))
+    assert {entry for _, _, entry in addresses} == set(range(256))
+    for index in range(768):
+        for tile in range(4):
+            assert record_tile(*record_address(index, tile, lanes), lanes) == (index, tile)
+
+
+def test_two_lane_records_follow_the_halves():
+    # Lane l owns tiles l and l + 2; half h is bank 2 (i mod 3) + h, entry i div 3
+    assert [record_address(37, tile, 2) for tile in range(4)] == [(0, 2, 12), (1, 2, 12), (0, 3, 12), (1, 3, 12)]
+    assert lane_tiles(1, 2) == [1, 3] and lane_tiles(1, 4) == [1]
+
+    # Raster order reads the six banks in turn, stride 3 one pair, and a column walks the pairs
+    assert [record_address(index, 2 * half, 2)[1] for index in range(4) for half in range(2)] == [0, 1, 2, 3, 4, 5, 0, 1]
+    assert {record_address(3 * number + 1, tile, 2)[1] for number in range(256) for tile in range(4)} == {2, 3}
+    assert [record_address(32 * row, 0, 2)[1] for row in range(4)] == [0, 4, 2, 0]
+
+    # Guard rows wrap onto rows 0 to 7
+    assert record_address(32 * 24 + 5, 3, 2) == record_address(5, 3, 2)
+
+
+def test_model_results_do_not_depend_on_the_lanes():
+    traffic = slots.random_traffic(random.Random(5), 1200)
+    two, four = HizModel(2), HizModel(4)
+    assert run_packets(traffic, two) == run_packets(traffic, four)
+    for lane, bank, entry in ((0, 0, 0), (1, 5, 255), (0, 3, 17)):
+        index, tile = record_tile(lane, bank, entry, 2)
+        assert two.stored(lane, bank, entry) == (four.records[tile][index], four.valid[tile][index])
+    with pytest.raises(ValueError):
+        HizModel(3)
+
+
+def test_two_lane_bin_at_half_rate_with_latency_7():
+    simulation = two_lane_simulation(track_data=False)
+    packets = slots.raster_traffic().__next__()[1]
+    simulation.run(packets)
+    assert simulation.accept_cycles == list(range(0, 2 * len(packets), 2))
+    assert simulation.stall_cycles == 0 and simulation.worst_bank_wait == 0
+    assert {result - accept for accept, result in zip(simulation.accept_cycles, simulation.result_cycles)} == {7}
+
+    # Low exactly in the cycle after each footprint
+    assert simulation.ready_trace[:8] == [True, False] * 4
+
+
+def test_two_lane_packet_between_footprints_costs_one_cycle():
+    for kind in (DEPTH_FUNC, CLEAR_DEPTH, BIN_START):
+        simulation = two_lane_simulation()
+        packets = [footprint(0, 0), (kind, 0, 0, 0, 0, LESS, 0, 0), footprint(0, 0), footprint(1, 0)]
+        simulation.run(packets)
+        assert simulation.packet_cycles == [0, 2, 3, 5]
+        assert simulation.ready_trace[:6] == [True, False, True, True, False, True]
+
+
+def test_two_lane_sizes_are_ten_credits_and_four_slots():
+    assert slots.smallest("credits", lanes=2)[0] == 10
+    assert slots.SIZES[2][1:] == (10, 4)
+    assert slots.stalls_on_raster(10, 10, 4, lanes=2) == []
+    assert slots.stalls_on_raster(10, 10, 3, first_only=True, lanes=2)
+    assert slots.stalls_on_raster(9, 9, 4, first_only=True, lanes=2)
+
+
+def test_two_lane_stride_3_waits_only_off_the_grid():
+    steady = slots.stride3_behaviour(8, 10, 4, lanes=2)
+    assert steady["stall_cycles"] == 0 and steady["worst_bank_wait"] == 0
+    spaced = slots.stride3_behaviour(8, 10, 4, lanes=2, spacer=2)
+    assert spaced["stall_cycles"] == 0 and spaced["worst_bank_wait"] == 1
+    short = two_lane_simulation(track_data=False, wbuf_entries=9, lane_credits=9)
+    short.run(slots.stride3_traffic(2))
+    assert short.stall_cycles > 0
+
+
+@pytest.mark.parametrize("seed", range(3))
+def test_two_lane_random_traffic_matches_the_model(seed):
+    simulation = slots.random_check(*slots.SIZES[2], seed, packets=1500, lanes=2)
+    assert simulation.peak_output <= 4
+
+
+@pytest.mark.parametrize("function", gen_cases.SCENARIOS, ids=lambda function: function.__name__)
+def test_two_lane_cycle_model_agrees_on_directed_scenarios(function):
+    case = gen_cases.Case()
+    function(case)
+    assert two_lane_simulation().run(case.packets) == run_packets(case.packets)
+
+
+def test_guard_footprint_takes_no_entry_in_the_cycle_model():
+    for lanes in (2, 4):
+        simulation = slots.SlotSimulation(*slots.SIZES[lanes], lanes=lanes)
+        packets = [footprint(5, gen_cases.depth(0.3)), footprint(5 + 768, gen_cases.depth(0.9)),
+                   footprint(5, gen_cases.depth(0.5)), footprint(5, gen_cases.depth(0.2))]
+        assert simulation.run(packets) == run_packets(packets)
+        assert [result.cover for result in simulation.results] == [FULL, FULL, 0, FULL]
+
+
+def two_lane_cases():
+    return sorted(name[:-len("_accepts.hex")] for name in os.listdir(TWO_LANE_CASES) if name.endswith("_accepts.hex"))
+
+
+def test_every_case_has_two_lane_cycles():
+    assert two_lane_cases() == committed_cases()
+    assert not [name for name in os.listdir(TWO_LANE_CASES) if not name.endswith("_accepts.hex")]
+
+
+@pytest.mark.parametrize("name", two_lane_cases())
+def test_two_lane_accepts_regenerate_identically(name, tmp_path):
+    path = os.path.join(TWO_LANE_CASES, f"{name}_accepts.hex")
+    header = read_header(path)
+    prefix = "// Generated by tests/cases/gen_cases.py --lanes 2 "
+    assert header.startswith(prefix)
+    four_lane = read_header(os.path.join(CASES, f"{name}_packets.hex"))
+    assert four_lane == "// Generated by tests/cases/gen_cases.py " + header[len(prefix):]
+    gen_cases.main(["--out", str(tmp_path), "--lanes", "2"] + header[len(prefix):].split())
+    assert sorted(os.listdir(tmp_path)) == [f"{name}_accepts.hex"]
+    with open(path, "rb") as committed, open(os.path.join(tmp_path, f"{name}_accepts.hex"), "rb") as fresh:
+        assert committed.read() == fresh.read(), f"{name}_accepts.hex is out of step with the model"
+
+
+@pytest.mark.parametrize("name", two_lane_cases())
+def test_two_lane_accepts_keep_the_rate(name):
+    cycles, sink = read_accepts(os.path.join(TWO_LANE_CASES, f"{name}_accepts.hex"))
+    packets = read_packets(os.path.join(CASES, f"{name}_packets.hex"))
+    assert len(cycles) == len(packets) and cycles[0] == 0
+    assert sink == read_accepts(os.path.join(CASES, f"{name}_accepts.hex"))[1]
+    for (kind, *_), cycle, later in zip(packets, cycles, cycles[1:]):
+        assert later - cycle >= (2 if kind == FOOTPRINT else 1)
+
+
+def test_derivative_case_reaches_every_bank_of_both_lanes():
+    packets = read_packets(os.path.join(CASES, "derivative_packets.hex"))
+    banks = set()
+    for kind, _, x, y, cover, *_ in packets:
+        if kind == FOOTPRINT and y < 24:
+            for tile in range(4):
+                if (cover >> (64 * tile)) & TILE:
+                    banks.add(record_address(32 * y + x, tile, 2)[:2])
+    assert banks == {(lane, bank) for lane in range(2) for bank in range(6)}
+    simulation = two_lane_simulation()
+    simulation.run(packets)
+    assert simulation.worst_bank_wait == 1 and simulation.stall_cycles == 0
