@@ -7,6 +7,9 @@ every packet as soon as the previous one has transferred. The last line has bit 
 no packet. Its bits 31:16 and 15:0 give the sink pattern for which the cycles hold: res_ready is
 high in cycle c (counted like the packets) when c mod (ready + stall) < ready, so a stall count of
 zero means an always-ready sink. The cycles come from the slot simulation in model/slots.py.
+
+The results do not depend on the lane count, but the cycles do. With --lanes 2 only the accepts file
+is written, to tests/cases_2lane/, and it goes with the packets and results of tests/cases/.
 """
 
 import argparse
@@ -15,13 +18,14 @@ import random
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+TWO_LANE_CASES = os.path.join(HERE, "..", "cases_2lane")
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from case_format import format_accepts, format_packets, format_results  # noqa: E402
 from hiz_model import (ALWAYS, BIN_START, CLEAR_DEPTH, CODE_MAX, DEPTH_FUNC, EQUAL, FOOTPRINT,  # noqa: E402
-                       FOOTPRINTS, FOOTPRINTS_X, GEQUAL, GREATER, LANES, LEQUAL, LESS, NEVER, NOTEQUAL, ONE,
-                       TILE_MASK, WRITES_OFF, HizModel, Record, merge_tile, run_packets, tile_bound)
-from slots import LANE_CREDITS, OUTPUT_SLOTS, WBUF_ENTRIES, SlotSimulation  # noqa: E402
+                       FOOTPRINTS, FOOTPRINTS_X, GEQUAL, GREATER, LANE_OPTIONS, LANES, LEQUAL, LESS, NEVER,
+                       NOTEQUAL, ONE, TILE_MASK, WRITES_OFF, HizModel, Record, merge_tile, run_packets, tile_bound)
+from slots import LANE_CREDITS, OUTPUT_SLOTS, SIZES, WBUF_ENTRIES, SlotSimulation  # noqa: E402
 
 FULL = (1 << 256) - 1
 TILE = (1 << 64) - 1
@@ -786,6 +790,75 @@ def merge_tally(packets):
     return tally
 
 
+# Two-lane timing: packets between footprints, same tiles at the full rate, bank waits
+
+def derivative_case(seed):
+    generator = random.Random(seed)
+    case = Case()
+    case.start(LESS, CODE_MAX)
+
+    # A DEPTH_FUNC, CLEAR_DEPTH or BIN_START between footprints of one tile, and two of them
+    for first, second in ((DEPTH_FUNC, None), (CLEAR_DEPTH, None), (BIN_START, None), (DEPTH_FUNC, BIN_START),
+                          (CLEAR_DEPTH, BIN_START), (BIN_START, BIN_START)):
+        tile = generator.randrange(FOOTPRINTS)
+        case.footprint(tile, FULL, depth(0.5))
+        for kind in (first, second):
+            if kind == DEPTH_FUNC:
+                case.function(generator.choice((LESS, LEQUAL, GREATER)), generator.getrandbits(32))
+            elif kind == CLEAR_DEPTH:
+                case.clear(generator.choice((0x4000, 0xC000)), generator.getrandbits(32))
+            elif kind == BIN_START:
+                case.bin_start()
+        case.footprint(tile, FULL, depth(0.4))
+        case.footprint(tile, FULL, depth(0.45))
+        case.function(LESS)
+
+    # One tile back to back, in one half, in the other and in both, with partial covers
+    for halves in (0x3, 0xC, 0x5, 0xF):
+        tile = generator.randrange(FOOTPRINTS)
+        for number in range(6):
+            cover = 0
+            for position in range(4):
+                if halves >> position & 1:
+                    cover |= generator.choice(TILE_PATTERNS[:9]) << (64 * position)
+            z0, dzdx, dzdy = plane_at(tile, depth(generator.uniform(0.2, 0.8)), generator.choice((0, 1 << 12)),
+                                      generator.choice((0, -(1 << 12))))
+            case.footprint(tile, cover, z0, dzdx, dzdy)
+
+    # Records of one bank of one lane: tile 2h + l of footprints i = k mod 3, a DEPTH_FUNC after every
+    # second footprint so that a write meets the read of its bank, and each index twice
+    for lane in range(2):
+        for bank in range(6):
+            half, pair = bank & 1, bank >> 1
+            tile = 2 * half + lane
+            indices = [pair + 3 * generator.randrange(256) for _ in range(6)]
+            case.start(generator.choice((LESS, LEQUAL, GREATER)), generator.choice((CODE_MAX, 0x8000, 0)))
+            for number, index in enumerate(indices + indices[::-1]):
+                case.footprint(index, generator.choice((TILE_MASK, CHECKER, columns(0, 3))) << (64 * tile),
+                               depth(generator.uniform(0.1, 0.9)), generator.randint(-400, 400),
+                               generator.randint(-400, 400))
+                if number % 2 == 1:
+                    case.function(case.current_function)
+
+    # Depth writes off in flight at the full rate
+    case.start(LESS, CODE_MAX)
+    for number in range(40):
+        tile = generator.randrange(4)
+        if generator.random() < 0.3:
+            case.function(generator.choice((LESS, GREATER, ALWAYS)), writes_off=generator.random() < 0.5)
+        case.footprint(100 + 3 * tile, generator.choice((FULL, every_tile(CHECKER))), depth(generator.uniform(0.2, 0.8)))
+
+    # Guard rows between the rows they alias, back to back
+    case.start(LESS, CODE_MAX)
+    for number in range(24):
+        row, column = generator.randrange(8), generator.randrange(FOOTPRINTS_X)
+        index = FOOTPRINTS_X * row + column
+        case.footprint(index, FULL, depth(generator.uniform(0.3, 0.6)))
+        case.footprint(index + FOOTPRINTS, FULL, depth(generator.uniform(0.1, 0.9)))
+        case.footprint(index, FULL, depth(generator.uniform(0.3, 0.6)))
+    return case.packets
+
+
 # Files
 
 def sink_pattern(ready, stall):
@@ -794,22 +867,23 @@ def sink_pattern(ready, stall):
     return lambda cycle: cycle % (ready + stall) < ready
 
 
-def accept_cycles(packets, ready=1, stall=0):
-    simulation = SlotSimulation(WBUF_ENTRIES, LANE_CREDITS, OUTPUT_SLOTS)
+def accept_cycles(packets, ready=1, stall=0, lanes=LANES):
+    simulation = SlotSimulation(*SIZES[lanes], lanes=lanes)
     results = simulation.run(packets, sink_ready=sink_pattern(ready, stall))
     first = simulation.packet_cycles[0]
     return [cycle - first for cycle in simulation.packet_cycles], results
 
 
-def write_case(directory, name, header, packets, sink=(1, 0)):
-    results = run_packets(packets, HizModel())
-    accepts, slot_results = accept_cycles(packets, *sink)
+def write_case(directory, name, header, packets, sink=(1, 0), lanes=LANES):
+    results = run_packets(packets, HizModel(lanes))
+    accepts, slot_results = accept_cycles(packets, *sink, lanes=lanes)
     if slot_results != results:
         raise SystemExit(f"{name}: the slot simulation and the functional model disagree")
-    with open(os.path.join(directory, f"{name}_packets.hex"), "w") as stream:
-        stream.write(format_packets(header, packets))
-    with open(os.path.join(directory, f"{name}_results.hex"), "w") as stream:
-        stream.write(format_results(header, results))
+    if lanes == LANES:
+        with open(os.path.join(directory, f"{name}_packets.hex"), "w") as stream:
+            stream.write(format_packets(header, packets))
+        with open(os.path.join(directory, f"{name}_results.hex"), "w") as stream:
+            stream.write(format_results(header, results))
     with open(os.path.join(directory, f"{name}_accepts.hex"), "w") as stream:
         stream.write(format_accepts(header, accepts, *sink))
     return results
@@ -817,7 +891,9 @@ def write_case(directory, name, header, packets, sink=(1, 0)):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write case files from the functional model.")
-    parser.add_argument("--out", default=HERE, help="output directory (not recorded in the header)")
+    parser.add_argument("--out", default=None, help="output directory (not recorded in the header)")
+    parser.add_argument("--lanes", type=int, choices=LANE_OPTIONS, default=LANES,
+                        help="lane count of the acceptance cycles; at 2 only the accepts file is written")
     kinds = parser.add_subparsers(dest="kind", required=True)
     directed_parser = kinds.add_parser("directed", help="directed scenarios")
     directed_parser.add_argument("--only", nargs="+", metavar="SCENARIO",
@@ -839,6 +915,10 @@ def main(argv=None):
     writes_off_parser.add_argument("--seed", type=int, default=1)
     writes_off_parser.add_argument("--packets", type=int, default=3000)
     writes_off_parser.add_argument("--name", default="writes_off")
+    derivative_parser = kinds.add_parser("derivative", help="packets between footprints, same tiles at the "
+                                         "two-lane rate, one bank of each lane, guard rows")
+    derivative_parser.add_argument("--seed", type=int, default=1)
+    derivative_parser.add_argument("--name", default="derivative")
     kinds.add_parser("list", help="names of the directed scenarios")
     arguments = parser.parse_args(argv)
 
@@ -867,6 +947,9 @@ def main(argv=None):
         name = arguments.name
         footprints, off = writes_off_share(packets)
         print(f"{name}: {off} of {footprints} footprints with depth writes off")
+    elif arguments.kind == "derivative":
+        packets = derivative_case(arguments.seed)
+        name = arguments.name
     elif arguments.kind == "banks":
         packets = bank_case(arguments.seed)
         name = arguments.name
@@ -874,8 +957,9 @@ def main(argv=None):
     else:
         packets = raster_case(arguments.seed)
         name = arguments.name
-    results = write_case(arguments.out, name, header, packets, sink)
-    print(f"{name}: {len(packets)} packets, {len(results)} results")
+    directory = arguments.out or (HERE if arguments.lanes == LANES else TWO_LANE_CASES)
+    results = write_case(directory, name, header, packets, sink, arguments.lanes)
+    print(f"{name}: {len(packets)} packets, {len(results)} results, {arguments.lanes} lanes")
     return 0
 
 
