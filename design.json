@@ -52,17 +52,17 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=same_tile,guard",
+      "+test=same_tile,guard,rate",
       "+test=bin_start",
       "+test=depth_func,writes_off,random_writes_off,fold_edges",
-      "+test=stride3,guard_banks",
-      "+test=rectangles",
+      "+test=stride3,guard_banks,one_bank",
+      "+test=rectangles,output_slots",
       "+test=random,random_guard +seed=1",
       "+test=random,random_guard +seed=2",
-      "+test=raster_reset",
+      "+test=raster_reset,reset_points",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=cases +case=tests/cases/directed,tests/cases/raster,tests/cases/random,tests/cases/banks,tests/cases/banks_stalls,tests/cases/writes_off"
+      "+test=cases +case=tests/cases/directed,tests/cases/raster,tests/cases/random,tests/cases/banks,tests/cases/banks_stalls,tests/cases/writes_off,tests/cases/derivative"
     ]
   },
   "spec": "doc/plan.rst",

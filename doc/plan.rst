@@ -1618,11 +1618,49 @@ ready, so a stall count of zero means an always-ready sink. The cycles come
 from the slot simulation, so they pin down the credit and write-buffer rules
 of this specification cycle by cycle.
 
+The packets and results of a case are the same at both lane counts, but its
+acceptance cycles are not. The two-lane cycles of every case stand in
+tests/cases_2lane/, one ``<name>_accepts.hex`` each, which the generator
+writes with ``--lanes 2`` from the two-lane slot simulation.
+
 Testbench
 ---------
 
 The self-checking top-level testbench is written from this specification and
 the interface document, and it compares every result with the model's rules.
+The lane count comes from the define ``HIZ_LANES`` (4 when it is not set),
+which the design file passes to the RTL and to the bench, since a bench may
+not override parameters. ``design.json`` builds the four-lane block and
+``design_2lane.json`` the derivative, with the same runs. The checks that
+depend on the size switch on the define.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Four lanes
+     - Two lanes
+   * - samples per cycle on raster order
+     - 256
+     - 128
+   * - latency with an always-ready sink
+     - 6
+     - 7
+   * - footprints accepted without their results
+     - 7 at most, and exactly 7 behind a stopped sink
+     - 4 at most, and exactly 4
+   * - ``ras_ready`` in the cycle after a FOOTPRINT
+     - high in raster order
+     - low
+   * - acceptance cycles of the case files
+     - tests/cases/
+     - tests/cases_2lane/ (``+accepts=``)
+
+At both sizes ``ras_ready`` may fall only in the cycle after a FOOTPRINT
+transfer, it is low from the negative edge after F2 of a raster reset, and a
+packet held across the reset transfers at R4.
+
 It has these runs.
 
 .. list-table::
@@ -1658,15 +1696,32 @@ It has these runs.
    * - stride3
      - footprints on one bank every cycle, ``ras_ready`` falling and rising,
        results in order
+   * - one_bank
+     - records of a single bank of a single lane, for each bank of each lane,
+       with a DEPTH_FUNC after every second footprint so that two-lane writes
+       meet reads of their bank
+   * - rate
+     - each packet kind, and two of them, between footprints of one tile,
+       one tile back to back in each half, in one column and in all four
+       tiles, and raster-order rows with packets and guard rows between, with
+       ``ras_ready`` held to the rate and exact latency
    * - rectangles
      - raster-order rectangles of every width from 1 to 32 into an always-ready
        sink, ``ras_ready`` never low
+   * - output_slots
+     - footprints behind a stopped sink, of which exactly OUTPUT_SLOTS are
+       taken
    * - random
      - random packets, random ``ras_valid`` and ``res_ready``
    * - raster_reset
      - ``rst_n`` at its minimum length in mid-traffic and from a random start,
        a transfer in the first possible cycle after it, and a footprint before
        any configuration packet
+   * - reset_points
+     - a raster reset whose synchronized reset acts at each edge from a
+       footprint's first D cycle to three cycles after its result, with the
+       footprint transferring at F1 or F2 for the earliest two, and both
+       resets at minimum length from random points of random traffic
    * - fabric_reset
      - ``fab_rst_n`` at its minimum length in mid-traffic, with beats at both
        edges of the reset window
@@ -1675,8 +1730,9 @@ It has these runs.
        ``ras_*`` transfer and of an L2 beat's passage
    * - cases
      - the case files (directed, raster, random, two with heavy bank
-       conflicts, one of them with a stalling sink, and writes_off, 27% of
-       its footprints with writes off), each result checked
+       conflicts, one of them with a stalling sink, writes_off, 27% of
+       its footprints with writes off, and derivative, with packets between
+       footprints and each bank of both two-lane lanes), each result checked
        against the file and the bench's own model, and each packet's
        acceptance cycle checked exactly against the file
    * - cases
@@ -1684,7 +1740,9 @@ It has these runs.
 
 ``FIGURE latency_cycles`` is the largest accept-to-result delay and is
 printed only by runs whose sink is always ready. The specification's goals
-are at least 256 samples per cycle and at most 10 cycles of latency.
+are at least 256 samples per cycle and at most 10 cycles of latency, and at
+least 128 samples per cycle for the derivative. At two lanes a bin's cycles
+count two for its last footprint, so raster order gives exactly 128.
 
 Sign-off
 --------

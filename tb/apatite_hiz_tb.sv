@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// The design file passes the lane count to the RTL and to this bench alike.
+`ifndef HIZ_LANES
+`define HIZ_LANES 4
+`endif
+
 // Self-checking testbench of apatite_hiz
 module apatite_hiz_tb;
 
@@ -8,8 +13,14 @@ module apatite_hiz_tb;
   localparam int TILE_LANES = 4;
   localparam int CASE_LINES = 16384;
   localparam int LATENCY_LIMIT = 10;
-  localparam int LATENCY_CYCLES = 6;
   localparam int PROGRESS_LIMIT = 4000;
+
+  // sizes of the four-lane block and of the two-lane derivative
+  localparam int LANES = `HIZ_LANES;
+  localparam int LATENCY_CYCLES = (LANES == 2) ? 7 : 6;
+  localparam int OUTPUT_SLOTS = (LANES == 2) ? 4 : 7;
+  localparam int FOOTPRINT_CYCLES = (LANES == 2) ? 2 : 1;
+  localparam int BANKS = (LANES == 2) ? 6 : 3;
 
   localparam logic [1:0] KIND_FOOTPRINT = 2'd0;
   localparam logic [1:0] KIND_DEPTH_FUNC = 2'd1;
@@ -38,6 +49,8 @@ module apatite_hiz_tb;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_BURSTS = 2;
   localparam int SINK_PERIODIC = 3;
+  localparam int SINK_HELD = 4;
+  localparam int SINK_HOLD_CYCLES = 40;
 
   localparam longint ONE = 64'sd16777216;
 
@@ -139,6 +152,7 @@ module apatite_hiz_tb;
   // run settings
   string test_name;
   string case_list;
+  string accepts_folder;
   int seed;
   bit running;
   bit sink_always_ready;
@@ -448,11 +462,11 @@ module apatite_hiz_tb;
   function void close_bin();
     real value;
     if (measure_bins && bin_open && bin_first >= 0 && !bin_config_seen) begin
-      value = 64.0 * real'(bin_tiles) / real'(bin_last - bin_first + 1);
+      value = 64.0 * real'(bin_tiles) / real'(bin_last - bin_first + FOOTPRINT_CYCLES);
       if (bins_measured == 0 || value < samples_per_cycle_min)
         samples_per_cycle_min = value;
       bins_measured++;
-      $display("bin %0d: %0d tiles in %0d cycles", bins_measured, bin_tiles, bin_last - bin_first + 1);
+      $display("bin %0d: %0d tiles in %0d cycles", bins_measured, bin_tiles, bin_last - bin_first + FOOTPRINT_CYCLES);
     end
     bin_open = 0;
   endfunction
@@ -1932,6 +1946,189 @@ module apatite_hiz_tb;
     end
   endfunction
 
+  // rate and packet spacing
+  // Coverage of the upper tile row (half 0), the lower one (half 1), one tile column (one lane at two
+  // lanes), or all four tiles
+  function logic [255:0] half_cover(int pattern);
+    logic [255:0] coverage;
+    logic [255:0] drawn;
+    drawn = random_cover();
+    coverage = '0;
+    for (int tile = 0; tile < TILE_LANES; tile++)
+      if ((pattern == 0 && tile < 2) || (pattern == 1 && tile >= 2) || (pattern == 2 && tile % 2 == 1) || pattern == 3)
+        coverage[64*tile +: 64] = drawn[64*tile +: 64] == 64'd0 ? '1 : drawn[64*tile +: 64];
+    return coverage;
+  endfunction
+
+  function void add_between(int kind);
+    case (kind)
+      1: add_function(generate_below(8));
+      2: add_clear(generate_below(65536));
+      3: add_bin_start();
+      4: begin
+        add_function(generate_below(8));
+        add_bin_start();
+      end
+      5: begin
+        add_bin_start();
+        add_bin_start();
+        add_clear(16'hffff);
+      end
+      6: add_depth_state(generate_below(8), generate_below(2) == 1);
+      default: ;
+    endcase
+  endfunction
+
+  function void build_rate();
+    int tile;
+    logic [255:0] coverage;
+    sink_always_ready = 1;
+    ready_must_hold = 1;
+    latency_exact = 1;
+    start_bin(16'hffff);
+    add_function(FUNC_LESS);
+
+    // one tile, with nothing, each packet kind or two of them between its footprints
+    for (int kind = 0; kind < 7; kind++)
+      for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+        tile = generate_below(FOOTPRINTS);
+        add_level_footprint(tile, random_level(), '1);
+        add_between(kind);
+        add_level_footprint(tile, random_level(), random_cover());
+        add_between(kind);
+        add_level_footprint(tile, random_level(), '1);
+        add_depth_state(FUNC_LESS, 0);
+      end
+
+    // one tile back to back in the upper half, the lower half, one column and all four tiles
+    for (int pattern = 0; pattern < 4; pattern++)
+      for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+        tile = generate_below(FOOTPRINTS);
+        for (int k = 0; k < 8; k++) begin
+          coverage = half_cover(pattern);
+          add_level_footprint(tile, random_level(), coverage);
+        end
+      end
+
+    // raster-order rows with a packet between every few footprints, and guard rows between
+    for (int row = 0; row < 6; row++) begin
+      start_bin(row % 2 == 0 ? 16'hffff : 16'h8000);
+      add_depth_state(FUNC_LESS, row == 3);
+      for (int column = 0; column < 32; column++) begin
+        add_level_footprint(32 * (3 * row + 1) + column, random_level(), '1);
+        if (column % 5 == 4)
+          add_between(1 + generate_below(6));
+        if (column % 7 == 6)
+          add_drawn_level_footprint(guard_of(32 * (row % 8) + column));
+      end
+    end
+    add_depth_state(FUNC_LESS, 0);
+    $display("rate: %0d footprints", built_footprints);
+  endfunction
+
+  // Footprints on distinct tiles behind a stopped sink: exactly OUTPUT_SLOTS are taken
+  function void build_output_slots();
+    int base;
+    sink_always_ready = 1;
+    for (int round = 0; round < 4; round++) begin
+      base = generate_below(FOOTPRINTS - 3 * (OUTPUT_SLOTS + 4));
+      add_item(OP_DRAIN, 0);
+      add_item(OP_SINK, SINK_HELD);
+      if (round == 2)
+        add_function(FUNC_GREATER);
+      for (int k = 0; k < OUTPUT_SLOTS + 4; k++)
+        add_level_footprint(round == 1 ? base + 3 * k : (round == 3 ? base : base + k), random_level(), random_cover());
+      add_function(FUNC_LESS);
+    end
+    add_item(OP_DRAIN, 0);
+  endfunction
+
+  // Records on one bank of one lane: tile 2h + l of footprints i = k mod 3 at two lanes (bank 2k + h),
+  // tile l of i = k mod 3 at four. A DEPTH_FUNC after every second footprint moves a two-lane stream off
+  // its two-cycle grid, so that writes meet reads of their bank.
+  function void build_one_bank();
+    int tile;
+    int residue;
+    int indices[$];
+    logic [255:0] coverage;
+    sink_always_ready = 1;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        tile = (LANES == 2) ? 2 * (bank % 2) + lane : lane;
+        residue = (LANES == 2) ? bank / 2 : bank;
+        indices.delete();
+        for (int k = 0; k < 6; k++)
+          indices.push_back(residue + 3 * generate_below(FOOTPRINTS / 3));
+        start_bin(generate_below(2) == 0 ? 16'hffff : 16'h8000);
+        add_function(generate_below(2) == 0 ? FUNC_LESS : FUNC_GREATER);
+        for (int k = 0; k < 24; k++) begin
+          coverage = '0;
+          coverage[64*tile +: 64] = (k % 3 == 2) ? 64'h55aa55aa55aa55aa : '1;
+          add_level_footprint(indices[k < 12 ? k % 6 : 5 - k % 6], random_level(), coverage);
+          if (k % 2 == 1 && k < 16)
+            add_function(stimulus_function);
+        end
+        for (int k = 0; k < 30; k++) begin
+          coverage = '0;
+          coverage[64*tile +: 64] = '1;
+          add_level_footprint((residue + 3 * (k + 10 * lane)) % FOOTPRINTS, random_level(), coverage);
+        end
+      end
+  endfunction
+
+  // A raster reset whose synchronized reset acts in each cycle of one footprint's life, from its two
+  // D cycles to the join of its halves and its result, then both resets together from random points
+  function void build_reset_points();
+    int tile;
+    sink_always_ready = 1;
+    for (int offset = -2; offset <= 7; offset++) begin
+      tile = generate_below(FOOTPRINTS);
+      add_function(FUNC_GREATER);
+      add_clear(16'h0000);
+      add_bin_start();
+      add_depth_state(FUNC_GREATER, offset % 2 == 0);
+      add_traffic(12, 3);
+      add_near_tiles(tile);
+      if (offset < 0) begin
+        // the footprint transfers at F1 or F2, so the reset acts at the end of its first or second D cycle
+        add_idle(3);
+        add_item(OP_RASTER_RESET, 0);
+        if (offset == -2)
+          add_clear(16'h1234);
+        add_level_footprint(tile, 2, '1);
+      end
+      else begin
+        add_level_footprint(tile, 2, '1);
+        add_idle(offset);
+        add_item(OP_RASTER_RESET, 0);
+      end
+      stimulus_function = FUNC_LESS;
+      stimulus_writes_off = 0;
+      add_after_reset(tile);
+      add_traffic(20, 2);
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      tile = generate_below(FOOTPRINTS);
+      add_traffic(30 + generate_below(40), 4);
+      add_near_tiles(tile);
+      if (round % 2 == 0) begin
+        add_item(OP_FABRIC_RESET, 0);
+        add_idle(generate_below(6));
+        add_item(OP_RASTER_RESET, 0);
+      end
+      else begin
+        add_item(OP_RASTER_RESET, 0);
+        add_idle(generate_below(6));
+        add_item(OP_FABRIC_RESET, 0);
+      end
+      stimulus_function = FUNC_LESS;
+      stimulus_writes_off = 0;
+      add_after_reset(tile);
+    end
+    add_traffic(100, 3);
+  endfunction
+
   // Case files: packets and expected results from the model's generator
   logic [383:0] case_packets [0:CASE_LINES-1];
   logic [287:0] case_results [0:CASE_LINES-1];
@@ -1941,6 +2138,7 @@ module apatite_hiz_tb;
     string packet_file;
     string result_file;
     string accept_file;
+    int base;
     int accept_count;
     int packet_count;
     int footprint_count;
@@ -1949,6 +2147,17 @@ module apatite_hiz_tb;
     packet_file = {name, "_packets.hex"};
     result_file = {name, "_results.hex"};
     accept_file = {name, "_accepts.hex"};
+
+    // The cycles depend on the lane count, so the two-lane bench reads them from a folder of their own.
+    if (accepts_folder.len() > 0) begin
+      base = 0;
+      for (int k = 0; k < name.len(); k++)
+        if (name[k] == "/")
+          base = k + 1;
+      accept_file = {accepts_folder, "/", name.substr(base, name.len() - 1), "_accepts.hex"};
+    end
+    else if (LANES != 4)
+      fail($sformatf("case %s: the %0d-lane bench needs +accepts=FOLDER", name, LANES));
     for (int k = 0; k < CASE_LINES; k++) begin
       case_packets[k] = '0;
       case_results[k] = '0;
@@ -2047,6 +2256,10 @@ module apatite_hiz_tb;
       "guard": build_guard();
       "guard_banks": build_guard_banks();
       "random_guard": build_random_guard();
+      "rate": build_rate();
+      "output_slots": build_output_slots();
+      "one_bank": build_one_bank();
+      "reset_points": build_reset_points();
       "cases": build_cases();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -2068,8 +2281,10 @@ module apatite_hiz_tb;
     raster_resetting = 1;
   endfunction
 
+  // The bench moves rst_n half a cycle away from the edges, so the synchronizer takes exactly two
+  // edges: ras_ready and res_valid are low after F2 and ras_ready is high after R3.
   function bit raster_reset_quiet();
-    return cycle >= raster_fall + 3 && (raster_resetting || cycle <= raster_rise + 2);
+    return cycle >= raster_fall + 2 && (raster_resetting || cycle <= raster_rise + 2);
   endfunction
 
   function bit raster_reset_span();
@@ -2104,6 +2319,13 @@ module apatite_hiz_tb;
   logic [255:0] prev_cover;
   int burst_left;
   bit burst_ready;
+
+  // ras_ready rules
+  bit ready_rule_armed;
+  bit ready_before;
+  bit footprint_before;
+  int held_left;
+  int slots_filled;
 
   // acceptance cycles of case files
   int timed_ready;
@@ -2148,8 +2370,19 @@ module apatite_hiz_tb;
     if (raster_reset_quiet() && (ras_ready !== 1'b0 || res_valid !== 1'b0))
       fail($sformatf("cycle %0d: ras_ready %b res_valid %b during the raster reset (reset fell at %0d)",
                      cycle, ras_ready, res_valid, raster_fall));
-    if (!raster_resetting && cycle == raster_rise + 4 && ras_ready !== 1'b1)
-      fail($sformatf("cycle %0d: ras_ready not high at the 4th edge after the raster reset", cycle));
+    if (!raster_resetting && cycle == raster_rise + 3 && ras_ready !== 1'b1)
+      fail($sformatf("cycle %0d: ras_ready not high for a transfer at R4 after the raster reset", cycle));
+
+    // ras_ready falls only after a FOOTPRINT transfer, and at two lanes always after one
+    if (ready_rule_armed && !raster_reset_span()) begin
+      if (ready_before && !footprint_before && ras_ready !== 1'b1)
+        fail($sformatf("cycle %0d: ras_ready fell after a cycle without a FOOTPRINT transfer", cycle));
+      if (LANES == 2 && footprint_before && ras_ready !== 1'b0)
+        fail($sformatf("cycle %0d: ras_ready high in the cycle after a FOOTPRINT transfer", cycle));
+    end
+    if (expected.size() > OUTPUT_SLOTS)
+      fail($sformatf("cycle %0d: %0d footprints accepted without their results, above %0d", cycle, expected.size(),
+                     OUTPUT_SLOTS));
 
     // output stability
     if (prev_hold && !raster_reset_span()) begin
@@ -2176,7 +2409,7 @@ module apatite_hiz_tb;
     // ras_ready in raster-order runs
     if (!raster_reset_span() && ras_ready === 1'b0)
       ready_low_cycles++;
-    if (ready_must_hold && cycle > 12 && !raster_reset_span() && ras_ready !== 1'b1)
+    if (ready_must_hold && cycle > 12 && !raster_reset_span() && ras_ready !== 1'b1 && !(LANES == 2 && footprint_before))
       fail($sformatf("cycle %0d: ras_ready low in raster-order traffic with an always-ready sink", cycle));
 
     // progress
@@ -2189,6 +2422,20 @@ module apatite_hiz_tb;
       SINK_ALWAYS: res_ready = 1;
       SINK_RANDOM: res_ready = flow_below(100) < 60;
       SINK_PERIODIC: res_ready = timed_origin < 0 || (cycle - timed_origin) % (timed_ready + timed_stall) < timed_ready;
+      SINK_HELD: begin
+        // held low until the output slots are all taken, then always ready
+        res_ready = 0;
+        if (held_left > 0)
+          held_left--;
+        else begin
+          if (expected.size() != OUTPUT_SLOTS || ras_ready !== 1'b0)
+            fail($sformatf("cycle %0d: %0d footprints without results and ras_ready %b behind a stopped sink, expected %0d and low",
+                           cycle, expected.size(), ras_ready, OUTPUT_SLOTS));
+          slots_filled++;
+          sink_mode = SINK_ALWAYS;
+          res_ready = 1;
+        end
+      end
       default: begin
         if (burst_left == 0) begin
           burst_ready = !burst_ready;
@@ -2320,6 +2567,10 @@ module apatite_hiz_tb;
       endcase
     end
 
+    ready_rule_armed = !raster_reset_span();
+    ready_before = ras_ready === 1'b1;
+    footprint_before = ras_fire && current.packet.kind == KIND_FOOTPRINT;
+
     prev_hold = res_valid === 1'b1 && res_ready === 1'b0;
     prev_tag = res_tag;
     prev_x = res_x;
@@ -2381,6 +2632,7 @@ module apatite_hiz_tb;
         default: begin
           void'(stimulus.pop_front());
           sink_mode = item.count;
+          held_left = SINK_HOLD_CYCLES;
           if (item.count != SINK_ALWAYS)
             sink_always_ready = 0;
         end
@@ -2576,6 +2828,11 @@ module apatite_hiz_tb;
     prev_cover = '0;
     burst_left = 0;
     burst_ready = 1;
+    ready_rule_armed = 0;
+    ready_before = 0;
+    footprint_before = 0;
+    held_left = 0;
+    slots_filled = 0;
     timed_ready = 1;
     timed_stall = 0;
     timed_origin = -1;
@@ -2606,6 +2863,10 @@ module apatite_hiz_tb;
       fail("no +test=NAME");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", case_list));
+    accepts_folder = "";
+    void'($value$plusargs("accepts=%s", accepts_folder));
+    if (LANES != 2 && LANES != 4)
+      fail($sformatf("HIZ_LANES is %0d; the block has 2 or 4 lanes", LANES));
     mismatch_limit = 1;
     void'($value$plusargs("mismatches=%d", mismatch_limit));
     if (mismatch_limit < 1)
@@ -2689,8 +2950,8 @@ module apatite_hiz_tb;
     if (measure_bins) begin
       if (bins_measured == 0)
         fail("no bin measured");
-      if (samples_per_cycle_min != 256.0)
-        fail($sformatf("samples_per_cycle %0.3f, below 256", samples_per_cycle_min));
+      if (samples_per_cycle_min != real'(64 * LANES))
+        fail($sformatf("samples_per_cycle %0.3f, below %0d", samples_per_cycle_min, 64 * LANES));
       $display("FIGURE samples_per_cycle %0d", int'(samples_per_cycle_min));
     end
     if (sink_always_ready) begin
