@@ -636,13 +636,13 @@ def test_case_reader_rejects_missing_end_marker(tmp_path):
 PACKAGE_SIZES = ("WBUF_ENTRIES", "LANE_CREDITS", "OUTPUT_SLOTS")
 
 
-def package_sizes():
+def package_sizes(names=PACKAGE_SIZES):
     path = os.path.join(ROOT, "rtl", "hiz_pkg.sv")
     assert os.path.exists(path), "rtl/hiz_pkg.sv is missing"
     with open(path) as stream:
         text = stream.read()
     sizes = []
-    for name in PACKAGE_SIZES:
+    for name in names:
         match = re.search(rf"localparam\s+(?:int\s+(?:unsigned\s+)?)?{name}\s*=\s*(\d+)\s*;", text)
         assert match, f"{name} not found in rtl/hiz_pkg.sv"
         sizes.append(int(match.group(1)))
@@ -651,6 +651,14 @@ def package_sizes():
 
 def test_package_sizes_match_slot_simulation():
     assert slots.sizes() == package_sizes() == tuple(getattr(slots, name) for name in PACKAGE_SIZES)
+
+
+def test_two_lane_package_sizes_match_slot_simulation():
+    # The write buffer size at two lanes is the proof's, and the simulation only bounds it from below
+    wbuf_entries, lane_credits, output_slots = package_sizes(("TWO_LANE_WBUF_ENTRIES", "TWO_LANE_CREDITS",
+                                                               "TWO_LANE_OUTPUT_SLOTS"))
+    assert (lane_credits, output_slots) == slots.SIZES[2][1:] == (10, 4)
+    assert wbuf_entries == slots.SIZES[2][0] >= 4
 
 
 def test_narrow_rectangle_needs_one_more_credit():
