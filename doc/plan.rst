@@ -1699,7 +1699,8 @@ It has these runs.
    * - one_bank
      - records of a single bank of a single lane, for each bank of each lane,
        with a DEPTH_FUNC after every second footprint so that two-lane writes
-       meet reads of their bank
+       meet reads of their bank, and a same-tile pair whose second write
+       overwrites the first's entry in the cycle of its bank write
    * - rate
      - each packet kind, and two of them, between footprints of one tile,
        one tile back to back in each half, in one column and in all four

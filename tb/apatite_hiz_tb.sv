@@ -2074,6 +2074,23 @@ module apatite_hiz_tb;
           add_level_footprint((residue + 3 * (k + 10 * lane)) % FOOTPRINTS, random_level(), coverage);
         end
       end
+
+    // One tile twice, two cycles apart at two lanes, and a footprint on its banks five cycles after the
+    // first. The first write waits a cycle for its bank, and the second overwrites the entry in the cycle
+    // of that bank write, so only a buffer that keeps the overwrite culls the probe at 0.4.
+    start_bin(16'hffff);
+    add_function(FUNC_LESS);
+    for (int round = 0; round < 12; round++) begin
+      tile = generate_below(FOOTPRINTS);
+      coverage = half_cover(round % 4);
+      add_footprint(tile, '1, depth(0.5), 0, 0);
+      add_footprint(tile, coverage, depth(0.3), 0, 0);
+      add_function(FUNC_LESS);
+      add_footprint((tile + 3 * (1 + generate_below(100))) % FOOTPRINTS, '1, depth(0.9), 0, 0);
+      add_idle(12);
+      add_footprint(tile, '1, depth(0.4), 0, 0);
+      add_footprint(tile, '1, depth(0.2), 0, 0);
+    end
   endfunction
 
   // A raster reset whose synchronized reset acts in each cycle of one footprint's life, from its two
