@@ -54,7 +54,7 @@
       "+test=workload",
       "+test=same_tile,guard,rate",
       "+test=bin_start",
-      "+test=depth_func,writes_off,random_writes_off,fold_edges",
+      "+test=depth_func,writes_off,random_writes_off,fold_edges,fold_random",
       "+test=stride3,guard_banks,one_bank",
       "+test=rectangles,output_slots",
       "+test=random,random_guard +seed=1",

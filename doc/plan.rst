@@ -1691,8 +1691,10 @@ It has these runs.
        clear tiles whose bank still holds an old record, the raster reset,
        with exact latency and ``ras_ready`` held high), random_writes_off
        (random traffic on few tiles, about a quarter of the footprints with
-       writes off) and fold_edges (fold choices at ties and one code either
+       writes off), fold_edges (fold choices at ties and one code either
        side, and every function at equal endpoints, back to back and apart)
+       and fold_random (three groups on ranges a few codes apart under every
+       function that merges, probed with writes off)
    * - stride3
      - footprints on one bank every cycle, ``ras_ready`` falling and rising,
        results in order

@@ -77,6 +77,10 @@ the plan (Verification, Testbench). New runs, combined into the twelve:
 - ``reset_points``: the raster reset acting at every edge from a footprint's
   first D cycle to three cycles after its result, and both resets from
   random points in random traffic.
+- ``fold_random``: three groups on ranges a few codes apart under every
+  function that merges, so that the fold widths tie or differ by one or
+  two, each followed by probes with writes off. It was added for a
+  surviving mutant (below).
 - case ``derivative``: the same themes with acceptance cycles from the slot
   simulation at each size.
 
@@ -124,11 +128,11 @@ Results on the RTL
      - 7
    * - simulation time of the twelve runs
      - 2.0 s
-     - 2.3 s
+     - 2.6 s
 
 The two-lane RTL passed every run at its first sign-off, so there is no
-failure to trace. The figures are those of commit 419cc84. The four-lane
-bench also passes on release 1.6's RTL before the merge.
+failure to trace. The four-lane bench also passes on release 1.6's RTL
+before the merge.
 
 Coverage and mutants at two lanes
 ---------------------------------
@@ -139,18 +143,32 @@ entries of one bank, which never coexist at two lanes (above). The other
 branch not reached is an ``else`` of the lane's valid-bit groups
 (``rtl/hiz_lane.sv`` line 116), whose cause was not traced.
 
-The mutants fail the all-modules bar with 22 of 30 caught (26 needed), and
-pass the control bar with 18 of 20. Six of the eight survivors of the
-all-modules draw sit in write-buffer logic that no port can reach at two
-lanes: the age order between two dirty entries of one bank (four mutants),
-entries 4 to 7, which are never allocated because a lane has at most four
-entries busy, and an extra credit after reset, which changes nothing because
-10 credits never bind. Of the other two, the fold-width bit in the merge
-(survivor 23) is reachable, since random traffic with seed 3 catches it, but
-none of the directed fold tests do. The one that compares a buffered address
-with the next bank write (survivor 18) was not caught by the overwrite test
-above. The control survivors are the bound unit's R-stage flag, known from
-the four-lane block, and the lane's half flag at reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutants at two lanes
+     - before fold_random
+     - after
+   * - all modules (bar 26 of 30)
+     - 22 of 30
+     - 23 of 30
+   * - control (bar 14 of 20)
+     - 18 of 20
+     - 18 of 20
+
+The all-modules bar is not met. Six of the seven survivors sit in
+write-buffer logic that no port can reach at two lanes: the age order
+between two dirty entries of one bank (four mutants), entries 4 to 7, which
+are never allocated because a lane has at most four entries busy, and an
+extra credit after reset, which changes nothing because 10 credits never
+bind. The seventh compares a buffered address with the next bank write
+(survivor 18), and the overwrite test above did not catch it. A fold-width
+bit in the merge (survivor 23) first survived too. Random traffic with seed
+3 caught it, in a fold where w0n was one code below w01 under LEQUAL, which
+no directed test had, and ``fold_random`` now catches it. The control
+survivors are the bound unit's R-stage flag, known from the four-lane block,
+and the lane's half flag at reset.
 
 Not checked
 -----------

@@ -1615,6 +1615,49 @@ module apatite_hiz_tb;
     $display("fold_edges: %0d footprints, %0d stated results", built_footprints, stated_results);
   endfunction
 
+  // Three groups on ranges drawn from a grid of a few codes, so that the fold widths often tie or differ by
+  // one or two, under every function that merges. Probes with writes off then show where each sample
+  // went, and the reference model judges every result.
+  function int near_code(int base);
+    return base + 8 * generate_below(6) + generate_below(4);
+  endfunction
+
+  function void build_fold_random();
+    int tile;
+    int lane;
+    int base;
+    int low [3];
+    int high [3];
+    int functions [6];
+    logic [63:0] groups [3];
+    sink_always_ready = 1;
+    fresh_tile = generate_below(FOOTPRINTS);
+    stated_results = 0;
+    start_bin(16'hffff);
+    groups = '{UPPER_HALF & ~LEFT_HALF, UPPER_HALF & LEFT_HALF, UPPER_HALF};
+    functions = '{FUNC_LESS, FUNC_LEQUAL, FUNC_GREATER, FUNC_GEQUAL, FUNC_NOTEQUAL, FUNC_ALWAYS};
+    for (int round = 0; round < 360; round++) begin
+      tile = next_tile();
+      lane = round % TILE_LANES;
+      base = 16'h1000 + 16'h1000 * generate_below(13);
+      for (int k = 0; k < 3; k++) begin
+        low[k] = near_code(base);
+        high[k] = low[k] + 1 + 8 * generate_below(5) + generate_below(4);
+      end
+      add_two_layers(tile, lane, low[0], high[0], low[1], high[1], 0);
+      add_function(functions[round % 6]);
+      add_lane_range(tile, lane, groups[generate_below(3)], low[2], high[2]);
+      for (int k = 0; k < 3; k++) begin
+        add_depth_state(FUNC_LESS, 1);
+        add_lane_range(tile, lane, '1, low[k], low[k] + 1);
+        add_depth_state(FUNC_GREATER, 1);
+        add_lane_range(tile, lane, '1, high[k] - 1, high[k]);
+      end
+      add_depth_state(FUNC_LESS, 0);
+    end
+    $display("fold_random: %0d footprints, %0d stated results", built_footprints, stated_results);
+  endfunction
+
   // guard band
   localparam int GUARD_FIRST = 32 * BIN_ROWS;
   localparam int ALIASED_TILES = 256;
@@ -2270,6 +2313,7 @@ module apatite_hiz_tb;
       "writes_off": build_writes_off();
       "random_writes_off": build_random_writes_off();
       "fold_edges": build_fold_edges();
+      "fold_random": build_fold_random();
       "guard": build_guard();
       "guard_banks": build_guard_banks();
       "random_guard": build_random_guard();
