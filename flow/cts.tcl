@@ -335,7 +335,11 @@ if {[info exists ::env(PORT_SKEW)] && $::env(PORT_SKEW) ne ""} {
     set offset [gate_offset $registers $clock]
     set before [$input getNet]
     set aim [expr {[clock_arrival [pin_name $input] fast] - $offset - $skew}]
-    set net [nearest_tree_net [dict get $tree $clock] $input $aim]
+    set close [dict filter [dict get $tree $clock] script {net time} { expr {abs($time - $aim) <= 5.0} }]
+    set net ""
+    if {[dict size $close]} {
+      set net [lindex [lsort -real -index 1 [lmap net [dict keys $close] { list $net [distance_to $net $input] }]] 0 0]
+    }
     if {$net ne "" && $net ne $before} {
       $input disconnect
       $input connect $net
