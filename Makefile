@@ -75,7 +75,18 @@ bench-history: history
 bench-2lane: $(KIT_UPDATE)/summary.txt
 	$(SIGNOFF) run $(LANES2_SIGNOFF_CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out build/signoff/bench_2lane
 
-ci: test-model formal bench bench-2lane bench-history grade-ci lanes2-ci
+# CI runs the proofs, the benches and the two flows through placement side
+# by side, since the longest proof alone takes about twelve minutes.
+.PHONY: ci-benches ci-flows
+ci:
+	@$(MAKE) --no-print-directory -j 4 formal ci-benches ci-flows
+ci-benches: test-model $(KIT_UPDATE)/summary.txt
+	@$(MAKE) --no-print-directory bench
+	@$(MAKE) --no-print-directory bench-2lane
+	@$(MAKE) --no-print-directory bench-history
+ci-flows: $(KIT_UPDATE)/summary.txt
+	@$(MAKE) --no-print-directory grade-ci
+	@$(MAKE) --no-print-directory lanes2-ci
 
 # everything from a clean checkout to GDS: release 1.3's database rebuilt and
 # held to its record, the functional ECO on it, proved equal to the RTL, the
