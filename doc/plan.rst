@@ -1531,6 +1531,39 @@ synthesis, whose figures stand in the derivative's run record.
      - about 44,000
      - about 5,760 of cells and 16,854 of banks
 
+The first synthesis of the two-lane RTL (commit ecc94db, the block's
+synthesis script at 875 MHz) gave 45,129 cells and 5,950 um2 of cells, with
+the lanes still holding ten credits and eight buffer entries. With the
+credits gone and four entries, as the review and the proof asked, the
+derivative's synthesis on the late kit release (run d3) gives the figures
+below, and the floorplan is derived from them.
+
+.. list-table:: Synthesis by unit at two lanes (run d3, late kit release)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - each lane, with its six banks
+     - 13,085 and 13,160
+     - 10,117 and 10,120
+   * - bound unit
+     - 4,606
+     - 525
+   * - output stage
+     - 2,588
+     - 480
+   * - L2 stages
+     - 1,678
+     - 351
+   * - input stage, top level and synchronizers
+     - 1,537
+     - 181
+   * - total
+     - 36,654
+     - 21,775, of which 4,922 of cells
+
 Floorplan
 ---------
 
@@ -1550,11 +1583,11 @@ the row's west end and stage 2 at its east end.
 
 The core is sized for 50% utilization at the floorplan, with the
 synthesized cells and the twelve banks, and the die, which adds the block's
-2.16 um margin on each side, is 3:2 with its long side east-west. With about
-5,760 um2 of cells the core area is (5,760 + 16,854) / 0.5 = 45,228 um2,
-about 260 x 174 um. The bank row takes 12 x 16.72 + 6 x 8 = 249 um of that
-width with the backs of the pairs abutted (1 um halo each), so each row end
-keeps about 5.7 um beside the 84 um row for its L2 stage, and the stages
+2.16 um margin on each side, is 3:2 with its long side east-west. With 4,922 um2 of cells (run d3) the core area is
+(4,922 + 16,854) / 0.5 = 43,552 um2, and the floorplan script makes the core
+259.74 x 171.72 um and the die 264.06 x 176.04 um, at 49.6% utilization. The bank row takes 12 x 16.72 + 6 x 8 = 249 um of that
+width with the backs of the pairs abutted (1 um halo each), so the row ends
+keep 5.2 and 5.9 um beside the 84 um row for the L2 stages, and the stages
 spill into the corners of the bands above and below the row ends. The
 floorplan script stops when the core is narrower than the row and 4 um at
 each end. ``make check-floorplan`` measures the utilization at the floorplan

@@ -355,8 +355,19 @@ if {[info exists ::env(PORT_SKEW)] && $::env(PORT_SKEW) ne ""} {
       $gate_name [llength $registers] $offset $clock [gate_offset $registers $clock]]
   }
 
+  # A launch gate is skewed only when its registers take their data from the
+  # port capture registers above, as the L2 stage 2 does: the output register
+  # of the results captures from the lanes, and delayed it took 623 hold
+  # buffers at its inputs for 216 that it saved at the ports.
+  set early_gates [dict keys [dict filter $capture script {gate registers} { expr {[llength $registers] >= 8} }]]
   dict for {gate_name registers} $launch {
     if {[llength $registers] < 8 || [dict exists $capture $gate_name]} continue
+    set data_pins [lmap register $registers { string map {/CLK /D} $register }]
+    set sources [port_gates [get_fanin -to [get_pins $data_pins] -startpoints_only -flat]]
+    if {![dict size $sources] || [llength [lmap gate [dict keys $sources] { expr {$gate in $early_gates ? [continue] : $gate} }]]} {
+      puts "port gate $gate_name: [llength $registers] launching registers, not skewed, since they capture from other registers"
+      continue
+    }
     set gate [$block findInst $gate_name]
     set input [$gate findITerm CLK]
     set clock [expr {[string match u_l2_pipe* $gate_name] ? "fab_clk" : "clk"}]
@@ -379,6 +390,35 @@ if {[info exists ::env(PORT_SKEW)] && $::env(PORT_SKEW) ne ""} {
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
 
+# clock buffers without loads
+# A moved gate or bank feed can leave the leaf buffer that fed it with no
+# sink. With CLOCK_TREE_PRUNE set, such buffers go, and the ones that fed only
+# them after them.
+proc prune_clock_tree {} {
+  set block [ord::get_db_block]
+  set pruned 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![regexp {^(clkbuf_|bank_clock_buffer|fabric_clock_delay|port_clock_delay|clock_port_buffer)} [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr pruned
+      set again 1
+    }
+  }
+  return $pruned
+}
+set prune [expr {[info exists ::env(CLOCK_TREE_PRUNE)] && $::env(CLOCK_TREE_PRUNE) ne ""}]
+if {$prune} {
+  puts "clock tree: [prune_clock_tree] buffers without loads removed"
+  estimate_parasitics -placement
+}
+
 # timing repair at both corners and in both modes
 report_scenes tree
 repair_design
@@ -387,6 +427,9 @@ repair_timing -hold -hold_margin 10
 connect_supplies
 detailed_placement
 check_placement -verbose
+if {$prune} {
+  puts "clock tree: [prune_clock_tree] buffers without loads removed after repair"
+}
 estimate_parasitics -placement
 report_scenes repaired
 

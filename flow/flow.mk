@@ -190,8 +190,11 @@ STAGE_ENV += CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT)
 # PORT_SKEW (ps): port capture registers clocked that much ahead of the mean, launch registers behind it
 PORT_SKEW ?=
 STAGE_ENV += PORT_SKEW=$(PORT_SKEW)
+# CLOCK_TREE_PRUNE: tree buffers left without loads are removed
+CLOCK_TREE_PRUNE ?=
+STAGE_ENV += CLOCK_TREE_PRUNE=$(CLOCK_TREE_PRUNE)
 $(STAMPS)/cts.sum: $(BUILD)/3_3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(SCENE_SCRIPTS) FORCE
-	$(call stamp,$(PLACE) $(BANK_LEAD_FLOOR) $(CLOCK_SLEW_LIMIT) $(PORT_SKEW))
+	$(call stamp,$(PLACE) $(BANK_LEAD_FLOOR) $(CLOCK_SLEW_LIMIT) $(PORT_SKEW) $(CLOCK_TREE_PRUNE))
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts)
 
