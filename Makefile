@@ -21,6 +21,7 @@ include formal/bound_enable.mk
 include formal/valid_gate.mk
 include formal/credit_return.mk
 include formal/merge_tie.mk
+include formal/survivors.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/power.mk
@@ -44,11 +45,12 @@ clean: flow-clean
 # formal proofs: the write-buffer bound, the gate enables of the bound unit
 # and the lanes' valid bits, and the credit-return and merge tie-order
 # mutants' equivalence, each with its bad cases, and at two lanes those whose
-# unit differs there
+# unit differs there and the two-lane bench's surviving buffer-age and
+# d_half reset mutants
 .PHONY: formal
 formal: prove prove-bad prove-bound prove-bound-bad prove-valid-gate prove-valid-gate-bad prove-credit-return prove-credit-return-bad \
   prove-merge-tie prove-merge-tie-bad prove-valid-gate-lanes2 prove-valid-gate-lanes2-bad prove-merge-tie-lanes2 \
-  prove-merge-tie-lanes2-bad
+  prove-merge-tie-lanes2-bad prove-survivors-lanes2 prove-survivors-lanes2-bad
 
 # model tests, formal proofs, bench with coverage and mutants, and the 1 GHz
 # grade's flow through placement, equivalence, early sign-off and the
