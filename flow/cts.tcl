@@ -207,6 +207,8 @@ proc feed_slew_cost {net} {
   expr {$slowest > $::slew_aim ? 1000 : 0}
 }
 
+# BANK_FEED_CANDIDATES: how many early nets a short bank tries (six by default)
+set bank_feed_candidates [expr {[info exists ::env(BANK_FEED_CANDIDATES)] && $::env(BANK_FEED_CANDIDATES) ne "" ? $::env(BANK_FEED_CANDIDATES) : 6}]
 foreach round {1 2} {
   foreach pin $bank_pins buffer $bank_buffers {
     set lead [bank_lead $pin]
@@ -215,7 +217,7 @@ foreach round {1 2} {
     if {$lead >= $bank_lead_floor && !$slew_cost} continue
     set latest [expr {[dict get $nets [$input getNet]] - ($bank_lead_floor - $lead)}]
     set early [dict keys [dict filter $nets script {net time} { expr {$time <= $latest} }]]
-    set early [lrange [lsort -real -index 1 [lmap net $early { list $net [distance_to $net $pin] }]] 0 5]
+    set early [lrange [lsort -real -index 1 [lmap net $early { list $net [distance_to $net $pin] }]] 0 [expr {$bank_feed_candidates - 1}]]
     set best [$input getNet]
     set best_cost [expr {abs($lead - $bank_lead) + $slew_cost}]
     foreach candidate $early {
@@ -373,7 +375,7 @@ if {[info exists ::env(PORT_SKEW)] && $::env(PORT_SKEW) ne ""} {
     set clock [expr {[string match u_l2_pipe* $gate_name] ? "fab_clk" : "clk"}]
     set offset [gate_offset $registers $clock]
     set delays 0
-    while {[gate_offset $registers $clock] < $skew - 5.0 && $delays < 3} {
+    while {[gate_offset $registers $clock] < $skew - 10.0 && $delays < 3} {
       lassign [$input getAvgXY] ok x y
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [pin_name $input]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \

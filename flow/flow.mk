@@ -193,8 +193,10 @@ STAGE_ENV += PORT_SKEW=$(PORT_SKEW)
 # CLOCK_TREE_PRUNE: tree buffers left without loads are removed
 CLOCK_TREE_PRUNE ?=
 STAGE_ENV += CLOCK_TREE_PRUNE=$(CLOCK_TREE_PRUNE)
+BANK_FEED_CANDIDATES ?=
+STAGE_ENV += BANK_FEED_CANDIDATES=$(BANK_FEED_CANDIDATES)
 $(STAMPS)/cts.sum: $(BUILD)/3_3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(SCENE_SCRIPTS) FORCE
-	$(call stamp,$(PLACE) $(BANK_LEAD_FLOOR) $(CLOCK_SLEW_LIMIT) $(PORT_SKEW) $(CLOCK_TREE_PRUNE))
+	$(call stamp,$(PLACE) $(BANK_LEAD_FLOOR) $(CLOCK_SLEW_LIMIT) $(PORT_SKEW) $(CLOCK_TREE_PRUNE) $(BANK_FEED_CANDIDATES))
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts)
 
