@@ -81,7 +81,7 @@ bench-2lane: $(KIT_UPDATE)/summary.txt
 # by side, since the longest proof alone takes about twelve minutes.
 .PHONY: ci-benches ci-flows
 ci:
-	@$(MAKE) --no-print-directory -j 4 formal ci-benches ci-flows
+	@$(MAKE) --no-print-directory -j 4 formal ci-benches ci-flows equivalence-release
 ci-benches: test-model $(KIT_UPDATE)/summary.txt
 	@$(MAKE) --no-print-directory bench
 	@$(MAKE) --no-print-directory bench-2lane

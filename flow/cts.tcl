@@ -375,7 +375,7 @@ if {[info exists ::env(PORT_SKEW)] && $::env(PORT_SKEW) ne ""} {
     set clock [expr {[string match u_l2_pipe* $gate_name] ? "fab_clk" : "clk"}]
     set offset [gate_offset $registers $clock]
     set delays 0
-    while {[gate_offset $registers $clock] < $skew - 10.0 && $delays < 3} {
+    while {[gate_offset $registers $clock] < $skew - 5.0 && $delays < 3} {
       lassign [$input getAvgXY] ok x y
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [pin_name $input]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
