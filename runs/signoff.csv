@@ -46,19 +46,19 @@ apatite_hiz_1ghz_eco,timed_endpoints,70962
 apatite_hiz_1ghz_eco,wire_length_um,876595
 apatite_hiz_2lane,bench_latency_cycles,7
 apatite_hiz_2lane,bench_samples_per_cycle,128
-apatite_hiz_2lane,cell_area_um2,7179.51
+apatite_hiz_2lane,cell_area_um2,7180.78
 apatite_hiz_2lane,core_area_um2,44602.6
 apatite_hiz_2lane,die_area_um2,46485.1
 apatite_hiz_2lane,excepted_endpoints,70
 apatite_hiz_2lane,exceptions,10
-apatite_hiz_2lane,hold_slack_ns,0.010042
+apatite_hiz_2lane,hold_slack_ns,0.003182
 apatite_hiz_2lane,max_delays_ns,2.7921
 apatite_hiz_2lane,period_ns,1.1428
-apatite_hiz_2lane,power_mw,81.5114
-apatite_hiz_2lane,setup_slack_ns,0.079338
+apatite_hiz_2lane,power_mw,81.2995
+apatite_hiz_2lane,setup_slack_ns,0.068094
 apatite_hiz_2lane,synth_cells,36642
 apatite_hiz_2lane,timed_endpoints,47554
-apatite_hiz_2lane,wire_length_um,711288
+apatite_hiz_2lane,wire_length_um,712170
 apatite_hiz_eco,bench_latency_cycles,6
 apatite_hiz_eco,bench_samples_per_cycle,256
 apatite_hiz_eco,cell_area_um2,11269.4
