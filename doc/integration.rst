@@ -251,6 +251,87 @@ sign-off's parasitics. The worst clock-network pin is 53.0 ps at SS (limit
 Sign-off gives the base 95.08 mW at TT on the workload at 1 ns (standard
 cells 25.03 mW).
 
+The two-lane derivative in release 1.7
+======================================
+
+The GPU's entry part takes the two-lane derivative, a block of its own with
+the same ports, packets and clocks at half the rate, 128 samples per cycle
+at 875 MHz (Apatite-HiZ interface, Two-lane derivative). It is laid out on
+the late kit release in its own outline (run d6, ``make lanes2-final``),
+and ``make lanes2-handoff`` writes its views into
+``build/apatite_hiz_2lane/handoff/``: GDS, abstract LEF, netlist, SPEF, the
+L2 pin order, and an SDC and a Liberty view for each mode and corner, each
+written in a session of its own.
+
+For the top, these things differ from the four-lane block.
+
+- The die is 264.06 x 176.04 um (46,485 um2), the core 2.16 um inside it.
+  The pins keep their edges, layers and order: ``ras_*`` with the clocks,
+  resets and ``scan_en`` on the north edge on M7, ``res_*`` on the south
+  edge on M7, the L2 return in on the west and out on the east on M6, and
+  the scan ports low on the west and east edges on M4. The coverage bits of
+  tiles t and t + 2 sit above and below lane t, the west half of the block
+  for tiles 0 and 2.
+- The L2 pin order is release 1.2's bit order, valid first, on every other
+  M6 track centred on the bank row. The heights follow the smaller die, and
+  the top takes them from ``l2_pin_order.tsv`` in the hand-off folder.
+- ``ras_ready`` is low in the cycle after every FOOTPRINT transfer, and a
+  result follows its footprint by 7 cycles.
+- The registers at the ports are clocked on purpose off the mean: those that
+  capture ``ras_*`` and ``l2_in_*`` about 20 ps ahead of it at TT and FF, and
+  the L2 stage 2 that drives ``l2_out_*`` up to 24 ps behind it, inside the limits
+  of 5% of the period (57.1 and 47.6 ps). The port budgets still count from
+  the mean, so the top balances to the mean as for the block, and the views
+  carry the offsets.
+
+.. list-table:: The derivative's mean insertion delay, register skew and worst port-register offset (ps), run d6
+   :header-rows: 1
+   :widths: 16 12 18 18 18
+
+   * - Clock
+     - Corner
+     - Mean
+     - Skew
+     - Port registers
+   * - ``clk``
+     - SS
+     - 295.3
+     - 59.3
+     - 30.6 (limit 57.1)
+   * - ``clk``
+     - TT
+     - 219.2
+     - 44.8
+     - 21.7
+   * - ``clk``
+     - FF
+     - 176.4
+     - 36.6
+     - 19.0
+   * - ``fab_clk``
+     - SS
+     - 296.7
+     - 74.0
+     - 43.1 (limit 47.6)
+   * - ``fab_clk``
+     - TT
+     - 222.5
+     - 53.5
+     - 30.9
+   * - ``fab_clk``
+     - FF
+     - 180.9
+     - 42.1
+     - 23.8
+
+The figures come from ``make check-clocks`` on d6's final layout with
+sign-off's parasitics. The worst clock-network pin is 59.2 ps at SS (limit
+60 ps), and the banks lead the register mean by 29.6 to 95.6 ps at SS.
+Sign-off gives the derivative 81.3 mW at TT on the workload. Its worst hold
+slack at FF is +5.8 ps in functional mode, at ``ras_cover[64]`` (+3.2 ps in
+scan shift at ``l2_in_data[247]``), so a top that times the block flat should
+check that port against its own 4 to 6 ps of flat-timing loss.
+
 Outline and pins
 ================
 

@@ -1622,9 +1622,26 @@ must leave no buffer that drives nothing, which ``make check-drives`` holds.
 Aiming the tree at 85% of the limit cost the 1 GHz base about 1,050 hold
 buffers more than its first trial, from more levels of smaller buffers and a
 later clock at the input stage (the base's run record gives the classes).
-For the derivative we therefore compare the port registers' arrival with
-the register mean, and the bank lead at FF, on the first routed layout before
-hold repair is judged, and count the hold buffers by class.
+For the derivative we therefore compared the port registers' arrival with
+the register mean, and the bank lead at FF, on the first routed layout, and
+counted the hold buffers by class (runs d1 to d6).
+
+The tree put every port register within 5 ps of its clock's mean, yet the
+ports took 3,900 of the first layout's 4,817 hold buffers. A port path has no
+common clock path, so at FF sign-off takes the budget's reference register
+early and the port register late, about 19 ps of OCV on 200 ps of insertion,
+and with the uncertainty and the margin each port bit needs 40 to 50 ps of
+delay. The derivative's tree step therefore skews the ports by 12 ps at the
+fast corner (``PORT_SKEW``): the clock gates of registers that capture from
+input ports are fed from the tree net that puts them that much ahead of the
+mean, and the gates of the L2 stage 2, whose registers launch to the output
+ports and capture from the early stage 1, get a delay buffer. The result
+register is not delayed, because it captures from the lanes, whose inputs
+would then need the buffers instead. Both clocks keep their port registers
+inside 5% of the period at every corner (43.1 ps of 47.6 on ``fab_clk`` at
+SS in run d6, where a 20 ps skew reached 48.8). The step also removes tree
+buffers that a moved gate or bank feed left without loads. The final layout
+carries 2,443 hold buffers, 4.9% of its placed cells.
 
 Spare cells
 -----------

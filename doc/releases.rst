@@ -2,7 +2,8 @@
 Apatite-HiZ releases
 ====================
 
-Apatite-HiZ is signed off as four databases. The functional-ECO database is
+Apatite-HiZ is signed off as four databases, and release 1.7 adds a fifth,
+the two-lane derivative (run d6). The functional-ECO database is
 release 1.3's routed layout with depth writes off taken in (``make final``),
 and the kit ECO database is that layout taken through the foundry's late kit
 update (``make eco``). Both carry release 1.5's function, and their figures
@@ -14,6 +15,61 @@ spares (``make grade-eco``, run m1), both with the late release's Liberty
 and rules at sign-off. Their figures come from the development runs b1 and
 m1. Each release below names the commits and runs its figures come from,
 and the records of those runs are in ``runs/``.
+
+Release 1.7 (in progress): the two-lane derivative
+===================================================
+
+Release 1.7 adds a fifth database, the two-lane derivative for the GPU's
+entry part at 875 MHz on the late kit release in an outline of its own, and
+keeps the four databases of release 1.6. It is not released: the five
+databases have not yet been signed off in one uninterrupted clean run, and
+``make release`` has not run on them.
+
+- Specification first: the interface and the plan gained their two-lane
+  sections (ready pattern, latency 7, records 2 (i mod 3) + half in six banks
+  a lane, forwarding two cycles apart, credits, outline) before the RTL, and
+  a review from the requirements and the plan alone found 13 points (design
+  review row 24), among them that at two lanes the lane credits can never
+  bind and the write buffer needs four entries, both then proved on the RTL.
+- One RTL tree with ``LANES`` at 2 or 4, chosen by the design file's
+  ``HIZ_LANES``. ``make equivalence-release`` proves the checkout's RTL at
+  four lanes equal to release 1.6's (commit 275ded9): EQUIVALENT, 3,068 of
+  3,068 compare points, and a copy with one input bit inverted is refused.
+- The testbench runs every test at both sizes and the derivative's own
+  tests (run t2, ``runs/t2_derivative_bench.rst``); at two lanes it passes 16
+  of 16 with 128 samples per cycle and latency 7, coverage 99.6% of lines
+  and 98.8% of branches, mutants 28 of 30 and 18 of 20. The proofs run at
+  both sizes in ``make formal``, with proofs that two of the three surviving
+  two-lane mutants change no output.
+- The derivative's layout (runs d1 to d6, ``runs/d1_derivative.rst``):
+  SIGNOFF PASS with every own check on run d6 (commit 8c3a1d9), setup +68.1
+  ps at SS, hold +3.2 ps at FF (in shift), 49,842 placed cells, 2,443 hold buffers
+  (4.9%), die 264.06 x 176.04 um. Its picture is ``runs/d6_floorplan.png``.
+- ``make check-drives`` fails on any cell whose output drives nothing; the
+  released databases keep the leaf buffers and old drivers listed in the
+  pending row ``drive_nothing``.
+- The 875 MHz pair's clock slew is measured with sign-off's SPEF (72.5 ps
+  worst at SS on the functional ECO, run r13), and the 1 GHz base's extra
+  hold buffers and setup gain over release 1.5's grade are traced to its
+  slew-aimed tree (``runs/b1_base.rst``).
+
+Open in release 1.7:
+
+- The five databases in one uninterrupted clean ``make signoff-record`` and
+  ``make release`` in the same clone.
+- The derivative's hold at FF (+5.8 ps at ``ras_cover[64]`` in functional
+  mode, +3.2 ps at ``l2_in_data[247]`` in shift) is under the
+  flow's 10 ps margin for flat timing at the top; a scripted hold ECO on the
+  routed database was not written.
+- The derivative's worst clock pin is 59.2 ps at SS against 60 ps.
+- The hand-off checks fail on the derivative: functional setup at SS reads
+  2.5 ps under sign-off's on one bound-unit path, and the scan ports' views
+  in shift read up to 26.7 ps less slack than the block, beyond the known
+  bounds (``runs/d1_derivative.rst``, Hand-off).
+- Two-lane mutant 30 (a drained entry kept as its bank's oldest for one more
+  cycle) has no proof and no port-level test.
+- ``make formal`` takes about 20 minutes, most of it the two-lane proof of
+  the valid-bit gates (706 s), so CI runs it beside the benches and flows.
 
 Release 1.6: spare cells and a metal-only ECO in the 1 GHz part
 ===============================================================

@@ -1,10 +1,10 @@
-Runs d1 to d5: layout of the two-lane derivative
+Runs d1 to d6: layout of the two-lane derivative
 ================================================
 
 The derivative is the design's RTL at ``LANES`` = 2, synthesized and laid out
 at 875 MHz on the late kit release by ``make lanes2-final`` in its own
-outline (plan, Two-lane derivative). Five trials ran from the same floorplan
-script. Each was judged at placement and after routing, and d3 to d5 were
+outline (plan, Two-lane derivative). Six trials ran from the same floorplan
+script. Each was judged at placement and after routing, and d3 to d6 were
 signed off with ``signoff run signoff/apatite_hiz_2lane.toml``. The flow
 takes about 12 minutes from synthesis to GDS on this machine, and sign-off
 about 23.
@@ -36,6 +36,9 @@ about 23.
    * - d5
      - 9835acb
      - twelve feed candidates for a short bank, one delay buffer a launch gate
+   * - d6
+     - 8c3a1d9
+     - port skew cut from 20 to 12 ps; the design's final layout
 
 Floorplan and placement
 -----------------------
@@ -89,20 +92,23 @@ buffer. On d3 the result register was delayed as well, and its inputs then
 took 623 buffers for the 216 it saved at ``res_*``, so from d4 a launch gate
 is skewed only when its registers capture from the early ones. The counts:
 
-=============================  ==========  ==========  ==========
-class                          d1          d3          d4
-=============================  ==========  ==========  ==========
-``ras_*`` and ``l2_in`` ports  2,747       1,561       1,097
-``l2_out`` in shift            1,088       14          6
-``res_*`` in func              217         -           106
-register pairs, D and SI       614         1,627       992
-other                          151         51          31
-in the netlist                 4,817       3,253       2,232
-share of placed cells          8.1%        6.5%        4.5%
-=============================  ==========  ==========  ==========
+=============================  ==========  ==========  ==========  ==========
+class                          d1          d3          d4          d6
+=============================  ==========  ==========  ==========  ==========
+``ras_*`` and ``l2_in`` ports  2,747       1,561       1,097       911
+``l2_out`` in shift            1,088       14          6           520
+``res_*`` in func              217         -           106         2
+register pairs, D and SI       614         1,627       992         965
+other                          151         51          31          45
+in the netlist                 4,817       3,253       2,232       2,443
+share of placed cells          8.1%        6.5%        4.5%        4.9%
+=============================  ==========  ==========  ==========  ==========
 
-d3's register pairs include the 623 of the delayed result register. d4's
-2,232 buffers are 4.5% of its placed cells, under the 1 GHz base's 5.2%.
+d3's register pairs include the 623 of the delayed result register. The
+final layout, d6, carries 2,443 hold buffers, 4.9% of its 49,842 placed
+cells, against 4,156 (5.2%) in the 1 GHz base. Its smaller skew at the L2
+outputs costs 514 buffers against d4, the price of keeping the fabric's
+port registers inside their limit (d5).
 
 Other causes and fixes
 ----------------------
@@ -125,35 +131,88 @@ Other causes and fixes
   the fabric mean against the 47.6 ps port limit, where two delay buffers
   had overshot the skew. d5 gives a short bank twelve candidates and a
   launch gate one delay buffer unless it is still 10 ps short.
+- d5 then put all four short banks' lead above 29 ps, but sign-off failed
+  its port skew: the L2 stage 2, 12 to 20 ps after the fabric mean at FF,
+  reached 48.8 ps after it at SS (``u_l2_pipe.g_group[7].stage2_group[45]``,
+  limit 47.6 ps), since stage 1, fed early, pulled the mean the other way
+  and the delays grow by half at SS. d6 skews both sides by 12 ps, and the
+  same register is 43.1 ps after the mean at SS.
 
 Sign-off
 --------
 
 d3 passed every check but the record, which had no row for the derivative
-yet. d4 was signed off with ``--record``::
+yet. d4 and d6 were signed off with ``--record``, and d6's run wrote the
+row that stands in ``runs/signoff.csv``::
 
     PASS  slack        36 of 36 items passed
     PASS  clocks       13 of 13 items passed
     PASS  mutants      2 of 2 items passed
     SIGNOFF PASS apatite_hiz_2lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-=================================  ============  ============
-figure                             d3            d4
-=================================  ============  ============
-setup at SS (ps)                   +52.9         +79.3
-hold at FF (ps)                    +11.8         +10.0
-placed cells                       50,400        49,529
-cell area (um2)                    7,254.8       7,179.5
-sign-off power (mW)                -             81.5
-=================================  ============  ============
+``make lanes2-checks`` passed every own check on d6 (floorplan, scan shift
+through 16 chains of 660 flops, four-state reset, SLVT share 6.60%, clock
+figures at each corner and mode with sign-off's SPEF, banned cells and the
+drive-nothing check). d4 failed only the bank lead, d5 sign-off's port skew.
 
-d4's worst setup path is in the bound unit (``u_bound.r_origin[10]`` to
+=================================  ============  ============  ============  ============
+figure                             d3            d4            d5            d6
+=================================  ============  ============  ============  ============
+sign-off                           record only   PASS          port skew     PASS
+setup at SS (ps)                   +52.9         +79.3         -             +68.1
+hold at FF (ps)                    +11.8         +10.0         +5.9          +3.2
+placed cells                       50,400        49,529        49,733        49,842
+cell area (um2)                    7,254.8       7,179.5       7,157.7       7,180.8
+sign-off power (mW)                -             81.5          -             81.3
+worst clock pin at SS (ps)         -             58.9          -             59.2
+least bank lead at SS (ps)         -             24.7          -             29.6
+fabric port register (ps)          -             47.0          48.8          43.1
+=================================  ============  ============  ============  ============
+
+On d6 the worst hold paths at FF are ``ras_cover[64]`` into the input
+register in functional mode (+5.8 ps) and ``l2_in_data[247]`` into the L2
+stage 1 in scan shift (+3.2 ps), under the flow's 10 ps aim, which routing
+took back after the tree step's repair; d4 kept +10.0 ps. d4's worst setup path is in the bound unit (``u_bound.r_origin[10]`` to
 ``s_tmin[63]``, +79.3 ps), then an ``l2_in`` port into stage 1 (+91.7 ps);
 its worst hold paths are a merge-loop register pair and ``ras_cover[187]``
 into the input register (+10.0 and +11.0 ps at FF).
 
+Hand-off
+--------
+
+``make lanes2-handoff`` wrote d6's views (GDS, abstract LEF, netlist, SPEF
+and an SDC and a Liberty view for each mode and corner, 6 SDC files and 9
+reference pins from sign-off). The derivative's two lines of ``make
+handoff-timing`` and ``make handoff-views`` were run by hand with the
+targets' arguments; the targets themselves, which check all five databases,
+were not run this round. Both fail on the derivative:
+
+- Hand-off timing: 11 of 12 mode and corner figures equal sign-off's within
+  0.1 ps, but functional setup at SS reads 65.6 ps against sign-off's
+  68.1 ps. The path ``u_input.d_y[2]`` to ``u_bound.r_origin[18]`` is 6.9 ps
+  slower than in sign-off, all of it at ``u_bound._7200_``
+  (AOI321xp33, whose A1 and B1 share one net), 53.5 against 47.4 ps. The
+  cause is not found.
+- Views against the block: six groups fail, ``scan_in`` and ``scan_out`` in
+  shift at every corner, where the views read up to 26.7 ps less slack than
+  the block (pessimistic), beyond the tree gap of 12.1 ps that explains the
+  same groups on the four-lane databases. The port skew puts the L2 stages,
+  where two chains start and end, 12 ps further from the raster tree, which
+  the view's single clock pin cannot follow; the bounds were not extended.
+
 Not checked or open
 -------------------
+
+- ``make handoff-timing`` and ``make handoff-views`` fail on the derivative
+  as above, so ``make signoff`` ends with a failure until they are answered.
+
+- d6's hold at FF is +5.8 ps at ``ras_cover[64]`` in functional mode and
+  +3.2 ps at ``l2_in_data[247]`` in shift, inside sign-off's bar but under
+  the 10 ps margin that the plan keeps for flat timing at the top (4 to 6
+  ps). A scripted hold ECO on the routed database was not
+  written in this round.
+- The worst clock pin is 59.2 ps at SS against the 60 ps limit, on the tree
+  of a lane's write-buffer gate.
 
 - The bank figures rest on the banks' typical-only views and are estimates.
 - Survivor 30 of the two-lane mutant draw (a drained entry kept as its

@@ -58,3 +58,9 @@ m2,c6a6dc6,signoff,22.8,68.1,0.0,8.2,0,0,11476.0,metal-only ECO in the clean run
 r14,406f0ee,signoff,-,-,-,-,-,-,-,make signoff-record in a clean clone stopped: two sign-offs side by side ran out of the machine's memory and the kernel killed the 1 GHz base's sign-off; one sign-off at a time from 0327136
 r15,f543217,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make signoff-record in a clean clone exited 0 after the 875 MHz pair only: a brace group's exit ended the recipe (fixed in 275ded9); that pair SIGNOFF PASS with the record unchanged and the four final DEFs equal to r13's; 1 GHz pair and hand-off steps not run
 rel7,275ded9,release,22.8,68.1,0.0,8.2,0,0,11476.0,signoff --release on the four configurations in the clone of r13 e10 b2 m2: SIGNOFF PASS for all four with release true and the record equal; release 1.6
+d1,37db70f,signoff,29.5,-,0.0,3.8,69,0,8597.7,two-lane derivative's first layout (ten credits and eight entries a lane): layout checks pass; bench still the four-lane copy; 4817 hold buffers (8.1%) with 3900 at the ports; 4 clock pins over 60 ps at SS
+d2,d2d4baa,route,-,-,-,11.1,-,0,8401.5,port registers skewed at the tree step (first form); 3938 hold buffers; flow figures only; not signed off
+d3,8d0ee17,signoff,52.9,-,0.0,11.8,20,0,7254.8,derivative without lane credits and with four buffer entries: every check passes but the record (no row yet); 3253 hold buffers; five tree leaf buffers drive nothing
+d4,3628719,signoff,79.3,-,0.0,10.0,-,0,7179.5,SIGNOFF PASS with --record; 2232 hold buffers (4.5%); own check fails on two banks leading by 24.7 and 24.8 ps against 25
+d5,9835acb,signoff,-,-,-,5.9,-,0,7157.7,sign-off fails port skew on fab_clk at SS (48.8 ps against 47.6) after the L2 stage 2 was skewed 20 ps late
+d6,8c3a1d9,signoff,68.1,-,0.0,3.2,-,0,7180.8,two-lane derivative's final layout: SIGNOFF PASS with --record and every own check; 2443 hold buffers (4.9%); hold at FF under the flow's 10 ps aim at ras_cover[64]
