@@ -191,8 +191,11 @@ were not run this round. Both fail on the derivative:
   0.1 ps, but functional setup at SS reads 65.6 ps against sign-off's
   68.1 ps. The path ``u_input.d_y[2]`` to ``u_bound.r_origin[18]`` is 6.9 ps
   slower than in sign-off, all of it at ``u_bound._7200_``
-  (AOI321xp33, whose A1 and B1 share one net), 53.5 against 47.4 ps. The
-  cause is not found.
+  (AOI321xp33, whose A1 and B1 share one net), 53.5 against 47.4 ps. With
+  sign-off's own SS SPEF read into the check's timer the path is still
+  65.6 ps, through B1, and 70.6 ps through A1, so the difference lies in the
+  two timers' delay for that cell and not in the parasitics. Which timer is
+  right for a net on two pins of one cell was not settled.
 - Views against the block: six groups fail, ``scan_in`` and ``scan_out`` in
   shift at every corner, where the views read up to 26.7 ps less slack than
   the block (pessimistic), beyond the tree gap of 12.1 ps that explains the
