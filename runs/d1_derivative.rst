@@ -203,6 +203,18 @@ were not run this round. Both fail on the derivative:
   where two chains start and end, 12 ps further from the raster tree, which
   the view's single clock pin cannot follow; the bounds were not extended.
 
+The released databases
+----------------------
+
+The derivative's changes to the flow's scripts (the tree step, the scan
+reorder, the spares' unit list, the synthesis script's defines) keep the
+released databases' behaviour where their settings are unset. To check it,
+the 1 GHz base was rebuilt from synthesis through the tree step at commit
+2d717bb in a folder of its own (run x1): the synthesized netlist and the
+DEFs of every stage from the floorplan to ``4_cts`` are byte for byte those
+of the clean run r13. The later stages' scripts did not change. The 875 MHz
+databases were not rebuilt.
+
 Not checked or open
 -------------------
 
