@@ -107,7 +107,7 @@ two lanes, release 1.5's bench, the release equivalence, and the RTL
 through placement at the 1 GHz and the derivative's settings, each with
 placed-netlist equivalence, early sign-off and the floorplan check. The
 build folder is a link to an empty folder outside the checkout. CI passed in a fresh clone of
-commit 9835acb with an empty HOME in 1221 s.
+commit 2d717bb with an empty HOME in 1179 s.
 
 `make signoff` rebuilds all five databases from a clean checkout to GDS,
 runs the whole sign-off and the project's own checks on each, and writes
