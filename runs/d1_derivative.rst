@@ -212,8 +212,11 @@ released databases' behaviour where their settings are unset. To check it,
 the 1 GHz base was rebuilt from synthesis through the tree step at commit
 2d717bb in a folder of its own (run x1): the synthesized netlist and the
 DEFs of every stage from the floorplan to ``4_cts`` are byte for byte those
-of the clean run r13. The later stages' scripts did not change. The 875 MHz
-databases were not rebuilt.
+of the clean run r13. The later stages' scripts did not change. The
+checkout's RTL at four lanes, synthesized as the 1 GHz ECO synthesizes it
+(run x2), gives byte for byte the netlist from which r13's ECO found its
+patch, so the metal-only ECO meets the same input. The 875 MHz databases
+were not rebuilt.
 
 Not checked or open
 -------------------

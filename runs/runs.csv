@@ -65,3 +65,4 @@ d4,3628719,signoff,79.3,-,0.0,10.0,-,0,7179.5,SIGNOFF PASS with --record; 2232 h
 d5,9835acb,signoff,-,-,-,5.9,-,0,7157.7,sign-off fails port skew on fab_clk at SS (48.8 ps against 47.6) after the L2 stage 2 was skewed 20 ps late
 d6,8c3a1d9,signoff,68.1,-,0.0,3.2,-,0,7180.8,two-lane derivative's final layout: SIGNOFF PASS with --record and every own check; 2443 hold buffers (4.9%); hold at FF under the flow's 10 ps aim at ras_cover[64]
 x1,2d717bb,4_cts,-,-,-,-,-,-,-,the 1 GHz base rebuilt from synthesis through the tree step after the derivative's flow changes: synth.v and every DEF to 4_cts byte for byte equal to the clean run r13's
+x2,4ae630a,synth,-,-,-,-,-,-,-,the checkout's RTL at four lanes synthesized at the 1 GHz ECO's settings: synth.v byte for byte equal to the clean run's (m2's input)
