@@ -1,5 +1,5 @@
 Runs r13, e10, b2 and m2: the clean run of release 1.6
-=====================================================
+======================================================
 
 ``make signoff-record RUN=r13 ECO_RUN=e10 GRADE_RUN=b2 GRADE_ECO_RUN=m2``
 ran in a fresh clone of commit c6a6dc6 with an empty build folder. It built

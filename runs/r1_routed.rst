@@ -21,17 +21,17 @@ tree marked as built, so that the port budgets count from the mean arrival.
 Figures of ``make check-clocks CLOCK_DB=build/apatite_hiz/4_cts.odb``
 (placement wires):
 
-=========================  =============  =============  =============
-                           SS             TT             FF
-=========================  =============  =============  =============
-clk insertion, mean        318.0 ps       240.2 ps       196.2 ps
-clk skew                   31.5 ps        29.5 ps        29.6 ps
-clk port registers, worst  -7.6 ps        +10.7 ps       +13.1 ps
-fab_clk insertion, mean    308.2 ps       232.2 ps       189.1 ps
-fab_clk skew               7.4 ps         9.0 ps         10.9 ps
-fab_clk port registers     +4.4 ps        +5.2 ps        +5.7 ps
-bank pins to clk mean      -66.8 to -37.8 -51.8 to -21.6 -43.5 to -12.7
-=========================  =============  =============  =============
+=========================  ===============  ===============  ===============
+                           SS               TT               FF
+=========================  ===============  ===============  ===============
+clk insertion, mean        318.0 ps         240.2 ps         196.2 ps
+clk skew                   31.5 ps          29.5 ps          29.6 ps
+clk port registers, worst  -7.6 ps          +10.7 ps         +13.1 ps
+fab_clk insertion, mean    308.2 ps         232.2 ps         189.1 ps
+fab_clk skew               7.4 ps           9.0 ps           10.9 ps
+fab_clk port registers     +4.4 ps          +5.2 ps          +5.7 ps
+bank pins to clk mean      -66.8 to -37.8   -51.8 to -21.6   -43.5 to -12.7
+=========================  ===============  ===============  ===============
 
 The tree holds 946 buffers on ``clk`` and 186 on ``fab_clk``, with 701 and
 1,107 port registers. The bank lead shrinks with the corner, since it is

@@ -22,17 +22,17 @@ Clock figures
 From ``make check-clocks CLOCK_DB=build/apatite_hiz/4_cts.odb`` (placement
 wires):
 
-=========================  =============  =============  =============
-                           SS             TT             FF
-=========================  =============  =============  =============
-clk insertion, mean        326.4 ps       247.6 ps       202.8 ps
-clk skew                   36.0 ps        32.2 ps        30.8 ps
-clk port registers, worst  +16.1 ps       +10.4 ps       -9.0 ps
-fab_clk insertion, mean    284.6 ps       213.4 ps       172.8 ps
-fab_clk skew               7.4 ps         10.4 ps        13.5 ps
-fab_clk port registers     +5.0 ps        +5.9 ps        +6.9 ps
-bank pins to clk mean      -64.1 to -25.7 -47.0 to -16.3 -37.0 to -11.0
-=========================  =============  =============  =============
+=========================  ===============  ===============  ===============
+                           SS               TT               FF
+=========================  ===============  ===============  ===============
+clk insertion, mean        326.4 ps         247.6 ps         202.8 ps
+clk skew                   36.0 ps          32.2 ps          30.8 ps
+clk port registers, worst  +16.1 ps         +10.4 ps         -9.0 ps
+fab_clk insertion, mean    284.6 ps         213.4 ps         172.8 ps
+fab_clk skew               7.4 ps           10.4 ps          13.5 ps
+fab_clk port registers     +5.0 ps          +5.9 ps          +6.9 ps
+bank pins to clk mean      -64.1 to -25.7   -47.0 to -16.3   -37.0 to -11.0
+=========================  ===============  ===============  ===============
 
 No hold buffer drives a bank input. The 127 buffers in front of bank pins
 are logic buffers.

@@ -1,5 +1,5 @@
 Run r5: the eight-entry write buffer, frozen again
-=================================================
+==================================================
 
 The formal proof of the write-buffer bound showed that with ten lane credits
 no lane ever has more than eight entries busy, so entries 8 and 9 of every

@@ -1,5 +1,5 @@
 Run v2: the hand-off of the gated-valid-bit freeze
-=================================================
+==================================================
 
 Runs r8 and e5 (the freeze of commit fae8154) signed off both databases,
 but two hand-off checks failed on them: ``make handoff-timing`` at shift SS
