@@ -1003,7 +1003,8 @@ cycles and same-tile footprints never stall. It is a setting of the one flow
 ``constraints/apatite_hiz_1ghz_shift.sdc``, which differ from the 875 MHz
 ones in the clock-path slew limit and, in functional mode, the budgets) and
 the kit release's Liberty, layer RC and banned cells in synthesis and every
-layout stage, repair, clock tree and hold repair included. From release 1.6
+layout stage, repair, clock tree and hold repair included, and its extraction
+rules wherever the flow extracts a routed build. From release 1.6
 the grade's base is built from release 1.5's RTL with spare cells, and later
 changes reach it as metal-only ECOs (Spare cells, Metal-only ECO).
 

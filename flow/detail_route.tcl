@@ -8,8 +8,8 @@ set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $results/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set_extraction_rules_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_scenes detail_route
 
 save_stage 5_2_detail_route

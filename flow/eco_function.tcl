@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_constraints
 define_scenes
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $rc_script
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use
@@ -24,7 +24,7 @@ set_dont_use $dont_use
 # worst path into the merge loop's W registers.
 set figures {}
 proc time_extracted {stage} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::rcx_rules
   write_spef $::results/eco_function_$stage.spef
   read_spef $::results/eco_function_$stage.spef
   foreach scene {slow fast slow_shift fast_shift} {

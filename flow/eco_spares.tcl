@@ -24,7 +24,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # timing of every scene on freshly extracted wires, as sign-off reads it
 set figures {}
 proc time_extracted {stage} {
-  extract_parasitics -ext_model_file $::env(ECO_RCX)
+  extract_parasitics -ext_model_file $::rcx_rules
   write_spef $::results/eco_spares_$stage.spef
   read_spef $::results/eco_spares_$stage.spef
   foreach scene {slow fast slow_shift fast_shift} {

@@ -29,8 +29,8 @@ write_def $final/$top.def
 write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R {*}$fill_cells] $final/$top.v
 
 # timing on extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set_extraction_rules_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_scenes final
 
 set figures [open $final/timing.tsv w]

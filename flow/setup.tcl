@@ -11,15 +11,19 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 
-# The kit's cell libraries and layer RC, or those of a kit release that the
-# flow is given (FLOW_KIT): its Liberty, its set_layer_rc script and its
-# banned cells, which every stage leaves unused.
+# The kit's cell libraries, layer RC and extraction rules, or those of a kit
+# release that the flow is given (FLOW_KIT): its Liberty, its set_layer_rc
+# script, its extraction rules, which every script that extracts a build of
+# the flow reads from rcx_rules, and its banned cells, which every stage
+# leaves unused.
 set lib_dir $platform/lib/NLDM
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 set banned {}
 if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
   set lib_dir $::env(FLOW_KIT)/lib
   set rc_script $::env(FLOW_KIT)/setRC.tcl
+  set rcx_rules $::env(FLOW_KIT)/rcx_patterns.rules
   set channel [open $::env(FLOW_KIT)/replacements.tsv]
   foreach line [split [read $channel] \n] {
     if {[llength $line] == 2} { lappend banned [lindex $line 0] }

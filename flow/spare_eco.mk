@@ -65,7 +65,7 @@ $(BUILD)/eco_map.tsv: $(STAMPS)/eco_patch.sum
 	@cat $(LOGS)/spare_map.log
 
 # the patch wired into the base's routed database
-SPARE_ECO_ENV = $(STAGE_ENV) ECO_START_DIR=$(SPARE_BASE) ECO_MAP=$(BUILD)/eco_map.tsv ECO_RCX=$(FLOW_KIT)/rcx_patterns.rules
+SPARE_ECO_ENV = $(STAGE_ENV) ECO_START_DIR=$(SPARE_BASE) ECO_MAP=$(BUILD)/eco_map.tsv
 $(STAMPS)/eco_spares.sum: $(SPARE_BASE)/6_final.odb $(BUILD)/eco_map.tsv flow/eco_spares.tcl $(SCENE_SCRIPTS) FORCE
 	$(call stamp,$(PLACE))
 $(FINAL)/$(DESIGN).def: $(STAMPS)/eco_spares.sum

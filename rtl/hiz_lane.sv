@@ -171,9 +171,9 @@ module hiz_lane
   end
 
   // old and stale marks
-  // A bin start at D makes the footprints in R to W old (no valid-bit set), and
-  // a bin start at S makes the footprints in M and W stale (no match, and
-  // their entries are allocated stale).
+  // A bin start at D makes the footprints in R to W old (no valid-bit set). At
+  // a bin start at S the footprint in W merges or allocates as usual, every
+  // entry is stale from the next cycle, and the one in M reaches W stale.
   logic s_old;
   logic m_old;
   logic w_stale;

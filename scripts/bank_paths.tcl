@@ -5,8 +5,8 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_scenes $::env(BANK_STAGE)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set_extraction_rules_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 
 proc worst {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]

@@ -9,8 +9,8 @@ set_propagated_clock [all_clocks]
 if {[string match 5_1* $::env(HOLD_STAGE)]} {
   estimate_parasitics -global_routing
 } else {
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set_extraction_rules_file $rcx_rules
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
 }
 
 set block [ord::get_db_block]
