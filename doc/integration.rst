@@ -650,7 +650,11 @@ close to an edge, the events below come one edge later.
      - a beat sampled at R4 or later is delivered two cycles later
 
 At power-up the top holds both resets low with both clocks running for at
-least 4 edges each and then releases them in any order. The four-state reset
+least 4 edges each and then releases them in any order. At power-up
+``ras_ready``, ``res_valid`` and ``l2_out_valid`` are undefined until the
+synchronized reset of their domain acts (the second or third rising edge of
+their clock), so the neighbours neither send nor take a transfer on those
+edges, for example because they are held in reset themselves. The four-state reset
 simulation of both final netlists sees ``ras_ready`` rise at the third
 ``clk`` edge after ``rst_n`` rises. A raster reset drops the packets whose results have not
 transferred and leaves the L2 return alone, and a fabric reset leaves the

@@ -325,14 +325,15 @@ A packet transfers at a rising edge of ``clk`` at which ``ras_valid`` and
   the same cycle.
 - ``ras_ready`` falls only after a FOOTPRINT transfer or on a raster reset.
   Configuration packets and BIN_START never lower it.
-- The sender may raise ``ras_valid`` at any time. While ``ras_valid`` is high
-  and ``ras_ready`` low, it keeps the packet stable. The unit samples the
-  packet only at a transfer.
+- The sender may raise ``ras_valid`` at any time. Once the sender raises
+  ``ras_valid``, it keeps it high, with the packet unchanged, until the
+  packet transfers. The unit samples the packet only at a transfer.
 - At most OUTPUT_SLOTS = 7 footprints are accepted whose results have not
   yet transferred.
 - Raster-order footprints, over a whole bin or over a rectangle of any width,
-  into a sink that is always ready never see ``ras_ready`` low. Other traffic
-  may (see Collisions).
+  with or without idle cycles or configuration packets between them and rows
+  24 to 31 included, into a sink that is always ready never see ``ras_ready``
+  low. Other traffic may (see Collisions).
 
 Results
 =======
@@ -402,6 +403,12 @@ at the second rising edge after the reset input falls, or at the third when
 the input falls close to an edge. A transfer can still complete at that edge,
 and from then on no port takes or gives one.
 
+At power-up ``ras_ready``, ``res_valid`` and ``l2_out_valid`` are undefined
+until the synchronized reset of their domain acts (the second or third
+rising edge of their clock), so the neighbours neither send nor take a
+transfer on those edges, for example because they are held in reset
+themselves.
+
 Raster reset
 ------------
 
@@ -418,7 +425,7 @@ below then happens one edge later.
      - Behaviour
    * - F1, F2
      - transfers on ``ras_*`` and ``res_*`` may still take place. A result
-       that transfers here is delivered.
+       that transfers here is delivered, except at power-up (above).
    * - after F2
      - ``ras_ready`` and ``res_valid`` are low. No packet is accepted and no
        result offered while the raster logic is in reset.
@@ -436,7 +443,9 @@ below then happens one edge later.
      - first possible transfer on ``ras_*``. The unit behaves exactly as
        after power-up.
 
-The raster reset does not touch the L2 return.
+The raster reset does not touch the L2 return. Since every tile then reads
+as 1.0, the depth stage must agree with it (Apatite-HiZ plan, Assumptions on
+the depth stage).
 
 Fabric reset
 ------------

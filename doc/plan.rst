@@ -329,6 +329,10 @@ follows, and the block's users must guarantee it.
 - The depth test compares the plane's exact value at each sample.
 - Every covered sample that passes its depth test writes its depth, unless
   depth writes are off, and no later stage discards a sample after the test.
+- After power-up and after each raster reset the depth stage holds 1.0 in
+  every sample of the bin, or the rasterizer sends CLEAR_DEPTH and BIN_START
+  for a bin that the depth stage has cleared to that value before the next
+  footprint.
 
 A pass with depth writes off, such as transparent geometry drawn after the
 opaque pass, is announced by the DEPTH_FUNC packet, and we then leave the
@@ -371,9 +375,11 @@ footprint never sets a valid bit, and where a set and the clear meet in one
 cycle the clear wins.
 
 The write buffer needs a second rule, because entries of the old bin may still
-be waiting for their bank. When the BIN_START passes S, every buffer entry and
-the footprints then in M and W are marked stale, and entries that stale
-footprints allocate later are stale too. A stale footprint or entry never
+be waiting for their bank. When the BIN_START passes S, the footprint then in
+W still merges into or allocates its entry as usual, every buffer entry is
+stale from the next cycle, and the footprint then in M reaches W stale.
+Entries that stale footprints allocate are stale too. A stale footprint or
+entry never
 matches a lookup at S or W. All lookups happen at S, and the marking happens
 when the BIN_START itself passes S, so a footprint ahead of it still finds
 every copy of its own bin and one behind it finds none. Stale entries still
@@ -666,7 +672,9 @@ No port may take or give a transfer while the logic behind it is in reset.
 of their register and the inverted synchronized reset of their domain. The
 synchronized reset asserts at the second rising edge after the reset input
 falls, or at the third when the input falls close to an edge. A transfer can
-still complete at that edge, and none at a later one. After ``rst_n`` rises,
+still complete at that edge, and none at a later one; at power-up the three
+outputs are undefined until that edge (Apatite-HiZ interface, section
+Resets). After ``rst_n`` rises,
 the synchronized reset is released at the second or third edge and the ready
 register rises one edge later, so ``ras_ready`` rises at the third or fourth
 edge. The cycle rules for both resets, the fabric reset window on the L2 port
