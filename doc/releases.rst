@@ -22,8 +22,8 @@ Release 1.7 (in progress): the two-lane derivative
 Release 1.7 adds a fifth database, the two-lane derivative for the GPU's
 entry part at 875 MHz on the late kit release in an outline of its own, and
 keeps the four databases of release 1.6. It is not released: the five
-databases have not yet been signed off in one uninterrupted clean run, and
-``make release`` has not run on them.
+databases were signed off in one uninterrupted clean run, but ``make
+release`` has not run on them.
 
 - Specification first: the interface and the plan gained their two-lane
   sections (ready pattern, latency 7, records 2 (i mod 3) + half in six banks
@@ -52,11 +52,19 @@ databases have not yet been signed off in one uninterrupted clean run, and
   worst at SS on the functional ECO, run r13), and the 1 GHz base's extra
   hold buffers and setup gain over release 1.5's grade are traced to its
   slew-aimed tree (``runs/b1_base.rst``).
+- The flow extracts the builds on the late kit release after routing with
+  the release's rules, as it already took the release's layer RC. The flow's
+  post-route setup at SS reads 8.9 ps less on the 1 GHz base and 12.3 ps less
+  on the derivative than with the installed rules, and hold at FF moves by
+  at most 1.3 ps; no layout changed.
+- The clean run of commit 701ec4d (runs r16, e11, b3, m3 and d7,
+  ``runs/r16_release.rst``) rebuilt the five databases from an empty build
+  folder, the four of release 1.6 to the same final DEFs, and signed each
+  off with every recorded figure unchanged and every own check passing.
 
 Open in release 1.7:
 
-- The five databases in one uninterrupted clean ``make signoff-record`` and
-  ``make release`` in the same clone.
+- ``make release`` on the five databases.
 - The derivative's hold at FF (+5.8 ps at ``ras_cover[64]`` in functional
   mode, +3.2 ps at ``l2_in_data[247]`` in shift) is under the
   flow's 10 ps margin for flat timing at the top; a scripted hold ECO on the
@@ -70,6 +78,8 @@ Open in release 1.7:
   cycle) has no proof and no port-level test.
 - ``make formal`` takes about 20 minutes, most of it the two-lane proof of
   the valid-bit gates (706 s), so CI runs it beside the benches and flows.
+  Beside a sign-off that proof reached its 900 s time-out in one CI run
+  (``runs/r16_release.rst``).
 
 Release 1.6: spare cells and a metal-only ECO in the 1 GHz part
 ===============================================================

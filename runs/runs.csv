@@ -66,3 +66,8 @@ d5,9835acb,signoff,-,-,-,5.9,-,0,7157.7,sign-off fails port skew on fab_clk at S
 d6,8c3a1d9,signoff,68.1,-,0.0,3.2,-,0,7180.8,two-lane derivative's final layout: SIGNOFF PASS with --record and every own check; 2443 hold buffers (4.9%); hold at FF under the flow's 10 ps aim at ras_cover[64]
 x1,2d717bb,4_cts,-,-,-,-,-,-,-,the 1 GHz base rebuilt from synthesis through the tree step after the derivative's flow changes: synth.v and every DEF to 4_cts byte for byte equal to the clean run r13's
 x2,4ae630a,synth,-,-,-,-,-,-,-,the checkout's RTL at four lanes synthesized at the 1 GHz ECO's settings: synth.v byte for byte equal to the clean run's (m2's input)
+r16,701ec4d,signoff,38.4,99.5,0.0,13.0,-,0,11160.9,make -j 2 signoff-record in a clean clone of the five databases: functional ECO SIGNOFF PASS; record unchanged; final DEF equal to r13's; own checks pass
+e11,701ec4d,signoff,30.7,97.8,0.0,13.0,-,0,11269.4,kit ECO in the clean run: SIGNOFF PASS; record unchanged; final DEF equal to e10's; banned-cell check passes
+b3,701ec4d,signoff,22.7,68.1,0.0,8.2,0,0,11476.0,1 GHz base in the clean run with the late release's extraction rules after routing: SIGNOFF PASS; record unchanged; final DEF equal to b2's; flow's post-route setup at SS +18.8 ps (+27.7 with the installed rules)
+m3,701ec4d,signoff,22.8,68.1,0.0,8.2,0,0,11476.0,metal-only ECO in the clean run: SIGNOFF PASS; record unchanged; equivalence EQUIVALENT and bad case refused; masks M2-M7 and V1-V6; final DEF equal to m2's
+d7,701ec4d,signoff,68.1,-,0.0,3.2,-,0,7180.8,two-lane derivative in the clean run with the late release's extraction rules after routing: SIGNOFF PASS; record equal to d6's; own checks pass; flow's post-route setup at SS +48.2 ps (+60.5 with the installed rules)

@@ -25,8 +25,7 @@ kit update (kit ECO, `make eco`), release 1.5's RTL laid out at 1 GHz with
 spare cells (1 GHz base, `make grade-final`) and the guard band wired into
 its spares (1 GHz ECO, `make grade-eco`), and the design's RTL with two
 lanes at 875 MHz on the late kit release (two-lane derivative, `make
-lanes2-final`, run d6 of commit 8c3a1d9, signed off and checked this round).
-Setup slack is the worst at SS
+lanes2-final`). Setup slack is the worst at SS
 0.63 V 100 C with extracted parasitics, 5% OCV and 10% on the typical-only
 SRAM views, and hold is also given at TT and FF.
 
@@ -53,11 +52,10 @@ SRAM views, and hold is also given at TT and FF.
 | DRC and LVS | clean | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
 | coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100% lines, 99.4% branches, 30 of 30, 19 of 20 | same | same | same | 99.6% lines, 98.8% branches, 28 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
 | banned cells | none after the kit update | 1,764 (before the update) | 0 | 0 | 0 | 0 | `make check-banned` |
+| flow's timing after routing (ps, runs r16 to d7): setup SS; hold FF func, shift | - | +20.6; +13.1, +13.1 | +13.6; +13.1, +13.1 | +18.8; +8.7, +7.6 | +16.7; +8.7, +7.6 | +48.2; +6.3, +13.0 | flow |
 | ECO cells added | at most 1,500, 4,000 and none | 1,140 | 40 | - | 0 | - | sign-off `frozen` |
 
-The derivative's figures come from its sign-off and `make lanes2-checks`
-on run d6 (`runs/d1_derivative.rst`). The merge loop, the plan's critical
-path, keeps 38.3 ps (functional ECO),
+The merge loop, the plan's critical path, keeps 38.3 ps (functional ECO),
 33.9 ps (kit ECO), 40.3 ps (1 GHz base) and 37.3 ps (1 GHz ECO) at SS with
 sign-off's SPEF (`make merge-loop`). The full tables are in Apatite-HiZ
 releases.
@@ -65,12 +63,12 @@ releases.
 ## Status
 
 Release 1.6 is commit 275ded9, where `make release` passed on its four
-databases (run rel7). The 875 MHz figures come from the clean runs r12 and
-e9 (r13 and e10 equal them), and the 1 GHz figures from the development
-runs b1 and m1, which the clean run of commit c6a6dc6 (runs b2 and m2)
-rebuilt byte for byte and signed off with the same figures. Release 1.7 is
-in progress: the derivative's figures come from run d6 (commit 8c3a1d9),
-not yet from a clean run.
+databases (run rel7). Each column's figures come from the run in its
+header. The clean run of commit 701ec4d (runs r16, e11, b3, m3 and d7,
+`runs/r16_release.rst`) rebuilt all five databases from an empty build
+folder, the four of release 1.6 to the same final DEFs, and signed each off
+with every recorded figure unchanged and every own check passing. Release
+1.7 is in progress: `make release` has not run on the five databases.
 
 Closed in release 1.7 so far:
 
@@ -80,13 +78,15 @@ Closed in release 1.7 so far:
   two lanes, and its layout SIGNOFF PASS with every own check (run d6).
 - `make check-drives`, the 875 MHz pair's clock slew with sign-off's SPEF,
   and the causes of the 1 GHz base's extra hold buffers (`runs/b1_base.rst`).
+- The builds on the late kit release are extracted after routing with its
+  rules, and the clean run of the five databases (runs r16 to d7).
 
 Open (each in full in Apatite-HiZ releases, and in `signoff/pending` where
 sign-off or an own check is concerned):
 
-- The five databases in one uninterrupted clean `make signoff-record`, and `make release` in the same clone.
+- `make release` on the five databases, after the clean run r16 to d7.
 - The derivative's hold at FF (+5.8 ps functional, +3.2 ps shift) is under the flow's 10 ps margin, and its hand-off checks fail (setup 2.5 ps under sign-off's on one path; scan ports' views beyond their bounds).
-- Two-lane mutant 30 has no proof and no port-level test; `make formal` takes about 20 minutes.
+- Two-lane mutant 30 has no proof and no port-level test. `make formal` takes about 20 minutes, and its two-lane valid-gate proof (706 s alone) timed out at 900 s in a CI run beside a sign-off.
 - Sign-off does not read the late release's `dont_use` marks, so `make check-banned` stands in.
 - The IR drop is fed at the block's own top straps; the level above adds its own.
 - Control mutant 105 survives in the sign-off count; `make prove-bound` catches it.
@@ -114,14 +114,12 @@ runs the whole sign-off and the project's own checks on each, and writes
 the hand-off of each into `build/<database>/handoff/`: GDS, abstract LEF,
 netlist, SPEF, and an SDC and a Liberty view for each mode and corner. `make
 signoff-record` also rewrites `runs/signoff.csv`, and `make release` runs
-the release bars. Sign-off runs one configuration at a time, since two side
-by side can need more than the machine's 47 GB. `make grade-final`, `make
-grade-checks`, `make grade-eco`, `make grade-eco-equivalence`, `make
-grade-eco-masks` and `make grade-eco-checks` build and check the 1 GHz pair
-alone, and `make grade-picture` draws the base. `make lanes2-final`, `make
-lanes2-checks`, `make lanes2-handoff` and `make lanes2-picture` do the same
-for the derivative (`runs/d6_floorplan.png`), and `make bench-2lane` runs
-its bench, coverage and mutants.
+the release bars. Sign-offs run one at a time, for memory. The `grade-*` targets
+(`grade-final`, `grade-checks`, `grade-eco`, `grade-eco-checks` and others in
+`flow/grade.mk` and `flow/spare_eco.mk`) build and check the 1 GHz pair
+alone, the `lanes2-*` targets in `flow/lanes2.mk` the derivative
+(`runs/d6_floorplan.png`), and `make bench-2lane` runs its bench, coverage
+and mutants.
 
 Required tools: the installed `signoff` command (the project's sign-off,
 1.6d), the synthesis, layout, simulation and equivalence tools listed with
