@@ -78,7 +78,8 @@ Open in release 1.7:
   cycle) has no proof and no port-level test.
 - ``make formal`` takes about 20 minutes, most of it the two-lane proof of
   the valid-bit gates (706 s), so CI runs it beside the benches and flows.
-  Beside a sign-off that proof reached its 900 s time-out in one CI run
+  On the current build machine that proof reached its 900 s time-out twice,
+  so its time-out is 2,400 s; CI has not yet run with it
   (``runs/r16_release.rst``).
 
 Release 1.6: spare cells and a metal-only ECO in the 1 GHz part

@@ -106,4 +106,10 @@ specification after 701ec4d, beside the derivative's sign-off and at a
 lower priority. It failed: the two-lane proof of the valid-bit gates reached
 its 900 s time-out (it took 706 s on an idle machine), and make then
 stopped the jobs behind it. Every part that had run passed. The proof was
-then started alone in that clone (@VALID@).
+then run alone in that clone, with only the hand-off steps beside it, and
+reached the time-out again after 900 s on one core (user time 15 min 3 s),
+so on this build machine it needs more than the 706 s it took on the
+earlier one, whose sign-offs also took about half as long. The proof's
+time-out is therefore raised to 2,400 s. A run of it with a longer time-out,
+started at 16:55, had not ended when this record was written, and CI was
+not run again.

@@ -86,7 +86,7 @@ sign-off or an own check is concerned):
 
 - `make release` on the five databases, after the clean run r16 to d7.
 - The derivative's hold at FF (+5.8 ps functional, +3.2 ps shift) is under the flow's 10 ps margin, and its hand-off checks fail (setup 2.5 ps under sign-off's on one path; scan ports' views beyond their bounds).
-- Two-lane mutant 30 has no proof and no port-level test. `make formal` takes about 20 minutes, and its two-lane valid-gate proof (706 s alone) timed out at 900 s in a CI run beside a sign-off.
+- Two-lane mutant 30 has no proof and no port-level test. `make formal` takes about 20 minutes, and its two-lane valid-gate proof needs more than 900 s on the current build machine (time-out now 2,400 s; CI not yet run with it).
 - Sign-off does not read the late release's `dont_use` marks, so `make check-banned` stands in.
 - The IR drop is fed at the block's own top straps; the level above adds its own.
 - Control mutant 105 survives in the sign-off count; `make prove-bound` catches it.
