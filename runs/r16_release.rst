@@ -4,7 +4,8 @@ Runs r16, e11, b3, m3 and d7: the clean run of the five databases
 ``make -j 2 signoff-record RUN=r16 ECO_RUN=e11 GRADE_RUN=b3 GRADE_ECO_RUN=m3
 LANES2_RUN=d7`` ran in a fresh clone of commit 701ec4d, with the build folder
 a link to an empty folder outside the checkout and an empty HOME, from 11:20
-UTC, without a stop or a restart. That commit is the first in which the builds on
+to 17:04 UTC (5 hours 43 minutes), without a stop or a restart. It exited 2,
+on the two hand-off checks that fail on the derivative (below). That commit is the first in which the builds on
 the late kit release are extracted after routing with the release's rules
 (below). The run built all five databases from the checkout: release 1.3's
 base from history, the functional ECO and the kit ECO with release 1.5's RTL
@@ -92,13 +93,24 @@ binds 2,422 of them to an endpoint: 1,538 at register D pins and 354 at scan
 inputs in the functional mode at FF, and 522 at ports and 8 at D pins in
 shift at FF.
 
-The hand-off steps (the views of each database, their comparison with
-release 1.6's, hand-off timing, views against the block, power by group and
-by cause, worst paths and the merge loop) began at 16:39, after the last
-sign-off. They were still running when this record was written, so no
-result of theirs is given here. On the derivative, hand-off timing and
-views against the block failed on run d6 (pending rows
-``lanes2_handoff_timing`` and ``lanes2_handoff_views``).
+The hand-off steps ran from 16:39 to 17:04::
+
+    make handoff            views of the five databases; bad cases refused
+    make handoff-release    hand-off views PASS (each of the five)
+    make handoff-timing     apatite_hiz, apatite_hiz_eco, apatite_hiz_1ghz, apatite_hiz_1ghz_eco: PASS, every figure within 1.0 ps of sign-off
+                            apatite_hiz_2lane: FAIL, func SS setup 65.6 ps here, 68.1 ps in sign-off
+    make handoff-views      PASS for the four databases of release 1.6 (60, 63, 57 and 57 differences within the bounds of a known cause)
+                            apatite_hiz_2lane: FAIL, scan_in and scan_out in shift at SS, TT and FF (up to -26.7 ps, view less block)
+    make power-groups       87.80, 88.19, 95.08 and 95.08 mW, each equal to sign-off's within 0.05 mW
+    make power-causes       standard cells 21.804, 22.192, 25.029 and 25.029 mW
+    make worst-paths        read
+    make merge-loop         38.3, 33.9, 40.3 and 37.3 ps at SS with sign-off's SPEF
+
+Every figure of the four databases of release 1.6 equals run r13's hand-off
+record. The derivative's two failures are those of run d6, with the same
+figures (pending rows ``lanes2_handoff_timing`` and
+``lanes2_handoff_views``); the power, power-cause and merge-loop steps do
+not cover the derivative.
 
 ``make release`` was not run on the five databases. CI (``.ci/run`` with an
 empty HOME) ran in a fresh clone of commit 914af7a, which changes only the

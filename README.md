@@ -67,7 +67,8 @@ databases (run rel7). Each column's figures come from the run in its
 header. The clean run of commit 701ec4d (runs r16, e11, b3, m3 and d7,
 `runs/r16_release.rst`) rebuilt all five databases from an empty build
 folder, the four of release 1.6 to the same final DEFs, and signed each off
-with every recorded figure unchanged and every own check passing. Release
+with every recorded figure unchanged and every own check passing. Its
+hand-off checks failed only on the derivative, as listed below. Release
 1.7 is in progress: `make release` has not run on the five databases.
 
 Closed in release 1.7 so far:
